@@ -1,0 +1,243 @@
+Integration notes
+=================
+
+The CCA engine is handed to chip integration as one hard block, ``cca_top``,
+with the four radio partitions (``u_radio0`` to ``u_radio3``, one hardened
+``cca_radio``) and its 15 SRAM macros inside it. The chip sees only the top
+level's ports, its outline and its supply mesh. Ports and registers are
+specified in :doc:`interface`, and the sizes below are derived in
+:doc:`sizing`.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from a clean checkout. The flow lists the
+path of each file when it has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Per
+     - Notes
+   * - GDS
+     - block
+     - ``cca_top`` with the partitions and macros merged in
+   * - LEF
+     - block
+     - outline, pins, obstructions up to M7, the keep-out, supply pins
+   * - Liberty
+     - corner (SS, TT, FF)
+     - timing model of ``cca_top``, written one corner a session and from an
+       SDC without a driving cell, so that no corner carries another's clock
+       arrivals
+   * - Verilog netlist
+     - block
+     - after scan stitching, with the partitions as their own netlists
+   * - SPEF
+     - corner
+     - the top, and each partition under its instance path
+   * - SDC
+     - mode (F, E, shift)
+     - clocks, case analysis and port budgets as signed off
+
+Figures that rest on the SRAMs' typical-only views are estimates, and their
+timing carries a 10% derate in every view.
+
+Outline, pins and keep-out
+--------------------------
+
+The block is 146 x 365 um, tall and narrow, with its partitions along the
+west edge. Routing inside the block uses M1 to M7, and the supply mesh uses
+M7 to M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - west
+     - ``rx_clkN``, ``rx_rst_nN``, ``rx_validN``, ``rx_dataN``
+     - each radio in its own 92 um band, radio 0 at the south
+   * - east
+     - ``mac_busyN``, ``mac_eventN``, ``mac_validN``, ``mac_readyN``
+     - each radio in its band
+   * - east
+     - ``s_axi_*``
+     - upper half, below the keep-out
+   * - east
+     - ``clk_fast``, ``clk_eco``, ``core_clk_out``, ``cfg_clk_out``,
+       ``por_n``, ``rst_n``, ``cfg_rst_n``
+     - mid-height, by the clock control
+   * - south
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east of the partitions
+
+A 25 x 25 um area at the northeast corner is kept for the chip's process
+monitor. It holds no cells of the block and no routing below M8, so the east
+edge has no pins in its top 25 um. The block's M8 and M9 straps pass over
+it, and the chip may use M8 and above there.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS. Its top-level mesh on M7 to M9
+ends in M9 straps, which are the supply pins of its LEF, and the chip's
+bumps feed them directly at about a 50 um pitch for each rail. The
+partitions have their own rails and straps up to M5, and the top joins them
+from M6. The block's static IR budget is 2% at the top and 1%
+inside each partition, 3% of the supply per rail in all, and it is met with
+each bump feeding the straps under its whole footprint. The chip's own drop
+above M9 is not part of that budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power for the IR run
+   * - fakeram_256x64
+     - 8
+     - 2.0 mW each
+   * - fakeram7_64x28
+     - 2 per engine
+     - 1.0 mW each
+   * - fakeregfile_64x64
+     - 1 per engine
+     - 1.0 mW each
+   * - fakeram7_128x64
+     - 1
+     - 1.0 mW
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Notes
+   * - ``clk_fast``
+     - baseband PLL
+     - 1,120 MHz
+     - core_clk in mode F, may stop in mode E
+   * - ``clk_eco``
+     - system PLL
+     - 560 MHz
+     - core_clk in mode E; must run whenever the block is out of ``por_n``
+   * - ``rx_clk0`` to ``rx_clk3``
+     - each radio's front end
+     - 320 MHz
+     - asynchronous to every other clock
+   * - ``scan_clk``
+     - tester
+     - 100 MHz
+     - shift only
+   * - ``core_clk_out``
+     - forwarded core_clk
+     - 1,120 or 560 MHz
+     - the timing reference of the MAC report ports
+   * - ``cfg_clk_out``
+     - forwarded cfg_clk (core_clk divided by 2)
+     - 560 or 280 MHz
+     - the timing reference of the AXI4-Lite ports
+
+The two forwarded clocks are leaves of the block's own trees, balanced with
+the port registers, so the MAC receiver and the AXI4-Lite interconnect
+capture the block's outputs with them and launch the block's inputs on them.
+The budgets are 45% of the core_clk period outside the block for the MAC
+reports and 50% of the cfg_clk period for AXI4-Lite. The sample streams
+arrive from rx_clkN with at most 1,400 ps and at least 150 ps of delay.
+
+The MAC receivers and the AXI4-Lite interconnect must run on the forwarded
+clocks themselves. Those halve in frequency in mode E, pause for a few
+nanoseconds during a switch and carry scan_clk in shift mode, so any bridge
+to another chip clock is on the chip's side.
+
+Reset sequence
+--------------
+
+The block expects its resets in this order.
+
+1. Hold ``por_n``, ``rst_n``, ``cfg_rst_n`` and every ``rx_rst_nN`` low while
+   the supplies and clk_eco come up. ``por_n`` must be low for at least
+   100 ns.
+2. Release ``por_n``. The clock control starts clk_eco on core_clk, and
+   core_clk, cfg_clk and the forwarded clocks start.
+3. Release ``rst_n`` and ``cfg_rst_n`` at least 200 ns after ``por_n``, so
+   that core_clk and cfg_clk have run through their synchronizers.
+4. Release each ``rx_rst_nN`` once its front end's rx_clkN runs. A radio
+   whose clock starts later stays in reset on its own until rx_clkN has run
+   for a few cycles.
+
+Every reset is asserted asynchronously and released through synchronizers
+inside the block. Each one can also be used alone later, for at least 64 ns
+with its clocks running. While the logic behind a port is in reset, the port
+takes no transfer: ``mac_validN`` is low and ``mac_busyN`` zero under
+``rst_n``, every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and
+radio N's beats are dropped under ``rx_rst_nN`` or ``rst_n``. Apart from
+writes to ``CLOCK_MODE``, only ``por_n`` changes the clock source, and it
+returns the block to clk_eco.
+
+Mode switch
+-----------
+
+Software changes the clock mode by writing ``CLOCK_MODE``. The write response
+returns once the mux runs on the new clock, within 100 ns, and no sample is
+lost or repeated across the switch.
+
+From F to E:
+
+1. Narrow each radio's channel to 160 MHz or less at its front end, and
+   clear the ``SUB_MASK`` bits of the subchannels that are no longer sent.
+   In E the partition takes at most 14 subchannels, and a wider channel
+   overflows its FIFO.
+2. Write 0 to ``CLOCK_MODE`` and wait for its response.
+3. The baseband PLL may then be powered down.
+
+From E to F:
+
+1. Power up the baseband PLL and wait for it to lock.
+2. Read ``CLOCK_STATUS`` until bit 1 (clk_fast running) is 1.
+3. Write 1 to ``CLOCK_MODE``. An OKAY response means that core_clk runs from
+   clk_fast. SLVERR means that clk_fast was found absent, the block stays
+   in E and ``CLOCK_STATUS`` bit 4 is set, and the write may be repeated
+   once the PLL runs.
+4. Widen the channels and set their ``SUB_MASK`` bits again.
+
+A write for the source that is already in use answers OKAY at once. The
+baseband PLL must not be stopped while core_clk runs from it.
+
+Scan
+----
+
+Scan is shift only, at 100 MHz on ``scan_clk``. With ``scan_mode`` held at 1,
+scan_clk drives every tree of the block (core_clk, cfg_clk and each radio's
+rx_clk), and ``scan_en`` at 1 selects the scan path of every flop and opens
+every clock gate. The 20 chains are stitched by location within one clock
+domain and one level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Domain
+   * - 4N to 4N + 2
+     - ``u_radioN``
+     - core_clk
+   * - 4N + 3
+     - ``u_radioN``
+     - rx_clk
+   * - 16 to 19
+     - top
+     - core_clk or cfg_clk, each chain in one of them
+
+The scan flops have an inverting output, so a chain inverts a bit once for
+every flop that it passes. The flops of the clock control that run on
+clk_fast or clk_eco, and those with an asynchronous reset, are not on any
+chain. The clock-mode state therefore keeps its value through shift, and
+``por_n`` brings the block back to a known clock after a test.

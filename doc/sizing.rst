@@ -1,0 +1,526 @@
+Sizes and margins
+=================
+
+The block's size is set by its four radio partitions, stacked up the west
+edge of a tall die, and its timing by the history round trip that crosses
+each partition's east edge twice at 893 ps. We derive the main numbers of
+:doc:`plan` here from the kit's data. Cell areas are the ASAP7 Liberty areas
+(RVT, 7.5 tracks), SRAM sizes come from the platform's LEFs and SRAM timing
+from their Liberty views. Those views are typical-only, so every figure that
+rests on an SRAM carries the 10% derate and is an estimate. Cell and flop
+counts are estimates until the first synthesis replaces them.
+
+Partition outline
+-----------------
+
+We count the flops of ``cca_radio`` from the widths that the specification
+fixes (FIFO, contexts, staging, boundary registers) and add the pipeline
+registers that an 893 ps clock needs. Cells are the requirements' estimate of
+24,000 a partition, split by unit as in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Flops counted
+   * - ``cca_rx_fifo``
+     - 2,500
+     - 1,240
+     - 16 x 64 storage, input and output registers, Gray pointers and their
+       synchronizers, sequence check
+   * - ``cca_autocorr``
+     - 9,000
+     - 3,155
+     - 16 contexts of C (2 x 22), fill count (7) and sample index (16),
+       96 staging bits a subchannel, history port registers (139),
+       the 5-cycle sample wait, multiplier pipeline
+   * - ``cca_normalize``
+     - 6,000
+     - 750
+     - P (21) and run length (8) per subchannel, squarer and threshold
+       pipeline
+   * - ``cca_energy_detect``
+     - 4,000
+     - 424
+     - E (23) and the energy-detect bit per subchannel
+   * - ``cca_radio_ctrl``
+     - 2,500
+     - 182
+     - configuration capture (77), detection outputs (82), counter pulses
+   * - total
+     - 24,000
+     - 5,750
+     -
+
+Every flop is a scan flop, SDFHx1 at 0.3645 um2. For the logic we take a mix
+of NAND, NOR and inverters (0.044 to 0.058 um2), AOI and OAI (0.073 to
+0.087), XOR and AO22 (0.131) and full adders (0.204), which averages about
+0.085 um2 for a datapath of this kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - scan flops
+     - 5,750 x 0.3645
+     - 2,096
+   * - logic cells
+     - 18,250 x 0.085
+     - 1,551
+   * - cells in all
+     -
+     - 3,647
+   * - outline at 58%
+     - 3,647 / 0.58
+     - 6,288
+
+The partitions are stacked four high in a die of 365 um, so the height is
+fixed at 86 um and the width comes out at 73 um. The first cut of 68 x 86 um
+assumed about 4,400 flops. With 5,750 it would place at 62%, and it holds
+58% only if the logic averages 0.075 um2 a cell. We therefore plan on
+73 x 86 um (6,278 um2) and let the first placement of ``cca_radio`` confirm
+it against the 58% target.
+
+The partition's first RTL elaborates in Yosys (before technology mapping) to
+7,125 flops: 1,180 in the FIFO, 3,471 in the correlator, 1,499 in the
+normalizer and 415 in energy detect. If synthesis keeps them, the same
+arithmetic gives 4,031 um2 of cells and an outline of about 81 x 86 um,
+which still leaves a spine of 32 um. The first synthesis count decides
+between the two.
+
+Die, channels and macros
+------------------------
+
+The macros come from the platform LEFs. All have their pins on the left edge
+in M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count at 2 engines
+     - Place
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.2
+     - 8
+     - history column, two beside each partition, R0
+   * - fakeram7_64x28
+     - 14.63 x 6.0
+     - 87.8
+     - 4
+     - spine, with its engine
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.1
+     - 2
+     - spine, with its engine
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 361.2
+     - 1
+     - spine, above the engines
+
+Across the die, from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Width (um)
+     - Holds
+   * - input buffers
+     - 4
+     - stream and rx clock buffers by the west pins
+   * - partitions
+     - 73
+     - ``u_radio0`` to ``u_radio3``
+   * - history channel
+     - 12
+     - request, read-data and output registers, arbiters, hold buffers
+   * - history column
+     - 16.72
+     - eight fakeram_256x64
+   * - spine
+     - 40.28
+     - engines, allocator, timers, AXI4-Lite, MAC reports, clock control
+   * - die
+     - 146
+     -
+
+Up the die, the stack is 1.5 um of margin, four partitions of 86 um with
+three 6 um channels between them (the limit is 12 um), and 1.5 um at the
+north edge, 365 um in all. Each radio's band is therefore 92 um tall, and its
+two history macros (84 um with a 2 um gap) sit inside it. The die of
+146 x 365 um is 2.5:1. The 25 x 25 um keep-out takes the northeast corner of
+the spine.
+
+The top's own cells fit with room to spare. We estimate about 31,000 cells
+with 7,700 flops at two engines (the engines about 7,500 cells each, the
+register bank with its 37 counters about 6,500, the histories about 1,200
+each with their hold buffers). That is about 4,800 um2 of cells against about
+18,700 um2 of spine, channel and strip outside the macros and the keep-out,
+so the top places near 26%. Its size is set by the partition stack and by
+wiring, not by its cells.
+
+Pins
+----
+
+Pins are far from crowding any edge. M4 has a 48 nm pitch, so even at four
+tracks a pin (0.192 um) an edge of 86 um holds about 450 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length (um)
+     - Pitch at that count (um)
+   * - top, west (four streams of 67)
+     - 268
+     - 365
+     - 1.36
+   * - top, east (MAC 4 x 66, AXI4-Lite 106, clocks and resets 7)
+     - 377
+     - 340 (keep-out excluded)
+     - 0.90
+   * - top, south (scan)
+     - 43
+     - 146
+     - 3.4
+   * - partition, west (clocks, resets, stream)
+     - 69
+     - 86
+     - 1.25
+   * - partition, east (history 139, configuration 77, detections 82,
+       counter pulses 17, scan 10)
+     - 325
+     - 86
+     - 0.26
+   * - fakeram_256x64, left edge
+     - 139
+     - 42
+     - 0.30
+
+The partition's east edge is the densest, at about five M4 tracks a pin,
+and its history pins face the SRAM pins across the 12 um channel.
+
+History round trip
+------------------
+
+A read takes five edges from the partition's output register to its input
+register. Each stage gets the 893 ps period less 3% setup uncertainty
+(26.8 ps), the clock skew between its two registers, the launch delay and the
+capture setup. A scan flop at SS has about 90 ps from clock to QN (95 ps with
+the 5% derate) and about 40 ps of setup. The SRAM's Liberty gives 218 ps from
+clock to data and 50 ps of setup and hold, 240 and 55 ps with the 10% derate.
+The two stages that cross the partition boundary carry the full 100 ps of
+skew, the others the 30 ps of registers on one clock tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - Launch (ps)
+     - Capture (ps)
+     - Skew (ps)
+     - Left for logic and wire (ps)
+   * - 0 to 1
+     - partition output register to top request register
+     - 95
+     - 40
+     - 100
+     - 631
+   * - 1 to 2
+     - request register to SRAM inputs
+     - 95
+     - 55
+     - 30
+     - 686
+   * - 2 to 3
+     - SRAM output to read-data register
+     - 240
+     - 40
+     - 30
+     - 556
+   * - 3 to 4
+     - read-data register to top output register
+     - 95
+     - 40
+     - 30
+     - 701
+   * - 4 to 5
+     - top output register to partition input register
+     - 95
+     - 40
+     - 100
+     - 631
+
+Every stage has over 500 ps to spare at SS in mode F, and E adds another
+893 ps. The margin is spent on two things. The SRAM's 55 ps hold needs about
+35 ps of added delay at FF on each of its 74 inputs (clock to QN is about
+45 ps there), which is two buffers an input and about 80 ps at SS in stage 1
+to 2. Across the boundary, every picosecond of skew between the partition's
+east-edge registers and the channel registers is also a hold requirement at
+FF on 139 bits a radio, so the top's tree aims to balance them within about
+30 ps, well inside the 100 ps allowed.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - From
+     - Budget
+   * - core_clk
+     - 600 ps, F and E
+     - the output of the glitch-free mux
+     - about 60 ps scan mux and root buffer, 240 ps of trunk to a partition
+       pin (about 260 um from mid-height to the outer bands), at most 250 ps
+       inside the partition, 50 ps spare
+   * - cfg_clk
+     - 420 ps
+     - the clock buffer after the divider
+     - the divider sits by the mux, so its root is about 175 ps after the
+       mux output and its registers arrive near 595 ps, level with core_clk
+   * - rx_clkN
+     - 350 ps
+     - the top's rx_clkN pin
+     - 4 um strip, the partition's west pin, its scan mux and the FIFO write
+       side
+   * - scan_clk
+     - not budgeted
+     - the scan_clk pin
+     - shift only, 10 ns
+
+The skew limits are 100 ps across the block and 80 ps within a partition,
+for core_clk in F and E. Because cfg_clk's registers land within the core_clk
+window, the synchronous paths between cfg_clk registers and core_clk
+registers see only the skew of the two trees and need no special constraint.
+The top's trunk is balanced to each partition's internal latency as its
+timing view gives it.
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the port registers.
+``core_clk_out`` and ``cfg_clk_out`` are leaves of their trees, balanced with
+the port registers, so the edge that the MAC and the interconnect see is that
+mean plus the same output buffer that the data passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Period (ps)
+     - Outside (ps)
+     - Uncertainty (ps)
+     - Inside (ps)
+   * - MAC reports (45%)
+     - F
+     - 893
+     - 402
+     - 26.8
+     - 464
+   * - MAC reports (45%)
+     - E
+     - 1,786
+     - 804
+     - 53.6
+     - 929
+   * - AXI4-Lite (50%)
+     - F
+     - 1,786
+     - 893
+     - 53.6
+     - 839
+   * - AXI4-Lite (50%)
+     - E
+     - 3,572
+     - 1,786
+     - 107.2
+     - 1,679
+   * - sample streams
+     - F and E
+     - 3,125
+     - 1,400 max, 150 min
+     - 93.8
+     - 1,631
+
+A MAC output register by the east edge needs about 95 ps to QN, an output
+buffer and a few microns of wire, well under 464 ps. Sign-off also holds the
+registers of each interface to a narrow spread around their mean arrival (5%
+of the period or 30 ps on ASAP7), so the MAC report registers of all four
+bands hang on taps that are balanced to each other. Taken from the tree's
+root instead, the same output would reach its pin about 680 ps after the
+forwarded edge, which is why the forwarded clocks must be leaves.
+
+Power and IR drop
+-----------------
+
+The limit is 3% per rail, shared as 1% inside a partition and 2% at the top,
+because their drops add. The power run uses the typical corner, where 3% of
+0.7 V is 21 mV, so the partition has 7 mV and the top 14 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+   * - 8 x fakeram_256x64 at 2.0 mW
+     - 16
+   * - 2 x NUM_ENGINES fakeram7_64x28 at 1.0 mW
+     - 4
+   * - NUM_ENGINES fakeregfile_64x64 at 1.0 mW
+     - 2
+   * - fakeram7_128x64 at 1.0 mW
+     - 1
+   * - flops, about 30,700 at 0.9 fJ a clock at 1,120 MHz, with gating
+     - about 25
+   * - clock tree, about 1.5 fF a sink
+     - about 25
+   * - logic
+     - about 10
+   * - total (estimate)
+     - about 80
+
+Eighty milliwatts over the 0.053 mm2 die is about 1.5 W/mm2, or 2.1 uA/um2
+at 0.7 V. With each rail's bumps 50 um apart, one bump feeds 2,500 um2, about
+5.4 mA. On the M8 and M9 mesh (straps of 1.6 um every 20 um per rail, M9 at
+0.4 ohm a square, about 5 ohm a square for the rail) the drop around a feed
+of radius r0 inside a cell of equivalent radius R = 28 um is about
+I Rs (ln(R / r0) - 0.5) / 2 pi.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed model
+     - r0 (um)
+     - Drop on M8 and M9
+   * - one point a bump, on one strap
+     - 0.8
+     - 13 mV, 1.9%
+   * - the bump's footprint, points on every strap under a 16 um pad
+     - 8
+     - 3.2 mV, 0.5%
+
+The lower layers add a few tenths of a percent on top. One point a bump
+would therefore use up the top's 2% on the mesh alone, while the footprint
+leaves about half of it. The power sources are given as the footprint of
+each bump.
+
+History slots
+-------------
+
+Every four samples of a subchannel (two beats) the partition writes one word
+and reads two. At the rated 640 Msps in F a beat arrives every 3.5 core
+cycles, so the partition uses 3 slots in 7, and the same holds at 320 Msps in
+E. The engines get the other 4 in 7, more than the third that the
+correlator's schedule must leave. All three requests of one group go to one
+bank (words k, k - 8 and k - 16 have the same parity), so the other bank is
+free in those cycles.
+
+The longest that an engine can wait is a full FIFO drained at one beat every
+two cycles. Sixteen first beats of even groups keep bank 0 busy for 32
+cycles, and the second beats that follow leave a free slot every beat, which
+is inside the 64-cycle bound that :doc:`interface` gives. In E the partition
+can take up to 14 subchannels (560 Msps), and it then uses 3 slots in 4.
+
+Engine occupancy
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time from the start of the L-STF
+   * - correlation window full of L-STF (sample 63)
+     - 1.6 us
+   * - detection, after ``PD_DWELL`` = 16 passing samples
+     - 2.0 us
+   * - job handed to an engine, after ``GROUP_WINDOW`` = 0.8 us
+     - 2.8 us
+   * - L-LTF
+     - 8 to 16 us
+   * - last L-SIG sample in the history
+     - 20 us
+   * - result, about 300 decode cycles (0.27 us in F, 0.54 us in E)
+     - 20.3 to 20.6 us
+
+An engine is held for about 18 us from hand-over and about 19 us from the
+detection. ``JOB_DEADLINE`` at its reset value of 32 us leaves 12 us over the
+normal case. With two engines, two preambles on different radios can be
+confirmed at a time, and a third that starts within about 18 us is reported
+with no free engine.
+
+Busy latency
+------------
+
+Busy must assert within 4 us of a preamble at threshold. Detection takes
+2.0 us at ``PD_DWELL`` = 16, the FIFO, history and compare pipelines add
+about 30 core cycles, and the timer sweep visits a loaded word within 192
+cycles (0.17 us in F, 0.34 us in E). Busy therefore rises about 2.4 us after
+the start of the L-STF in E. A longer dwell moves it by 25 ns a sample, so
+``PD_DWELL`` up to about 80 keeps the 4 us limit.
+
+Stream FIFO across a mode switch
+--------------------------------
+
+The FIFO must cover the pause in core_clk during a switch on top of the
+beats that are in flight in its pointer synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - F to E
+     - E to F
+   * - old clock stops after its enable falls
+     - 0.9 ns
+     - 1.8 ns
+   * - fall seen in the new domain (three cycles)
+     - 5.4 ns
+     - 2.7 ns
+   * - new ICG passes its first edge
+     - 1.8 ns
+     - 0.9 ns
+   * - pause of core_clk
+     - about 8 ns
+     - about 5.4 ns
+   * - beats arriving in the pause at 160 Mbeat/s
+     - 2
+     - 1
+
+A unit simulation of the clock control's RTL, with ideal clocks, gave a
+longest core_clk period of 6.5 ns over one switch each way, inside these
+estimates.
+
+In steady state at 320 Mbeat/s the write side sees about five beats in use
+(three rx_clk cycles for the read pointer to come back, and the read side's
+own synchronizer and pop). A switch adds two, so seven of the 16 entries are
+the most that we expect to see used, and 9 remain. After a switch to E the
+partition drains the backlog at 280 Mbeat/s against 160 arriving. A switch to
+E with all 16 subchannels enabled takes 320 Mbeat/s into 280, so the FIFO
+fills in about 0.3 us and then drops one beat in eight, which the overflow
+and lost counters show.
+
+Scan chains
+-----------
+
+Each partition has four chains and the top four more, 20 in all. The
+partition's rx_clk flops are its FIFO's write side (about 1,100 with the
+storage), so chain 3 carries those and chains 0 to 2 share the 4,600 to
+6,000 core_clk flops, about 2,000 each at most. The top's 7,700 flops give
+four chains of about 1,900. The longest chain therefore shifts in about
+20 us at 100 MHz.
