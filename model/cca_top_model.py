@@ -1,0 +1,212 @@
+# Allocation, events and busy windows of cca_top
+
+from dataclasses import dataclass, field
+
+from model.streams import RX_PERIOD_NS
+
+US = 1000.0
+
+# slack on either side of a timing decision below which a case is refused
+DECISION_MARGIN_NS = 300.0
+
+
+@dataclass
+class TopConfig:
+    pd_hold_us: int = 24
+    job_deadline_us: int = 32
+    group_window: int = 8
+    num_engines: int = 2
+
+    @property
+    def window_ns(self):
+        return self.group_window * 100.0
+
+
+@dataclass
+class Job:
+    radio: int
+    first_ns: float
+    primary: int
+    bitmap: int = 0
+    engine: int = -1
+    kind: int = -1
+    end_ns: float = 0.0
+    due_ns: float = 0.0
+    transmission: object = None
+    confirm_ns: float = None
+    outcome: object = None
+    detection: object = None
+
+
+@dataclass
+class TopResult:
+    jobs: list = field(default_factory=list)
+    events: list = field(default_factory=list)
+    windows: list = field(default_factory=list)
+    no_engine: int = 0
+    confirmed: dict = field(default_factory=dict)
+    unconfirmed: dict = field(default_factory=dict)
+    warnings: list = field(default_factory=list)
+
+
+def detection_ns(detection):
+    return detection.line * RX_PERIOD_NS
+
+
+def owning_transmission(detection, transmissions):
+    # a detection belongs to a PPDU when it falls in that PPDU's L-STF
+    for tx in transmissions:
+        if tx.preamble and detection.sub in tx.subs and tx.start <= detection.sample < tx.start + 320:
+            return tx
+    return None
+
+
+@dataclass
+class Outcome:
+    """What an engine makes of a job: kind 0 or 1 at end_ns, or None when
+    its samples never arrive (the deadline then aborts it)."""
+    kind: int
+    end_ns: float
+    rate: int = 0
+    length: int = 0
+    txtime_us: int = 0
+
+
+class Allocator:
+    """Grouping window, engines and job ends, as an event-ordered walk.
+    decoder(job) gives the job's Outcome or None."""
+
+    def __init__(self, config, decoder, decode_ns):
+        self.config = config
+        self.decoder = decoder
+        self.decode_ns = decode_ns
+
+    def run(self, detections, result):
+        config = self.config
+        engines_free = [0.0] * config.num_engines
+        forming = {}
+        running = []
+        order = sorted(detections, key=lambda d: (detection_ns(d), d.radio))
+
+        def close(job):
+            dispatch = job.first_ns + config.window_ns
+            for engine in range(config.num_engines):
+                if abs(engines_free[engine] - dispatch) < DECISION_MARGIN_NS + self.decode_ns:
+                    result.warnings.append(
+                        f"radio {job.radio}: engine {engine} frees near a dispatch at {dispatch:.0f} ns")
+            free = [e for e in range(config.num_engines) if engines_free[e] <= dispatch]
+            result.jobs.append(job)
+            if not free:
+                job.kind = 2
+                job.end_ns = dispatch
+                job.due_ns = dispatch + 1 * US
+                result.no_engine += 1
+                return
+            job.engine = free[0]
+            deadline = job.first_ns + config.job_deadline_us * US
+            outcome = self.decoder(job)
+            if job.transmission is None:
+                result.warnings.append(f"radio {job.radio}: job without a PPDU at {job.first_ns:.0f} ns")
+            if outcome is not None and outcome.end_ns < deadline - DECISION_MARGIN_NS:
+                job.kind = outcome.kind
+                job.outcome = outcome
+                job.confirm_ns = outcome.end_ns
+                job.end_ns = outcome.end_ns
+                job.due_ns = outcome.end_ns + 1.5 * US
+            else:
+                job.kind = 3
+                job.end_ns = deadline
+                job.due_ns = deadline + 1 * US
+            engines_free[job.engine] = job.end_ns
+            running.append(job)
+
+        for detection in order:
+            now = detection_ns(detection)
+            radio = detection.radio
+            for job in list(forming.values()):
+                if now >= job.first_ns + config.window_ns:
+                    if now - job.first_ns - config.window_ns < DECISION_MARGIN_NS:
+                        result.warnings.append(f"radio {job.radio}: detection near the window end at {now:.0f} ns")
+                    close(job)
+                    del forming[job.radio]
+            if radio in forming:
+                job = forming[radio]
+                if config.window_ns - (now - job.first_ns) < DECISION_MARGIN_NS:
+                    result.warnings.append(f"radio {radio}: detection near the window end at {now:.0f} ns")
+                job.bitmap |= 1 << detection.sub
+                continue
+            held = [j for j in running if j.radio == radio and j.end_ns > now and (j.bitmap >> detection.sub) & 1]
+            if held:
+                for j in held:
+                    if j.end_ns - now < DECISION_MARGIN_NS:
+                        result.warnings.append(f"radio {radio}: detection near a job end at {now:.0f} ns")
+                continue
+            job = Job(radio, now, detection.sub, 1 << detection.sub)
+            job.transmission = detection.transmission
+            job.detection = detection
+            forming[radio] = job
+        for job in list(forming.values()):
+            close(job)
+        return result
+
+
+def allocate(detections, config, decoder, decode_ns):
+    result = TopResult()
+    Allocator(config, decoder, decode_ns).run(detections, result)
+    for job in result.jobs:
+        event = job.bitmap | job.primary << 16 | job.kind << 20
+        if job.kind == 0:
+            event |= job.outcome.rate << 22 | job.outcome.length << 26
+        result.events.append((job.radio, job.due_ns, event, job.end_ns))
+        bucket = result.confirmed if job.kind == 0 else result.unconfirmed
+        bucket[job.radio] = bucket.get(job.radio, 0) + 1
+    result.events.sort(key=lambda e: (e[0], e[3]))
+    return result
+
+
+def busy_windows(detections, energy_intervals, result, config):
+    """Nominal busy intervals per radio and subchannel, widened by the
+    tolerances of doc/verification.rst into (may, must) windows."""
+    segments = {}
+
+    def add(radio, sub, start, end, start_must, start_may, end_must, end_may):
+        segments.setdefault((radio, sub), []).append(
+            (start, end, start + start_may, start + start_must, end + end_must, end + end_may))
+
+    clears = {}
+    for job in result.jobs:
+        if job.kind != 0:
+            continue
+        end = job.first_ns + job.outcome.txtime_us * US
+        for sub in range(16):
+            if (job.bitmap >> sub) & 1:
+                clears.setdefault((job.radio, sub), []).append(job.confirm_ns)
+                add(job.radio, sub, job.confirm_ns, end, 2.2 * US, 0.0, -2.2 * US, 4.2 * US)
+
+    for detection in detections:
+        start = detection_ns(detection)
+        end = start + config.pd_hold_us * US
+        for cleared in clears.get((detection.radio, detection.sub), []):
+            if start < cleared < end:
+                # the confirmation clears the hold and the duration runs on
+                end = cleared
+        add(detection.radio, detection.sub, start, end, 2.2 * US, 0.0, -1.2 * US, 2.2 * US)
+
+    for radio, sub, start, end in energy_intervals:
+        add(radio, sub, start, end, 0.3 * US, -0.05 * US, -0.05 * US, 0.3 * US)
+
+    windows = []
+    for (radio, sub), parts in sorted(segments.items()):
+        parts.sort()
+        merged = []
+        for part in parts:
+            if merged and part[0] <= merged[-1][1]:
+                last = merged[-1]
+                if part[1] > last[1]:
+                    merged[-1] = (last[0], part[1], last[2], last[3], part[4], part[5])
+                continue
+            merged.append(part)
+        for start, end, may_start, must_start, must_end, may_end in merged:
+            windows.append((radio, sub, max(0.0, may_start), must_start, must_end, may_end))
+    result.windows = windows
+    return windows
