@@ -1,0 +1,208 @@
+// Clock control: glitch-free mux between clk_fast and clk_eco, scan muxes, the
+// cfg_clk divider, forwarded clocks, activity detectors and reset synchronizers.
+// Everything that decides the clock source is reset by por_n alone. After
+// por_n both enables are off and the handshake starts clk_eco, because the
+// system PLL always runs.
+module cca_clock_ctrl (
+  input  logic clk_fast,
+  input  logic clk_eco,
+  input  logic por_n,
+  input  logic rst_n,
+  input  logic cfg_rst_n,
+  input  logic scan_clk,
+  input  logic scan_mode,
+
+  output logic core_clk,
+  output logic cfg_clk,
+  output logic core_clk_out,
+  output logic cfg_clk_out,
+  output logic core_rst_n,
+  output logic cfg_rst_sync_n,
+
+  // clock-mode register, cfg_clk
+  input  logic mode_write,
+  input  logic mode_write_fast,
+  output logic mode_done,
+  output logic mode_error,
+  output logic source_fast,
+  output logic fast_running,
+  output logic eco_running,
+  output logic switching,
+  output logic refused,
+
+  // core_clk status: the tick source, and a copy of the cfg_clk level
+  output logic core_source_fast,
+  output logic core_cfg_high
+);
+
+  logic enable_fast;
+  logic enable_eco;
+  logic select_fast;
+  logic mux_clk;
+  logic divider_rst_n;
+  logic divider;
+  logic divider_clk;
+  logic fast_active;
+  logic eco_active;
+  logic fast_on;
+  logic eco_on;
+  logic fast_active_sync;
+  logic eco_active_sync;
+
+  // mux handshake
+  cca_clock_ctrl_enable u_enable_fast (
+    .clk(clk_fast),
+    .por_n(por_n),
+    .select(select_fast),
+    .other_enable(enable_eco),
+    .enable(enable_fast)
+  );
+
+  cca_clock_ctrl_enable u_enable_eco (
+    .clk(clk_eco),
+    .por_n(por_n),
+    .select(!select_fast),
+    .other_enable(enable_fast),
+    .enable(enable_eco)
+  );
+
+  cca_clock_mux u_clock_mux (
+    .clk_fast(clk_fast),
+    .clk_eco(clk_eco),
+    .enable_fast(enable_fast),
+    .enable_eco(enable_eco),
+    .clk_out(mux_clk)
+  );
+
+  cca_scan_clock_mux u_core_scan_mux (
+    .clk_func(mux_clk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(core_clk)
+  );
+
+  // cfg_clk divider
+  // The divider is cleared through a synchronizer on core_clk and never
+  // asynchronously, so cfg_clk only changes on core_clk rising edges and no
+  // phase can be cut short when por_n falls.
+  cca_reset_sync u_divider_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(por_n),
+    .rst_out_n(divider_rst_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      divider <= 1'b0;
+    end else begin
+      divider <= !divider;
+    end
+  end
+
+  // A replica of the divider for use as data, so that the clock net
+  // carries no logic load. It is high when the next core_clk edge is a
+  // falling edge of cfg_clk.
+  always_ff @(posedge core_clk) begin
+    if (!divider_rst_n) begin
+      core_cfg_high <= 1'b0;
+    end else begin
+      core_cfg_high <= !core_cfg_high;
+    end
+  end
+
+  cca_clock_buf u_cfg_div_buf (
+    .clk_in(divider),
+    .clk_out(divider_clk)
+  );
+
+  cca_scan_clock_mux u_cfg_scan_mux (
+    .clk_func(divider_clk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .clk_out(cfg_clk)
+  );
+
+  // forwarded clocks
+  cca_clock_buf u_core_clk_out_buf (
+    .clk_in(core_clk),
+    .clk_out(core_clk_out)
+  );
+
+  cca_clock_buf u_cfg_clk_out_buf (
+    .clk_in(cfg_clk),
+    .clk_out(cfg_clk_out)
+  );
+
+  // domain resets
+  cca_reset_sync u_core_rst_sync (
+    .clk(core_clk),
+    .rst_in_n(rst_n),
+    .rst_out_n(core_rst_n)
+  );
+
+  cca_reset_sync u_cfg_rst_sync (
+    .clk(cfg_clk),
+    .rst_in_n(cfg_rst_n),
+    .rst_out_n(cfg_rst_sync_n)
+  );
+
+  // activity detectors
+  // clk_eco is watched over 64 clk_fast cycles (8 toggles nominal) because a
+  // 32-cycle window would hold exactly 4 and lose one to a small offset.
+  cca_clock_ctrl_activity #(
+    .WINDOW(32)
+  ) u_fast_activity (
+    .clk_watched(clk_fast),
+    .clk_observer(clk_eco),
+    .por_n(por_n),
+    .running(fast_active)
+  );
+
+  cca_clock_ctrl_activity #(
+    .WINDOW(64)
+  ) u_eco_activity (
+    .clk_watched(clk_eco),
+    .clk_observer(clk_fast),
+    .por_n(por_n),
+    .running(eco_active)
+  );
+
+  // mux state and activity into cfg_clk
+  cca_sync #(
+    .WIDTH(4)
+  ) u_cfg_sync (
+    .clk(cfg_clk),
+    .d({enable_fast, enable_eco, fast_active, eco_active}),
+    .q({fast_on, eco_on, fast_active_sync, eco_active_sync})
+  );
+
+  // The clk_eco detector stops with clk_fast, so a running source is also
+  // taken as proof of its own activity.
+  assign source_fast = fast_on;
+  assign fast_running = fast_active_sync || fast_on;
+  assign eco_running = eco_active_sync || eco_on;
+
+  cca_clock_ctrl_switch u_switch (
+    .cfg_clk(cfg_clk),
+    .por_n(por_n),
+    .mode_write(mode_write),
+    .mode_write_fast(mode_write_fast),
+    .fast_on(fast_on),
+    .eco_on(eco_on),
+    .fast_running(fast_running),
+    .eco_running(eco_running),
+    .select_fast(select_fast),
+    .mode_done(mode_done),
+    .mode_error(mode_error),
+    .switching(switching),
+    .refused(refused)
+  );
+
+  // source into core_clk for the tick divisors
+  cca_sync u_core_source_sync (
+    .clk(core_clk),
+    .d(enable_fast),
+    .q(core_source_fast)
+  );
+
+endmodule
