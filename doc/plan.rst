@@ -39,7 +39,7 @@ Sums per subchannel
 Each subchannel has a context that reset clears. Its fill count n is the
 number of samples the context has taken so far (7 bits, saturating at 127);
 the sample index used for ``det_count`` is a separate 16-bit count that wraps.
-For sample r[n] (conj is the complex conjugate, D = 32):
+For sample r[n] (conj is the complex conjugate, and the lag is 32):
 
 .. code-block:: text
 
@@ -49,12 +49,17 @@ For sample r[n] (conj is the complex conjugate, D = 32):
 
    C[n] = C[n-1] + (n >= 32 ? a[n] : 0) - (n >= 64 ? a[n-32] : 0)
    P[n] = P[n-1] + p[n] - (n >= 32 ? p[n-32] : 0)
+   D[n] = D[n-1] + (n >= 32 ? p[n-32] : 0) - (n >= 64 ? p[n-64] : 0)
 
-C is two 22-bit signed sums and P a 21-bit unsigned sum, wide enough for
-every input. The correlation's window is full from n = 63 and the power's from
-n = 31. The subtraction starts separately for each sum, because a power
-term added at n = 0 must leave again at n = 32. Both sums are exact integers,
-so after any history the last 32 terms are all that remain.
+Here n is the index of the current sample, which is the number of samples the
+context took before it. C is two 22-bit signed sums, P and D are 21-bit
+unsigned sums, wide enough for every input. P is the power of the newest 32
+samples and D the power of the 32 before them (the delayed window), so
+D[n] = P[n-32] once n >= 63.
+The correlation's window is full from n = 63 and the power's from n = 31. The
+subtraction starts separately for each sum, because a power term added at
+n = 0 must leave again at n = 32. All sums are exact integers, so after any
+history the last 32 terms are all that remain.
 
 Threshold and dwell
 ~~~~~~~~~~~~~~~~~~~
@@ -65,14 +70,22 @@ normalized correlation is above the threshold T (``PD_THRESHOLD``):
 .. code-block:: text
 
    pass[n] = (n >= 63) and (P[n] >= PD_MIN_POWER)
-             and (256 (C.re^2 + C.im^2) >= T P[n]^2)
+             and (256 (C.re^2 + C.im^2) >= T P[n] D[n])
 
-The power floor keeps a silent subchannel (C = P = 0) from passing, since
-0 >= 0 holds for every T. The run length counts consecutive passing samples
-and saturates at 255; a failing sample clears it. A detection is reported
-for the sample at which the run reaches ``PD_DWELL`` (0 acts as 1), with the
-subchannel, the 16-bit sample index and C. Nothing is reported while
-``CTRL`` bit 0 is 0, but the sums keep running.
+The correlation is normalized by the power of both windows that it joins.
+Normalizing by P alone would pass at the end of a strong burst, when the
+newest window holds only noise but C still holds the strong delayed samples.
+By the Cauchy-Schwarz inequality the ratio is at most 1. The power floor
+keeps a silent subchannel (C = P = D = 0) from passing, since 0 >= 0 holds
+for every T.
+
+The run length counts consecutive passing samples and saturates at 255; a
+failing sample clears it. A detection is reported once, for the sample whose
+pass takes the run from ``PD_DWELL`` - 1 to ``PD_DWELL`` (0 acts as 1), with the
+subchannel, the 16-bit sample index and C. The sample index counts from 0
+after the last clear of the context and wraps at 65,536. While ``CTRL`` bit 0
+is 0 the sums and the run keep going but no detection is reported, and a
+detection that fell in that time is not reported later.
 
 Energy detect
 ~~~~~~~~~~~~~
@@ -82,6 +95,10 @@ sample of a block, the subchannel's energy-detect bit becomes
 ``E >= ED_THRESHOLD`` and E restarts from zero. Blocks are counted from the
 context's first sample. A block sum needs no subtraction, so no history term
 is involved.
+
+A subchannel whose beats stop would keep its last energy-detect bit. The
+partition therefore clears the bit of a subchannel that has taken no sample
+for a whole activity period of 8,192 core cycles (7.3 us in F, 14.6 us in E).
 
 History schedule
 ~~~~~~~~~~~~~~~~
@@ -347,6 +364,13 @@ beats and the read side delivers none. Both pointers leave reset at zero, the
 next beat starts a new sequence, and the partition's contexts (fill counts
 included) are cleared and ``det_clear`` pulses. Resetting one side alone would
 jump a Gray pointer by several bits and replay stale entries.
+
+A reset pulse can end while one FIFO clock is stopped (a front end that starts
+its clock late, for example). The stopped side's synchronizer has caught the
+reset asynchronously, so that side resets when its clock starts. To keep the
+other side from reading the stale pointer meanwhile, each side leaves reset
+only after it has seen the other side in reset through a ``cca_sync``, and the
+write side takes beats only once it sees the read side out of reset.
 
 ``rst_n`` and ``cfg_rst_n`` are released at least 200 ns after ``por_n``, so
 that core_clk runs through their synchronizers.
