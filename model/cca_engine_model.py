@@ -20,7 +20,7 @@ RATE_NDBPS = {0b1011: 24, 0b1111: 36, 0b1010: 48, 0b1110: 72,
 # CORDIC
 CORDIC_STEPS = 12
 CORDIC_ATAN = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(CORDIC_STEPS)]
-CORDIC_BITS = 18
+CORDIC_BITS = 16
 
 # stream scaling
 GAIN_REFERENCE = 21
@@ -65,7 +65,7 @@ def cordic_vector(x, y):
             x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ATAN[i]
         else:
             x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ATAN[i]
-        x, y = wrap(x, CORDIC_BITS), wrap(y, CORDIC_BITS)
+        assert wrap(x, CORDIC_BITS) == x and wrap(y, CORDIC_BITS) == y, 'CORDIC overflow'
     return z & 0xFFFF, x
 
 
@@ -79,7 +79,7 @@ def cordic_rotate(x, y, z):
             x, y, z = x - (y >> i), y + (x >> i), z - CORDIC_ATAN[i]
         else:
             x, y, z = x + (y >> i), y - (x >> i), z + CORDIC_ATAN[i]
-        x, y = wrap(x, CORDIC_BITS), wrap(y, CORDIC_BITS)
+        assert wrap(x, CORDIC_BITS) == x and wrap(y, CORDIC_BITS) == y, 'CORDIC overflow'
     return x, y
 
 
@@ -234,7 +234,6 @@ class Result:
     angle: int = 0
     pilot_angle: int = 0
     gain: int = 0
-    overrun: bool = False
 
 
 def viterbi(soft):
