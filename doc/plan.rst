@@ -137,7 +137,12 @@ form one job. The job keeps a 16-bit bitmap; its primary subchannel is the
 first one detected. When the window closes, the job goes to the free engine
 with the lowest index. With no free engine it is reported at once as kind 2.
 A detection on a subchannel that a running job of the same radio holds
-restarts that subchannel's PD hold and starts no job.
+restarts that subchannel's PD hold and starts no job. At threshold the copies
+of a wide PPDU are detected over more than 0.8 us in most PPDUs, so a
+detection of a radio whose engine job began less than 4 us earlier (counted
+from the job's first detection) also joins that job's bitmap instead of
+starting a job of its own. Two PPDUs of one radio that start within 4 us
+of each other are therefore confirmed as one.
 
 Each engine job ends in exactly one event. A job is aborted (kind 3) when its
 radio's partition pulses ``det_clear``, when its primary subchannel is
@@ -317,9 +322,18 @@ The fall is seen through a synchronizer in the new clock's domain, whose
 enable then rises. No phase of core_clk is shorter than 446 ps, the high
 phase of clk_fast. The write response returns after the register reads the
 new source, within 100 ns of the write. The stream FIFOs hold 16 beats (50 ns
-at the full rate), so no sample is lost or repeated over a switch. A switch to
-E with more than 8 subchannels enabled on a radio overflows that radio's FIFO
-and is counted there.
+at the full rate), so no sample is lost or repeated over a switch. In E the
+partition takes a beat every 2 core cycles (280 Mbeat/s), so a radio with
+more than 14 subchannels enabled overflows its FIFO, and the overflow is
+counted there.
+
+The activity detector lags by up to one window, so the target clock can stop
+after it was last seen running. The old clock's side therefore waits at most
+32 of its own cycles for the new side's enable. If it does not come, the new
+side's enable logic is held in asynchronous reset (it cannot open its gate
+when its clock returns), the old clock's gate opens again, and the write
+answers SLVERR with status bit 4 set. The reset is released through the new
+clock's own synchronizer once a later switch is accepted.
 
 cfg_clk is core_clk divided by 2: a divider flop on core_clk and a clock
 buffer after it. Every cfg_clk edge is a core_clk edge.

@@ -4,7 +4,7 @@
 // partition boundary wire, so each partition input comes from a top register
 // and each partition output goes into one.
 module cca_top #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 1
 ) (
   input  logic        clk_fast,
   input  logic        clk_eco,
