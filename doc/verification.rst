@@ -32,18 +32,18 @@ frequency offset is given in ppm of 5.5 GHz (40 ppm is 220 kHz) and rotates
 the 40 Msps samples. Samples are rounded to the nearest integer and clipped
 to -2,048 to 2,047.
 
-A preamble at threshold is sent at 512 LSB with noise at 256.6 LSB (181 LSB
-per component), which is an SNR of 6 dB. Wide PPDUs (80, 160 and 320 MHz) are
-sent at 8 dB, because at 6 dB the 16 copies of a 320 MHz PPDU are detected
-over more than the 0.8 us grouping window in two cases of three, which
-splits the job (see `Reading of the specification`_).
+Every preamble in the cases is sent at threshold, 512 LSB with noise at
+256.6 LSB (181 LSB per component), which is an SNR of 6 dB. The strong
+PPDUs of ``power_start`` (20 dB over the noise) and the bursts of ``energy``
+(up to 20 dB) end abruptly.
 
 Detection margins
 ~~~~~~~~~~~~~~~~~
 
-With the default registers (``PD_THRESHOLD`` 128, so ``|C|/P`` >= 0.707,
-``PD_DWELL`` 16, ``PD_MIN_POWER`` 256), 200 preambles per point at 512 LSB
-give the following, counting a detection within the L-STF:
+With the default registers (``PD_THRESHOLD`` 128, so that
+``|C|/sqrt(P D)`` >= 0.707, ``PD_DWELL`` 16, ``PD_MIN_POWER`` 256), 200
+preambles per point at 512 LSB give the following, counting a detection
+within the L-STF:
 
 .. list-table::
    :header-rows: 1
@@ -59,46 +59,58 @@ give the following, counting a detection within the L-STF:
      - 8
      - 10
    * - detected
-     - 7%
-     - 36%
-     - 69%
-     - 92%
+     - 0.5%
+     - 5%
+     - 39%
+     - 85%
      - 100%
      - 100%
      - 100%
      - 100%
      - 100%
-   * - mean median ``|C|/P`` in the L-STF
+   * - mean median ``|C|/sqrt(P D)`` in the L-STF
      - 0.52
-     - 0.57
-     - 0.62
+     - 0.58
+     - 0.63
      - 0.68
-     - 0.72
+     - 0.73
      - 0.77
-     - 0.80
+     - 0.81
      - 0.87
      - 0.91
    * - mean first detection (us into the L-STF)
-     - 5.6
-     - 5.2
-     - 4.3
-     - 3.6
      - 2.7
-     - 2.2
+     - 4.3
+     - 5.0
+     - 3.8
+     - 2.6
      - 2.0
      - 1.8
-     - 1.8
+     - 1.7
+     - 1.7
 
-So 6 dB sits 2 dB above the point where detection stops being certain. In the
+So 6 dB sits 2 dB above the point where detection stops being certain, and
+at 6 dB the latest first detection is 2.4 us into the L-STF. In the
 generated cases the highest ``PD_THRESHOLD`` that still detects each
-preamble at threshold lies between 172 and 240 (1.3 to 2.7 dB over 128 in
-``|C|^2/P^2``). Each case's ``README`` lists these figures, the largest
-block energy against ``ED_THRESHOLD`` and the largest window power of the
-radios that carry no PPDU. On 60 preambles per point the engine model
-(``decode``) confirms 59, 58 and 60 at 6 dB for 0, +40 and -40 ppm, and
-every one at 8 and 10 dB. At 4 dB it fails 5 to 6 and accepts a wrong
-L-SIG in 1 or 2, nearly all after a detection later than 3 us into the
-L-STF.
+preamble at threshold lies between 170 and 200, which is 1.2 to 1.9 dB over
+128 in ``|C|^2/(P D)``. Noise alone at 181 LSB per component (40 ms of one
+subchannel) never passes a single sample, and its largest ``|C|^2/(P D)``
+is 0.34 against 0.5. Each case's ``README`` lists the threshold figures,
+the largest block energy against ``ED_THRESHOLD`` and the largest window
+power of the radios that carry no PPDU.
+
+On 60 preambles per point the engine model (``decode``) confirms 57, 59 and
+60 at 6 dB for 0, +40 and -40 ppm, and every one at 8 and 10 dB. At 6 dB
+one of the 180 is accepted with a wrong L-SIG. At 4 dB it fails 3 to 10
+and accepts a wrong L-SIG in up to 3, all after a detection at least 2.3 us
+into the L-STF.
+
+Because the compare normalizes by the power of both windows, the end of a
+strong burst does not pass. Over 100 bursts per point that end abruptly at
+8, 10, 15, 20 and 25 dB over the noise, no detection follows the end. The
+``energy`` case holds 16 such ends and ``power_start`` two. A compare
+against ``T P^2`` alone would detect after four of the ends in ``energy``
+and after the end on radio 1 of ``power_start``.
 
 Streams
 -------
@@ -154,16 +166,17 @@ generates itself.
    * - ``energy``
      - cases ``energy`` then ``silence``
      - ED changes and ``ED_COUNT``; no detection and no busy in silence
-     - energy-detect fallback, the power floor (second review, case 3)
+     - energy-detect fallback, the power floor (R13), no detection after
+       abrupt ends of strong bursts, the activity clear (R21)
    * - ``power_start``
      - case ``power_start``: ``rst_n`` during strong signals, then a
        preamble at threshold
      - detections after the reset, busy of the weak preamble
-     - R3, separate subtraction starts (second review, case 1)
+     - R3, separate subtraction starts (R11), abrupt ends
    * - ``cfo``
      - cases ``cfo_p40`` and ``cfo_m40``
      - detections, confirmed L-SIG
-     - offset removal (second review, case 2)
+     - offset removal (R12)
    * - ``r1``
      - case ``r1``: a 320 MHz PPDU on radio 0, a 20 MHz preamble on radio 1
        3 us later
@@ -183,7 +196,7 @@ generates itself.
    * - ``clock_detect``
      - PLL offsets of +-5 ppm and swept phase
      - both clocks reported running, every switch accepted
-     - second review, case 6
+     - R16
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length
      - reset values, counters, first access after each reset
@@ -196,7 +209,7 @@ generates itself.
    * - ``engine_release``
      - generated tone, channel change and stream reset during a job
      - kind 3 event, engine free again
-     - second review, case 4
+     - R14
 
 Test cases
 ----------
@@ -247,7 +260,7 @@ the case sends, its seed and its margins.
 
 A radio with no traffic has a ``radioN.hex`` of one zero line and 0 lines in
 ``meta.hex``. An empty expected file holds one zero line. The whole of
-``tests/cases/`` is about 2.9 MB.
+``tests/cases/`` is about 3.1 MB.
 
 Time base
 ~~~~~~~~~
@@ -258,12 +271,15 @@ after the last ``config.hex`` write has its response. Line i of
 in the expected files count from that start, line i being at i x 3.125 ns.
 After its last line a stream drives ``rx_validN`` low.
 
-Detections are compared exactly and in order within each radio (the order
+Detections are listed exactly and in order within each radio (the order
 between radios is free, because their clocks are asynchronous). The sample
 index counts from 0 at the first sample a context takes after a reset, and C
-is the pair of 22-bit two's complement sums at the detecting sample.
-``ed.hex`` entries are compared the same way, on ``det_ed`` of the partition.
-A reset clears the bits without an entry.
+is the pair of 22-bit two's complement sums at the detecting sample. ``ed.hex``
+lists the changes of ``det_ed`` of the partition the same way. A reset, a
+cleared ``SUB_MASK`` bit and the activity rule clear bits without an entry,
+and the busy windows cover them. ``cca_tb`` checks the number of detections
+of each radio against ``DETECTIONS``; the subchannel, index, C and the
+energy-detect changes are compared on the partition's ``det_*`` ports.
 
 Events are compared in order within each radio, ignoring bits [47:38]. The
 event must be at ``mac_eventN`` by ``due_us``. ``events_eK.hex`` and
@@ -299,6 +315,9 @@ The tolerances follow from the specification:
    * - energy detect
      - 0.05 us before the block's last beat
      - 0.3 us after it
+   * - energy detect cleared by the activity rule
+     - 16,384 core cycles and 0.3 us after the subchannel's last beat
+     - 8,192 core cycles after it, less 0.05 us
    * - ``rst_n``
      - 0.2 us after the assertion
      - no busy is required from before a reset
@@ -369,36 +388,39 @@ Cases
      - Content
      - Detections (radio 0 to 3)
    * - ``workload``
-     - F, 30 us, 640 Msps on all radios: a 320 MHz PPDU (8 dB) on radio 0
-       at 1 us, 20 MHz preambles (6 dB) on radio 1 subchannel 5 at 3 us and
-       radio 3 subchannel 14 at 7 us, an 80 MHz PPDU (8 dB) on radio 2 at
-       5 us
-     - 18, 2, 4, 2
+     - F, 30 us, 640 Msps on all radios: a 320 MHz PPDU on radio 0 at 1 us,
+       20 MHz preambles on radio 1 subchannel 5 at 3 us and radio 3
+       subchannel 14 at 7 us, an 80 MHz PPDU on radio 2 at 5 us
+     - 16, 1, 4, 2
    * - ``mode_e``
-     - E, 25 us, 160 MHz channels: a 160 MHz PPDU (8 dB) on radio 0, a
-       20 MHz preamble (6 dB) on radio 1, noise on radio 2
-     - 8, 2, 0, none
+     - E, 25 us, 160 MHz channels: a 160 MHz PPDU on radio 0, a 20 MHz
+       preamble on radio 1, noise on radio 2
+     - 11, 1, 0, none
    * - ``energy``
-     - F, 20 us, radio 0: OFDM data without preamble from 4 to 16 us at
+     - F, radio 0 for 20 us: OFDM data without preamble from 4 to 16 us at
        1,800 LSB on subchannel 2 (+1.3 dB over ``ED_THRESHOLD``) and
-       1,000 LSB on subchannel 9 (-2.8 dB)
-     - 0; one ED rise and fall
+       1,000 LSB on subchannel 9 (-2.8 dB). Radio 1 for 24 us: data at
+       1,800 LSB on subchannel 12 from 2 us, whose beats stop at 8 us with
+       its energy-detect bit set. Radio 2 for 16 us: a burst of 8 us at 15,
+       17.5 or 20 dB over the noise on every subchannel, ending abruptly
+       between 9 and 12.75 us
+     - 0, 0, 0, none; ED rises and falls 1, 1 (by the activity rule) and 11
    * - ``silence``
      - F, 10 us: all zero, uniform -8 to 7, a noise-free L-STF at 40 LSB
        (window power at most 204), noise alone
      - 0, 0, 0, 0
    * - ``power_start``
-     - F, 37 us: strong PPDUs (20 dB) on radios 0 and 1, ``rst_n`` at 8 us
-       in their L-LTF and L-STF, a slow fade, a preamble at threshold on
-       radio 0 at 16 us
-     - 1 before and 3 after the reset, 1
+     - F, 37 us: strong PPDUs (20 dB) on radios 0 and 1, ``rst_n`` at 11 us
+       in the L-LTF of radio 0 and the L-STF of radio 1, abrupt ends at 13
+       and 34.6 us, a preamble at threshold on radio 0 at 16 us
+     - 1 before and 1 after the reset, 1
    * - ``cfo_p40``, ``cfo_m40``
      - F, 24 us, radio 0: a preamble at threshold at +40 and -40 ppm
-     - 3 each
+     - 1 each
    * - ``sequence``
      - F, 23 and 15 us: lost, repeated and gap beats, a skip of 2,047
        (``LOST`` + 4,094) and of 2,048 (a repeat)
-     - 1, 0, 0; ``LOST`` 212, 4,094, 0, ``REPEAT`` 4, 16, 1
+     - 2, 0, 0; ``LOST`` 212, 4,094, 0, ``REPEAT`` 4, 16, 1
    * - ``overflow``
      - E, 10 us: 16 subchannels on radio 0 overflow, radio 1 at 160 MHz with
        3 lost and 2 repeated beats
@@ -406,7 +428,13 @@ Cases
    * - ``r1``
      - F, 25 us: a 320 MHz PPDU (LENGTH 250, TXTIME 360 us) on radio 0 at
        1 us, a 20 MHz preamble on radio 1 at 4 us
-     - 19, 3
+     - 20, 1
+
+A subchannel can detect one preamble more than once when a failing sample
+breaks the run inside the L-STF, as on radio 3 of ``workload``, three
+subchannels of ``mode_e``, two of ``r1`` and the preamble of ``sequence``.
+A repeat within a running job restarts the PD hold and starts no job. After
+a kind 2 job it starts a new one (radio 3 of ``workload``).
 
 Reading of the specification
 ----------------------------
@@ -418,10 +446,6 @@ Where the specification leaves a choice, the model reads it as below.
 
    * - Point
      - Reading
-   * - sample index of a detection
-     - the 0-based number of the sample in its context since the last
-       clear, modulo 65,536 (the fill count n of the sums saturates, this
-       index does not)
    * - repeated beats
      - processed like any other beat, so their samples enter the sums again
        and count in ``SAMPLES``
@@ -430,6 +454,11 @@ Where the specification leaves a choice, the model reads it as below.
        partition changes at most one bit a cycle)
    * - 160 MHz channel
      - subchannels 0 to 7
+   * - activity rule
+     - the phase of the 8,192-cycle activity period is free, so an
+       energy-detect bit falls between 8,192 and 16,384 core cycles after
+       its subchannel's last sample. No case resumes a subchannel's beats
+       within that time while its bit is set.
    * - a detection after a kind 2 job
      - a kind 2 job ends when it is reported, so a later detection on one of
        its subchannels, outside the grouping window, starts a new job (and at
@@ -448,30 +477,12 @@ Where the specification leaves a choice, the model reads it as below.
 Behaviour that the cases avoid
 ------------------------------
 
-Two effects of the specification as written are kept out of the cases,
-because their outcome at the top (a job without a preamble) is not
-specified. Both were measured with the model on 100 trials per point.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Effect
-     - Figures
-   * - A signal that ends abruptly passes the threshold, because P covers
-       only the newest 32 samples while C still holds the strong delayed
-       ones
-     - a spurious detection after the end in 1% of bursts at 8 dB over the
-       noise, 5% at 10 dB, 27% at 15 dB, 48% at 20 dB and 61% at 25 dB.
-       Comparing ``256 |C|^2`` with ``T P[n] P[n-32]`` instead gives none at
-       20 and 25 dB and the same detection down to 4 dB.
-   * - The 16 copies of a 320 MHz PPDU at threshold are detected over more
-       than the grouping window
-     - spread of the first detections over 0.7 us in 98% of PPDUs at 5 dB,
-       65% at 6 dB, 20% at 7 dB, 5% at 8 dB and none at 10 dB, which splits
-       the PPDU into two jobs
-
-The strong signals of ``power_start`` therefore fade over 4 us, and the wide
-PPDUs are sent at 8 dB with seeds whose detections group cleanly.
+The 16 copies of a 320 MHz PPDU at threshold can be detected over more than
+the grouping window, which splits the PPDU into two jobs at a cycle that the
+specification leaves open. Over 100 PPDUs per point the first detections
+spread over more than 0.7 us in 79% of PPDUs at 5 dB, in 9% at 6 dB and in
+none at 7, 8 and 10 dB. The generator refuses such seeds by the timing rule
+above, and the wide PPDUs of the cases group cleanly.
 
 Model
 -----
@@ -483,15 +494,16 @@ Model
      - Main entries
    * - ``model/ppdu.py``
      - ``Transmission(subs, start, level, rate_mbps, length, symbols, ppm,
-       preamble, seed, fade)``, ``subchannel_samples(length, noise_rms,
+       preamble, seed, cut)``, ``subchannel_samples(length, noise_rms,
        transmissions, sub, rng)``, ``legacy_ppdu_20``, ``upsample``,
        ``frequency_offset``, ``quantize``, ``lsig_bits``, ``txtime_us``
    * - ``model/streams.py``
-     - ``build_stream(samples, subs, pacing, faults, seed)`` gives the lines
+     - ``build_stream(samples, subs, pacing, faults, seed, stops)`` gives the lines
        (``hex_lines``) and the beats that reach the FIFO's read side
        (``delivered``)
    * - ``model/cca_radio_model.py``
-     - ``RadioModel(Config, radio).run(beats)``: detections, ED changes,
+     - ``RadioModel(Config, radio, core_ns).run(beats)`` and
+       ``end_of_stream()``: detections, ED changes,
        ``samples``, ``lost``, ``repeat``, ``detection_count``,
        ``ed_count``; ``reset``, ``set_sub_mask``; ``detections_vector`` is
        an independent vectorized form that ``gen_cases`` checks the loop

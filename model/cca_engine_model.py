@@ -276,7 +276,8 @@ def check(bits):
     tail_ok = (bits >> 18) == 0
     # an illegal RATE divides as 54 Mb/s; the duration then goes with res_ok low
     ndbps = RATE_NDBPS.get(rate, 216)
-    ok = int(parity_ok and tail_ok and rate in RATE_NDBPS)
+    reserved_ok = (bits >> 4) & 1 == 0
+    ok = int(parity_ok and tail_ok and reserved_ok and length != 0 and rate in RATE_NDBPS)
     duration = 20 + 4 * (-(-(22 + 8 * length) // ndbps))
     return ok, rate, length, duration
 
@@ -294,6 +295,10 @@ def stream_sample(history, index, phase, gain):
 def decode(history, job_count, corr_re, corr_im, trace=None):
     """Run one job. history(n) gives the 8-bit (I, Q) of sample n (any integer n)."""
     res = Result()
+
+    # A C whose components are all 0 or -1 has no angle, so the job ends at once.
+    if magnitude_bits(corr_re, corr_im) == 0:
+        return res
 
     # frequency offset and gain from C
     angle, _ = cordic_vector(*normalize(corr_re, corr_im))

@@ -13,6 +13,7 @@ RUN_MAX = 255
 CORR_BITS = 22
 POWER_BITS = 21
 SEQ_MODULO = 4096
+ACTIVITY_PERIOD = 8192
 
 
 @dataclass
@@ -46,6 +47,7 @@ class EnergyChange:
     index: int
     line: int
     sample: int = 0
+    idle_ns: float = None
 
 
 def requantize(x):
@@ -60,10 +62,12 @@ class Context:
         self.corr_re = 0
         self.corr_im = 0
         self.power = 0
+        self.delayed = 0
         self.run = 0
         self.energy = 0
         self.ed = 0
         self.samples = []
+        self.last_ns = None
 
     def step(self, i, q, config):
         n = self.fill
@@ -80,14 +84,19 @@ class Context:
         if n >= WINDOW:
             old_i, old_q = self.history[-WINDOW]
             self.power -= old_i * old_i + old_q * old_q
+            self.delayed += old_i * old_i + old_q * old_q
+        if n >= WINDOW + LAG:
+            older_i, older_q = self.history[-WINDOW - LAG]
+            self.delayed -= older_i * older_i + older_q * older_q
         assert abs(self.corr_re) < 1 << (CORR_BITS - 1) and abs(self.corr_im) < 1 << (CORR_BITS - 1)
-        assert 0 <= self.power < 1 << POWER_BITS
+        assert 0 <= self.power < 1 << POWER_BITS and 0 <= self.delayed < 1 << POWER_BITS
 
         passed = (n >= 2 * LAG - 1 and self.power >= config.pd_min_power
                   and 256 * (self.corr_re ** 2 + self.corr_im ** 2)
-                  >= config.pd_threshold * self.power ** 2)
+                  >= config.pd_threshold * self.power * self.delayed)
+        # reported once, on the step from dwell - 1 to dwell, so a saturated run stays quiet
+        detected = passed and self.run == max(config.pd_dwell, 1) - 1
         self.run = min(self.run + 1, RUN_MAX) if passed else 0
-        detected = passed and self.run == max(config.pd_dwell, 1)
 
         self.energy += i * i + q * q
         energy_change = None
@@ -109,11 +118,14 @@ class Context:
 class RadioModel:
     """Sequence check, subchannel mask, contexts and counters of one radio."""
 
-    def __init__(self, config=None, radio=0):
+    def __init__(self, config=None, radio=0, core_ns=0.893, line_ns=3.125):
         self.config = config or Config()
         self.radio = radio
+        self.core_ns = core_ns
+        self.line_ns = line_ns
         self.detections = []
         self.energy_changes = []
+        self.warnings = []
         self.clear_counters()
         self.reset()
 
@@ -134,7 +146,23 @@ class RadioModel:
                 self.contexts[sub] = Context()
         self.config.sub_mask = mask
 
+    def idle_clear(self, now_ns):
+        """Energy-detect bits of subchannels that took no sample for an activity
+        period. The period's phase is free, so the bit falls between one and
+        two periods after the last sample; a case must not depend on which."""
+        period_ns = ACTIVITY_PERIOD * self.core_ns
+        for sub, context in enumerate(self.contexts):
+            if context.ed and context.last_ns is not None and now_ns - context.last_ns >= 2 * period_ns + 100:
+                context.ed = 0
+                self.energy_changes.append(EnergyChange(sub, 0, context.index, -1, idle_ns=context.last_ns))
+
+    def end_of_stream(self):
+        self.idle_clear(float("inf"))
+        return self
+
     def beat(self, beat):
+        now_ns = beat.line * self.line_ns
+        self.idle_clear(now_ns)
         if self.expected is not None:
             d = (beat.seq - self.expected) % SEQ_MODULO
             if 0 < d < SEQ_MODULO // 2:
@@ -146,6 +174,11 @@ class RadioModel:
             return
         self.samples += 2
         context = self.contexts[beat.tag]
+        if context.ed and now_ns - context.last_ns >= ACTIVITY_PERIOD * self.core_ns - 100:
+            warning = "radio %d: subchannel %d resumes with energy detect set" % (self.radio, beat.tag)
+            if warning not in self.warnings:
+                self.warnings.append(warning)
+        context.last_ns = now_ns
         for offset, (i12, q12) in enumerate(beat.samples):
             i, q = requantize(i12), requantize(q12)
             detected, index, change = context.step(i, q, self.config)
@@ -167,8 +200,8 @@ class RadioModel:
 
 
 def context_sums(i12, q12):
-    """Vectorized C, P and fill-count pass inputs of one context from reset;
-    the loop model above is the reference and this one is checked against it."""
+    """Vectorized C, P and D of one context from reset; the loop model above
+    is the reference and this one is checked against it."""
     i = np.clip((np.asarray(i12, dtype=np.int64) + 8) >> 4, -128, 127)
     q = np.clip((np.asarray(q12, dtype=np.int64) + 8) >> 4, -128, 127)
     length = len(i)
@@ -183,20 +216,24 @@ def context_sums(i12, q12):
         total[span:] -= total[:-span]
         return total
 
-    return window_sum(a_re, WINDOW), window_sum(a_im, WINDOW), window_sum(p, WINDOW)
+    power = window_sum(p, WINDOW)
+    delayed = np.zeros(length, dtype=np.int64)
+    delayed[LAG:] = power[:-LAG]
+    return window_sum(a_re, WINDOW), window_sum(a_im, WINDOW), power, delayed
 
 
 def detections_vector(i12, q12, config):
-    corr_re, corr_im, power = context_sums(i12, q12)
+    corr_re, corr_im, power, delayed = context_sums(i12, q12)
     n = np.arange(len(power))
     magnitude = corr_re.astype(object) ** 2 + corr_im.astype(object) ** 2
+    bound = power.astype(object) * delayed.astype(object)
     passed = ((n >= 2 * LAG - 1) & (power >= config.pd_min_power)
-              & (256 * magnitude >= config.pd_threshold * power.astype(object) ** 2).astype(bool))
+              & (256 * magnitude >= config.pd_threshold * bound).astype(bool))
     dwell = max(config.pd_dwell, 1)
     found = []
     run = 0
     for index, ok in enumerate(passed):
-        run = min(run + 1, RUN_MAX) if ok else 0
-        if ok and run == dwell:
+        if ok and run == dwell - 1:
             found.append(index)
+        run = min(run + 1, RUN_MAX) if ok else 0
     return found, corr_re, corr_im, power

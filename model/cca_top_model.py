@@ -192,8 +192,9 @@ def busy_windows(detections, energy_intervals, result, config):
                 end = cleared
         add(detection.radio, detection.sub, start, end, 2.2 * US, 0.0, -1.2 * US, 2.2 * US)
 
-    for radio, sub, start, end in energy_intervals:
-        add(radio, sub, start, end, 0.3 * US, -0.05 * US, -0.05 * US, 0.3 * US)
+    # An interval ended by the activity rule may end up to one period late.
+    for radio, sub, start, end, spread in energy_intervals:
+        add(radio, sub, start, end, 0.3 * US, -0.05 * US, -0.05 * US, spread + 0.3 * US)
 
     windows = []
     for (radio, sub), parts in sorted(segments.items()):

@@ -223,9 +223,9 @@ class Transmission:
     """One PPDU as it appears on the subchannels it covers."""
 
     def __init__(self, subs, start, level, rate_mbps=6, length=100, symbols=None,
-                 ppm=0.0, preamble=True, seed=1, fade=None):
+                 ppm=0.0, preamble=True, seed=1, cut=None):
         self.subs = list(subs)
-        self.fade = fade
+        self.cut = cut
         self.start = start
         self.level = level
         self.rate_mbps = rate_mbps
@@ -251,14 +251,16 @@ class Transmission:
         return txtime_us(self.rate_mbps, self.length)
 
     def envelope(self):
-        # fade = (first sample, length, depth in dB): a slow ramp to silence
+        # cut: first sample after an abrupt end, counted from the start
         gain = np.ones(len(self.samples))
-        if self.fade is not None:
-            first, length, depth = self.fade
-            ramp = 10 ** (-depth / 20 * np.arange(length) / length)
-            gain[first:first + length] = ramp[:max(0, len(self.samples) - first)]
-            gain[first + length:] = 0.0
+        if self.cut is not None:
+            gain[self.cut:] = 0.0
         return gain
+
+    @property
+    def last(self):
+        # index just past the last sample sent
+        return self.start + (len(self.samples) if self.cut is None else min(self.cut, len(self.samples)))
 
     def waveform(self, sub):
         shaped = self.samples * self.envelope() * self.level * self.rotation[sub]

@@ -59,10 +59,13 @@ def nominal_beats(samples, subs):
             yield sub, k, pair
 
 
-def build_stream(samples, subs, pacing="full", faults=None, seed=0, first_seq=0):
+def build_stream(samples, subs, pacing="full", faults=None, seed=0, first_seq=0, stops=None):
     """Faults map a nominal beat number to ("lost", count), ("repeat",) or
-    ("gap", cycles); a gap is put before the beat, a repeat after it."""
+    ("gap", cycles); a gap is put before the beat, a repeat after it. Stops
+    map a subchannel to the sample from which its beats are no longer sent
+    (the slot stays idle and takes no sequence number)."""
     faults = faults or {}
+    stops = stops or {}
     rng = np.random.default_rng(seed)
     stream = Stream()
     seq = first_seq
@@ -79,6 +82,9 @@ def build_stream(samples, subs, pacing="full", faults=None, seed=0, first_seq=0)
             stream.lines.append(None)
 
     for number, (sub, k, pair) in enumerate(nominal_beats(samples, subs)):
+        if sub in stops and 2 * k >= stops[sub]:
+            stream.lines.extend([None] * (2 if pacing == "half" else 1))
+            continue
         fault = faults.get(number)
         if fault and fault[0] == "gap":
             stream.marks.setdefault("gap", []).append((number, len(stream.lines)))
