@@ -2,8 +2,8 @@
 // A beat of an enabled subchannel is requantized and issues its history requests at
 // once: the first beat of a word reads the words 8 and 16 back, the second writes the
 // assembled word. The samples then wait in a fixed delay line until the read data is
-// in, go one per cycle through the products and the fill-count gating, and update
-// the context sums in a read-modify-write with a one-sample bypass.
+// in, and go one per cycle through the products and the fill-count gating. The
+// changes of C and of the two power sums leave here, and C is accumulated here too.
 module cca_autocorr
   import cca_pkg::*;
 (
@@ -14,7 +14,6 @@ module cca_autocorr
   // beats from the FIFO
   input  logic                      beat_valid,
   input  logic                      beat_enabled,
-  input  logic [3:0]                head_tag,
   input  logic [63:0]               beat_data,
   output logic                      beat_taken,
 
@@ -26,16 +25,17 @@ module cca_autocorr
   input  logic [63:0]               hist_rdata,
 
   // sample stream to the power and energy sums
-  output logic [3:0]                next_sub,
+  output logic [3:0]                ahead_sub,
+  output logic                      ahead_fresh,
+  output logic                      ahead_block_start,
   output logic                      delta_valid,
-  output logic                      next_fresh,
-  output logic                      next_block_start,
   output logic [3:0]                delta_sub,
   output logic [COUNT_BITS-1:0]     delta_index,
-  output logic signed [17:0]        delta_power_change,
-  output logic [15:0]               delta_power,
+  output logic [1:0][ED_BITS-1:0]   delta_power_change,
+  output logic [1:0][ED_BITS-1:0]   delta_delayed_change,
+  output logic [1:0][ED_BITS-1:0]   delta_power,
 
-  // correlation, one stage after the deltas
+  // correlation, three stages after the deltas
   output logic                      sum_valid,
   output logic [3:0]                sum_sub,
   output logic [FILL_BITS-1:0]      sum_fill,
@@ -50,14 +50,6 @@ module cca_autocorr
   // beats from the request register to the read data of the second word, plus one
   localparam int DELAY = HIST_LATENCY + 2;
 
-  // beat fields
-  logic [3:0]              tag;
-  logic                    take;
-
-  assign tag = beat_data[BEAT_TAG_LSB +: 4];
-  assign take = beat_valid & beat_enabled;
-  assign beat_taken = take;
-
   // requantization
   function automatic logic [HIST_BITS-1:0] requantize(input logic [SAMPLE_BITS-1:0] x);
     logic [SAMPLE_BITS:0] rounded;
@@ -68,11 +60,34 @@ module cca_autocorr
     return rounded[SAMPLE_BITS-1:4];
   endfunction
 
+  // input stage
+  logic [3:0]             beat_tag;
+  logic                   take;
+  logic [NUM_SUB-1:0]     take_select;
+  logic [3:0]             tag;
   logic [SAMPLE_PAIR-1:0] early_sample;
   logic [SAMPLE_PAIR-1:0] late_sample;
 
-  assign early_sample = {requantize(beat_data[23:12]), requantize(beat_data[11:0])};
-  assign late_sample = {requantize(beat_data[47:36]), requantize(beat_data[35:24])};
+  assign beat_tag = beat_data[BEAT_TAG_LSB +: 4];
+  assign beat_taken = take;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take <= 1'b0;
+      take_select <= '0;
+    end else begin
+      take <= beat_valid & beat_enabled;
+      for (int s = 0; s < NUM_SUB; s++) begin
+        take_select[s] <= beat_valid & beat_enabled & (beat_tag == 4'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag <= beat_tag;
+    early_sample <= {requantize(beat_data[23:12]), requantize(beat_data[11:0])};
+    late_sample <= {requantize(beat_data[47:36]), requantize(beat_data[35:24])};
+  end
 
   // beat counters of the contexts
   logic [BEAT_BITS-1:0] beat_count [NUM_SUB];
@@ -82,12 +97,12 @@ module cca_autocorr
   logic                 first_half;
   logic [WORD_BITS-1:0] word;
 
-  // The counters of the FIFO head are looked up as it is popped. The beat ahead of
-  // it, if enabled, has updated its counter by then, because enabled beats are
-  // popped at most every other cycle.
+  // The counters of a beat are looked up while it waits in the input stage. The
+  // enabled beat ahead of it has updated its counter by then, because enabled beats
+  // are popped at most every other cycle.
   always_ff @(posedge clk) begin
-    count <= beat_count[head_tag];
-    count_mature <= mature[head_tag];
+    count <= beat_count[beat_tag];
+    count_mature <= mature[beat_tag];
   end
 
   assign first_half = ~count[0];
@@ -99,7 +114,7 @@ module cca_autocorr
       if (!reset_n || !sub_mask[s]) begin
         beat_count[s] <= '0;
         mature[s] <= 1'b0;
-      end else if (take && tag == 4'(s)) begin
+      end else if (take_select[s]) begin
         beat_count[s] <= count + 1'b1;
         mature[s] <= count_mature | (count[5:0] == 6'd63);
       end
@@ -110,8 +125,10 @@ module cca_autocorr
   logic [SAMPLE_PAIR*2-1:0] assembly [NUM_SUB];
 
   always_ff @(posedge clk) begin
-    if (take && first_half) begin
-      assembly[tag] <= {late_sample, early_sample};
+    for (int s = 0; s < NUM_SUB; s++) begin
+      if (take_select[s] && first_half) begin
+        assembly[s] <= {late_sample, early_sample};
+      end
     end
   end
 
@@ -154,7 +171,7 @@ module cca_autocorr
   logic [SAMPLE_PAIR*2-1:0] assembled;
 
   always_ff @(posedge clk) begin
-    assembled <= assembly[head_tag];
+    assembled <= assembly[beat_tag];
   end
 
   always_ff @(posedge clk) begin
@@ -171,7 +188,7 @@ module cca_autocorr
   end
 
   // delay line
-  localparam int WAIT_BITS = 4 + 1 + 1 + BEAT_BITS + 2 * SAMPLE_PAIR;
+  localparam int WAIT_BITS = 4 + 1 + BEAT_BITS + 2 * SAMPLE_PAIR;
 
   logic [DELAY:0]         waiting_valid;
   logic [WAIT_BITS-1:0]   waiting [DELAY + 1];
@@ -185,7 +202,7 @@ module cca_autocorr
   end
 
   always_ff @(posedge clk) begin
-    waiting[0] <= {tag, first_half, count_mature, count, late_sample, early_sample};
+    waiting[0] <= {tag, count_mature, count, late_sample, early_sample};
     for (int i = 1; i <= DELAY; i++) begin
       waiting[i] <= waiting[i-1];
     end
@@ -210,7 +227,8 @@ module cca_autocorr
   logic [SAMPLE_PAIR*2-1:0] later_pair;
 
   assign arriving_valid = waiting_valid[DELAY-1];
-  assign {arriving_sub, arriving_first, arriving_mature, arriving_count} = waiting[DELAY-1][WAIT_BITS-1:2*SAMPLE_PAIR];
+  assign {arriving_sub, arriving_mature, arriving_count} = waiting[DELAY-1][WAIT_BITS-1:2*SAMPLE_PAIR];
+  assign arriving_first = ~arriving_count[0];
   assign arriving_early = waiting[DELAY-1][SAMPLE_PAIR-1:0];
   assign leaving_valid = waiting_valid[DELAY];
   assign leaving_sub = waiting[DELAY][WAIT_BITS-1 -: 4];
@@ -241,10 +259,24 @@ module cca_autocorr
     end
   end
 
+  // The staging write enables are decoded a stage ahead.
+  logic [NUM_SUB-1:0] staged_write;
+  logic               upcoming_first;
+
+  assign upcoming_first = ~waiting[DELAY-2][2*SAMPLE_PAIR];
+
   always_ff @(posedge clk) begin
-    if (arriving_valid && arriving_first) begin
-      staged_lag[arriving_sub] <= older_word[63:32];
-      staged_double[arriving_sub] <= read_word[63:32];
+    for (int s = 0; s < NUM_SUB; s++) begin
+      staged_write[s] <= waiting_valid[DELAY-2] & upcoming_first & (upcoming_sub == 4'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NUM_SUB; s++) begin
+      if (staged_write[s]) begin
+        staged_lag[s] <= older_word[63:32];
+        staged_double[s] <= read_word[63:32];
+      end
     end
   end
 
@@ -260,8 +292,6 @@ module cca_autocorr
   logic [SAMPLE_PAIR-1:0] op_now;
   logic [SAMPLE_PAIR-1:0] op_lag;
   logic [SAMPLE_PAIR-1:0] op_double;
-  logic                   op_add;
-  logic                   op_subtract;
   logic [FILL_BITS-1:0]   entering_fill;
 
   always_ff @(posedge clk) begin
@@ -276,29 +306,36 @@ module cca_autocorr
                                         : (leaving_mature ? 7'd127 : {leaving_count[5:0], 1'b1});
 
   // Terms of samples that the context has not taken yet are zero, so stale or
-  // unknown history words never reach a sum.
+  // unknown history words never reach a sum. The delayed samples are zeroed here
+  // rather than their products gated, to keep the enables off the multiplier trees.
+  logic                   lag_on;
+  logic                   double_on;
+
+  assign lag_on = entering_fill >= 7'(LAG);
+  assign double_on = entering_fill >= 7'(LAG + WINDOW);
+
   always_ff @(posedge clk) begin
     op_fill <= entering_fill;
-    op_add <= entering_fill >= 7'(LAG);
-    op_subtract <= entering_fill >= 7'(LAG + WINDOW);
     if (arriving_valid) begin
       op_sub <= arriving_sub;
       op_index <= {arriving_count, 1'b0};
       op_now <= arriving_early;
-      op_lag <= pair_lag[15:0];
-      op_double <= pair_double[15:0];
+      op_lag <= pair_lag[15:0] & {SAMPLE_PAIR{lag_on}};
+      op_double <= pair_double[15:0] & {SAMPLE_PAIR{double_on}};
     end else begin
       op_sub <= leaving_sub;
       op_index <= {leaving_count, 1'b1};
       op_now <= leaving_late;
-      op_lag <= later_pair[15:0];
-      op_double <= later_pair[31:16];
+      op_lag <= later_pair[15:0] & {SAMPLE_PAIR{lag_on}};
+      op_double <= later_pair[31:16] & {SAMPLE_PAIR{double_on}};
     end
   end
 
-  // products in carry-save form, subtracted terms with a negated factor
-  localparam int TERM_BITS = 18;
-  localparam int PRODUCTS = 12;
+  // Products in carry-save form. The terms stay in carry-save form into the sums, so
+  // they are formed at the width of the widest sum rather than resolved and
+  // sign-extended.
+  localparam int TERM_BITS = ED_BITS;
+  localparam int PRODUCTS = 14;
 
   logic signed [7:0] now_i;
   logic signed [7:0] now_q;
@@ -316,50 +353,42 @@ module cca_autocorr
 
   logic signed [7:0]     first_factor [PRODUCTS];
   logic signed [7:0]     second_factor [PRODUCTS];
-  logic [PRODUCTS-1:0]   product_on;
   logic [TERM_BITS-1:0]  product_row_sum [PRODUCTS];
   logic [TERM_BITS-1:0]  product_row_carry [PRODUCTS];
 
-  // Products 0 to 3 form the real part, 4 to 7 the imaginary part and 8 to 11 the
-  // power change. Products 2, 3, 5, 6, 10 and 11 are subtracted.
-  localparam logic [PRODUCTS-1:0] NEGATED = 12'b1100_0110_1100;
+  // Products 0 to 3 form the real part, 4 to 7 the imaginary part, 8 and 9 the
+  // squares of the new sample, 10 and 11 those of the lagged one and 12 and 13 those
+  // of the doubly lagged one. Products 2, 3, 5, 6, 12 and 13 are negated.
+  localparam logic [PRODUCTS-1:0] NEGATED = 14'b11_0000_0110_1100;
 
-  assign first_factor[0] = now_i;
-  assign second_factor[0] = lag_i;
-  assign product_on[0] = op_add;
-  assign first_factor[1] = now_q;
-  assign second_factor[1] = lag_q;
-  assign product_on[1] = op_add;
+  assign first_factor[0] = lag_i;
+  assign second_factor[0] = now_i;
+  assign first_factor[1] = lag_q;
+  assign second_factor[1] = now_q;
   assign first_factor[2] = lag_i;
   assign second_factor[2] = double_i;
-  assign product_on[2] = op_subtract;
   assign first_factor[3] = lag_q;
   assign second_factor[3] = double_q;
-  assign product_on[3] = op_subtract;
-  assign first_factor[4] = now_q;
-  assign second_factor[4] = lag_i;
-  assign product_on[4] = op_add;
-  assign first_factor[5] = now_i;
-  assign second_factor[5] = lag_q;
-  assign product_on[5] = op_add;
+  assign first_factor[4] = lag_i;
+  assign second_factor[4] = now_q;
+  assign first_factor[5] = lag_q;
+  assign second_factor[5] = now_i;
   assign first_factor[6] = lag_q;
   assign second_factor[6] = double_i;
-  assign product_on[6] = op_subtract;
   assign first_factor[7] = lag_i;
   assign second_factor[7] = double_q;
-  assign product_on[7] = op_subtract;
   assign first_factor[8] = now_i;
   assign second_factor[8] = now_i;
-  assign product_on[8] = 1'b1;
   assign first_factor[9] = now_q;
   assign second_factor[9] = now_q;
-  assign product_on[9] = 1'b1;
   assign first_factor[10] = lag_i;
   assign second_factor[10] = lag_i;
-  assign product_on[10] = op_add;
   assign first_factor[11] = lag_q;
   assign second_factor[11] = lag_q;
-  assign product_on[11] = op_add;
+  assign first_factor[12] = double_i;
+  assign second_factor[12] = double_i;
+  assign first_factor[13] = double_q;
+  assign second_factor[13] = double_q;
 
   for (genvar k = 0; k < PRODUCTS; k++) begin : g_product
     cca_radio_multiply #(
@@ -370,7 +399,6 @@ module cca_autocorr
     ) u_multiply (
       .a(first_factor[k]),
       .b(second_factor[k]),
-      .enable(product_on[k]),
       .sum(product_row_sum[k]),
       .carry(product_row_carry[k])
     );
@@ -406,6 +434,8 @@ module cca_autocorr
   logic [TERM_BITS-1:0] im_carry;
   logic [TERM_BITS-1:0] change_sum;
   logic [TERM_BITS-1:0] change_carry;
+  logic [TERM_BITS-1:0] delayed_sum;
+  logic [TERM_BITS-1:0] delayed_carry;
   logic [TERM_BITS-1:0] power_sum;
   logic [TERM_BITS-1:0] power_carry;
 
@@ -427,13 +457,24 @@ module cca_autocorr
     .carry(im_carry)
   );
 
+  // P loses the lagged square, as -(sum + carry) = ~sum + ~carry + 2 for each of the
+  // two products.
+  cca_radio_compress #(
+    .ROWS(9),
+    .WIDTH(TERM_BITS)
+  ) u_change_terms (
+    .rows({TERM_BITS'(4), ~product_rows[11], ~product_rows[10], product_rows[9], product_rows[8]}),
+    .sum(change_sum),
+    .carry(change_carry)
+  );
+
   cca_radio_compress #(
     .ROWS(8),
     .WIDTH(TERM_BITS)
-  ) u_change_terms (
-    .rows({product_rows[11], product_rows[10], product_rows[9], product_rows[8]}),
-    .sum(change_sum),
-    .carry(change_carry)
+  ) u_delayed_terms (
+    .rows({product_rows[13], product_rows[12], product_rows[11], product_rows[10]}),
+    .sum(delayed_sum),
+    .carry(delayed_carry)
   );
 
   cca_radio_compress #(
@@ -445,177 +486,88 @@ module cca_autocorr
     .carry(power_carry)
   );
 
-  logic                  compress_valid;
-  logic [FILL_BITS-1:0]  compress_fill;
-  logic [COUNT_BITS-1:0] compress_index;
-  logic [TERM_BITS-1:0]  re_rows [2];
-  logic [TERM_BITS-1:0]  im_rows [2];
-  logic [TERM_BITS-1:0]  change_rows [2];
-  logic [TERM_BITS-1:0]  power_rows [2];
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      compress_valid <= 1'b0;
-    end else begin
-      compress_valid <= product_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    next_sub <= product_sub;
-    compress_fill <= product_fill;
-    compress_index <= product_index;
-    re_rows[0] <= re_sum;
-    re_rows[1] <= re_carry;
-    im_rows[0] <= im_sum;
-    im_rows[1] <= im_carry;
-    change_rows[0] <= change_sum;
-    change_rows[1] <= change_carry;
-    power_rows[0] <= power_sum;
-    power_rows[1] <= power_carry;
-  end
-
   // changes of the sums
   logic [FILL_BITS-1:0]        delta_fill;
-  logic signed [TERM_BITS-1:0] delta_re;
-  logic signed [TERM_BITS-1:0] delta_im;
-  logic [TERM_BITS-1:0]        re_total;
-  logic [TERM_BITS-1:0]        im_total;
-  logic [TERM_BITS-1:0]        change_total;
-  logic [TERM_BITS-1:0]        power_total;
-  logic [3:0]                  unused_carries;
-
-  cca_radio_prefix_add #(.WIDTH(TERM_BITS)) u_re_total (
-    .a(re_rows[0]),
-    .b(re_rows[1]),
-    .carry_in(1'b0),
-    .sum(re_total),
-    .carry_out(unused_carries[0])
-  );
-
-  cca_radio_prefix_add #(.WIDTH(TERM_BITS)) u_im_total (
-    .a(im_rows[0]),
-    .b(im_rows[1]),
-    .carry_in(1'b0),
-    .sum(im_total),
-    .carry_out(unused_carries[1])
-  );
-
-  cca_radio_prefix_add #(.WIDTH(TERM_BITS)) u_change_total (
-    .a(change_rows[0]),
-    .b(change_rows[1]),
-    .carry_in(1'b0),
-    .sum(change_total),
-    .carry_out(unused_carries[2])
-  );
-
-  cca_radio_prefix_add #(.WIDTH(TERM_BITS)) u_power_total (
-    .a(power_rows[0]),
-    .b(power_rows[1]),
-    .carry_in(1'b0),
-    .sum(power_total),
-    .carry_out(unused_carries[3])
-  );
+  logic [1:0][TERM_BITS-1:0]   delta_re;
+  logic [1:0][TERM_BITS-1:0]   delta_im;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       delta_valid <= 1'b0;
     end else begin
-      delta_valid <= compress_valid;
+      delta_valid <= product_valid;
     end
   end
 
-  // A fresh context starts from zero, and a block of the energy sum too.
-  assign next_fresh = compress_fill == '0;
-  assign next_block_start = compress_index[$clog2(ED_WINDOW)-1:0] == '0;
-
   always_ff @(posedge clk) begin
-    delta_sub <= next_sub;
-    delta_fill <= compress_fill;
-    delta_index <= compress_index;
-    delta_re <= re_total;
-    delta_im <= im_total;
-    delta_power_change <= change_total;
-    delta_power <= power_total[15:0];
+    delta_sub <= product_sub;
+    delta_fill <= product_fill;
+    delta_index <= product_index;
+    delta_re <= {re_carry, re_sum};
+    delta_im <= {im_carry, im_sum};
+    delta_power_change <= {change_carry, change_sum};
+    delta_delayed_change <= {delayed_carry, delayed_sum};
+    delta_power <= {power_carry, power_sum};
   end
+
+  // The sums restart for a fresh context, and the block sum at each block start.
+  assign ahead_sub = op_sub;
+  assign ahead_fresh = op_fill == '0;
+  assign ahead_block_start = op_index[$clog2(ED_WINDOW)-1:0] == '0;
 
   // context sums
-  logic signed [CORR_BITS-1:0] context_re [NUM_SUB];
-  logic signed [CORR_BITS-1:0] context_im [NUM_SUB];
-  logic signed [CORR_BITS-1:0] read_re;
-  logic signed [CORR_BITS-1:0] read_im;
-  logic signed [CORR_BITS-1:0] base_re;
-  logic signed [CORR_BITS-1:0] base_im;
-  logic signed [CORR_BITS-1:0] next_re;
-  logic signed [CORR_BITS-1:0] next_im;
-  logic                        bypass;
+  cca_radio_accumulate #(.WIDTH(CORR_BITS)) u_sum_re (
+    .clk(clk),
+    .reset_n(reset_n),
+    .ahead_sub(ahead_sub),
+    .ahead_restart(ahead_fresh),
+    .delta_valid(delta_valid),
+    .delta_sub(delta_sub),
+    .delta({delta_re[1][CORR_BITS-1:0], delta_re[0][CORR_BITS-1:0]}),
+    .total(sum_re)
+  );
 
-  // The context is written a cycle after the update, from the sum register, to keep
-  // the write fanout off the loop. So the read a stage ahead takes the sum register
-  // for the sample two ahead, and the update takes it for the sample one ahead.
-  always_ff @(posedge clk) begin
-    if (next_fresh) begin
-      read_re <= '0;
-      read_im <= '0;
-    end else if (sum_valid && sum_sub == next_sub) begin
-      read_re <= sum_re;
-      read_im <= sum_im;
-    end else begin
-      read_re <= context_re[next_sub];
-      read_im <= context_im[next_sub];
-    end
-  end
+  cca_radio_accumulate #(.WIDTH(CORR_BITS)) u_sum_im (
+    .clk(clk),
+    .reset_n(reset_n),
+    .ahead_sub(ahead_sub),
+    .ahead_restart(ahead_fresh),
+    .delta_valid(delta_valid),
+    .delta_sub(delta_sub),
+    .delta({delta_im[1][CORR_BITS-1:0], delta_im[0][CORR_BITS-1:0]}),
+    .total(sum_im)
+  );
+
+  // sample fields beside the sums
+  localparam int SUM_STAGES = 3;
+
+  logic [SUM_STAGES-1:0]  carry_valid;
+  logic [3:0]             carry_sub [SUM_STAGES];
+  logic [FILL_BITS-1:0]   carry_fill [SUM_STAGES];
+  logic [COUNT_BITS-1:0]  carry_index [SUM_STAGES];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      bypass <= 1'b0;
+      carry_valid <= '0;
     end else begin
-      bypass <= delta_valid & (delta_sub == next_sub) & ~next_fresh;
-    end
-  end
-
-  assign base_re = bypass ? sum_re : read_re;
-  assign base_im = bypass ? sum_im : read_im;
-
-  logic [1:0] unused_sum_carries;
-
-  cca_radio_prefix_add #(.WIDTH(CORR_BITS)) u_next_re (
-    .a(base_re),
-    .b(CORR_BITS'(delta_re)),
-    .carry_in(1'b0),
-    .sum(next_re),
-    .carry_out(unused_sum_carries[0])
-  );
-
-  cca_radio_prefix_add #(.WIDTH(CORR_BITS)) u_next_im (
-    .a(base_im),
-    .b(CORR_BITS'(delta_im)),
-    .carry_in(1'b0),
-    .sum(next_im),
-    .carry_out(unused_sum_carries[1])
-  );
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      context_re[sum_sub] <= sum_re;
-      context_im[sum_sub] <= sum_im;
+      carry_valid <= {carry_valid[SUM_STAGES-2:0], delta_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= delta_valid;
+    carry_sub[0] <= delta_sub;
+    carry_fill[0] <= delta_fill;
+    carry_index[0] <= delta_index;
+    for (int i = 1; i < SUM_STAGES; i++) begin
+      carry_sub[i] <= carry_sub[i-1];
+      carry_fill[i] <= carry_fill[i-1];
+      carry_index[i] <= carry_index[i-1];
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum_sub <= delta_sub;
-    sum_fill <= delta_fill;
-    sum_index <= delta_index;
-    sum_re <= next_re;
-    sum_im <= next_im;
-  end
+  assign sum_valid = carry_valid[SUM_STAGES-1];
+  assign sum_sub = carry_sub[SUM_STAGES-1];
+  assign sum_fill = carry_fill[SUM_STAGES-1];
+  assign sum_index = carry_index[SUM_STAGES-1];
 
 endmodule

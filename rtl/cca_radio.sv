@@ -1,7 +1,8 @@
 // One radio's preamble detector, hardened once and placed four times.
 // Beats cross from rx_clk in the stream FIFO, are requantized and correlated with
-// the samples 32 back from the radio's history, and the normalized correlation and
-// the block energy of every subchannel give the detections and energy-detect bits.
+// the samples 32 back from the radio's history. The correlation normalized by the
+// power of both windows that it joins, and the block energy of every subchannel, give
+// the detections and energy-detect bits.
 module cca_radio
   import cca_pkg::*;
 (
@@ -64,7 +65,6 @@ module cca_radio
   logic        reset_n;
   logic        beat_valid;
   logic        beat_enabled;
-  logic [3:0]  head_tag;
   logic [63:0] beat_data;
   logic [12:0] seq_lost;
   logic        seq_repeat;
@@ -81,7 +81,6 @@ module cca_radio
     .sub_mask(sub_mask),
     .beat_valid(beat_valid),
     .beat_enabled(beat_enabled),
-    .head_tag(head_tag),
     .beat_data(beat_data),
     .seq_lost(seq_lost),
     .seq_repeat(seq_repeat),
@@ -133,14 +132,15 @@ module cca_radio
   );
 
   // correlation and history traffic
-  logic [3:0]                  next_sub;
+  logic [3:0]                  ahead_sub;
+  logic                        ahead_fresh;
+  logic                        ahead_block_start;
   logic                        delta_valid;
-  logic                        next_fresh;
-  logic                        next_block_start;
   logic [3:0]                  delta_sub;
   logic [COUNT_BITS-1:0]       delta_index;
-  logic signed [17:0]          delta_power_change;
-  logic [15:0]                 delta_power;
+  logic [1:0][ED_BITS-1:0]     delta_power_change;
+  logic [1:0][ED_BITS-1:0]     delta_delayed_change;
+  logic [1:0][ED_BITS-1:0]     delta_power;
   logic                        sum_valid;
   logic [3:0]                  sum_sub;
   logic [FILL_BITS-1:0]        sum_fill;
@@ -154,7 +154,6 @@ module cca_radio
     .sub_mask(sub_mask),
     .beat_valid(beat_valid),
     .beat_enabled(beat_enabled),
-    .head_tag(head_tag),
     .beat_data(beat_data),
     .beat_taken(beat_taken),
     .hist_req(hist_req),
@@ -162,13 +161,14 @@ module cca_radio
     .hist_addr(hist_addr),
     .hist_wdata(hist_wdata),
     .hist_rdata(hist_rdata),
-    .next_sub(next_sub),
+    .ahead_sub(ahead_sub),
+    .ahead_fresh(ahead_fresh),
+    .ahead_block_start(ahead_block_start),
     .delta_valid(delta_valid),
-    .next_fresh(next_fresh),
-    .next_block_start(next_block_start),
     .delta_sub(delta_sub),
     .delta_index(delta_index),
     .delta_power_change(delta_power_change),
+    .delta_delayed_change(delta_delayed_change),
     .delta_power(delta_power),
     .sum_valid(sum_valid),
     .sum_sub(sum_sub),
@@ -187,11 +187,12 @@ module cca_radio
     .threshold(threshold),
     .dwell_last(dwell_last),
     .min_power(min_power),
-    .next_sub(next_sub),
+    .ahead_sub(ahead_sub),
+    .ahead_fresh(ahead_fresh),
     .delta_valid(delta_valid),
-    .next_fresh(next_fresh),
     .delta_sub(delta_sub),
     .delta_power_change(delta_power_change),
+    .delta_delayed_change(delta_delayed_change),
     .sum_valid(sum_valid),
     .sum_sub(sum_sub),
     .sum_fill(sum_fill),
@@ -211,9 +212,9 @@ module cca_radio
     .reset_n(reset_n),
     .sub_mask(sub_mask),
     .threshold(ed_threshold),
-    .next_sub(next_sub),
+    .ahead_sub(ahead_sub),
+    .ahead_block_start(ahead_block_start),
     .delta_valid(delta_valid),
-    .next_block_start(next_block_start),
     .delta_sub(delta_sub),
     .delta_index(delta_index),
     .delta_power(delta_power),

@@ -1,8 +1,10 @@
 // Stream FIFO from rx_clk into core_clk, with the sequence check on its read side.
 // Sixteen beats with their overflow flags sit in flops, and the pointers cross as
-// Gray codes. Both resets reach both sides, so the FIFO is reset as one unit: the
-// write side takes no beat until it sees the read side out of reset, and the core
-// logic of the partition is reset from the read side's combined reset.
+// Gray codes. Both resets reach both sides, so the FIFO is reset as one unit. Each
+// side leaves reset only once it has seen the other side in reset, which holds even
+// when a reset ends while one clock is stopped, and the write side takes no beat until
+// it sees the read side out of reset. The core logic of the partition is reset from
+// the read side.
 module cca_rx_fifo
   import cca_pkg::*;
 (
@@ -18,7 +20,6 @@ module cca_rx_fifo
   input  logic [NUM_SUB-1:0] sub_mask,
   output logic        beat_valid,
   output logic        beat_enabled,
-  output logic [3:0]  head_tag,
   output logic [63:0] beat_data,
 
   output logic [12:0] seq_lost,
@@ -47,8 +48,16 @@ module cca_rx_fifo
     .rst_out_n(write_core_reset_n)
   );
 
+  // The write side stays in reset until it has seen the read side in reset.
+  logic write_inputs_n;
+  logic read_ready_sync;
+  logic write_saw_read;
+
+  assign write_inputs_n = write_rx_reset_n & write_core_reset_n;
+
   always_ff @(posedge rx_clk) begin
-    write_reset_n <= write_rx_reset_n & write_core_reset_n;
+    write_reset_n <= write_inputs_n & (write_reset_n | write_saw_read);
+    write_saw_read <= ~write_reset_n & (write_saw_read | ~read_ready_sync);
   end
 
   // resets into the read side
@@ -68,15 +77,39 @@ module cca_rx_fifo
     .rst_out_n(read_core_reset_n)
   );
 
+  // The read side stays in reset until it has seen the write side in reset, so it
+  // never reads against a write pointer left over from before the reset.
+  logic read_inputs_n;
+  logic write_held_sync;
+  logic read_saw_write;
+
+  assign read_inputs_n = read_rx_reset_n & read_core_reset_n;
+
   always_ff @(posedge core_clk) begin
-    read_reset_n <= read_rx_reset_n & read_core_reset_n;
+    read_reset_n <= read_inputs_n & (read_reset_n | read_saw_write);
+    read_saw_write <= ~read_reset_n & (read_saw_write | write_held_sync);
   end
+
+  // The write side's reset, seen by the read side. It changes on the edge that
+  // clears the write pointer, so the pointer's synchronizer is no later.
+  logic write_held;
+
+  always_ff @(posedge rx_clk) begin
+    write_held <= ~write_reset_n;
+  end
+
+  cca_sync #(
+    .WIDTH(1)
+  ) u_write_held_sync (
+    .clk(core_clk),
+    .d(write_held),
+    .q(write_held_sync)
+  );
 
   assign core_reset_n = read_reset_n;
 
   // read side ready, seen by the write side
   logic read_ready;
-  logic read_ready_sync;
 
   always_ff @(posedge core_clk) begin
     read_ready <= read_reset_n;
@@ -194,11 +227,10 @@ module cca_rx_fifo
   logic        head_overflow;
   logic [64:0] head;
 
-  assign head = entries[read_bin[PTR_BITS-2:0]];
-
-  // The head's tag selects the counters of its context before the head is
-  // registered, so it is read through a one-hot copy of the read pointer.
+  // The head is read through a one-hot copy of the read pointer, because a decoded
+  // binary pointer would drive every entry bit from four flops.
   logic [DEPTH-1:0] read_select;
+  logic [3:0]       head_tag;
 
   always_ff @(posedge core_clk) begin
     if (!read_reset_n) begin
@@ -209,11 +241,13 @@ module cca_rx_fifo
   end
 
   always_comb begin
-    head_tag = '0;
+    head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_tag = head_tag | ({4{read_select[i]}} & entries[i][BEAT_TAG_LSB +: 4]);
+      head = head | ({65{read_select[i]}} & entries[i]);
     end
   end
+
+  assign head_tag = head[BEAT_TAG_LSB +: 4];
 
   always_ff @(posedge core_clk) begin
     if (!read_reset_n) begin
