@@ -39,10 +39,28 @@ The engine reads its subchannel's words in order, starting with word
 ``job_count / 4 + 56``, which is about 1.4 us before the earliest L-LTF that a
 detection between 1.6 and 3 us into the L-STF allows. It counts the writes of
 its subchannel on ``wr_valid`` to know which words exist. The first write
-after the job starts gives the position, on the rule that a job starts less
-than 32 words after its detection. A word is requested once it has been
-written, and the job ends with ``res_ok`` low when 28 newer words have been
-written before it is read, since the history keeps 32.
+after the job starts gives the position, because the word it names is taken
+to lie 0 to 23 words after the detection word ``job_count / 4``. A word is
+requested once it has been written, and the job ends with ``res_ok`` low when
+28 newer words have been written before it is read, since the history keeps
+32.
+
+Two rules end a job early, with ``res_ok`` low, ``res_decode_cycles`` 0 and
+no history read:
+
+* C has no angle. When L (below) is 0, that is every component of C is 0 or
+  -1, ``res_valid`` comes four cycles after the hand-over. A silent
+  subchannel gives this C.
+* The hand-over is late. When the first write of the subchannel after the
+  hand-over names a word 24 to 31 words after the detection word, the job ends
+  without a read. The allocator hands a job over at the end of its grouping
+  window, which is at most 1.6 us (16 words), so this only shows a fault
+  upstream.
+
+The history address holds the word index modulo 32, so a hand-over 32 or more
+words after the detection cannot be told from one 32 words earlier. Such a job
+would take words of the wrong L-LTF time. The engine relies on the allocator
+here, and the L-SIG checks (see Decoder) reject most of the results.
 
 Each word gives two 20 Msps samples, each the sum of two 40 Msps samples.
 With r the 20 Msps index from the first word,
@@ -66,6 +84,13 @@ give. In rotation it turns by 180 degrees first
 when the angle is beyond 90 degrees, and in vectoring when x is negative. Its
 gain of 1.647 is common to all symbols and drops out in the equalizer. For
 vectoring, C and the pilot sum are shifted right by max(0, L - 13) first.
+
+A CORDIC pass (the set-up or one step) takes two cycles: the first selects
+the shifted operands and the direction, the second runs the three adds. Two
+operations are in flight at once, one in each half, so the two samples of a
+word are derotated together and each operation takes 26 cycles. A one-cycle
+step, with the shift select and a 16-bit add in one path, left no margin at
+893 ps.
 
 Timing
 ------
@@ -161,6 +186,8 @@ ready before the stage ends.
 
 The pilot sum is p = A(-21) + A(-7) + A(7) - A(21). Its CORDIC angle, rounded
 to a 64th of a turn, gives c = W64^e with e = ((angle + 512) >> 10) mod 64.
+c is looked up in the transform's twiddle table, which the last stage of the
+L-SIG leaves free because it multiplies by the channel estimate.
 The soft value of coded bit k (encoder order, k = 0 to 47) is
 
 .. code-block:: text
@@ -170,8 +197,8 @@ The soft value of coded bit k (encoder order, k = 0 to 47) is
 
 where A is read at the digit reversal of data subcarrier i (subcarriers -26
 to 26 without 0 and the pilots, in increasing order), one coded bit a cycle.
-A positive q favours a one. Weighting by |H|^2 through the product with conj(H) is what the decoder
-wants, so there is no division.
+A positive q favours a one. Weighting by ``|H|^2`` through the product with
+conj(H) is what the decoder wants, so there is no division.
 
 Decoder
 -------
@@ -197,14 +224,53 @@ steps of 14 after), so the wrapped compare is exact.
 A unit forms both candidate sums with prefix adders and, beside them, the
 sign of their difference from a carry-save sum of the two metrics and the
 branch-metric difference, which is registered with the branch metrics. Only
-a multiplexer follows the compare.
+a multiplexer follows the compare. The metric and decision registers are
+clocked through eight ``cca_clock_gate`` instances, one for each group of
+eight units, that open on a step or while the group loads its start values,
+so no enable multiplexer sits in the loop. The start values come from a copy
+of the job's clear that reaches group g after g + 2 cycles, so that no single
+net drives all 512 metric bits. The gates' test enable is ``scan_en``.
 
 Each step's 64 decisions are one word of the survivor memory. The traceback
 starts in state 0 at step 23 and reads one word a cycle. The decoded bits
 are RATE (R1 in bit 0), a reserved bit, LENGTH (12 bits, LSB first), parity
-and six tail bits. The job is accepted when the parity over bits 0 to 17 is
-even, RATE is one of the eight codes of Table 17-6 and the tail is zero (the
-traceback from state 0 makes it zero by construction).
+and six tail bits. The job is accepted when
+
+* the parity over bits 0 to 17 is even,
+* RATE is one of the eight codes of Table 17-6,
+* the reserved bit is 0 and LENGTH is not 0, as 17.3.4 requires,
+* and the tail is zero (the traceback from state 0 makes it zero by
+  construction).
+
+Parity and a legal RATE alone pass about a quarter of random bit patterns.
+The reserved bit and LENGTH halve that, which shows at low SNR, where a wrong
+decode is more likely. Over 1,000 preambles from ``model/ppdu.py`` at each
+SNR (one 20 MHz subchannel, AWGN, 0 and +-40 ppm, random RATE and LENGTH) the
+model gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SNR
+     - Right L-SIG accepted
+     - Rejected
+     - Wrong L-SIG accepted
+     - Wrong L-SIG accepted by parity and RATE alone
+   * - 4 dB
+     - 984
+     - 11
+     - 5
+     - 7
+   * - 6 dB
+     - 991
+     - 6
+     - 3
+     - 6
+   * - 10 dB
+     - 996
+     - 2
+     - 2
+     - 2
 
 Results
 -------
@@ -215,7 +281,8 @@ Results
    * - Output
      - Value
    * - ``res_ok``
-     - 1 when the checks above pass; 0 also for a lost word
+     - 1 when the checks above pass, 0 also for a lost word, a C without
+       angle or a late hand-over
    * - ``res_rate``, ``res_length``
      - decoded RATE bits and LENGTH, whatever ``res_ok``
    * - ``res_duration``
@@ -244,16 +311,16 @@ written them, 16 cycles after it started. The LTF transform (48 butterflies)
 takes about 410 cycles in the L-SIG guard interval and may hold back the
 first L-SIG samples a little, which the history absorbs.
 
-Measured by the unit testbench, ``res_decode_cycles`` is 308 to 310 in F
-and 382 to 384 in E:
+Measured by the unit testbench, ``res_decode_cycles`` is 321 to 323 in F
+and 395 to 397 in E:
 
 .. list-table::
    :header-rows: 1
 
    * - Step (mode F)
      - Cycles
-   * - history read and one CORDIC pass
-     - 24
+   * - history read and one CORDIC operation
+     - 37
    * - last stage-1 butterfly and four stage-2 butterflies
      - 56
    * - stage 3 (16 butterflies) and the pilot phase
@@ -269,10 +336,63 @@ The L-SIG window ends 8 or 9 samples (0.4 us, 448 cycles in F) before the
 L-SIG symbol does, so in F the result comes before the end of the symbol on
 the air. In E the samples come twice as far apart in cycles, so the stage-2
 butterflies of the last four samples are still queued when the last sample
-arrives, and the count is about 75 cycles higher.
+arrives, and the count is about 75 cycles higher. The pilot phase runs on the
+CORDIC while the other stage-3 butterflies go on, so its 26 cycles do not add
+to the count.
 
 ``job_abort`` returns the engine to idle on the next cycle. A read that was
 granted before the abort still returns its word, which the engine drops.
+
+Size and timing
+---------------
+
+We synthesize the engine alone with Yosys and the flow's delay-driven ABC
+script at 893 ps on the RVT SS libraries, then let OpenROAD buffer high
+fanout and size for a 60 ps setup margin, with wire-load estimates and no
+placement, uncertainty or OCV. The worst slack is +70 to +90 ps, as ABC
+restructures the flattened netlist a little differently from one run to the
+next, and no sizing was needed to reach it. It is always in the
+add-compare-select loop, from a branch-metric difference register that
+drives about 90 loads, so buffering it after placement will help. Every path
+outside that loop has more than 120 ps of slack. Placement, the 27 ps of
+uncertainty and 5% OCV are expected to take about 60 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Flops
+   * - add-compare-select array (``cca_engine_acs``)
+     - 7,126
+     - 584
+   * - rest of the decoder (``cca_engine_viterbi``)
+     - 560
+     - 79
+   * - product unit (``cca_engine_cmul``)
+     - 4,289
+     - 449
+   * - butterfly unit (``cca_engine_fft``)
+     - 3,693
+     - 478
+   * - CORDIC (``cca_engine_cordic``)
+     - 1,064
+     - 175
+   * - timing search (``cca_engine_corr``)
+     - 746
+     - 111
+   * - L-SIG check and division (``cca_engine_check``)
+     - 440
+     - 62
+   * - engine total, flattened
+     - 22,224
+     - 2,477
+
+Parts are synthesized alone, so they do not add up to the total exactly.
+The array needs about 100 cells a unit at 893 ps, against the 75 of the
+first estimate, and the four 15 x 11 products take most of the product unit.
+Halving either (two trellis steps or two products per result) would cost
+about 24 cycles of decode latency or a new transform schedule.
 
 Verification
 ------------
@@ -287,5 +407,20 @@ radio writing) in both modes and compares with the model the offset angle,
 the gain, the lag, all 48 soft values and every result, and checks
 ``res_decode_cycles`` against its own count. Its cases cover 3, 10 and 25 dB,
 0 and +-40 ppm, weak and clipping levels, an abort in mid-job followed at once
-by a new job, noise without a preamble, and reads held back for 13 words
-(decoded) and for 36 words (ended with ``res_ok`` low).
+by a new job, noise without a preamble, reads held back for 13 words
+(decoded) and for 36 words (ended with ``res_ok`` low), a C of zero,
+hand-overs 20 words after the detection (decoded) and 26 and 30 words after
+it (ended with ``res_ok`` low), and L-SIGs with an illegal RATE
+(``res_rate`` 3), the reserved bit set and LENGTH 0, each with valid parity
+and each rejected.
+36 more random cases (4 to 25 dB, 0 to +-40 ppm, levels 80 to 1,200, both
+modes, hand-overs up to 20 words late) match the model as well. The fixed
+cases also pass on the engine's synthesized netlist (zero-delay cell
+models), where only the results and ``res_decode_cycles`` are compared.
+
+A four-state simulation (Icarus) holds every input of the engine at a known
+value except the history write addresses, which stay unknown, and checks
+that ``res_valid``, ``job_ready`` and ``hist_req`` are never unknown in the
+200 cycles after ``rst_n`` rises. It then hands over a job with C = 0, which
+must end at once with ``res_ok`` low, and a job that sees no history writes,
+which must wait without a read until ``job_abort``.

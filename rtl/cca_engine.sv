@@ -121,7 +121,7 @@ module cca_engine (
   logic signed [15:0] cordic_x_in;
   logic signed [15:0] cordic_y_in;
   logic [15:0] cordic_z_in;
-  logic cordic_busy;
+  logic cordic_ready;
   logic cordic_done;
   logic signed [15:0] cordic_x;
   logic signed [15:0] cordic_y;
@@ -130,12 +130,13 @@ module cca_engine (
   cca_engine_cordic u_cordic (
     .clk(clk),
     .rst_n(rst_n),
+    .flush(clear),
     .start(cordic_start),
     .rotate(cordic_rotate),
     .x_in(cordic_x_in),
     .y_in(cordic_y_in),
     .z_in(cordic_z_in),
-    .busy(cordic_busy),
+    .ready(cordic_ready),
     .done(cordic_done),
     .x_out(cordic_x),
     .y_out(cordic_y),
@@ -151,6 +152,23 @@ module cca_engine (
   assign write_addr = wr_addr[radio];
   assign own_write = wr_valid[radio] && (write_addr[8:5] == sub) && (state != IDLE);
 
+  // The history index wraps every 32 words, so the first write is placed 0 to
+  // 31 words after the detection word. The allocator hands a job over within
+  // 16 words, so a first write 24 or more words on shows a late hand-over and
+  // the job ends without a read.
+  logic [4:0] first_offset;
+  logic late;
+
+  assign first_offset = write_addr[4:0] - base_word[4:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      late <= 1'b0;
+    end else if (own_write && !tracking && first_offset >= 5'd24) begin
+      late <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       tracking <= 1'b0;
@@ -160,7 +178,7 @@ module cca_engine (
       if (tracking) begin
         newest_word <= newest_word + 14'd1;
       end else begin
-        newest_word <= base_word + {9'd0, 5'(write_addr[4:0] - base_word[4:0])};
+        newest_word <= base_word + {9'd0, first_offset};
       end
     end
   end
@@ -240,7 +258,8 @@ module cca_engine (
   logic awaiting;
   logic word_full;
   logic word_half;
-  logic [63:0] word;
+  logic signed [1:0][8:0] word_pair_re;
+  logic signed [1:0][8:0] word_pair_im;
   logic stream_done;
 
   logic word_written;
@@ -261,10 +280,10 @@ module cca_engine (
 
   assign reading_done = timing_decided && (next_word > last_word);
   assign hist_req = (state == RUN) && word_written && !word_full && !in_flight
-    && !awaiting && !reading_done && !stream_done;
+    && !awaiting && !reading_done && !stream_done && !late;
   assign hist_radio = radio;
   assign hist_addr = {sub, next_word[4:0]};
-  assign fail = (state == RUN) && word_lost && !reading_done && !awaiting;
+  assign fail = (state == RUN) && ((word_lost && !reading_done && !awaiting) || late);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,8 +315,12 @@ module cca_engine (
   logic [8:0] produced;
   logic sample_take;
   logic stream_start;
-  logic stream_pending;
-  logic [1:0] slot;
+  logic [1:0] stream_pending;
+  logic stream_result;
+  logic spare_full;
+  logic [13:0] spare_re;
+  logic [13:0] spare_im;
+  logic [8:0] spare_index;
   logic signed [8:0] pair_re;
   logic signed [8:0] pair_im;
   logic signed [11:0] gained_re;
@@ -321,9 +344,14 @@ module cca_engine (
     return shifted[13:0];
   endfunction
 
-  assign slot = {word_half, 1'b0};
-  assign pair_re = 9'(signed'(word[{slot, 4'd0} +: 8])) + 9'(signed'(word[{slot + 2'd1, 4'd0} +: 8]));
-  assign pair_im = 9'(signed'(word[{slot, 4'd8} +: 8])) + 9'(signed'(word[{slot + 2'd1, 4'd8} +: 8]));
+  // the pair sums are formed as the word arrives, so only a select and the
+  // gain are left before the CORDIC
+  function automatic logic signed [8:0] pair_sum(input logic [7:0] first, input logic [7:0] second);
+    return 9'(signed'(first)) + 9'(signed'(second));
+  endfunction
+
+  assign pair_re = word_pair_re[word_half];
+  assign pair_im = word_pair_im[word_half];
   assign gained_re = gain_saturate(pair_re, gain);
   assign gained_im = gain_saturate(pair_im, gain);
   logic prep_valid;
@@ -332,8 +360,12 @@ module cca_engine (
   logic signed [11:0] prep_im;
   logic [19:0] phase_next;
 
-  assign prep_take = word_full && !prep_valid && !stream_done;
-  assign stream_start = (state == RUN) && prep_valid && !cordic_busy && !stream_pending && !sample_full && !stream_done;
+  // At most two samples are in the CORDIC or waiting to be taken, so a
+  // result always finds room.
+  assign prep_take = word_full && (!prep_valid || stream_start) && !stream_done;
+  assign stream_start = (state == RUN) && prep_valid && cordic_ready && !stream_done
+    && (3'(stream_pending) + 3'(sample_full) + 3'(spare_full) < 3'd2);
+  assign stream_result = cordic_done && (stream_pending != 2'd0);
 
   cca_engine_prefix_add #(.WIDTH(20)) u_phase_add (
     .a(phase),
@@ -347,15 +379,19 @@ module cca_engine (
       word_full <= 1'b0;
       word_half <= 1'b0;
       prep_valid <= 1'b0;
-      stream_pending <= 1'b0;
+      stream_pending <= 2'd0;
       sample_full <= 1'b0;
+      spare_full <= 1'b0;
       produced <= 9'd0;
       sample_index <= 9'd0;
       phase <= 20'd0;
       stream_done <= 1'b0;
     end else begin
       if (hist_rvalid && awaiting) begin
-        word <= hist_rdata;
+        word_pair_re[0] <= pair_sum(hist_rdata[7:0], hist_rdata[23:16]);
+        word_pair_im[0] <= pair_sum(hist_rdata[15:8], hist_rdata[31:24]);
+        word_pair_re[1] <= pair_sum(hist_rdata[39:32], hist_rdata[55:48]);
+        word_pair_im[1] <= pair_sum(hist_rdata[47:40], hist_rdata[63:56]);
         word_full <= 1'b1;
         word_half <= 1'b0;
       end else if (prep_take) begin
@@ -372,22 +408,48 @@ module cca_engine (
         prep_valid <= 1'b0;
       end
       if (stream_start) begin
-        stream_pending <= 1'b1;
         phase <= phase_next;
-      end else if (cordic_done && stream_pending) begin
-        stream_pending <= 1'b0;
-        sample_full <= 1'b1;
-        sample_re <= output_shift(cordic_x);
-        sample_im <= output_shift(cordic_y);
-        sample_index <= produced;
+      end
+      if (stream_start && !stream_result) begin
+        stream_pending <= stream_pending + 2'd1;
+      end else if (!stream_start && stream_result) begin
+        stream_pending <= stream_pending - 2'd1;
+      end
+
+      // two-entry sample queue; results after the last window sample are dropped
+      if (stream_result && !stream_done) begin
         produced <= produced + 9'd1;
         if (timing_decided && produced == signal_last) begin
           stream_done <= 1'b1;
           word_full <= 1'b0;
           prep_valid <= 1'b0;
         end
-      end else if (sample_take) begin
-        sample_full <= 1'b0;
+      end
+      if (sample_take) begin
+        if (spare_full) begin
+          sample_re <= spare_re;
+          sample_im <= spare_im;
+          sample_index <= spare_index;
+        end else if (stream_result && !stream_done) begin
+          sample_re <= output_shift(cordic_x);
+          sample_im <= output_shift(cordic_y);
+          sample_index <= produced;
+        end else begin
+          sample_full <= 1'b0;
+        end
+      end else if (stream_result && !stream_done && !sample_full) begin
+        sample_full <= 1'b1;
+        sample_re <= output_shift(cordic_x);
+        sample_im <= output_shift(cordic_y);
+        sample_index <= produced;
+      end
+      if (stream_result && !stream_done && sample_full && (spare_full || !sample_take)) begin
+        spare_full <= 1'b1;
+        spare_re <= output_shift(cordic_x);
+        spare_im <= output_shift(cordic_y);
+        spare_index <= produced;
+      end else if (sample_take && spare_full) begin
+        spare_full <= 1'b0;
       end
     end
   end
@@ -599,12 +661,13 @@ module cca_engine (
   logic [10:0] residual_im;
   logic pilot_started;
   logic [5:0] residual_exp;
+  logic residual_select;
   logic [10:0] twiddle_re;
   logic [10:0] twiddle_im;
 
   logic [2:0] pilot_wait;
 
-  assign pilot_load = (state == RUN) && pilots_written && !pilot_started && !cordic_busy;
+  assign pilot_load = (state == RUN) && pilots_written && !pilot_started && (stream_pending == 2'd0);
   assign pilot_start = pilot_wait[2];
 
   always_ff @(posedge clk) begin
@@ -634,14 +697,10 @@ module cca_engine (
 
   assign residual_exp = 6'((cordic_z + 16'd512) >> 10);
 
-  cca_engine_twiddle u_residual (
-    .exponent(residual_exp),
-    .coef_re(twiddle_re),
-    .coef_im(twiddle_im)
-  );
+  assign residual_select = cordic_done && pilot_pending;
 
   always_ff @(posedge clk) begin
-    if (cordic_done && pilot_pending) begin
+    if (residual_select) begin
       residual_re <= twiddle_re;
       residual_im <= twiddle_im;
     end
@@ -695,7 +754,11 @@ module cca_engine (
     .mul_im(mul_im),
     .pilot_re(pilot_re),
     .pilot_im(pilot_im),
-    .pilots_ready(fft_pilots)
+    .pilots_ready(fft_pilots),
+    .residual_select(residual_select),
+    .residual_exponent(residual_exp),
+    .residual_re(twiddle_re),
+    .residual_im(twiddle_im)
   );
 
   // demap: one coded bit a cycle in decoder order, paired for the decoder
@@ -786,6 +849,7 @@ module cca_engine (
   cca_engine_viterbi u_viterbi (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(clear),
     .soft_valid(soft_pair),
     .soft0(soft_even),
@@ -943,7 +1007,9 @@ module cca_engine (
             if (offset_step != 2'd3) begin
               offset_step <= offset_step + 2'd1;
             end
-            if (cordic_done && offset_step == 2'd3) begin
+            if (offset_step == 2'd1 && vector_bits == 5'd0) begin
+              state <= FINISH;
+            end else if (cordic_done && offset_step == 2'd3) begin
               state <= RUN;
             end
           end

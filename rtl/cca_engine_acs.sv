@@ -3,8 +3,11 @@
 // candidate sums by the sign of their 8-bit difference. That sign comes from
 // a carry-save sum of the two metrics and the precomputed branch-metric
 // difference, so the compare runs beside the two adds instead of after them.
+// The array's registers sit behind clock gates, so the step enable is not in
+// the loop.
 module cca_engine_acs (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                init,
   input  logic                step,
   input  logic [3:0][3:0]     branch_metric,
@@ -22,6 +25,25 @@ module cca_engine_acs (
   logic [7:0] metric [64];
   logic [7:0] metric_next [64];
   logic [63:0] select_upper;
+  logic [7:0] init_copy;
+  logic [7:0] group_clk;
+
+  // Each group of eight units has its own copy of init, a cycle apart, so that
+  // no net drives all 512 metric bits, and its own clock gate, so that a group
+  // holds its start values while a later copy is still high. The copies differ
+  // in time, so synthesis keeps them apart.
+  always_ff @(posedge clk) begin
+    init_copy <= {init_copy[6:0], init};
+  end
+
+  for (genvar group = 0; group < 8; group++) begin : g_gate
+    cca_clock_gate u_group_gate (
+      .clk_in(clk),
+      .enable(step || init_copy[group]),
+      .test_enable(scan_en),
+      .clk_out(group_clk[group])
+    );
+  end
 
   for (genvar state = 0; state < 64; state++) begin : g_unit
     localparam logic [1:0] LABEL = branch_label(state);
@@ -68,18 +90,26 @@ module cca_engine_acs (
 
     assign metric_next[state] = select_upper[state] ? sum_upper : sum_lower;
 
-    always_ff @(posedge clk) begin
-      if (init) begin
-        metric[state] <= (state == 0) ? 8'd0 : 8'd32;
-      end else if (step) begin
-        metric[state] <= metric_next[state];
+    // a register of the unit's own, so that the array is not read as a
+    // memory with eight clocks
+    logic [7:0] metric_register;
+
+    always_ff @(posedge group_clk[state / 8]) begin
+      if (init_copy[state / 8]) begin
+        metric_register <= (state == 0) ? 8'd0 : 8'd32;
+      end else begin
+        metric_register <= metric_next[state];
       end
     end
+
+    assign metric[state] = metric_register;
   end
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      decision <= select_upper;
+  // an init also loads the decisions, which the next step overwrites before
+  // they are written
+  for (genvar group = 0; group < 8; group++) begin : g_decision
+    always_ff @(posedge group_clk[group]) begin
+      decision[8 * group +: 8] <= select_upper[8 * group +: 8];
     end
   end
 

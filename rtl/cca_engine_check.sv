@@ -1,6 +1,6 @@
-// L-SIG checks and TXTIME: parity, RATE code, tail, then a restoring division
-// of 22 + 8 LENGTH by the data bits per symbol, rounded up, two quotient bits
-// a cycle
+// L-SIG checks and TXTIME: parity, RATE code, reserved bit, LENGTH and tail,
+// then a restoring division of 22 + 8 LENGTH by the data bits per symbol,
+// rounded up, two quotient bits a cycle
 module cca_engine_check (
   input  logic        clk,
   input  logic        rst_n,
@@ -74,7 +74,8 @@ module cca_engine_check (
     if (start) begin
       rate <= bits[3:0];
       length <= bits[16:5];
-      ok <= legal_rate && !(^bits[17:0]) && (bits[23:18] == 6'd0);
+      ok <= legal_rate && !bits[4] && (bits[16:5] != 12'd0)
+        && !(^bits[17:0]) && (bits[23:18] == 6'd0);
       divisor <= bits_per_symbol;
       dividend <= {1'b0, bits[16:5], 3'd0} + 16'd21 + {8'd0, bits_per_symbol};
       remainder <= 8'd0;

@@ -36,7 +36,11 @@ module cca_engine_fft (
   input  logic signed [26:0] mul_im,
   output logic signed [15:0] pilot_re,
   output logic signed [15:0] pilot_im,
-  output logic               pilots_ready
+  output logic               pilots_ready,
+  input  logic               residual_select,
+  input  logic [5:0]         residual_exponent,
+  output logic [10:0]        residual_re,
+  output logic [10:0]        residual_im
 );
 
   // L-LTF value of the subcarrier at each transform address
@@ -230,11 +234,21 @@ module cca_engine_fft (
     end
   end
 
+  // The pilot phase's coefficient shares the table. It is looked up while
+  // the signal field's last stage runs, which takes the channel estimate
+  // instead of a twiddle.
+  logic [5:0] table_exp;
+
+  assign table_exp = residual_select ? residual_exponent : twiddle_exp;
+
   cca_engine_twiddle u_twiddle (
-    .exponent(twiddle_exp),
+    .exponent(table_exp),
     .coef_re(twiddle_re),
     .coef_im(twiddle_im)
   );
+
+  assign residual_re = twiddle_re;
+  assign residual_im = twiddle_im;
 
   function automatic logic [10:0] clamp_channel(input logic [13:0] value);
     logic signed [11:0] shifted;

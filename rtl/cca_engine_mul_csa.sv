@@ -1,6 +1,6 @@
-// Signed 15 x 11 product in carry-save form: eleven partial-product rows
-// (the sign row inverted, its +1 as a twelfth row) reduced by five levels of
-// 3:2 compressors. save + carry equals the product modulo 2^27.
+// Signed 15 x 11 product in carry-save form: eleven partial-product rows and
+// a constant reduced by five levels of 3:2 compressors. save + carry equals
+// the product modulo 2^27.
 module cca_engine_mul_csa (
   input  logic [14:0] data,
   input  logic [10:0] coef,
@@ -8,17 +8,24 @@ module cca_engine_mul_csa (
   output logic [26:0] carry
 );
 
-  logic [26:0] data_ext;
+  // Each row is 15 bits wide instead of sign-extended to 27: the row's sign
+  // bit goes in inverted (the negative-weight row has its other bits
+  // inverted), and the constant carries the correction of all rows,
+  // -(2^14 + ... + 2^23) - 2^24 + 2^10 modulo 2^27.
+  localparam logic [26:0] CORRECTION = 27'h6004400;
+
+  logic [14:0] partial [11];
   logic [26:0] row [12];
 
-  assign data_ext = 27'(signed'(data));
-
-  // partial products
-  for (genvar j = 0; j < 10; j++) begin : g_row
-    assign row[j] = coef[j] ? (data_ext << j) : 27'd0;
+  for (genvar j = 0; j < 11; j++) begin : g_row
+    assign partial[j] = coef[j] ? data : 15'd0;
   end
-  assign row[10] = coef[10] ? ~(data_ext << 10) : 27'd0;
-  assign row[11] = {26'd0, coef[10]};
+
+  for (genvar j = 0; j < 10; j++) begin : g_place
+    assign row[j] = 27'({~partial[j][14], partial[j][13:0]}) << j;
+  end
+  assign row[10] = 27'({partial[10][14], ~partial[10][13:0]}) << 10;
+  assign row[11] = CORRECTION;
 
   function automatic logic [53:0] compress(input logic [26:0] x, input logic [26:0] y, input logic [26:0] z);
     logic [26:0] sum_word;

@@ -5,6 +5,7 @@
 module cca_engine_viterbi (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               soft_valid,
   input  logic signed [3:0]  soft0,
@@ -28,6 +29,7 @@ module cca_engine_viterbi (
   logic [3:0][3:0] branch_metric;
   logic [3:0][4:0] branch_diff;
   logic acs_step;
+  logic acs_init;
   logic write_pending;
   logic [4:0] write_step;
   logic [63:0] decision;
@@ -58,17 +60,22 @@ module cca_engine_viterbi (
     end
   end
 
+  // The metric start values take a copy of clear a cycle late, which keeps the
+  // engine-wide clear net out of the array. A job's first step comes long
+  // after that.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       acs_step <= 1'b0;
     end else begin
       acs_step <= soft_valid;
     end
+    acs_init <= !rst_n || clear;
   end
 
   cca_engine_acs u_acs (
     .clk(clk),
-    .init(clear),
+    .scan_en(scan_en),
+    .init(acs_init),
     .step(acs_step),
     .branch_metric(branch_metric),
     .branch_diff(branch_diff),
