@@ -1,9 +1,10 @@
 // Engine allocation. Each radio groups its detections into a job, and a closed
-// group goes to the free engine with the lowest index, one dispatch a cycle,
-// lower radio first. A group that finds no free engine, or is aborted before
-// dispatch, is reported at once. Every event of a radio leaves through one
-// register a cycle; group events go first and engine events wait in their
-// slots, lower engine first.
+// group goes to the free engine with the lowest index, at most one dispatch
+// every two cycles, lower radio first. A group that finds no free engine, or
+// is aborted before dispatch, is reported at once. Detections of a radio
+// whose job began less than 4 us earlier join that job. Every event of a
+// radio leaves through one register a cycle; group events go first and
+// engine events wait in their slots, lower engine first.
 module cca_alloc #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -77,6 +78,8 @@ module cca_alloc #(
   // engine slots
   logic [NUM_ENGINES-1:0]       slot_busy;
   logic [NUM_ENGINES-1:0]       slot_running;
+  logic [NUM_ENGINES-1:0]       slot_young;
+  logic [NUM_ENGINES-1:0]       slot_join;
   logic [NUM_ENGINES-1:0]       slot_abort;
   logic [NUM_ENGINES-1:0][1:0]  slot_radio;
   logic [NUM_ENGINES-1:0][15:0] slot_bitmap;
@@ -92,17 +95,30 @@ module cca_alloc #(
   logic [3:0][15:0] held_next;
   logic [3:0][15:0] held;
   logic [3:0]       det_held;
+  logic [3:0]       det_young;
+  logic [3:0]       det_taken;
 
   always_comb begin
     held_next = '0;
+    det_young = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (slot_running[e]) begin
         held_next[slot_radio[e]] = held_next[slot_radio[e]] | slot_bitmap[e];
+      end
+      if (slot_young[e]) begin
+        det_young[slot_radio[e]] = 1'b1;
       end
     end
     for (int r = 0; r < 4; r++) begin
       det_held[r] = held[r][det_sub[r]];
     end
+  end
+
+  // a detection that a running job holds or a young job takes starts no group
+  assign det_taken = det_held | det_young;
+
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_join
+    assign slot_join[e] = det_valid[slot_radio[e]] && !det_clear[slot_radio[e]];
   end
 
   always_ff @(posedge clk) begin
@@ -123,12 +139,16 @@ module cca_alloc #(
   logic [3:0][21:0] group_corr_re;
   logic [3:0][21:0] group_corr_im;
   logic [3:0][15:0] group_time;
+  logic [3:0][7:0]  group_age;
+  logic [3:0][7:0]  group_elapsed;
+  logic             handoff;
 
   for (genvar r = 0; r < 4; r++) begin : gen_group
     cca_alloc_group u_group (
       .clk(clk),
       .rst_n(rst_n),
       .tick_100ns(tick_100ns),
+      .tick_us(tick_us),
       .now_us(now_us),
       .group_window(group_window),
       .sub_mask(sub_mask[r]),
@@ -137,9 +157,10 @@ module cca_alloc #(
       .det_count(det_count[r]),
       .det_corr_re(det_corr_re[r]),
       .det_corr_im(det_corr_im[r]),
-      .det_held(det_held[r]),
+      .det_held(det_taken[r]),
       .det_clear(det_clear[r]),
       .take(group_take[r]),
+      .handoff(handoff),
       .active(),
       .closed(group_closed[r]),
       .abort(group_abort[r]),
@@ -148,30 +169,40 @@ module cca_alloc #(
       .count(group_count[r]),
       .corr_re(group_corr_re[r]),
       .corr_im(group_corr_im[r]),
-      .time_us(group_time[r])
+      .time_us(group_time[r]),
+      .elapsed_us(group_elapsed[r]),
+      .age(group_age[r])
     );
   end
 
   // dispatch
-  // Dispatch waits while a job is still on job_valid, because the job
-  // fields are shared by every engine.
+  // Dispatch in two cycles: a closed group and a free engine are chosen from
+  // registers, and the next cycle takes the group and loads the engine's slot,
+  // unless the group aborts in that cycle. Nothing else loads a slot, so the
+  // engine chosen is still free then. Selection waits while a job is still on
+  // job_valid, because the job fields are shared by every engine.
   logic [3:0]             ready_group;
-  logic                   dispatch;
-  logic [1:0]             dispatch_radio;
+  logic                   select;
+  logic [1:0]             select_radio;
   logic [NUM_ENGINES-1:0] free;
   logic                   free_any;
   logic [NUM_ENGINES-1:0] free_first;
+  logic                   dispatch_pending;
+  logic [1:0]             dispatch_radio;
+  logic                   dispatch_engine_any;
+  logic [NUM_ENGINES-1:0] dispatch_engine;
+  logic                   dispatch;
   logic [3:0]             no_engine;
 
   assign ready_group = group_closed & ~group_abort;
   assign free = job_ready & ~slot_busy;
 
   always_comb begin
-    dispatch = (ready_group != 4'd0) && (job_valid == '0);
-    dispatch_radio = 2'd0;
+    select = (ready_group != 4'd0) && (job_valid == '0) && !dispatch_pending;
+    select_radio = 2'd0;
     for (int r = 3; r >= 0; r--) begin
       if (ready_group[r]) begin
-        dispatch_radio = 2'(r);
+        select_radio = 2'(r);
       end
     end
     free_any = 1'b0;
@@ -185,14 +216,40 @@ module cca_alloc #(
     end
   end
 
-  always_comb begin
-    group_take = '0;
-    group_take[dispatch_radio] = dispatch;
-    no_engine = '0;
-    no_engine[dispatch_radio] = dispatch && !free_any;
+  // the chosen radio is also kept one-hot, to keep a decode out of the take
+  logic [3:0] dispatch_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_pending <= 1'b0;
+      dispatch_group <= 4'd0;
+    end else begin
+      dispatch_pending <= select;
+      dispatch_group <= select ? (4'd1 << select_radio) : 4'd0;
+    end
   end
 
-  assign slot_load = dispatch ? free_first : '0;
+  always_ff @(posedge clk) begin
+    if (select) begin
+      dispatch_radio <= select_radio;
+      dispatch_engine_any <= free_any;
+      dispatch_engine <= free_first;
+    end
+  end
+
+  assign group_take = dispatch_group & ~group_abort;
+  assign dispatch = (group_take != 4'd0);
+  assign no_engine = dispatch_engine_any ? 4'd0 : group_take;
+
+  assign slot_load = dispatch ? dispatch_engine : '0;
+
+  // A detection in the dispatch cycle goes into the job being loaded.
+  logic [15:0] load_bitmap;
+  logic        load_join;
+
+  assign handoff = dispatch_engine_any;
+  assign load_join = det_valid[dispatch_radio] && !det_taken[dispatch_radio] && !det_clear[dispatch_radio];
+  assign load_bitmap = group_bitmap[dispatch_radio] | (load_join ? (16'd1 << det_sub[dispatch_radio]) : 16'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -216,15 +273,20 @@ module cca_alloc #(
     cca_alloc_slot u_slot (
       .clk(clk),
       .rst_n(rst_n),
-      .now_us(now_us),
+      .tick_100ns(tick_100ns),
+      .tick_us(tick_us),
       .job_deadline(job_deadline),
       .det_clear(det_clear),
       .sub_mask(sub_mask),
       .load(slot_load[e]),
       .load_radio(dispatch_radio),
-      .load_bitmap(group_bitmap[dispatch_radio]),
+      .load_bitmap(load_bitmap),
       .load_primary(group_primary[dispatch_radio]),
       .load_time(group_time[dispatch_radio]),
+      .load_elapsed(group_elapsed[dispatch_radio]),
+      .load_age(group_age[dispatch_radio]),
+      .join_valid(slot_join[e]),
+      .join_sub(det_sub[slot_radio[e]]),
       .res_valid(res_valid[e]),
       .res_ok(res_ok[e]),
       .res_rate(res_rate[e]),
@@ -232,6 +294,7 @@ module cca_alloc #(
       .res_duration(res_duration[e]),
       .busy(slot_busy[e]),
       .running(slot_running[e]),
+      .young(slot_young[e]),
       .abort_now(slot_abort[e]),
       .job_abort(job_abort[e]),
       .radio(slot_radio[e]),
@@ -327,7 +390,7 @@ module cca_alloc #(
       no_engine_event <= 1'b0;
       decode_cycles <= 16'd0;
     end else begin
-      no_engine_event <= dispatch && !free_any;
+      no_engine_event <= dispatch && !dispatch_engine_any;
       for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
         if (slot_running[e] && res_valid[e] && res_ok[e] && !slot_abort[e]) begin
           decode_cycles <= res_decode_cycles[e];

@@ -1,11 +1,13 @@
 // Grouping of one radio's detections into a job. The first detection that no
-// running job holds opens the group and becomes its primary; later ones within
-// the window add their subchannel to the bitmap. The group is closed when the
-// window has passed and waits there until the allocator takes it.
+// running job holds or takes in opens the group and becomes its primary, and
+// later ones add their subchannel to the bitmap. The group is closed when the
+// window has passed and waits there until the allocator takes it. A detection
+// in the cycle in which the group goes to an engine joins that job instead.
 module cca_alloc_group (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        tick_100ns,
+  input  logic        tick_us,
   input  logic [15:0] now_us,
   input  logic [7:0]  group_window,
   input  logic [15:0] sub_mask,
@@ -19,6 +21,7 @@ module cca_alloc_group (
   input  logic        det_clear,
 
   input  logic        take,
+  input  logic        handoff,
   output logic        active,
   output logic        closed,
   output logic        abort,
@@ -27,7 +30,9 @@ module cca_alloc_group (
   output logic [15:0] count,
   output logic [21:0] corr_re,
   output logic [21:0] corr_im,
-  output logic [15:0] time_us
+  output logic [15:0] time_us,
+  output logic [7:0]  elapsed_us,
+  output logic [7:0]  age
 );
 
   logic       new_det;
@@ -35,9 +40,17 @@ module cca_alloc_group (
   logic       join_group;
   logic [7:0] window_count;
 
-  assign abort = active && (det_clear || !sub_mask[primary]);
+  // The primary's mask bit is registered, so a disabled primary aborts the
+  // group one cycle after the mask changes.
+  logic primary_off;
+
+  always_ff @(posedge clk) begin
+    primary_off <= open_new ? !sub_mask[det_sub] : !sub_mask[primary];
+  end
+
+  assign abort = active && (det_clear || primary_off);
   assign new_det = det_valid && !det_held && !det_clear;
-  assign open_new = new_det && (!active || take || abort);
+  assign open_new = new_det && (!active || (take && !handoff) || abort);
   assign join_group = new_det && active && !take && !abort;
 
   always_ff @(posedge clk) begin
@@ -78,6 +91,19 @@ module cca_alloc_group (
       window_count <= 8'd0;
     end else if (tick_100ns && (window_count != 8'hFF)) begin
       window_count <= window_count + 8'd1;
+    end
+  end
+
+  assign age = window_count;
+
+  // Microseconds since the first detection, as now_us - time_us. A group
+  // lives for its window and the dispatch, far below the 255 us at which
+  // this count stops.
+  always_ff @(posedge clk) begin
+    if (open_new) begin
+      elapsed_us <= 8'(tick_us);
+    end else if (tick_us && (elapsed_us != 8'hFF)) begin
+      elapsed_us <= elapsed_us + 8'd1;
     end
   end
 

@@ -1,11 +1,15 @@
 // Allocation state of one engine: the job it runs and the event that ends it.
 // A job ends with the engine's result or with an abort (stream reset of its
 // radio, primary subchannel disabled, or the deadline passed), and the slot
-// stays busy until its event has been sent.
-module cca_alloc_slot (
+// stays busy until its event has been sent. For JOIN_TICKS of 0.1 us from its
+// first detection the job is young, and detections of its radio join its bitmap.
+module cca_alloc_slot #(
+  parameter int JOIN_TICKS = 40
+) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [15:0]      now_us,
+  input  logic             tick_100ns,
+  input  logic             tick_us,
   input  logic [15:0]      job_deadline,
   input  logic [3:0]       det_clear,
   input  logic [3:0][15:0] sub_mask,
@@ -16,6 +20,12 @@ module cca_alloc_slot (
   input  logic [15:0]      load_bitmap,
   input  logic [3:0]       load_primary,
   input  logic [15:0]      load_time,
+  input  logic [7:0]       load_elapsed,
+  input  logic [7:0]       load_age,
+
+  // detections that join a young job
+  input  logic             join_valid,
+  input  logic [3:0]       join_sub,
 
   // engine result
   input  logic             res_valid,
@@ -26,6 +36,7 @@ module cca_alloc_slot (
 
   output logic             busy,
   output logic             running,
+  output logic             young,
   output logic             abort_now,
   output logic             job_abort,
   output logic [1:0]       radio,
@@ -48,17 +59,31 @@ module cca_alloc_slot (
   logic [16:0] remaining;
 
   assign busy = running || event_pending;
-  assign abort_now = running && (det_clear[radio] || !sub_mask[radio][primary] || late);
 
-  // deadline, two cycles behind the microsecond count
-  // Late is held low for two cycles after a load, until elapsed has been
-  // recomputed from the new job's time.
-  logic fresh;
+  // Mask bit of the primary, registered as in the group. A group is only
+  // taken while its primary is enabled, so the bit starts clear at a load and
+  // follows the mask from the next cycle.
+  logic primary_off;
 
   always_ff @(posedge clk) begin
-    fresh <= load;
-    elapsed <= now_us - time_us;
-    late <= !load && !fresh && (elapsed >= job_deadline);
+    primary_off <= !load && !sub_mask[radio][primary];
+  end
+
+  assign abort_now = running && (det_clear[radio] || primary_off || late);
+
+  // Time since the first detection is counted here rather than subtracted
+  // from the microsecond count, to keep a 16-bit subtraction out of the cycle.
+  // Late is held low in the load cycle, while elapsed still has the old job.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      elapsed <= 16'(load_elapsed) + 16'(tick_us);
+    end else if (tick_us) begin
+      elapsed <= elapsed + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late <= !load && (elapsed >= job_deadline);
   end
 
   always_ff @(posedge clk) begin
@@ -67,8 +92,25 @@ module cca_alloc_slot (
       bitmap <= load_bitmap;
       primary <= load_primary;
       time_us <= load_time;
+    end else if (join_valid && young) begin
+      bitmap <= bitmap | (16'd1 << join_sub);
     end
   end
+
+  // age in 0.1 us ticks from the first detection, carried over from the group
+  logic [7:0] age;
+  logic       age_done;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      age <= load_age;
+    end else if (tick_100ns && !age_done) begin
+      age <= age + 8'd1;
+    end
+  end
+
+  assign age_done = (age >= 8'(JOIN_TICKS));
+  assign young = running && !age_done;
 
   // TXTIME less the time since the first detection, not below zero
   assign remaining = {1'b0, res_duration} - {1'b0, elapsed};

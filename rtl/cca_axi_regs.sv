@@ -4,7 +4,8 @@
 // the clock control has finished with it. Read data is taken on the core_clk
 // edge after the address and returned one cfg_clk cycle after it; core_clk
 // sources are read as synchronous paths, because every cfg_clk edge is also a
-// core_clk edge.
+// core_clk edge. Counters are read with their pending carry, which is added
+// to the high half between the snapshot and rdata.
 module cca_axi_regs #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -191,7 +192,9 @@ module cca_axi_regs #(
   logic [3:0][15:0]      ed_last;
   logic [3:0][4:0]       ed_rises;
   logic [3:0][8:0][31:0] radio_count;
+  logic [3:0][8:0]       radio_carry;
   logic [31:0]           no_engine_count;
+  logic                  no_engine_carry;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -217,7 +220,8 @@ module cca_axi_regs #(
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(stat_samples[r]),
-      .value(radio_count[r][0])
+      .value(radio_count[r][0]),
+      .carry(radio_carry[r][0])
     );
 
     cca_axi_regs_counter #(
@@ -226,49 +230,56 @@ module cca_axi_regs #(
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(stat_lost[r]),
-      .value(radio_count[r][1])
+      .value(radio_count[r][1]),
+      .carry(radio_carry[r][1])
     );
 
     cca_axi_regs_counter u_repeat (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(stat_repeat[r]),
-      .value(radio_count[r][2])
+      .value(radio_count[r][2]),
+      .carry(radio_carry[r][2])
     );
 
     cca_axi_regs_counter u_overflow (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(stat_overflow[r]),
-      .value(radio_count[r][3])
+      .value(radio_count[r][3]),
+      .carry(radio_carry[r][3])
     );
 
     cca_axi_regs_counter u_detections (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(det_valid[r]),
-      .value(radio_count[r][4])
+      .value(radio_count[r][4]),
+      .carry(radio_carry[r][4])
     );
 
     cca_axi_regs_counter u_confirmed (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(event_confirmed[r]),
-      .value(radio_count[r][5])
+      .value(radio_count[r][5]),
+      .carry(radio_carry[r][5])
     );
 
     cca_axi_regs_counter u_unconfirmed (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(event_unconfirmed[r]),
-      .value(radio_count[r][6])
+      .value(radio_count[r][6]),
+      .carry(radio_carry[r][6])
     );
 
     cca_axi_regs_counter u_dropped (
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(event_dropped[r]),
-      .value(radio_count[r][7])
+      .value(radio_count[r][7]),
+      .carry(radio_carry[r][7])
     );
 
     cca_axi_regs_counter #(
@@ -277,7 +288,8 @@ module cca_axi_regs #(
       .clk(core_clk),
       .rst_n(core_rst_n),
       .amount(ed_rises[r]),
-      .value(radio_count[r][8])
+      .value(radio_count[r][8]),
+      .carry(radio_carry[r][8])
     );
   end
 
@@ -285,7 +297,8 @@ module cca_axi_regs #(
     .clk(core_clk),
     .rst_n(core_rst_n),
     .amount(no_engine_event),
-    .value(no_engine_count)
+    .value(no_engine_count),
+    .carry(no_engine_carry)
   );
 
   // read channel
@@ -300,9 +313,9 @@ module cca_axi_regs #(
   logic                                r_take;
   logic [GLOBAL_WORDS-1:0]             global_select;
   logic [3:0][RADIO_WORDS-1:0]         radio_select;
-  logic [GLOBAL_WORDS-1:0][31:0]       global_word;
-  logic [3:0][RADIO_WORDS-1:0][31:0]   radio_word;
-  logic [31:0]                         read_word;
+  logic [GLOBAL_WORDS-1:0][32:0]       global_word;
+  logic [3:0][RADIO_WORDS-1:0][32:0]   radio_word;
+  logic [32:0]                         read_word;
 
   assign ar_take = s_axi_arvalid && s_axi_arready;
   assign r_take = s_axi_rvalid && s_axi_rready;
@@ -338,39 +351,40 @@ module cca_axi_regs #(
     end
   end
 
-  assign global_word[0] = cca_pkg::ID_VALUE;
-  assign global_word[1] = {31'd0, source_fast};
-  assign global_word[2] = {27'd0, refused, switching, eco_running, fast_running, source_fast};
-  assign global_word[3] = {31'd0, cfg_enable};
-  assign global_word[4] = {24'd0, cfg_pd_threshold};
-  assign global_word[5] = {24'd0, cfg_pd_dwell};
-  assign global_word[6] = {11'd0, cfg_pd_min_power};
-  assign global_word[7] = {9'd0, cfg_ed_threshold};
-  assign global_word[8] = {16'd0, cfg_pd_hold};
-  assign global_word[9] = {16'd0, cfg_job_deadline};
-  assign global_word[10] = {24'd0, cfg_group_window};
-  assign global_word[11] = {21'd0, 3'(NUM_ENGINES), 5'd0, engine_busy};
-  assign global_word[12] = no_engine_count;
-  assign global_word[13] = {16'd0, decode_cycles};
+  // bit 32 is the pending carry of a counter
+  assign global_word[0] = {1'b0, cca_pkg::ID_VALUE};
+  assign global_word[1] = {32'd0, source_fast};
+  assign global_word[2] = {28'd0, refused, switching, eco_running, fast_running, source_fast};
+  assign global_word[3] = {32'd0, cfg_enable};
+  assign global_word[4] = {25'd0, cfg_pd_threshold};
+  assign global_word[5] = {25'd0, cfg_pd_dwell};
+  assign global_word[6] = {12'd0, cfg_pd_min_power};
+  assign global_word[7] = {10'd0, cfg_ed_threshold};
+  assign global_word[8] = {17'd0, cfg_pd_hold};
+  assign global_word[9] = {17'd0, cfg_job_deadline};
+  assign global_word[10] = {25'd0, cfg_group_window};
+  assign global_word[11] = {22'd0, 3'(NUM_ENGINES), 5'd0, engine_busy};
+  assign global_word[12] = {no_engine_carry, no_engine_count};
+  assign global_word[13] = {17'd0, decode_cycles};
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      radio_word[r][0] = {16'd0, cfg_sub_mask[r]};
-      radio_word[r][1] = {16'd0, mac_busy[r]};
+      radio_word[r][0] = {17'd0, cfg_sub_mask[r]};
+      radio_word[r][1] = {17'd0, mac_busy[r]};
       for (int i = 0; i < 9; i++) begin
-        radio_word[r][i + 2] = radio_count[r][i];
+        radio_word[r][i + 2] = {radio_carry[r][i], radio_count[r][i]};
       end
     end
   end
 
   always_comb begin
-    read_word = 32'd0;
+    read_word = 33'd0;
     for (int i = 0; i < GLOBAL_WORDS; i++) begin
-      read_word = read_word | (global_word[i] & {32{global_select[i]}});
+      read_word = read_word | (global_word[i] & {33{global_select[i]}});
     end
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < RADIO_WORDS; i++) begin
-        read_word = read_word | (radio_word[r][i] & {32{radio_select[r][i]}});
+        read_word = read_word | (radio_word[r][i] & {33{radio_select[r][i]}});
       end
     end
   end
@@ -379,7 +393,8 @@ module cca_axi_regs #(
   // and moved to rdata on the next cfg_clk edge. Loaded straight from the
   // counters, rdata would race their update on the shared edge in
   // simulation and give a different cycle than the silicon.
-  logic [31:0] read_snapshot;
+  logic [32:0] read_snapshot;
+  logic [15:0] read_high;
 
   always_ff @(posedge core_clk) begin
     if (core_cfg_high) begin
@@ -387,9 +402,11 @@ module cca_axi_regs #(
     end
   end
 
+  assign read_high = read_snapshot[31:16] + 16'(read_snapshot[32]);
+
   always_ff @(posedge cfg_clk) begin
     if (read_load) begin
-      s_axi_rdata <= read_snapshot;
+      s_axi_rdata <= {read_high, read_snapshot[15:0]};
     end
   end
 

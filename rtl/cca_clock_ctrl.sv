@@ -48,22 +48,47 @@ module cca_clock_ctrl (
   logic eco_on;
   logic fast_active_sync;
   logic eco_active_sync;
+  logic fast_owner;
+  logic eco_owner;
+  logic fast_reclaim;
+  logic eco_reclaim;
+  logic fast_hold_eco;
+  logic eco_hold_fast;
+  logic fast_owner_sync;
+  logic eco_owner_sync;
+  logic fast_reclaim_sync;
+  logic eco_reclaim_sync;
 
   // mux handshake
-  cca_clock_ctrl_enable u_enable_fast (
+  // The activity detectors lag by up to a window, so a clock can stop after
+  // its switch was accepted. Each side then reclaims the clock after 32 of
+  // its own cycles and holds the other side in reset.
+  cca_clock_ctrl_enable #(
+    .HANDOVER_WAIT(32)
+  ) u_enable_fast (
     .clk(clk_fast),
     .por_n(por_n),
+    .held(eco_hold_fast),
     .select(select_fast),
     .other_enable(enable_eco),
-    .enable(enable_fast)
+    .enable(enable_fast),
+    .owner(fast_owner),
+    .reclaim(fast_reclaim),
+    .hold_other(fast_hold_eco)
   );
 
-  cca_clock_ctrl_enable u_enable_eco (
+  cca_clock_ctrl_enable #(
+    .HANDOVER_WAIT(32)
+  ) u_enable_eco (
     .clk(clk_eco),
     .por_n(por_n),
+    .held(fast_hold_eco),
     .select(!select_fast),
     .other_enable(enable_fast),
-    .enable(enable_eco)
+    .enable(enable_eco),
+    .owner(eco_owner),
+    .reclaim(eco_reclaim),
+    .hold_other(eco_hold_fast)
   );
 
   cca_clock_mux u_clock_mux (
@@ -169,11 +194,13 @@ module cca_clock_ctrl (
 
   // mux state and activity into cfg_clk
   cca_sync #(
-    .WIDTH(4)
+    .WIDTH(8)
   ) u_cfg_sync (
     .clk(cfg_clk),
-    .d({enable_fast, enable_eco, fast_active, eco_active}),
-    .q({fast_on, eco_on, fast_active_sync, eco_active_sync})
+    .d({enable_fast, enable_eco, fast_active, eco_active,
+        fast_owner, eco_owner, fast_reclaim, eco_reclaim}),
+    .q({fast_on, eco_on, fast_active_sync, eco_active_sync,
+        fast_owner_sync, eco_owner_sync, fast_reclaim_sync, eco_reclaim_sync})
   );
 
   // The clk_eco detector stops with clk_fast, so a running source is also
@@ -191,6 +218,10 @@ module cca_clock_ctrl (
     .eco_on(eco_on),
     .fast_running(fast_running),
     .eco_running(eco_running),
+    .fast_owner(fast_owner_sync),
+    .eco_owner(eco_owner_sync),
+    .fast_reclaim(fast_reclaim_sync),
+    .eco_reclaim(eco_reclaim_sync),
     .select_fast(select_fast),
     .mode_done(mode_done),
     .mode_error(mode_error),

@@ -1,8 +1,10 @@
 // Clock-mode register and switch sequence in cfg_clk. A write for the source
 // in use answers at once, a write for a clock that is not running is refused
 // with an error, and any other write moves the select and answers only when
-// the mux reports the new source. The flops are reset by por_n alone, so
-// rst_n and cfg_rst_n never change the source.
+// the mux reports the new source and the old side has seen the handover. If
+// the old side reclaims the clock instead, the select is moved back and the
+// write is refused once the old side has seen that. The flops are reset by
+// por_n alone, so rst_n and cfg_rst_n never change the source.
 module cca_clock_ctrl_switch (
   input  logic cfg_clk,
   input  logic por_n,
@@ -12,6 +14,10 @@ module cca_clock_ctrl_switch (
   input  logic eco_on,
   input  logic fast_running,
   input  logic eco_running,
+  input  logic fast_owner,
+  input  logic eco_owner,
+  input  logic fast_reclaim,
+  input  logic eco_reclaim,
   output logic select_fast,
   output logic mode_done,
   output logic mode_error,
@@ -21,22 +27,42 @@ module cca_clock_ctrl_switch (
 
   logic arrived;
   logic target_running;
+  logic old_owner;
+  logic old_reclaim;
+  logic own_reclaim;
+  logic reverting;
 
+  // During a switch the select names the new side, and while reverting the old one.
   assign arrived = select_fast ? (fast_on && !eco_on) : (eco_on && !fast_on);
+  assign old_owner = select_fast ? eco_owner : fast_owner;
+  assign old_reclaim = select_fast ? eco_reclaim : fast_reclaim;
+  assign own_reclaim = select_fast ? fast_reclaim : eco_reclaim;
   assign target_running = mode_write_fast ? fast_running : eco_running;
 
   always_ff @(posedge cfg_clk or negedge por_n) begin
     if (!por_n) begin
       select_fast <= 1'b0;
       switching <= 1'b0;
+      reverting <= 1'b0;
       refused <= 1'b0;
       mode_done <= 1'b0;
       mode_error <= 1'b0;
     end else begin
       mode_done <= 1'b0;
       mode_error <= 1'b0;
-      if (switching) begin
-        if (arrived) begin
+      if (reverting) begin
+        if (arrived && !own_reclaim) begin
+          switching <= 1'b0;
+          reverting <= 1'b0;
+          refused <= 1'b1;
+          mode_done <= 1'b1;
+          mode_error <= 1'b1;
+        end
+      end else if (switching) begin
+        if (old_reclaim) begin
+          select_fast <= !select_fast;
+          reverting <= 1'b1;
+        end else if (arrived && !old_owner) begin
           switching <= 1'b0;
           refused <= 1'b0;
           mode_done <= 1'b1;

@@ -1,10 +1,11 @@
 // One radio's sample history: two 256x64 banks (bank = address bit 0) behind a
 // fixed five-edge read path. The partition's request is registered beside the
-// macros and always wins its bank; an engine read is granted in a cycle in
-// which the partition leaves that bank free, lower engine index first, at most
-// one engine a cycle. Read data is registered the cycle after each access and
-// again at the output, so the partition sees it on the fifth edge after it
-// launched the address and an engine three cycles after its grant.
+// macros and always wins its bank. Engine requests are registered here too,
+// and one is granted in a cycle in which the partition leaves its bank free,
+// lower engine index first, at most one engine a cycle. Read data is
+// registered the cycle after each access and again at the output, so the
+// partition sees it on the fifth edge after it launched the address and an
+// engine three cycles after its grant.
 module cca_history #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -54,8 +55,32 @@ module cca_history #(
   assign wr_valid = req_valid && req_we;
   assign wr_addr = req_addr;
 
+  // engine request registers
+  // The engines sit far from the macros, so their requests are registered
+  // here before they reach the banks. The copy is a cycle old, so a request
+  // granted in the last cycle is masked. An engine that has dropped its
+  // request ignores the grant, and the access then returns no data.
+  logic [NUM_ENGINES-1:0]      eng_req_held;
+  logic [NUM_ENGINES-1:0][8:0] eng_addr_held;
+  logic [NUM_ENGINES-1:0]      granted_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_req_held <= '0;
+      granted_last <= '0;
+    end else begin
+      eng_req_held <= eng_req;
+      granted_last <= eng_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eng_addr_held <= eng_addr;
+  end
+
   // engine arbitration
   logic [NUM_ENGINES-1:0] eligible;
+  logic                   eng_chosen;
   logic                   eng_any;
   logic                   eng_bank;
   logic [7:0]             eng_row;
@@ -63,27 +88,32 @@ module cca_history #(
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      eligible[e] = eng_req[e] && !(req_valid && (req_addr[0] == eng_addr[e][0]));
+      eligible[e] = eng_req_held[e] && !granted_last[e] && !(req_valid && (req_addr[0] == eng_addr_held[e][0]));
     end
   end
 
   always_comb begin
-    eng_grant = '0;
-    eng_any = 1'b0;
+    eng_chosen = 1'b0;
     eng_bank = 1'b0;
     eng_row = 8'd0;
     eng_index = 2'd0;
     for (int e = NUM_ENGINES - 1; e >= 0; e--) begin
       if (eligible[e]) begin
-        eng_grant = '0;
-        eng_grant[e] = 1'b1;
-        eng_any = 1'b1;
-        eng_bank = eng_addr[e][0];
-        eng_row = eng_addr[e][8:1];
+        eng_chosen = 1'b1;
+        eng_bank = eng_addr_held[e][0];
+        eng_row = eng_addr_held[e][8:1];
         eng_index = 2'(e);
       end
     end
   end
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      eng_grant[e] = eng_chosen && (eng_index == 2'(e));
+    end
+  end
+
+  assign eng_any = |(eng_grant & eng_req);
 
   // banks
   logic [1:0]       bank_ce;
@@ -93,7 +123,7 @@ module cca_history #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_ce[b] = (req_valid && (req_addr[0] == 1'(b))) || (eng_any && (eng_bank == 1'(b)));
+      bank_ce[b] = (req_valid && (req_addr[0] == 1'(b))) || (eng_chosen && (eng_bank == 1'(b)));
       bank_we[b] = req_valid && req_we && (req_addr[0] == 1'(b));
       bank_addr[b] = (req_valid && (req_addr[0] == 1'(b))) ? req_addr[8:1] : eng_row;
     end

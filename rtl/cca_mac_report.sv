@@ -1,8 +1,10 @@
 // One radio's MAC report: the registered busy bitmap and a four-deep event
 // queue. The head of the queue is its own register, so mac_event and
 // mac_valid come straight from flops, and three more events wait behind it in
-// a small ring. An event that finds the queue full is dropped and counted,
-// unless the MAC takes the head in the same cycle.
+// a small ring. mac_ready only selects between two next states formed from
+// registers, and the ring is written without it, so the path from the port
+// stays short. An event that finds all four places in use is dropped and
+// counted.
 module cca_mac_report (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,21 +30,50 @@ module cca_mac_report (
   end
 
   // queue control
+  // The next state is formed for a kept head and for a taken one from
+  // registers alone, and mac_ready picks between them last. An event behind
+  // a valid head is written to the ring whenever there is room, and it
+  // counts as queued there unless the head is taken while the ring is empty,
+  // in which case it moves to the head instead.
   logic [2:0][47:0] ring;
   logic [1:0]       ring_count;
   logic [1:0]       ring_read;
   logic [1:0]       ring_write;
+  logic [1:0]       ring_read_next;
+  logic [1:0]       ring_write_next;
+  logic             ring_empty;
+  logic             ring_store;
   logic             pop;
-  logic             head_free;
-  logic             to_head;
-  logic             from_ring;
-  logic             to_ring;
+  logic [47:0]      head_source;
+
+  logic             kept_valid;
+  logic [1:0]       kept_count;
+  logic [1:0]       kept_write;
+  logic             taken_valid;
+  logic [1:0]       taken_count;
+  logic [1:0]       taken_read;
+  logic [1:0]       taken_write;
+  logic             taken_to_ring;
+
+  assign ring_empty = (ring_count == 2'd0);
+  assign ring_store = event_valid && mac_valid && (ring_count != 2'd3);
+  assign ring_read_next = (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
+  assign ring_write_next = (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
+  assign head_source = ring_empty ? event_data : ring[ring_read];
+
+  // head kept: an event goes to an empty head, or behind it into the ring
+  assign kept_valid = mac_valid || event_valid;
+  assign kept_count = ring_count + 2'(ring_store);
+  assign kept_write = ring_store ? ring_write_next : ring_write;
+
+  // head taken: the ring's oldest entry or the new event becomes the head
+  assign taken_to_ring = ring_store && !ring_empty;
+  assign taken_valid = !ring_empty || event_valid;
+  assign taken_count = ring_count + 2'(taken_to_ring) - 2'(!ring_empty);
+  assign taken_read = ring_empty ? ring_read : ring_read_next;
+  assign taken_write = taken_to_ring ? ring_write_next : ring_write;
 
   assign pop = mac_valid && mac_ready;
-  assign head_free = !mac_valid || pop;
-  assign from_ring = head_free && (ring_count != 2'd0);
-  assign to_head = event_valid && head_free && (ring_count == 2'd0);
-  assign to_ring = event_valid && !to_head && ((ring_count != 2'd3) || from_ring);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,27 +83,21 @@ module cca_mac_report (
       ring_write <= 2'd0;
       event_dropped <= 1'b0;
     end else begin
-      mac_valid <= !head_free || to_head || from_ring;
-      ring_count <= ring_count + 2'(to_ring) - 2'(from_ring);
-      if (from_ring) begin
-        ring_read <= (ring_read == 2'd2) ? 2'd0 : ring_read + 2'd1;
-      end
-      if (to_ring) begin
-        ring_write <= (ring_write == 2'd2) ? 2'd0 : ring_write + 2'd1;
-      end
-      event_dropped <= event_valid && !to_head && !to_ring;
+      mac_valid <= pop ? taken_valid : kept_valid;
+      ring_count <= pop ? taken_count : kept_count;
+      ring_read <= pop ? taken_read : ring_read;
+      ring_write <= pop ? taken_write : kept_write;
+      event_dropped <= event_valid && mac_valid && (ring_count == 2'd3);
     end
   end
 
   // head and ring data
   always_ff @(posedge clk) begin
-    if (from_ring) begin
-      mac_event <= ring[ring_read];
-    end else if (to_head) begin
-      mac_event <= event_data;
+    if (pop || !mac_valid) begin
+      mac_event <= head_source;
     end
     for (int i = 0; i < 3; i++) begin
-      if (to_ring && (ring_write == 2'(i))) begin
+      if (ring_store && (ring_write == 2'(i))) begin
         ring[i] <= event_data;
       end
     end

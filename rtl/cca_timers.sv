@@ -178,11 +178,23 @@ module cca_timers (
     end
   end
 
+  // The busy bit is taken from the word before the count-down, so that the
+  // zero test does not wait for the decrement.
+  logic pd_left;
+  logic dur_left;
+  logic pd_busy;
+  logic dur_busy;
+
+  assign pd_left = (word[15:1] != 15'd0) || (word[0] && !count_down);
+  assign dur_left = (word[31:17] != 15'd0) || (word[16] && !count_down);
+  assign pd_busy = pd_taken ? (pd_hold != 16'd0) : (!dur_taken && pd_left);
+  assign dur_busy = dur_taken ? (dur_held[entry[5:4]] != 16'd0) : dur_left;
+
   always_ff @(posedge clk) begin
     if (phase == PHASE_UPDATE) begin
       pd_written <= pd_new;
       dur_written <= dur_new;
-      busy_written <= (pd_new != 16'd0) || (dur_new != 16'd0);
+      busy_written <= pd_busy || dur_busy;
     end
   end
 
