@@ -55,6 +55,14 @@ module cca_alloc #(
   output logic [15:0]                 decode_cycles
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // configuration in core_clk
   logic [7:0]  group_window;
   logic [15:0] job_deadline;
@@ -68,7 +76,7 @@ module cca_alloc #(
   logic [15:0] now_us;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       now_us <= 16'd0;
     end else if (tick_us) begin
       now_us <= now_us + 16'd1;
@@ -122,7 +130,7 @@ module cca_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       held <= '0;
     end else begin
       held <= held_next;
@@ -146,7 +154,7 @@ module cca_alloc #(
   for (genvar r = 0; r < 4; r++) begin : gen_group
     cca_alloc_group u_group (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(unit_rst_n),
       .tick_100ns(tick_100ns),
       .tick_us(tick_us),
       .now_us(now_us),
@@ -220,7 +228,7 @@ module cca_alloc #(
   logic [3:0] dispatch_group;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       dispatch_pending <= 1'b0;
       dispatch_group <= 4'd0;
     end else begin
@@ -252,7 +260,7 @@ module cca_alloc #(
   assign load_bitmap = group_bitmap[dispatch_radio] | (load_join ? (16'd1 << det_sub[dispatch_radio]) : 16'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       job_valid <= '0;
     end else begin
       job_valid <= (job_valid & ~job_ready & ~slot_abort) | slot_load;
@@ -272,7 +280,7 @@ module cca_alloc #(
   for (genvar e = 0; e < NUM_ENGINES; e++) begin : gen_slot
     cca_alloc_slot u_slot (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(unit_rst_n),
       .tick_100ns(tick_100ns),
       .tick_us(tick_us),
       .job_deadline(job_deadline),
@@ -341,7 +349,7 @@ module cca_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       event_valid <= 4'd0;
       dur_load <= 4'd0;
     end else begin
@@ -386,7 +394,7 @@ module cca_alloc #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       no_engine_event <= 1'b0;
       decode_cycles <= 16'd0;
     end else begin

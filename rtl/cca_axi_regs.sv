@@ -72,6 +72,14 @@ module cca_axi_regs #(
   input  logic [3:0][15:0] mac_busy
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic core_unit_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    core_unit_rst_n <= core_rst_n;
+  end
+
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -197,7 +205,7 @@ module cca_axi_regs #(
   logic                  no_engine_carry;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_unit_rst_n) begin
       ed_last <= '0;
     end else begin
       ed_last <= det_ed;
@@ -218,7 +226,7 @@ module cca_axi_regs #(
       .AMOUNT_BITS(2)
     ) u_samples (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(stat_samples[r]),
       .value(radio_count[r][0]),
       .carry(radio_carry[r][0])
@@ -228,7 +236,7 @@ module cca_axi_regs #(
       .AMOUNT_BITS(13)
     ) u_lost (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(stat_lost[r]),
       .value(radio_count[r][1]),
       .carry(radio_carry[r][1])
@@ -236,7 +244,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_repeat (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(stat_repeat[r]),
       .value(radio_count[r][2]),
       .carry(radio_carry[r][2])
@@ -244,7 +252,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_overflow (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(stat_overflow[r]),
       .value(radio_count[r][3]),
       .carry(radio_carry[r][3])
@@ -252,7 +260,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_detections (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(det_valid[r]),
       .value(radio_count[r][4]),
       .carry(radio_carry[r][4])
@@ -260,7 +268,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_confirmed (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(event_confirmed[r]),
       .value(radio_count[r][5]),
       .carry(radio_carry[r][5])
@@ -268,7 +276,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_unconfirmed (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(event_unconfirmed[r]),
       .value(radio_count[r][6]),
       .carry(radio_carry[r][6])
@@ -276,7 +284,7 @@ module cca_axi_regs #(
 
     cca_axi_regs_counter u_dropped (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(event_dropped[r]),
       .value(radio_count[r][7]),
       .carry(radio_carry[r][7])
@@ -286,7 +294,7 @@ module cca_axi_regs #(
       .AMOUNT_BITS(5)
     ) u_ed_count (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(core_unit_rst_n),
       .amount(ed_rises[r]),
       .value(radio_count[r][8]),
       .carry(radio_carry[r][8])
@@ -295,7 +303,7 @@ module cca_axi_regs #(
 
   cca_axi_regs_counter u_no_engine (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_unit_rst_n),
     .amount(no_engine_event),
     .value(no_engine_count),
     .carry(no_engine_carry)

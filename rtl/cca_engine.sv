@@ -32,6 +32,14 @@ module cca_engine (
   output logic [15:0]       res_decode_cycles
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   localparam logic [13:0] START_WORDS = 14'd56;
   localparam logic [13:0] LOST_WORDS = 14'd28;
 
@@ -63,7 +71,7 @@ module cca_engine (
   // Clear is registered to keep the state decode out of its wide fan-out. It
   // follows IDLE by a cycle, so a new job's first cycle still clears.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       clear <= 1'b1;
     end else begin
       clear <= (state == IDLE);
@@ -129,7 +137,7 @@ module cca_engine (
 
   cca_engine_cordic u_cordic (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .flush(clear),
     .start(cordic_start),
     .rotate(cordic_rotate),
@@ -162,7 +170,7 @@ module cca_engine (
   assign first_offset = write_addr[4:0] - base_word[4:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       late <= 1'b0;
     end else if (own_write && !tracking && first_offset >= 5'd24) begin
       late <= 1'b1;
@@ -170,7 +178,7 @@ module cca_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       tracking <= 1'b0;
       newest_word <= 14'd0;
     end else if (own_write) begin
@@ -196,7 +204,7 @@ module cca_engine (
 
   cca_engine_corr u_corr (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(clear),
     .shift(corr_shift),
     .sign_re(sample_re[13]),
@@ -226,7 +234,7 @@ module cca_engine (
   logic window_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       window_ready <= 1'b0;
       timing_decided <= 1'b0;
     end else begin
@@ -269,7 +277,7 @@ module cca_engine (
   assign unread_words = newest_word - next_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       word_written <= 1'b0;
       word_lost <= 1'b0;
     end else begin
@@ -286,7 +294,7 @@ module cca_engine (
   assign fail = (state == RUN) && ((word_lost && !reading_done && !awaiting) || late);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_flight <= 1'b0;
     end else if (hist_req && hist_grant) begin
       in_flight <= 1'b1;
@@ -296,7 +304,7 @@ module cca_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       awaiting <= 1'b0;
       next_word <= 14'd0;
     end else if (state == OFFSET) begin
@@ -375,7 +383,7 @@ module cca_engine (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       word_full <= 1'b0;
       word_half <= 1'b0;
       prep_valid <= 1'b0;
@@ -527,7 +535,7 @@ module cca_engine (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       capture_read <= 1'b0;
       capture_write <= 1'b0;
     end else begin
@@ -618,7 +626,7 @@ module cca_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       ltf_armed <= 1'b0;
       ltf_done <= 1'b0;
       ltf_op <= 6'd0;
@@ -671,7 +679,7 @@ module cca_engine (
   assign pilot_start = pilot_wait[2];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       pilots_written <= 1'b0;
       pilot_started <= 1'b0;
       pilot_done <= 1'b0;
@@ -726,7 +734,7 @@ module cca_engine (
 
   cca_engine_fft u_fft (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(clear),
     .start(fft_start),
     .stage(fft_stage),
@@ -782,7 +790,7 @@ module cca_engine (
   assign demap_read = (state == DEMAP);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       demap_step <= 6'd0;
       demap_valid <= 5'd0;
       soft_odd <= 1'b0;
@@ -848,7 +856,7 @@ module cca_engine (
 
   cca_engine_viterbi u_viterbi (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .scan_en(scan_en),
     .clear(clear),
     .soft_valid(soft_pair),
@@ -886,7 +894,7 @@ module cca_engine (
 
   cca_engine_check u_check (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .clear(clear),
     .start(viterbi_done),
     .bits(decoded_bits),
@@ -968,7 +976,7 @@ module cca_engine (
   logic [15:0] decode_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!unit_rst_n || clear) begin
       counting <= 1'b0;
       decode_count <= 16'd0;
     end else if (own_write && tracking && timing_decided && (newest_word == last_word_before)) begin
@@ -981,7 +989,7 @@ module cca_engine (
 
   // job control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       state <= IDLE;
       offset_step <= 2'd0;
       drain_count <= 3'd0;
@@ -1061,7 +1069,7 @@ module cca_engine (
 
   // job registers; radio and subchannel are reset because they drive hist_addr
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       radio <= 2'd0;
       sub <= 4'd0;
     end else if (state == IDLE && job_valid) begin

@@ -32,6 +32,14 @@ module cca_history #(
   output logic [8:0]             wr_addr
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // request register
   logic        req_valid;
   logic        req_we;
@@ -39,7 +47,7 @@ module cca_history #(
   logic [63:0] req_wdata;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       req_valid <= 1'b0;
     end else begin
       req_valid <= part_req;
@@ -65,7 +73,7 @@ module cca_history #(
   logic [NUM_ENGINES-1:0]      granted_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       eng_req_held <= '0;
       granted_last <= '0;
     end else begin
@@ -155,7 +163,7 @@ module cca_history #(
   logic [1:0] eng_read_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       part_read <= 1'b0;
       eng_read <= 1'b0;
     end else begin
@@ -187,7 +195,7 @@ module cca_history #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       eng_data_valid <= 1'b0;
       eng_rvalid <= 1'b0;
     end else begin

@@ -20,9 +20,17 @@ module cca_mac_report (
   input  logic        mac_ready
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // busy bitmap
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       mac_busy <= 16'd0;
     end else begin
       mac_busy <= busy;
@@ -76,7 +84,7 @@ module cca_mac_report (
   assign pop = mac_valid && mac_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       mac_valid <= 1'b0;
       ring_count <= 2'd0;
       ring_read <= 2'd0;

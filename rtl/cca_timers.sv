@@ -24,6 +24,14 @@ module cca_timers (
   output logic              tick_us
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   localparam logic [1:0] PHASE_READ = 2'd0;
   localparam logic [1:0] PHASE_CAPTURE = 2'd1;
   localparam logic [1:0] PHASE_UPDATE = 2'd2;
@@ -31,7 +39,7 @@ module cca_timers (
 
   cca_timers_tick u_tick (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(unit_rst_n),
     .source_fast(source_fast),
     .tick_100ns(tick_100ns),
     .tick_us(tick_us)
@@ -55,7 +63,7 @@ module cca_timers (
   assign sweep_end = (phase == PHASE_WRITE) && (entry == 6'd63);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       phase <= PHASE_READ;
       entry <= 6'd0;
       initial_sweep <= 1'b1;
@@ -104,7 +112,7 @@ module cca_timers (
   // phase only if it was sampled, so a load that arrives in between waits
   // for the next sweep instead of being lost.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       pd_pending <= '0;
       dur_pending <= '0;
       pd_taken <= 1'b0;
@@ -200,7 +208,7 @@ module cca_timers (
 
   // busy bits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       busy <= '0;
     end else if (phase == PHASE_WRITE) begin
       busy[entry[5:4]][entry[3:0]] <= busy_written;

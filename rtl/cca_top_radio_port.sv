@@ -43,6 +43,14 @@ module cca_top_radio_port (
   output logic        stat_overflow
 );
 
+  // Local reset stage. The core reset reaches several thousand flops, so each
+  // unit takes it through a register of its own and the tree spans two cycles.
+  logic unit_rst_n;
+
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // configuration, a synchronous path from cfg_clk
   always_ff @(posedge clk) begin
     cfg_enable <= cfg_enable_in;
@@ -55,7 +63,7 @@ module cca_top_radio_port (
 
   // pulses and levels
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       det_valid <= 1'b0;
       det_ed <= 16'd0;
       det_clear <= 1'b0;
