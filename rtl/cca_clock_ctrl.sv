@@ -1,8 +1,9 @@
 // Clock control: glitch-free mux between clk_fast and clk_eco, scan muxes, the
 // cfg_clk divider, forwarded clocks, activity detectors and reset synchronizers.
 // Everything that decides the clock source is reset by por_n alone. After
-// por_n both enables are off and the handshake starts clk_eco, because the
-// system PLL always runs.
+// por_n both enables are off and a start sequence on clk_eco, the one clock
+// that always runs, opens the clk_eco gate and keeps the clk_fast side in
+// reset until the cfg_clk divider and the switch logic have been cleared.
 module cca_clock_ctrl (
   input  logic clk_fast,
   input  logic clk_eco,
@@ -58,6 +59,44 @@ module cca_clock_ctrl (
   logic eco_owner_sync;
   logic fast_reclaim_sync;
   logic eco_reclaim_sync;
+  logic [4:0] start_count;
+  logic divider_start_n;
+  logic start_n;
+  logic fast_seen;
+  logic switch_start_n;
+  logic switch_rst_n;
+
+  // power-on start, clk_eco
+  // Flops on core_clk and cfg_clk get no clock while por_n is low, so their
+  // resets are held until those clocks have run: the divider's for 8 clk_eco
+  // cycles, and the switch logic's and the clk_fast side's for 24, which
+  // gives the switch logic at least four cfg_clk edges in reset. The clk_fast
+  // side also stays in reset until its detector has seen clk_fast, so that it
+  // has been cleared on its own edges even if clk_fast was down during por_n.
+  localparam logic [4:0] DIVIDER_START = 5'd7;
+  localparam logic [4:0] SWITCH_START = 5'd23;
+
+  always_ff @(posedge clk_eco or negedge por_n) begin
+    if (!por_n) begin
+      start_count <= '0;
+      divider_start_n <= 1'b0;
+      start_n <= 1'b0;
+      fast_seen <= 1'b0;
+    end else begin
+      if (fast_active) begin
+        fast_seen <= 1'b1;
+      end
+      if (start_count != SWITCH_START) begin
+        start_count <= start_count + 1'b1;
+      end
+      if (start_count == DIVIDER_START) begin
+        divider_start_n <= 1'b1;
+      end
+      if (start_count == SWITCH_START) begin
+        start_n <= 1'b1;
+      end
+    end
+  end
 
   // mux handshake
   // The activity detectors lag by up to a window, so a clock can stop after
@@ -68,7 +107,7 @@ module cca_clock_ctrl (
   ) u_enable_fast (
     .clk(clk_fast),
     .por_n(por_n),
-    .held(eco_hold_fast),
+    .held(eco_hold_fast || !start_n || !fast_seen),
     .select(select_fast),
     .other_enable(enable_eco),
     .enable(enable_fast),
@@ -82,8 +121,8 @@ module cca_clock_ctrl (
   ) u_enable_eco (
     .clk(clk_eco),
     .por_n(por_n),
-    .held(fast_hold_eco),
-    .select(!select_fast),
+    .held(fast_hold_eco && fast_seen),
+    .select(!select_fast || !start_n),
     .other_enable(enable_fast),
     .enable(enable_eco),
     .owner(eco_owner),
@@ -112,7 +151,7 @@ module cca_clock_ctrl (
   // phase can be cut short when por_n falls.
   cca_reset_sync u_divider_rst_sync (
     .clk(core_clk),
-    .rst_in_n(por_n),
+    .rst_in_n(divider_start_n),
     .rst_out_n(divider_rst_n)
   );
 
@@ -209,9 +248,20 @@ module cca_clock_ctrl (
   assign fast_running = fast_active_sync || fast_on;
   assign eco_running = eco_active_sync || eco_on;
 
+  // switch logic reset
+  // por_n clears the switch logic at once, and the start sequence then holds
+  // it in reset over its first cfg_clk edges.
+  cca_reset_sync u_switch_rst_sync (
+    .clk(cfg_clk),
+    .rst_in_n(start_n),
+    .rst_out_n(switch_start_n)
+  );
+
+  assign switch_rst_n = por_n && switch_start_n;
+
   cca_clock_ctrl_switch u_switch (
     .cfg_clk(cfg_clk),
-    .por_n(por_n),
+    .por_n(switch_rst_n),
     .mode_write(mode_write),
     .mode_write_fast(mode_write_fast),
     .fast_on(fast_on),

@@ -21,6 +21,7 @@ module cca_clock_ctrl_activity #(
   logic [2:0] toggle_count;
   logic [2:0] toggle_count_next;
   logic [WINDOW_BITS-1:0] window_count;
+  logic [2:0] settle;
 
   // divide by 8 in the watched domain
   always_ff @(posedge clk_watched or negedge por_n) begin
@@ -38,16 +39,20 @@ module cca_clock_ctrl_activity #(
   );
 
   // toggle count over the window, saturating at 4
-  assign toggle = divided_sync ^ divided_last;
+  // Toggles count only once the synchronizer holds values sampled after
+  // por_n, so that its power-up contents cannot add to the first window.
+  assign toggle = settle[2] && (divided_sync ^ divided_last);
   assign toggle_count_next = (toggle && !toggle_count[2]) ? toggle_count + 3'd1 : toggle_count;
 
   always_ff @(posedge clk_observer or negedge por_n) begin
     if (!por_n) begin
+      settle <= 3'b000;
       divided_last <= 1'b0;
       toggle_count <= 3'd0;
       window_count <= '0;
       running <= 1'b0;
     end else begin
+      settle <= {settle[1:0], 1'b1};
       divided_last <= divided_sync;
       window_count <= window_count + 1'b1;
       if (window_count == WINDOW_LAST) begin
