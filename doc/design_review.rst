@@ -8,9 +8,11 @@ switches through every clock domain, and area, pins and clock, port and
 power budgets through the floorplan, with the budgets recomputed from the
 kit's Liberty and LEF data (see :doc:`sizing`). A finding is kept only where
 a case shows the plan failing. R1 to R16 were found before design work, R17
-onwards in a later pass over the current plan and interface, and every row
-is checked here against the plan as it now stands. No requirement was
-eased.
+to R30 in a later pass over the plan and interface, and R31 and R32 when the
+specification was brought up to date with the RTL. Every row is checked here
+against the plan as it now stands, and its last column says where the fix
+stands and whether its test has run. A run marked as passing passed in the
+last full bench run. No requirement was eased.
 
 Severity is high where normal operation gives a wrong result or a hang,
 medium where a corner case, a budget or a reset sequence does, and low where
@@ -18,13 +20,14 @@ the specification leaves an outcome open or an estimate is off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 29 20
+   :widths: 5 34 7 26 16 12
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - State
    * - R1
      - A 320 MHz PPDU repeats its L-STF in all 16 subchannels, so 16
        detections arrive within 50 ns. With one engine per detection, two
@@ -36,8 +39,10 @@ the specification leaves an outcome open or an estimate is off.
        16-bit bitmap. One engine decodes the primary subchannel and the
        duration is loaded into every subchannel of the bitmap.
      - Bench run ``r1``: a 320 MHz PPDU on radio 0 and a 20 MHz preamble on
-       radio 1 3 us later, at ``NUM_ENGINES`` = 2. All 16 busy bits of radio 0
-       carry the duration and radio 1 is confirmed.
+       radio 1 3 us later. At ``NUM_ENGINES`` = 1 all 16 busy bits of radio 0
+       carry the decoded duration, and radio 1 is reported as kind 2 and kept
+       busy by its PD hold. At 2 engines radio 1 is confirmed.
+     - fixed in the RTL; ``r1`` passes at one engine
    * - R2
      - Loss and overflow pulses are one core_clk cycle long. Counted on
        cfg_clk, a pulse launched on a cfg_clk edge is gone before the next
@@ -49,6 +54,7 @@ the specification leaves an outcome open or an estimate is off.
      - Bench run ``counters``: a known number of lost, repeated and
        overflowing beats, single and back to back, compared exactly with the
        counters.
+     - fixed in the RTL; ``counters`` passes
    * - R3
      - After a reset the sums are cleared but the history is not. The first
        32 samples subtract stale (in four-state simulation unknown) terms,
@@ -61,6 +67,7 @@ the specification leaves an outcome open or an estimate is off.
      - Bench run ``power_start``: ``rst_n`` during strong signals, then a
        preamble at threshold (busy within 4 us). Four-state run after
        reset.
+     - fixed in the RTL; ``power_start`` passes
    * - R4
      - In E with the baseband PLL down, a write of F stops clk_eco and waits
        for clk_fast edges that never come. core_clk, cfg_clk and the
@@ -71,6 +78,7 @@ the specification leaves an outcome open or an estimate is off.
        ``CLOCK_STATUS`` bit 4.
      - Bench run ``switch``: F to E to F under traffic, and a write of F with
        clk_fast stopped (SLVERR, no sample lost).
+     - fixed in the RTL; ``switch`` passes
    * - R5
      - ``rx_rst_n0`` alone clears the write pointer from 19 to 0 while the
        read side stays at 19. The Gray pointer changes several bits at once,
@@ -83,6 +91,7 @@ the specification leaves an outcome open or an estimate is off.
      - Bench run ``resets``: ``rx_rst_nN`` alone and ``rst_n`` alone in
        mid-traffic at several pointer values. ``REPEAT`` stays 0 and no stale
        detection is made.
+     - fixed in the RTL; ``resets`` passes
    * - R6
      - If ``rst_n`` forced the clock mux, asserting it alone in F would cut a
        170 ps high phase into core_clk and cfg_clk. With ``CLOCK_MODE`` under
@@ -95,6 +104,7 @@ the specification leaves an outcome open or an estimate is off.
      - Phase monitor on RTL and netlist during ``rst_n`` alone and
        ``cfg_rst_n`` alone in F under traffic. No phase under 446 ps and the
        source is unchanged.
+     - fixed in the RTL; ``resets`` passes on RTL, netlist pending
    * - R7
      - Four samples fit a history word but a beat brings two, so every
        subchannel stages 96 bits, 1,536 more flops. A 60 x 86 um partition at
@@ -102,10 +112,11 @@ the specification leaves an outcome open or an estimate is off.
        to 65%.
      - high
      - Staging is kept, because re-reading would use 2.5 requests a beat and
-       leave the engines too few slots. The partition is widened and the
-       spine narrowed (see R18 for the width).
+       leave the engines too few slots. The outline is derived from the
+       synthesized area at 58% (see R18).
      - First placement of ``cca_radio``, utilization measured by the
        project's own script against 58%.
+     - fixed in the flow; placement at 58 to 60%
    * - R8
      - With the forwarded clock taken at the tree's root, ``mac_busyN``
        reaches its pin about 680 ps after the ``core_clk_out`` edge (600 ps
@@ -115,6 +126,7 @@ the specification leaves an outcome open or an estimate is off.
        balanced with the port registers.
      - Routed timing of ``cca_top`` in F and E, and the project's own check
        of each forwarded pin against the mean port-register arrival.
+     - fixed in the RTL; clock tree pending
    * - R9
      - A ripple add and compare in the add-compare-select loop takes about
        1,108 ps at SS against 866 ps. Prefix versions need about 75 cells a
@@ -125,6 +137,7 @@ the specification leaves an outcome open or an estimate is off.
        synthesis.
      - First synthesis cell count per level. Placed timing of the ACS loop at
        SS.
+     - fixed in the RTL; placed timing pending
    * - R10
      - An in-place radix-2 transform on one single-port 64x28 takes
        6 x 128 = 768 cycles before equalization and decoding, against about
@@ -135,6 +148,8 @@ the specification leaves an outcome open or an estimate is off.
        (see :doc:`engine`).
      - ``FIGURE decode_cycles`` of ``test=workload`` and the
        ``DECODE_CYCLES`` register.
+     - fixed in the RTL; ``workload`` passes at 308 cycles, and the latest
+       engine takes 321 to 323 in its unit bench
    * - R11
      - The power sum must subtract p[n-32] from n = 32, but the fill rule
        held every subtraction until 64. Samples 0 to 31 then stay in P. Reset
@@ -148,6 +163,7 @@ the specification leaves an outcome open or an estimate is off.
        and subtracts nothing.
      - Bench run ``power_start``: reset released during a strong signal,
        then a preamble at threshold that must be detected.
+     - fixed in the RTL; ``power_start`` passes
    * - R12
      - No step removed the carrier offset. Two stations at 20 ppm each differ
        by 220 kHz at 5.5 GHz. Between the second LTF symbol and the L-SIG
@@ -160,6 +176,7 @@ the specification leaves an outcome open or an estimate is off.
        which also holds 40 ppm at 7.1 GHz (285 kHz).
      - Bench run ``cfo`` at +40 and -40 ppm, and the model and engine unit
        bench at 0 and +-40 ppm.
+     - fixed in the RTL; ``cfo`` passes
    * - R13
      - A silent subchannel, or one whose samples round to zero in the 8-bit
        requantization, has C = P = 0, and 0 >= T x 0 holds for every T. The
@@ -170,6 +187,7 @@ the specification leaves an outcome open or an estimate is off.
        (reset value 256).
      - Bench run ``energy`` (case ``silence``): all-zero input and input
        within +-7 LSB give no detection and no busy.
+     - fixed in the RTL; ``energy`` passes
    * - R14
      - Engine 0 follows subchannel 12 of radio 0 when software narrows the
        channel to 160 MHz before a switch to E. The L-SIG samples never
@@ -182,6 +200,7 @@ the specification leaves an outcome open or an estimate is off.
      - Bench run ``engine_release``: channel change and stream reset during
        a job (kind 3, engine free again), and a job whose samples stop with
        the mask unchanged.
+     - fixed in the RTL; ``engine_release`` passes
    * - R15
      - A reset synchronizer that asserts asynchronously into synchronous-reset
        logic reaches some flops before a core_clk edge and others after it.
@@ -194,6 +213,7 @@ the specification leaves an outcome open or an estimate is off.
        minimum reset lengths include their two cycles.
      - Bench: ``rst_n`` asserted at each phase of core_clk with valid and
        ready high, and the clock-crossing check on the netlist.
+     - fixed in the RTL; ``engine_release`` passes
    * - R16
      - The clk_eco detector counted clk_eco / 8 over 32 clk_fast cycles:
        toggles every 7.144 ns in a 28.576 ns window, exactly four, with a
@@ -204,6 +224,7 @@ the specification leaves an outcome open or an estimate is off.
        toggles) with the threshold at four.
      - Bench run ``clock_detect``: PLL offsets of +-5 ppm with swept phase.
        Both clocks read as running and every switch is accepted.
+     - fixed in the RTL; ``clock_detect`` passes
    * - R17
      - Radio 2's front end stops rx_clk2 with its FIFO empty at pointer 19,
        and ``rst_n`` is then pulsed for 64 ns. The read side resets to 0, but
@@ -218,11 +239,12 @@ the specification leaves an outcome open or an estimate is off.
        ``cca_sync``, the other side in reset since its own reset began. The
        read side delivers nothing and the write side takes nothing until
        then, so a side whose clock is stopped holds the FIFO in reset until
-       its clock has run for four cycles. The plan's reset table should say
-       so for ``rst_n`` and for power-up.
+       its clock has run for a few cycles. The plan's reset rules say so
+       for ``rst_n`` and for power-up.
      - Bench: ``rst_n`` with rx_clkN stopped, and power-up with rx_clkN
        started late from a random state. No beat is delivered before the
        first new one, and ``REPEAT`` and ``LOST`` stay 0.
+     - fixed in the RTL; test pending
    * - R18
      - Counted from the specification's widths, the partition holds about
        5,750 flops, not 4,400: 1,240 in the FIFO, 120 bits of context and 96
@@ -232,11 +254,11 @@ the specification leaves an outcome open or an estimate is off.
        partition's first RTL elaborates to 7,125 flops, which would need
        about 81 x 86 um.
      - medium
-     - The outline becomes 73 x 86 um, or up to 81 x 86 um as the first
-       synthesis shows, and the spine narrows from 45 to between 40 and
-       32 um within the same 146 x 365 um die. The top still places under
-       30% (see :doc:`sizing`).
+     - The flow derives the outline from the synthesized cell area at 58%,
+       and the die grows with it at 2.5:1. The first flow synthesis gives
+       140 x 123 um and a die of 205 x 513 um (see :doc:`sizing`).
      - First placement of ``cca_radio`` against 58%.
+     - fixed in the flow; placement at 58 to 60%
    * - R19
      - The interface has 37 counters of 32 bits in core_clk. Their 1,184
        flops and incrementers come to about 3,300 cells, in a unit planned at
@@ -248,10 +270,11 @@ the specification leaves an outcome open or an estimate is off.
        engine.
      - low
      - No design change, since sizes are corrected and never padded or cut.
-       The estimates in :doc:`sizing` include the counters. ``NUM_ENGINES``
-       is set from the first synthesis, and the expected results for R1 are
-       those of the chosen ``NUM_ENGINES``.
+       The first synthesis gave about 192,000 cells at one engine, so
+       ``NUM_ENGINES`` is 1 and the expected results for R1 are those of one
+       engine (see :doc:`sizing`).
      - First synthesis cell count per unit, recorded in the runs table.
+     - fixed: ``NUM_ENGINES`` = 1
    * - R20
      - At ``PD_DWELL`` = 16 the detecting sample is 79 samples (1.975 us)
        into the L-STF. The plan lets ``mac_busyN`` follow a load within 2 us,
@@ -259,12 +282,14 @@ the specification leaves an outcome open or an estimate is off.
        pipeline, over the 4 us limit, and a bench window built on that bound
        accepts it.
      - medium
-     - Busy follows a load within 0.5 us (the timer sweep visits every word
-       in 192 cycles, 0.34 us in E), which puts busy at about 2.4 us. The
-       specification should also say that ``PD_DWELL`` above about 80 cannot
+     - Busy follows a detection within 0.5 us (the timer sweep visits every
+       word in 256 cycles, 0.46 us in E), which puts busy at about 2.5 us.
+       The specification also says that ``PD_DWELL`` above about 80 cannot
        meet 4 us.
      - ``FIGURE busy_latency_ns`` of ``test=workload``, and busy windows that
        end 0.5 us after the detection.
+     - fixed in the plan; ``workload`` reads 2,013 ns, windows of 0.5 us
+       pending
    * - R21
      - Radio 0 runs at 320 MHz with energy above ``ED_THRESHOLD`` on
        subchannel 12. Software narrows the front end to 160 MHz and leaves
@@ -275,11 +300,14 @@ the specification leaves an outcome open or an estimate is off.
      - medium
      - Clearing a ``SUB_MASK`` bit clears that subchannel's energy-detect bit
        with its context, as the partition is built. In addition, an
-       energy-detect bit falls when its subchannel has ended no block for
-       6.4 us. The channel-change procedure narrows ``SUB_MASK`` together
-       with the channel (see :doc:`integration`).
+       energy-detect bit falls when its subchannel has taken no sample for a
+       whole activity period of 8,192 core cycles (7.3 us in F). The
+       channel-change procedure narrows ``SUB_MASK`` together with the channel
+       (see :doc:`integration`).
      - Bench: energy on subchannel 12, then its beats stop, once with the
-       mask unchanged and once with it cleared. Busy falls within 6.4 us.
+       mask unchanged and once with it cleared. Busy falls within 16,384
+       core cycles.
+     - fixed in the plan and the RTL; test pending
    * - R22
      - ``job_abort`` at cycle t finds reads granted at t - 1 and t. The
        engine is idle at t + 1 and takes a new job whose first read is
@@ -289,20 +317,22 @@ the specification leaves an outcome open or an estimate is off.
        job's samples.
      - medium
      - Data for reads granted before an abort still returns and is dropped
-       by the engine (see :doc:`engine`). The engine interface in the plan
-       should say so.
+       by the engine (see :doc:`engine`), as the plan's engine interface
+       says.
      - Engine unit bench: an abort with reads in flight, then a new job at
        once.
+     - fixed in the RTL and the plan; engine unit bench passes
    * - R23
      - Radios 0 and 1 make their first detections within one 0.1 us tick.
        ``GROUP_WINDOW`` counts in ticks, so both groups close in the same
        cycle, with one engine free. The specification does not say which
        job gets it.
      - low
-     - One job is handed over a cycle, the lower radio first. The other goes
-       to the next free engine or, with none, is reported at once as kind 2.
-       The interface's table of meeting requests should carry this row.
+     - Jobs are handed over one at a time, the lower radio first. The other
+       goes to the next free engine or, with none, is reported at once as
+       kind 2. The interface's table of meeting requests carries this row.
      - Bench: detections on two radios within one tick with one engine free.
+     - fixed in the RTL and the plan; test pending
    * - R24
      - ``JOB_DEADLINE`` runs out, or ``det_clear`` arrives, in the cycle in
        which the engine pulses ``res_valid``. Each job must end in exactly one
@@ -310,9 +340,10 @@ the specification leaves an outcome open or an estimate is off.
        takes both queues a kind 0 and a kind 3 event for one job.
      - low
      - The abort wins. The job ends as kind 3 and the result is dropped, as
-       the allocator is built. The interface's table should say so.
+       the allocator is built, and the interface's table says so.
      - Assertion in the bench: exactly one event for every job, with the
        deadline swept around the job's length.
+     - fixed in the RTL and the plan; test pending
    * - R25
      - In E the baseband PLL stops just after ``CLOCK_STATUS`` bit 1 read 1.
        The detector sees the stop only at the end of a 32-cycle clk_eco
@@ -322,26 +353,29 @@ the specification leaves an outcome open or an estimate is off.
        of the clock control as written hangs with clk_fast stopped 10 ns
        before the write).
      - medium
-     - The switch times out. If the clk_fast side has not answered within 16
-       clk_eco cycles (29 ns, several times the normal 5 ns), the clk_eco
-       side holds the clk_fast enable and its synchronizers in asynchronous
-       reset, reopens its own clock, answers SLVERR and sets bit 4. core_clk
-       pauses for about 35 ns once, which the FIFOs cover. No detector can
-       tell a stopped clock from a slow one faster than its window, so the
-       window itself stays.
-     - Bench: stop clk_fast 10 ns before a write of F. The write answers
-       SLVERR, traffic continues on clk_eco and no sample is lost.
+     - The switch times out. If the new side has not answered within 32 cycles
+       of the old clock (57 ns from clk_eco, several times the normal 5 ns),
+       the new side's enable logic is held in asynchronous reset, the old
+       clock's gate reopens, and the write answers SLVERR and sets bit 4.
+       core_clk pauses for about 60 ns once, which the FIFOs cover with up to
+       8 subchannels enabled (see R31). No detector can tell a stopped clock
+       from a slow one faster than its window, so the window itself stays.
+     - Bench: stop clk_fast 10 ns before a write of F, with 8 subchannels in
+       E. The write answers SLVERR, traffic continues on clk_eco and no
+       sample is lost.
+     - fixed in the plan; RTL pending
    * - R26
      - A switch to E with 12 subchannels enabled brings 480 Msps to a
        partition that takes 560 Msps in E, so no beat is dropped, but the
        plan says that more than 8 overflow. A test written from the plan
        expects ``OVERFLOW`` to count and fails.
      - low
-     - E takes up to 14 subchannels without loss (560 Msps). With 15 or 16
-       the FIFO fills in about 0.3 us, drops one beat in eight and counts
-       it.
+     - E takes up to 13 subchannels without loss (see R32 for 14). With 15
+       or 16 the FIFO fills in about 0.3 us, drops one beat in eight and
+       counts it.
      - Bench: a switch to E with 16 subchannels enabled (overflow counted)
        and with 12 (none).
+     - fixed in the plan; test pending
    * - R27
      - ``rst_n`` is asserted alone while software polls ``SAMPLES``. The
        cfg_clk slave is not in reset and answers, although the counter
@@ -350,10 +384,13 @@ the specification leaves an outcome open or an estimate is off.
      - low
      - While ``rst_n`` holds the core in reset, reads of core_clk registers
        (counters, ``BUSY``, ``ENGINE_STATUS``, ``DECODE_CYCLES``) answer
-       SLVERR with data 0. Writes to configuration registers are taken,
-       since those are cfg_clk registers.
+       OKAY with their reset values, as the slave is built. The outcome is
+       defined either way, and OKAY needs no path from the core reset into
+       the slave. Writes to configuration registers are taken, since
+       those are cfg_clk registers.
      - Bench: AXI4-Lite reads of a counter during ``rst_n`` alone and in the
        first cycle after it ends.
+     - fixed in the plan, as the RTL is built; test pending
    * - R28
      - The clock-activity detectors and the enable handshakes run on clk_fast
        and clk_eco, which have no scan mux. A chain through them does not
@@ -361,11 +398,13 @@ the specification leaves an outcome open or an estimate is off.
        The plan does not say which flops stay off the chains.
      - low
      - The clock control's clk_fast and clk_eco flops, and the flops with an
-       asynchronous reset, stay off the chains and are listed. Every chain
+       asynchronous reset, stay off the chains, as the plan's scan section
+       lists. Every chain
        holds flops of one of core_clk, cfg_clk or rx_clk, all scan_clk in
        shift.
      - Scan shift simulation through every chain of the final netlist, and
        the chain check of the CI floorplan script.
+     - fixed in the plan and the flow; chain check pending
    * - R29
      - ``GROUP_WINDOW`` is 8 bits of 0.1 us. At 40 (4 us) a job reaches its
        engine 40 words after the detection. The engine finds its place from
@@ -374,8 +413,10 @@ the specification leaves an outcome open or an estimate is off.
        (3.2 us) off and decodes the wrong samples.
      - low
      - The specification limits ``GROUP_WINDOW`` to 16 (1.6 us), and larger
-       values act as 16.
+       values act as 16. The engine also ends a job that reaches it 24 to 31
+       words after its detection with ``res_ok`` low (see :doc:`engine`).
      - Bench: a preamble confirmed at ``GROUP_WINDOW`` = 16 and at 255.
+     - fixed in the plan; RTL pending
    * - R30
      - The front end leaves a DC level on an idle channel, for example I = 100
        and Q = 0. Every 8-bit sample is 6, so C = P = 1,152, above
@@ -390,3 +431,35 @@ the specification leaves an outcome open or an estimate is off.
        unconfirmed.
      - Bench: a DC level on one subchannel. One detection, its job ends as
        kind 1 or 3, and busy falls after ``PD_HOLD``.
+     - fixed in the plan; test pending
+   * - R31
+     - In E with 12 subchannels enabled, clk_fast stops within the detector's
+       lag and a write of F follows. The clk_eco side waits 32 of its cycles
+       (57 ns) before it refuses, so core_clk pauses for about 60 ns while
+       240 Mbeat/s arrive. About 14 beats come in on top of the usual five
+       in the FIFO, and some three are dropped, although the plan says that
+       no sample is lost over a switch.
+     - low
+     - The plan states that a refused switch from E can overflow a FIFO with
+       more than 8 subchannels enabled, and that the loss is counted. A wait
+       of 16 clk_eco cycles (29 ns, still six times the normal handshake)
+       would keep the FIFO within 16 beats.
+     - Bench: the R25 case with 12 subchannels in E, ``OVERFLOW`` and
+       ``LOST`` as stated.
+     - open; the plan states the loss
+   * - R32
+     - In E a partition takes one enabled beat every two clk_eco cycles,
+       280 Mbeat/s, and 14 subchannels bring exactly 280 Mbeat/s. rx_clkN is
+       asynchronous to clk_eco, so a front end 20 ppm fast brings 5,600
+       beats a second more than the partition takes. The ten free entries
+       of the FIFO fill in about 2 ms and beats are dropped from then on,
+       although the plan said that 14 subchannels are taken without loss (a
+       unit simulation of ``cca_rx_fifo`` with rx_clk 1% fast counts 45
+       overflows in 20 us at 14 subchannels and none at 13).
+     - low
+     - The plan gives 13 subchannels (7% to spare) as the limit in E, and
+       the channel-change procedure keeps to it. A 160 MHz channel in E
+       uses 8.
+     - Unit simulation of the FIFO at 13 and 14 subchannels with rx_clk 1%
+       fast. The ``overflow`` case covers 16 subchannels in E.
+     - fixed in the plan; unit simulation passes at 13

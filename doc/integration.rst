@@ -3,10 +3,10 @@ Integration notes
 
 The CCA engine is handed to chip integration as one hard block, ``cca_top``,
 with the four radio partitions (``u_radio0`` to ``u_radio3``, one hardened
-``cca_radio``) and its 15 SRAM macros inside it. The chip sees only the top
-level's ports, its outline and its supply mesh. Ports and registers are
-specified in :doc:`interface`, and the sizes below are derived in
-:doc:`sizing`.
+``cca_radio``) and its SRAM macros inside it (12 at the one engine of the
+current build). The chip sees only the top level's ports, its outline and its
+supply mesh. Ports and registers are specified in :doc:`interface`, and the
+sizes below are derived in :doc:`sizing`.
 
 Hand-off views
 --------------
@@ -47,9 +47,9 @@ timing carries a 10% derate in every view.
 Outline, pins and keep-out
 --------------------------
 
-The block is 146 x 365 um, tall and narrow, with its partitions along the
-west edge. Routing inside the block uses M1 to M7, and the supply mesh uses
-M7 to M9.
+The block is about 205 x 513 um at the current outline (see :doc:`sizing`),
+tall and narrow at 2.5:1, with its partitions along the west edge. Routing
+inside the block uses M1 to M7, and the supply mesh uses M7 to M9.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ M7 to M9.
      - Place
    * - west
      - ``rx_clkN``, ``rx_rst_nN``, ``rx_validN``, ``rx_dataN``
-     - each radio in its own 92 um band, radio 0 at the south
+     - each radio in its own band of about 129 um, radio 0 at the south
    * - east
      - ``mac_busyN``, ``mac_eventN``, ``mac_validN``, ``mac_readyN``
      - each radio in its band
@@ -178,9 +178,11 @@ inside the block. Each one can also be used alone later, for at least 64 ns
 with its clocks running. While the logic behind a port is in reset, the port
 takes no transfer: ``mac_validN`` is low and ``mac_busyN`` zero under
 ``rst_n``, every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and
-radio N's beats are dropped under ``rx_rst_nN`` or ``rst_n``. Apart from
-writes to ``CLOCK_MODE``, only ``por_n`` changes the clock source, and it
-returns the block to clk_eco.
+radio N's beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 16
+rx_clkN cycles after both have ended, without being counted. The first beat
+that is taken starts a new sequence, whatever its number. Apart from writes to
+``CLOCK_MODE``, only ``por_n`` changes the clock source, and it returns the
+block to clk_eco.
 
 Mode switch
 -----------
@@ -193,8 +195,8 @@ From F to E:
 
 1. Narrow each radio's channel to 160 MHz or less at its front end, and
    clear the ``SUB_MASK`` bits of the subchannels that are no longer sent.
-   In E the partition takes at most 14 subchannels, and a wider channel
-   overflows its FIFO.
+   In E the partition takes at most 13 subchannels without loss, and a
+   wider channel overflows its FIFO.
 2. Write 0 to ``CLOCK_MODE`` and wait for its response.
 3. The baseband PLL may then be powered down.
 
@@ -205,7 +207,9 @@ From E to F:
 3. Write 1 to ``CLOCK_MODE``. An OKAY response means that core_clk runs from
    clk_fast. SLVERR means that clk_fast was found absent, the block stays
    in E and ``CLOCK_STATUS`` bit 4 is set, and the write may be repeated
-   once the PLL runs.
+   once the PLL runs. If clk_fast stopped during the switch itself, core_clk
+   pauses for about 60 ns before the SLVERR, and a radio with more than 8
+   subchannels enabled may lose beats, which its counters show.
 4. Widen the channels and set their ``SUB_MASK`` bits again.
 
 A write for the source that is already in use answers OKAY at once. The

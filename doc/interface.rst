@@ -191,13 +191,18 @@ other cycle on average.
      - sequence number, +1 (mod 4,096) for every beat of the stream
 
 Beats of a subchannel that ``SUB_MASK`` disables are dropped after the
-sequence check. The front end may send the subchannels in any order.
+sequence check. The front end may send the subchannels in any order. It must
+remove any DC level first, because a constant input passes the preamble
+compare (its job then ends unconfirmed). Beats that arrive in the first
+16 rx_clkN cycles after ``rst_n`` or ``rx_rst_nN`` ends may be dropped without
+being counted (see the plan's reset rules).
 
 Preamble events
 ---------------
 
 One event is queued for every allocation job (one PPDU on one radio, see the
-plan). A queue of four events per radio sits behind ``mac_eventN``.
+plan), in the order in which the jobs end. The order between radios is free.
+Each radio has a queue of four events, and ``mac_eventN`` shows the oldest.
 
 .. list-table::
    :header-rows: 1
@@ -215,10 +220,15 @@ plan). A queue of four events per radio sits behind ``mac_eventN``.
    * - [37:26]
      - L-SIG LENGTH in bytes (zero unless confirmed)
    * - [47:38]
-     - microsecond time of the first detection, modulo 1,024
+     - microsecond time of the first detection since ``rst_n`` ended,
+       modulo 1,024
 
 ``mac_eventN`` and ``mac_validN`` hold while ``mac_readyN`` is low. An event
-that finds the queue full is dropped and counted in ``EVENTS_DROPPED``.
+is taken on every core_clk edge at which both are high, and the next queued
+event can follow in the next cycle. An event that finds four events queued
+is dropped and counted in ``EVENTS_DROPPED``, even when the MAC takes one in
+that cycle. A dropped event still counts in ``CONFIRMED`` or
+``UNCONFIRMED``.
 
 Registers
 ---------
@@ -253,8 +263,10 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - \-
      - bit 0 source in use (as ``CLOCK_MODE``), bit 1 clk_fast running,
        bit 2 clk_eco running, bit 3 switch in progress, bit 4 the last
-       switch was refused because its clock was absent (cleared by the next
-       accepted switch)
+       switch was refused because its clock was absent (cleared when a later
+       switch completes). Bits 1 and 2 are 1 for the source in use, and
+       otherwise show the detector, which reads 0 for 57 ns after
+       ``por_n``. Reset by ``por_n``.
    * - 0x00C
      - ``CTRL``
      - RW
@@ -269,7 +281,8 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``PD_DWELL``
      - RW
      - 16
-     - [7:0] consecutive passing samples for a detection (0 acts as 1)
+     - [7:0] consecutive passing samples for a detection (0 acts as 1);
+       above about 80 the 4 us busy limit cannot be met
    * - 0x018
      - ``PD_MIN_POWER``
      - RW
@@ -294,17 +307,19 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``GROUP_WINDOW``
      - RW
      - 8
-     - [7:0] window for grouping detections into one job, in 0.1 us
+     - [7:0] window for grouping detections into one job, in 0.1 us;
+       values above 16 act as 16
    * - 0x02C
      - ``ENGINE_STATUS``
      - RO
      - \-
-     - [2:0] engine busy bits, [10:8] ``NUM_ENGINES``
+     - [2:0] engine busy bits (from hand-over until the job's event is
+       queued), [10:8] ``NUM_ENGINES``
    * - 0x030
      - ``NO_ENGINE_COUNT``
      - RO
      - 0 (rst_n)
-     - jobs reported with no free engine, all radios
+     - events of kind 2, all radios
    * - 0x034
      - ``DECODE_CYCLES``
      - RO
@@ -325,7 +340,8 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``SAMPLES``
      - RO
      - 0 (rst_n)
-     - samples of enabled subchannels taken into processing
+     - samples of enabled subchannels taken into processing, two per beat,
+       repeated beats included
    * - 0x10C + 0x40 N
      - ``LOST``
      - RO
@@ -350,12 +366,12 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``CONFIRMED``
      - RO
      - 0 (rst_n)
-     - events of kind 0
+     - events of kind 0, dropped ones included
    * - 0x120 + 0x40 N
      - ``UNCONFIRMED``
      - RO
      - 0 (rst_n)
-     - events of kinds 1, 2 and 3
+     - events of kinds 1, 2 and 3, dropped ones included
    * - 0x124 + 0x40 N
      - ``EVENTS_DROPPED``
      - RO
@@ -365,7 +381,32 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``ED_COUNT``
      - RO
      - 0 (rst_n)
-     - rising edges of any energy-detect bit
+     - rising edges of the energy-detect bits, one for each bit that
+       rises
+
+AXI4-Lite
+---------
+
+The slave takes one write and one read at a time, on independent channels.
+The address and data of a write can come in either order or together.
+``s_axi_awready`` and ``s_axi_wready`` fall once their beat has been taken and
+rise again at the edge that completes the write response, and
+``s_axi_arready`` likewise falls after an address and rises at the edge that
+completes the read data. The write
+response comes one cfg_clk cycle after both beats are in, except for
+``CLOCK_MODE`` (see the plan's clock control). Read data comes one cfg_clk
+cycle after the address. ``s_axi_rresp`` is always OKAY, and ``s_axi_bresp``
+is SLVERR only for a refused clock switch.
+
+A configuration write takes effect at the cfg_clk edge that raises
+``s_axi_bvalid``, and the partitions see it two core_clk cycles later. A read
+returns the value that the register held in the core_clk cycle that starts at
+the cfg_clk edge that accepted the address. For a counter, all 32 bits come
+from that one cycle.
+
+While ``cfg_rst_n`` is low every ready and valid of the slave is low. The
+readies rise within 8 cfg_clk cycles after ``cfg_rst_n`` rises, and a request
+presented earlier waits for them.
 
 Where requests meet
 -------------------
@@ -376,30 +417,58 @@ Where requests meet
    * - Case
      - Outcome
    * - Partition and engine request the same history bank in one cycle
-     - The partition is served. The engine request waits; it is served within
-       64 core cycles because the partition uses at most one bank a cycle and
-       its FIFO bounds a burst to 16 beats.
-   * - Two engines request one bank in one cycle
-     - The lower engine index is served first.
+     - The partition is served. The engine request is held and is served
+       within 64 core cycles, because the partition uses at most one bank a
+       cycle and its FIFO bounds a burst to 16 beats.
+   * - Two engines request one history in one cycle
+     - The lower engine index is granted, whatever the banks. A history
+       grants at most one engine read a cycle.
+   * - An engine reads a word that the partition is writing
+     - The engine gets the new word if it asks in the cycle after the write
+       shows on ``wr_valid`` or later. The engines only read words they have
+       seen written.
    * - AXI4-Lite read and write of one register in the same cycle
-     - Both are accepted; the read returns the value from before the write.
-   * - A write to ``CLOCK_MODE`` during a switch
-     - Cannot happen: the slave takes one write at a time and the write that
-       started the switch has no response until the switch has completed.
+     - Both are accepted. The read returns the value from before the write.
+   * - A write to ``CLOCK_MODE`` while a switch runs
+     - Possible only after ``cfg_rst_n`` has dropped the first write's
+       response. The value is ignored and the write gets the running
+       switch's response when it completes.
    * - A write to ``CLOCK_MODE`` for an absent clock
      - SLVERR, the source is kept, ``CLOCK_STATUS`` bit 4 is set.
    * - A write to ``CLOCK_MODE`` for the source in use
      - OKAY with no switch.
    * - A counter read while it increments
-     - The read returns the value at the core_clk edge that coincides with
-       the cfg_clk edge that captures the read; every bit is from that edge.
+     - The read returns the value in the core_clk cycle that starts at the
+       cfg_clk edge that accepted the address. Every bit is from that cycle.
+   * - A read of a core_clk register while ``rst_n`` is low
+     - OKAY with the register's reset value.
+   * - A ``SUB_MASK`` write while the subchannel's beats wait in the FIFO
+     - Each beat is handled under the mask that the partition holds when the
+       beat leaves the FIFO.
    * - The event queue full while ``mac_readyN`` is low
-     - The new event is dropped and counted; queued events are kept.
+     - The new event is dropped and counted, and queued events are kept. This
+       holds even when the MAC takes the oldest event in that cycle.
+   * - A group's own event and an engine result for one radio in one cycle
+     - The group's event is queued first and the result in a later cycle.
+   * - Grouping windows of two radios close in the same cycle
+     - The lower radio's job is handed over first. The other follows once an
+       engine has taken the first, to an engine that is free then, or is
+       reported as kind 2.
    * - Every engine busy when a job is dispatched
      - The job is reported at once as kind 2 and counted in
-       ``NO_ENGINE_COUNT``; its PD hold keeps the subchannels busy.
+       ``NO_ENGINE_COUNT``. Its PD holds keep the subchannels busy. No job
+       holds them afterwards, so a later detection on one of them starts a
+       new job.
+   * - An abort (``det_clear``, mask or deadline) in the cycle of the
+       engine's result
+     - The abort wins. The job ends as kind 3 and the result is dropped.
+   * - ``det_clear`` or a disabled primary while a group is still open
+     - The group is reported at once as kind 3 and reaches no engine.
    * - A detection on a subchannel that a running job of the radio holds
-     - It restarts that subchannel's PD hold and is counted; no new job.
+     - It restarts that subchannel's PD hold and counts in ``DETECTIONS``.
+       It starts no job.
+   * - A detection and a confirmation reach one timer word in one visit
+     - The duration is loaded and the PD hold is loaded too.
 
 Partition ports
 ---------------
@@ -480,7 +549,8 @@ the ``cfg_*`` inputs from core_clk registers.
      - out
      - 1
      - east
-     - one-cycle pulse per preamble detection
+     - one-cycle pulse per preamble detection; the ``det_sub``,
+       ``det_count`` and ``det_corr_*`` fields are valid only with it
    * - ``det_sub``, ``det_count``
      - out
      - 4, 16
@@ -500,17 +570,19 @@ the ``cfg_*`` inputs from core_clk registers.
      - out
      - 1
      - east
-     - one-cycle pulse when the contexts have been cleared by a reset
+     - one-cycle pulse in the second cycle after the partition leaves reset
+       (after ``core_rst_n`` or ``rx_rst_n``), once the contexts are clear
    * - ``stat_samples``
      - out
      - 2
      - east
-     - samples taken into processing this cycle (0 or 2)
+     - samples taken into processing (0 or 2), one pulse per enabled beat
    * - ``stat_lost``
      - out
      - 13
      - east
-     - samples missing by the sequence number of the beat read this cycle
+     - samples missing by the sequence number of a beat, a few cycles after
+       the beat is read from the FIFO
    * - ``stat_repeat``, ``stat_overflow``
      - out
      - 1, 1

@@ -18,12 +18,19 @@ Stream FIFO
 
 Beats enter a 16-entry asynchronous FIFO with Gray-coded pointers. A beat that
 finds the FIFO full is dropped, and the next beat that is written carries a
-flag that makes the read side pulse ``stat_overflow``. On the read side the
-sequence number is checked against the expected value e (the last accepted
-number plus one). With d = (seq - e) mod 4,096, d = 0 is in order, 0 < d <
-2,048 adds 2d to ``stat_lost`` and d >= 2,048 pulses ``stat_repeat``. Either
-way the beat is processed and e becomes seq + 1. The first beat after a reset
-sets e and counts nothing.
+flag that makes the read side pulse ``stat_overflow``. An episode of drops is
+therefore counted when the next beat gets in, and the dropped beats show as a
+sequence gap in ``stat_lost``. On the read side the sequence number is checked
+against the expected value e (the last accepted number plus one). With
+d = (seq - e) mod 4,096, d = 0 is in order, 0 < d < 2,048 adds 2d to
+``stat_lost`` and d >= 2,048 pulses ``stat_repeat``. Either way the beat is
+processed and e becomes seq + 1. The first beat after a reset sets e and
+counts nothing. Every beat is checked, including beats of a disabled
+subchannel, and a repeated beat is processed again.
+
+The read side takes a beat of an enabled subchannel in two core cycles, one
+per sample, and a beat of a disabled subchannel in one. A partition therefore
+takes up to 560 Mbeat/s in F and 280 Mbeat/s in E, whatever the tag order.
 
 Requantization
 ~~~~~~~~~~~~~~
@@ -85,7 +92,19 @@ pass takes the run from ``PD_DWELL`` - 1 to ``PD_DWELL`` (0 acts as 1), with the
 subchannel, the 16-bit sample index and C. The sample index counts from 0
 after the last clear of the context and wraps at 65,536. While ``CTRL`` bit 0
 is 0 the sums and the run keep going but no detection is reported, and a
-detection that fell in that time is not reported later.
+detection that fell in that time is not reported later. A partition reports
+at most one detection a cycle, about 20 core cycles after the detecting
+sample's beat left the FIFO.
+
+At ``PD_DWELL`` = 16 a preamble at threshold is detected about 2 us into its
+L-STF. Each further sample of dwell adds 25 ns, so a ``PD_DWELL`` above about
+80 cannot meet the 4 us busy limit.
+
+The compare cannot tell a constant input from a periodic preamble. A DC level
+on an idle subchannel (I = 100 and Q = 0 gives C = P = D = 1,152) passes
+and is detected at the 79th sample. The front end must therefore remove DC
+before the beats are sent. If it does not, the subchannel is reported busy
+for ``PD_HOLD`` and its job ends unconfirmed.
 
 Energy detect
 ~~~~~~~~~~~~~
@@ -105,14 +124,16 @@ History schedule
 
 The two samples of a beat are processed on two consecutive core cycles. For
 every four samples of a subchannel (two beats) the partition writes one word
-and reads two: the word 32 samples back and the word 64 samples back. It reads
-both words with the first beat of the group and keeps the two halves that the
-second beat needs, together with the half word being assembled (96 bits a
-subchannel). The read data returns exactly 5 cycles after the request leaves
-the partition, so the samples wait in a fixed-length pipeline, and no request
-is ever stalled. Before a context has written a word, the word's contents are
-treated as zero through the fill count, so stale or unknown history never
-enters a sum.
+and reads two. With k = (n / 4) mod 32 for the group's first sample n, the
+first beat reads word k - 8 (32 samples back) and word k - 16 (64 samples
+back), in that order, and the second beat writes word k, all mod 32 and at
+address ``{s, word}``. The partition keeps the two halves that the second beat
+needs, together with the half word being assembled (96 bits a subchannel).
+The read data returns exactly 5 cycles after the request leaves the
+partition, so the samples wait in a fixed-length pipeline, and no request is
+ever stalled. Both reads are issued even while the context is young. What
+they return is treated as zero through the fill count until the context has
+written that word, so stale or unknown history never enters a sum.
 
 At the rated rate (640 Msps in F, 320 Msps in E) a beat arrives every 3.5
 core cycles on average, and the partition uses 3 slots in 7. At least 4 slots
@@ -121,9 +142,13 @@ in 7 are left for the engines.
 Channel changes
 ~~~~~~~~~~~~~~~
 
-Clearing a bit of ``SUB_MASK`` clears that subchannel's context and drops its
-beats. Setting it again starts a fresh context. The top aborts a job whose
-primary subchannel is disabled.
+Clearing a bit of ``SUB_MASK`` clears that subchannel's context and its
+energy-detect bit and drops its beats after the sequence check. Setting it
+again starts a fresh context. The mask is captured in core_clk at the top and
+again in the partition, and it is applied to each beat as the beat leaves the
+FIFO, so a write applies to the beats read from the FIFO from the fourth
+core_clk cycle after its write response. The top aborts a job or an open
+group whose primary subchannel is disabled.
 
 Confirmation and busy at the top
 --------------------------------
@@ -134,8 +159,22 @@ Allocation
 A wide PPDU repeats its legacy preamble in every 20 MHz subchannel it covers,
 so one radio's detections that arrive within ``GROUP_WINDOW`` of the first
 form one job. The job keeps a 16-bit bitmap; its primary subchannel is the
-first one detected. When the window closes, the job goes to the free engine
-with the lowest index. With no free engine it is reported at once as kind 2.
+first one detected, and the job carries that detection's index and C. The
+window is counted in 0.1 us ticks from the first detection, so it closes
+between ``GROUP_WINDOW`` - 1 and ``GROUP_WINDOW`` ticks after it. The engine
+decodes a job that it gets up to 23 history words (2.3 us) after the primary
+detection, ends one that comes 24 to 31 words after it unconfirmed, and
+cannot place a later one, so ``GROUP_WINDOW`` values above 16 (1.6 us) act
+as 16.
+
+When the window closes, the job goes to the free engine with the lowest index.
+Jobs are handed over one at a time, and the next waits until the engine has
+taken the last. When several radios' windows close together, the lowest radio
+goes first and the others follow on later cycles, each to the engine that is
+free by then. A job that finds no free engine is reported at once as kind 2
+and holds no subchannels afterwards, so a later detection on one of them
+starts a new job.
+
 A detection on a subchannel that a running job of the same radio holds
 restarts that subchannel's PD hold and starts no job. At threshold the copies
 of a wide PPDU are detected over more than 0.8 us in most PPDUs, so a
@@ -147,7 +186,24 @@ of each other are therefore confirmed as one.
 Each engine job ends in exactly one event. A job is aborted (kind 3) when its
 radio's partition pulses ``det_clear``, when its primary subchannel is
 disabled, or when ``JOB_DEADLINE`` microseconds pass after its first
-detection. The engine is then free again.
+detection. The engine is then free again. An abort in the cycle in which the
+engine delivers its result wins, so the job ends as kind 3 and the result is
+dropped. A group that is still open when ``det_clear`` comes or its primary
+is disabled is reported at once as kind 3 and never reaches an engine. A
+partition can still report a detection in the first cycle of its own reset,
+and the group that it opens is then aborted by the ``det_clear`` that ends
+the reset.
+
+Events
+~~~~~~
+
+Every job, whether it reached an engine or not, gives one 48-bit event (see
+:doc:`interface`). Each radio queues at most one event a cycle. When a
+group's own event (kind 2, or kind 3 before dispatch) and an engine's result
+for the same radio fall in one cycle, the group's event goes first and the
+result waits, and results of several engines go lowest engine first. The
+event's time field is the microsecond count at the first detection, which
+counts from the end of ``rst_n``.
 
 Confirmation engine
 ~~~~~~~~~~~~~~~~~~~
@@ -160,8 +216,10 @@ cross-correlation with the known sequence, transforms the two LTF symbols
 into a channel estimate, transforms the L-SIG symbol, equalizes, demaps
 BPSK, deinterleaves and decodes the 24 L-SIG bits with a K = 7 Viterbi
 decoder. The L-SIG is accepted when its even parity holds, its RATE is one
-of the eight legal codes and its tail is zero. The numerical steps are given
-in `Engine arithmetic`_.
+of the eight legal codes, its reserved bit is 0, its LENGTH is not 0 and its
+tail is zero. A job whose C is zero or -1 in every component (a silent
+subchannel) or that reaches the engine too late ends at once, unconfirmed.
+The numerical steps are given in `Engine arithmetic`_.
 
 The PPDU's duration follows from the legacy rules, with NDBPS of 24, 36, 48,
 72, 96, 144, 192 or 216 for the rates 6 to 54 Mb/s::
@@ -182,17 +240,52 @@ out. A busy bit is
 
    busy = (pd_hold > 0) or (duration > 0) or energy_detect
 
-and ``mac_busyN`` follows it within 2 us of a load and every cycle for
-energy detect. The microsecond tick divides core_clk by 1,120 when the mux
-reports clk_fast and by 560 when it reports clk_eco, so a mode switch does
-not stretch a timer. The 0.1 us tick for ``GROUP_WINDOW`` divides by 112 and
-56.
+and ``mac_busyN`` is that bit registered once more. An energy-detect bit
+reaches ``mac_busyN`` two core cycles after it changes at the partition's
+``det_ed``. The timers live in the 128x64 memory, one word for each
+radio and subchannel, with the PD hold in bits [15:0] and the duration in
+[31:16]. A sweep reads, updates and writes one word every four core cycles,
+so it visits every word in 256 cycles (0.23 us in F, 0.46 us in E). A load
+waits in a pending bit until the sweep reaches its word, and a sweep that
+follows a microsecond tick counts every nonzero timer down by one. The first
+sweep after ``rst_n`` reads the memory as zero. If a detection and a
+confirmation reach one word in the same visit, the duration is loaded and the
+PD hold too.
+
+The loaded duration is TXTIME less the whole microseconds counted since the
+first detection, and not below zero. Kinds 1, 2 and 3 load no duration. For
+verification the timers give these bounds, in which the sweep is 0.23 us in F
+and 0.46 us in E:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``mac_busyN``
+     - Earliest
+     - Latest
+   * - rise after ``det_valid``
+     - 6 cycles
+     - one sweep and 8 cycles (under 0.5 us)
+   * - fall of a PD hold
+     - ``PD_HOLD`` - 1 us after the detection
+     - ``PD_HOLD`` + two sweeps and 8 cycles after it
+   * - fall of a duration
+     - TXTIME - 2 us after the first detection
+     - TXTIME + 1 us + three sweeps and 8 cycles after it
+
+The 0.1 us tick divides core_clk by 112 when the mux reports clk_fast and by
+56 when it reports clk_eco, and every tenth one is the microsecond tick, so
+a mode switch does not stretch a timer. The source comes from the clk_fast
+enable through a ``cca_sync`` into core_clk, so in the few cycles after a
+switch the tick still counts at the old divisor. Both ticks start from zero
+when ``rst_n`` ends.
 
 Engine interface
 ~~~~~~~~~~~~~~~~
 
 Each ``cca_engine`` is joined to the allocator and to the four histories as
-below, all in core_clk. ``NUM_ENGINES`` (1 to 3) sets how many there are.
+below, all in core_clk. ``NUM_ENGINES`` (1 to 3) sets how many there are,
+and the first synthesis set it to 1 (see :doc:`sizing`).
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +294,14 @@ below, all in core_clk. ``NUM_ENGINES`` (1 to 3) sets how many there are.
      - Dir
      - Width
      - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core_clk and the synchronized core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the engine's clock gate
    * - ``job_valid``, ``job_ready``
      - in, out
      - 1, 1
@@ -250,8 +351,14 @@ below, all in core_clk. ``NUM_ENGINES`` (1 to 3) sets how many there are.
      - 16
      - core cycles from the last L-SIG sample in the history to res_valid
 
-A word becomes readable by an engine in the cycle after its write shows on
-``wr_valid``.
+The history registers an engine's request before it arbitrates, so the grant
+comes at the earliest in the cycle after the request, and the request and
+its address stay unchanged until then. A grant that meets a request the
+engine has just dropped reads nothing and returns no data. A word becomes
+readable by an engine in the cycle after its write shows on ``wr_valid``. A
+read that was granted before ``job_abort`` still returns its word on
+``hist_rvalid``, and the engine drops it, so the first words that a new job
+receives are its own.
 
 Engine arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -306,7 +413,12 @@ Clock control
 The clock control is reset by ``por_n`` alone; ``rst_n`` and ``cfg_rst_n``
 never change the clock source. After ``por_n`` both mux enables are off, and
 the handshake then starts clk_eco, because the system PLL always runs and the
-baseband PLL may be down.
+baseband PLL may be down. Each enable waits three cycles of its own clock
+after ``por_n`` so that its synchronizers have been flushed, and core_clk
+starts within six clk_eco cycles after ``por_n`` rises. The cfg_clk divider
+is cleared through a ``cca_reset_sync`` from ``por_n`` on core_clk, never
+asynchronously, so cfg_clk starts four core cycles after core_clk and no
+cfg_clk phase is cut short when ``por_n`` falls.
 
 Each PLL clock has an activity detector in the other clock's domain. The
 detector of clk_fast counts toggles of clk_fast divided by 8 (after a
@@ -314,18 +426,25 @@ detector of clk_fast counts toggles of clk_fast divided by 8 (after a
 detector of clk_eco counts toggles of clk_eco divided by 8 over 64 clk_fast
 cycles, 8 nominal. A 32-cycle window would hold exactly 4 toggles and lose one
 to a few ppm of offset. In both, 4 or more toggles in a window mean that the
-clock runs.
+clock runs, until the next window ends. Both detectors read "not running"
+after ``por_n`` until their first window has passed (57 ns). The clock that
+drives core_clk is always reported running, since its own detector stops
+with the other clock.
 
-A write to ``CLOCK_MODE`` for a running clock starts a switch. The old
-clock's enable falls in its own domain and its ICG closes on its low phase.
-The fall is seen through a synchronizer in the new clock's domain, whose
-enable then rises. No phase of core_clk is shorter than 446 ps, the high
-phase of clk_fast. The write response returns after the register reads the
-new source, within 100 ns of the write. The stream FIFOs hold 16 beats (50 ns
-at the full rate), so no sample is lost or repeated over a switch. In E the
-partition takes a beat every 2 core cycles (280 Mbeat/s), so a radio with
-more than 14 subchannels enabled overflows its FIFO, and the overflow is
-counted there.
+A write to ``CLOCK_MODE`` for the source in use answers OKAY at once, and a
+write for a clock that is reported absent answers SLVERR at once, keeps the
+source and sets ``CLOCK_STATUS`` bit 4. A write for a running clock starts a
+switch. The old clock's enable falls in its own domain and its ICG closes on
+its low phase. The fall is seen through a synchronizer in the new clock's
+domain, whose enable then rises. No phase of core_clk is shorter than 446 ps,
+the high phase of clk_fast. The write response returns after the register
+reads the new source, within 100 ns of the write. The stream FIFOs hold 16
+beats (50 ns at the full rate), so no sample is lost or repeated over a
+switch. In E the partition takes a beat every 2 core cycles (280 Mbeat/s).
+A radio with 13 subchannels enabled leaves it 7% to spare. With 14 it is
+full, and any offset of rx_clkN above clk_eco fills the FIFO in time, while
+15 or 16 overflow at once. Overflow is counted in ``OVERFLOW`` and
+``LOST``.
 
 The activity detector lags by up to one window, so the target clock can stop
 after it was last seen running. The old clock's side therefore waits at most
@@ -333,7 +452,16 @@ after it was last seen running. The old clock's side therefore waits at most
 side's enable logic is held in asynchronous reset (it cannot open its gate
 when its clock returns), the old clock's gate opens again, and the write
 answers SLVERR with status bit 4 set. The reset is released through the new
-clock's own synchronizer once a later switch is accepted.
+clock's own synchronizer once a later switch is accepted. Bit 4 is cleared
+when a later switch completes. Such a refused switch from E pauses core_clk
+for about 60 ns, and a radio with more than 8 subchannels enabled can then
+overflow its FIFO. The loss is counted in ``OVERFLOW`` and ``LOST``.
+
+The switch logic is reset by ``por_n`` and the AXI4-Lite slave by
+``cfg_rst_n``, so a ``cfg_rst_n`` pulse in mid-switch drops the pending
+response while the switch runs on. A ``CLOCK_MODE`` write that arrives while a
+switch is still running is not a new request. Its value is ignored, and it
+gets the running switch's response when that switch completes.
 
 cfg_clk is core_clk divided by 2: a divider flop on core_clk and a clock
 buffer after it. Every cfg_clk edge is a core_clk edge.
@@ -344,8 +472,13 @@ Resets
 Each reset is asserted asynchronously and released through a
 ``cca_reset_sync`` in every domain that it resets. The synchronizer's two
 asynchronous stages are followed by two ordinary flops, and logic is reset
-synchronously from the last of them, so that every flop of a domain enters
-and leaves reset on one edge.
+synchronously from the last of them, so that every flop of a domain enters and
+leaves reset on one edge. A reset therefore takes effect at the second edge of
+the domain's clock after it is asserted (the fourth core_clk edge for a
+partition's logic under ``rst_n``, whose FIFO synchronizers follow the top's),
+and the ports in the table below behave as stated from then on. An AXI4-Lite
+transaction that is in flight when ``cfg_rst_n`` takes effect gets no
+response, so the interconnect is reset with the slave.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +517,24 @@ its clock late, for example). The stopped side's synchronizer has caught the
 reset asynchronously, so that side resets when its clock starts. To keep the
 other side from reading the stale pointer meanwhile, each side leaves reset
 only after it has seen the other side in reset through a ``cca_sync``, and the
-write side takes beats only once it sees the read side out of reset.
+write side takes beats only once it sees the read side out of reset. A side
+whose clock is stopped therefore holds the whole FIFO in reset until that
+clock has run for about eight cycles.
+
+With both clocks running, the FIFO leaves reset within 16 rx_clkN cycles
+(50 ns) of the later of ``rst_n`` and ``rx_rst_nN`` rising. Beats that arrive
+before then are dropped without being counted, and the first beat taken after
+that starts the new sequence. The partition's logic leaves reset with the
+FIFO's read side, and ``det_clear`` is high for the one core cycle after its
+first cycle out of reset. It pulses after every reset of the partition,
+including the first after power-up.
+
+``rst_n`` holds the core_clk registers in reset while the cfg_clk slave may
+run on. AXI4-Lite reads of core_clk registers (counters, ``BUSY``,
+``ENGINE_STATUS``, ``DECODE_CYCLES``) then answer OKAY with their reset
+values, which are zero apart from the ``NUM_ENGINES`` field. Writes to the
+configuration registers are taken as usual, since those are cfg_clk
+registers.
 
 ``rst_n`` and ``cfg_rst_n`` are released at least 200 ns after ``por_n``, so
 that core_clk runs through their synchronizers.
@@ -419,3 +569,38 @@ Clock-domain crossings
    * - core_clk counters
      - cfg_clk
      - synchronous
+
+Floorplan
+---------
+
+The die is tall, at 2.5:1. The four partitions are stacked up its west edge,
+radio 0 at the south, with 6 um channels between them (12 um at most) and the
+stream pins and rx clocks in a strip west of them. East of the partitions a
+12 um channel holds the history request and read-data registers, and east of
+that the history column holds each radio's two fakeram_256x64 beside its own
+band, in R0 so that their left-edge pins face the partition. The spine east
+of the column holds the engines and their macros at mid-height, the timer
+memory and AXI4-Lite above them, each radio's MAC report by the east edge in
+its band, and the clock control at mid-height by the clk_fast and clk_eco
+pins. A 25 x 25 um keep-out at the northeast corner has a placement blockage
+and routing blockages on M1 to M7. Partitions route to M5 and the top to M7.
+
+The partition outline is derived by the flow from the synthesized cell area
+of ``cca_radio``: the area with its flops grown to scan flops, over 58%
+utilization, at the height that four partitions and their channels give in a
+2.5:1 die wide enough for the spine. :doc:`sizing` gives the figures.
+
+Scan
+----
+
+Scan is shift only, at 100 MHz. In shift every clock tree carries scan_clk,
+and every flop on core_clk, cfg_clk or rx_clkN is a scan flop on a chain of
+its own domain and level. Three kinds of flop stay off the chains. The flops
+that run on clk_fast or clk_eco (the enable handshakes and the activity
+detectors of the clock control) cannot shift, because scan_clk does not reach
+them, and a tester need not run the PLL clocks. The flops with an
+asynchronous set or reset (the clock-mode switch logic and the first two
+stages of each ``cca_reset_sync``) have no scan version in the kit, and
+leaving the switch logic alone also keeps the clock state through shift. The
+first stage of each ``cca_sync`` is kept plain, so that no chain passes
+through a synchronizer's first flop.

@@ -4,93 +4,110 @@ Sizes and margins
 The block's size is set by its four radio partitions, stacked up the west
 edge of a tall die, and its timing by the history round trip that crosses
 each partition's east edge twice at 893 ps. We derive the main numbers of
-:doc:`plan` here from the kit's data. Cell areas are the ASAP7 Liberty areas
-(RVT, 7.5 tracks), SRAM sizes come from the platform's LEFs and SRAM timing
-from their Liberty views. Those views are typical-only, so every figure that
-rests on an SRAM carries the 10% derate and is an estimate. Cell and flop
-counts are estimates until the first synthesis replaces them.
+:doc:`plan` here from the kit's data and from the first synthesis. Cell areas
+are the ASAP7 Liberty areas (RVT, 7.5 tracks), SRAM sizes come from the
+platform's LEFs and SRAM timing from their Liberty views. Those views are
+typical-only, so every figure that rests on an SRAM carries the 10% derate
+and is an estimate.
 
-Partition outline
------------------
+Cell counts and engines
+-----------------------
 
-We count the flops of ``cca_radio`` from the widths that the specification
-fixes (FIFO, contexts, staging, boundary registers) and add the pipeline
-registers that an 893 ps clock needs. Cells are the requirements' estimate of
-24,000 a partition, split by unit as in the plan.
+The first synthesis counted each level in Yosys with the ASAP7 RVT cells at
+SS (flops mapped, then ABC at 893 ps). The top was counted with stand-ins
+for the partitions and the engines, and the engine on its own. These are
+first synthesis figures and move with the RTL.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Cells
+   * - Level
+     - Planned cells
+     - First synthesis cells
      - Flops
-     - Flops counted
-   * - ``cca_rx_fifo``
-     - 2,500
-     - 1,240
-     - 16 x 64 storage, input and output registers, Gray pointers and their
-       synchronizers, sequence check
-   * - ``cca_autocorr``
-     - 9,000
-     - 3,155
-     - 16 contexts of C (2 x 22), fill count (7) and sample index (16),
-       96 staging bits a subchannel, history port registers (139),
-       the 5-cycle sample wait, multiplier pipeline
-   * - ``cca_normalize``
-     - 6,000
-     - 750
-     - P (21) and run length (8) per subchannel, squarer and threshold
-       pipeline
-   * - ``cca_energy_detect``
-     - 4,000
-     - 424
-     - E (23) and the energy-detect bit per subchannel
-   * - ``cca_radio_ctrl``
-     - 2,500
-     - 182
-     - configuration capture (77), detection outputs (82), counter pulses
-   * - total
+     - Largest parts
+   * - ``cca_radio``
      - 24,000
-     - 5,750
-     -
+     - 37,285
+     - 7,611
+     - FIFO 1,200 flops, staging 1,630, contexts and counts 1,790, pipelines
+       about 2,400
+   * - ``cca_top`` without engines and partitions
+     - 17,000 (with two engines)
+     - 21,834
+     - 5,934
+     - register bank 7,200 (its 37 counters about 4,400), allocator 5,300,
+       MAC reports 3,600, histories 3,500, timers 1,700
+   * - ``cca_engine``
+     - 5,000 to 8,000
+     - 21,220
+     - \-
+     - add-compare-select array 7,281
 
-Every flop is a scan flop, SDFHx1 at 0.3645 um2. For the logic we take a mix
-of NAND, NOR and inverters (0.044 to 0.058 um2), AOI and OAI (0.073 to
-0.087), XOR and AO22 (0.131) and full adders (0.204), which averages about
-0.085 um2 for a datapath of this kind.
+The block holds four partitions, the top and ``NUM_ENGINES`` engines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_ENGINES``
+     - Cells
+     - Against 113,000
+   * - 1
+     - about 192,000
+     - +70%
+   * - 2
+     - about 213,000
+     - +89%
+   * - 3
+     - about 235,000
+     - +108%
+
+Every choice is over the requirements' total, so ``NUM_ENGINES`` is set to 1,
+which comes nearest, and the planned sizes are corrected to these counts
+rather than cut. With one engine the block holds 12 SRAM macros, not 15.
+Only one preamble is confirmed at a time. In the R1 case a 320 MHz PPDU on
+radio 0 takes the engine and all 16 of its busy bits carry the decoded
+duration, while a preamble on radio 1 3 us later is reported as kind 2 (no
+free engine) and kept busy by its PD hold. The ``r1`` bench run shows exactly
+that at one engine.
+
+Partition outline
+-----------------
+
+The flow derives the partition's outline from the synthesized cell area of
+``cca_radio`` (``flow/lib/outline.tcl``). The flop area is grown by the ratio
+of a scan flop to a plain one (1.35 and 1.08 um wide at x1), the total is
+scaled by 0.98 for the resizing at placement, and the core is that area over
+58%. The height follows from the die. Four partitions, three 6.2 um channels
+and the die margins make up the die's height, and the die is 2.5 times as
+tall as it is wide. The partition is made taller until the die's width holds
+the 6 um stream strip, the partition, the 12 um history channel, the history
+column and a spine that holds the top's cells at 55%.
+
+The flow's own synthesis of the partition gives 62,367 cells in 9,089 um2,
+2,926 um2 of them flops, and the outline below is derived from it. It counts
+more cells than the first synthesis above, whose script mapped differently,
+and it is the netlist that is placed.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
-     - Area (um2)
-   * - scan flops
-     - 5,750 x 0.3645
-     - 2,096
-   * - logic cells
-     - 18,250 x 0.085
-     - 1,551
-   * - cells in all
-     -
-     - 3,647
-   * - outline at 58%
-     - 3,647 / 0.58
-     - 6,288
+     - Value
+   * - cells after scan replacement and placement
+     - 9,624 um2
+   * - core at 58%
+     - 16,593 um2
+   * - partition outline
+     - 139.64 x 122.85 um
+   * - die
+     - 205.31 x 513.27 um (2.5:1)
+   * - cells going into the latest placement of ``cca_radio``
+     - 9,883 um2, 60% of the core
 
-The partitions are stacked four high in a die of 365 um, so the height is
-fixed at 86 um and the width comes out at 73 um. The first cut of 68 x 86 um
-assumed about 4,400 flops. With 5,750 it would place at 62%, and it holds
-58% only if the logic averages 0.075 um2 a cell. We therefore plan on
-73 x 86 um (6,278 um2) and let the first placement of ``cca_radio`` confirm
-it against the 58% target.
-
-The partition's first RTL elaborates in Yosys (before technology mapping) to
-7,125 flops: 1,180 in the FIFO, 3,471 in the correlator, 1,499 in the
-normalizer and 415 in energy detect. If synthesis keeps them, the same
-arithmetic gives 4,031 um2 of cells and an outline of about 81 x 86 um,
-which still leaves a spine of 32 um. The first synthesis count decides
-between the two.
+The plan's first cut of 68 x 86 um assumed about 4,400 flops and 24,000
+cells. The outline is larger because the partition is, and the die grows with
+it, since the partitions set its height.
 
 Die, channels and macros
 ------------------------
@@ -104,7 +121,7 @@ in M4.
    * - Macro
      - Size (um)
      - Area (um2)
-     - Count at 2 engines
+     - Count at one engine
      - Place
    * - fakeram_256x64
      - 16.72 x 42.0
@@ -114,12 +131,12 @@ in M4.
    * - fakeram7_64x28
      - 14.63 x 6.0
      - 87.8
-     - 4
+     - 2
      - spine, with its engine
    * - fakeregfile_64x64
      - 8.36 x 28.0
      - 234.1
-     - 2
+     - 1
      - spine, with its engine
    * - fakeram7_128x64
      - 16.72 x 21.6
@@ -127,7 +144,7 @@ in M4.
      - 1
      - spine, above the engines
 
-Across the die, from west to east:
+Across the die, from west to east, at the flow's current outline:
 
 .. list-table::
    :header-rows: 1
@@ -136,44 +153,41 @@ Across the die, from west to east:
      - Width (um)
      - Holds
    * - input buffers
-     - 4
+     - 6
      - stream and rx clock buffers by the west pins
    * - partitions
-     - 73
+     - 139.64
      - ``u_radio0`` to ``u_radio3``
    * - history channel
      - 12
      - request, read-data and output registers, arbiters, hold buffers
    * - history column
-     - 16.72
-     - eight fakeram_256x64
+     - 18.72
+     - eight fakeram_256x64, with 2 um beside them
    * - spine
-     - 40.28
-     - engines, allocator, timers, AXI4-Lite, MAC reports, clock control
+     - 28.94
+     - engine, allocator, timers, AXI4-Lite, MAC reports, clock control
    * - die
-     - 146
+     - 205.31
      -
 
-Up the die, the stack is 1.5 um of margin, four partitions of 86 um with
-three 6 um channels between them (the limit is 12 um), and 1.5 um at the
-north edge, 365 um in all. Each radio's band is therefore 92 um tall, and its
-two history macros (84 um with a 2 um gap) sit inside it. The die of
-146 x 365 um is 2.5:1. The 25 x 25 um keep-out takes the northeast corner of
-the spine.
+Up the die, the stack is 1.62 um of margin, four partitions of 122.85 um
+with three 6.21 um channels between them (the limit is 12 um), and 1.62 um at
+the north edge, 513.27 um in all. Each radio's band is therefore about
+129 um tall, and its two history macros (84 um with a 2 um gap) sit inside
+it. The 25 x 25 um keep-out takes the northeast corner of the spine.
 
-The top's own cells fit with room to spare. We estimate about 31,000 cells
-with 7,700 flops at two engines (the engines about 7,500 cells each, the
-register bank with its 37 counters about 6,500, the histories about 1,200
-each with their hold buffers). That is about 4,800 um2 of cells against about
-18,700 um2 of spine, channel and strip outside the macros and the keep-out,
-so the top places near 26%. Its size is set by the partition stack and by
-wiring, not by its cells.
+The spine must hold the top's own cells at 55% beside its macros. The flow's
+synthesis of the top at one engine came to 7,612 um2 of cells besides
+6,224 um2 of SRAMs, which needs a spine of 28.6 um. The flow makes
+the partition taller until the 2.5:1 die is wide enough for the strips, the
+partition and that spine, which gives the outline above.
 
 Pins
 ----
 
 Pins are far from crowding any edge. M4 has a 48 nm pitch, so even at four
-tracks a pin (0.192 um) an edge of 86 um holds about 450 pins.
+tracks a pin (0.192 um) a partition edge of 123 um holds about 640 pins.
 
 .. list-table::
    :header-rows: 1
@@ -184,31 +198,31 @@ tracks a pin (0.192 um) an edge of 86 um holds about 450 pins.
      - Pitch at that count (um)
    * - top, west (four streams of 67)
      - 268
-     - 365
-     - 1.36
+     - 513
+     - 1.91
    * - top, east (MAC 4 x 66, AXI4-Lite 106, clocks and resets 7)
      - 377
-     - 340 (keep-out excluded)
-     - 0.90
+     - 488 (keep-out excluded)
+     - 1.29
    * - top, south (scan)
      - 43
-     - 146
-     - 3.4
+     - 205
+     - 4.8
    * - partition, west (clocks, resets, stream)
      - 69
-     - 86
-     - 1.25
+     - 123
+     - 1.78
    * - partition, east (history 139, configuration 77, detections 82,
        counter pulses 17, scan 10)
      - 325
-     - 86
-     - 0.26
+     - 123
+     - 0.38
    * - fakeram_256x64, left edge
      - 139
      - 42
      - 0.30
 
-The partition's east edge is the densest, at about five M4 tracks a pin,
+The partition's east edge is the densest, at about eight M4 tracks a pin,
 and its history pins face the SRAM pins across the 12 um channel.
 
 History round trip
@@ -286,8 +300,8 @@ Clocks
      - 600 ps, F and E
      - the output of the glitch-free mux
      - about 60 ps scan mux and root buffer, 240 ps of trunk to a partition
-       pin (about 260 um from mid-height to the outer bands), at most 250 ps
-       inside the partition, 50 ps spare
+       pin (about 240 um from mid-height to the outer bands at the current
+       outline), at most 250 ps inside the partition, 50 ps spare
    * - cfg_clk
      - 420 ps
      - the clock buffer after the divider
@@ -296,7 +310,7 @@ Clocks
    * - rx_clkN
      - 350 ps
      - the top's rx_clkN pin
-     - 4 um strip, the partition's west pin, its scan mux and the FIFO write
+     - 6 um strip, the partition's west pin, its scan mux and the FIFO write
        side
    * - scan_clk
      - not budgeted
@@ -380,27 +394,27 @@ because their drops add. The power run uses the typical corner, where 3% of
      - Power (mW)
    * - 8 x fakeram_256x64 at 2.0 mW
      - 16
-   * - 2 x NUM_ENGINES fakeram7_64x28 at 1.0 mW
-     - 4
-   * - NUM_ENGINES fakeregfile_64x64 at 1.0 mW
+   * - 2 fakeram7_64x28 at 1.0 mW (one engine)
      - 2
+   * - 1 fakeregfile_64x64 at 1.0 mW
+     - 1
    * - fakeram7_128x64 at 1.0 mW
      - 1
-   * - flops, about 30,700 at 0.9 fJ a clock at 1,120 MHz, with gating
-     - about 25
+   * - flops, about 39,000 at 0.9 fJ a clock at 1,120 MHz, with gating
+     - about 32
    * - clock tree, about 1.5 fF a sink
-     - about 25
+     - about 32
    * - logic
-     - about 10
+     - about 17
    * - total (estimate)
-     - about 80
+     - about 100
 
-Eighty milliwatts over the 0.053 mm2 die is about 1.5 W/mm2, or 2.1 uA/um2
-at 0.7 V. With each rail's bumps 50 um apart, one bump feeds 2,500 um2, about
-5.4 mA. On the M8 and M9 mesh (straps of 1.6 um every 20 um per rail, M9 at
-0.4 ohm a square, about 5 ohm a square for the rail) the drop around a feed
-of radius r0 inside a cell of equivalent radius R = 28 um is about
-I Rs (ln(R / r0) - 0.5) / 2 pi.
+A hundred milliwatts over the 0.105 mm2 die is about 1.0 W/mm2, or
+1.4 uA/um2 at 0.7 V. With each rail's bumps 50 um apart, one bump feeds
+2,500 um2, about 3.6 mA. On the M8 and M9 mesh (straps of 1.6 um every 20 um
+per rail, M9 at 0.4 ohm a square, about 5 ohm a square for the rail) the
+drop around a feed of radius r0 inside a cell of equivalent radius R = 28 um
+is about I Rs (ln(R / r0) - 0.5) / 2 pi.
 
 .. list-table::
    :header-rows: 1
@@ -410,14 +424,14 @@ I Rs (ln(R / r0) - 0.5) / 2 pi.
      - Drop on M8 and M9
    * - one point a bump, on one strap
      - 0.8
-     - 13 mV, 1.9%
+     - 8.7 mV, 1.2%
    * - the bump's footprint, points on every strap under a 16 um pad
      - 8
-     - 3.2 mV, 0.5%
+     - 2.1 mV, 0.3%
 
 The lower layers add a few tenths of a percent on top. One point a bump
-would therefore use up the top's 2% on the mesh alone, while the footprint
-leaves about half of it. The power sources are given as the footprint of
+would use more than half of the top's 2% on the mesh alone, while the
+footprint leaves most of it. The power sources are given as the footprint of
 each bump.
 
 History slots
@@ -436,6 +450,8 @@ two cycles. Sixteen first beats of even groups keep bank 0 busy for 32
 cycles, and the second beats that follow leave a free slot every beat, which
 is inside the 64-cycle bound that :doc:`interface` gives. In E the partition
 can take up to 14 subchannels (560 Msps), and it then uses 3 slots in 4.
+Thirteen leave 7% of the partition's rate to spare, which is what holds
+against the offset between rx_clkN and clk_eco.
 
 Engine occupancy
 ----------------
@@ -455,24 +471,26 @@ Engine occupancy
      - 8 to 16 us
    * - last L-SIG sample in the history
      - 20 us
-   * - result, about 300 decode cycles (0.27 us in F, 0.54 us in E)
-     - 20.3 to 20.6 us
+   * - result, about 322 decode cycles in F (0.29 us) and 396 in E (0.71 us)
+     - 20.3 to 20.7 us
 
 An engine is held for about 18 us from hand-over and about 19 us from the
 detection. ``JOB_DEADLINE`` at its reset value of 32 us leaves 12 us over the
-normal case. With two engines, two preambles on different radios can be
-confirmed at a time, and a third that starts within about 18 us is reported
-with no free engine.
+normal case. With the one engine of the first synthesis, a preamble on any
+radio that is detected within about 18 us of a running job's hand-over is
+reported with no free engine and is covered by its PD hold alone.
 
 Busy latency
 ------------
 
 Busy must assert within 4 us of a preamble at threshold. Detection takes
 2.0 us at ``PD_DWELL`` = 16, the FIFO, history and compare pipelines add
-about 30 core cycles, and the timer sweep visits a loaded word within 192
-cycles (0.17 us in F, 0.34 us in E). Busy therefore rises about 2.4 us after
-the start of the L-STF in E. A longer dwell moves it by 25 ns a sample, so
-``PD_DWELL`` up to about 80 keeps the 4 us limit.
+about 30 core cycles, and the timer sweep visits a loaded word within 256
+cycles (0.23 us in F, 0.46 us in E). Busy therefore rises about 2.5 us after
+the start of the L-STF in E, and about 2.9 us for the latest first detection
+at threshold (2.4 us into the L-STF). The ``workload`` run measured 2,013 ns
+at worst in F. A longer dwell moves busy by 25 ns a sample, so ``PD_DWELL``
+up to about 80 keeps the 4 us limit.
 
 Stream FIFO across a mode switch
 --------------------------------
@@ -520,7 +538,7 @@ Scan chains
 
 Each partition has four chains and the top four more, 20 in all. The
 partition's rx_clk flops are its FIFO's write side (about 1,100 with the
-storage), so chain 3 carries those and chains 0 to 2 share the 4,600 to
-6,000 core_clk flops, about 2,000 each at most. The top's 7,700 flops give
-four chains of about 1,900. The longest chain therefore shifts in about
-20 us at 100 MHz.
+storage), so chain 3 carries those and chains 0 to 2 share the other 6,500 of
+the first synthesis's 7,611 flops, about 2,200 each. The top's 5,934 flops and
+the engine's share four chains of about 2,000. The longest chain therefore
+shifts in about 22 us at 100 MHz.
