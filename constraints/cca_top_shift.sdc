@@ -1,0 +1,60 @@
+# cca_top in scan shift, times in ps, loads in fF
+source /opt/signoff/sdc.tcl
+
+# clocks
+# scan_clk reaches every tree through the scan muxes (core_clk, cfg_clk and,
+# inside each partition, rx_clk), so it is the only clock of this mode.
+set scan_period 10000.0
+
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10.0}] [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# forwarded clocks, which carry scan_clk in shift
+create_generated_clock -name core_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports core_clk_out]
+create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports cfg_clk_out]
+
+# mode
+# Shift: scan_mode selects scan_clk at every scan mux and scan_en puts every
+# scan flop on its scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds the PLL and sample clock inputs low during shift. The
+# clock control that the PLL clocks run is kept off the chains, and the
+# partitions take scan_clk on their rx_clk trees through their own scan muxes.
+set_case_analysis 0 [get_ports {clk_fast clk_eco rx_clk*}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their delays get 10% instead.
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ports
+# Every data port is launched or captured on scan_clk by the tester.
+set scan_clock [at_mean_arrival scan_clk]
+set data_inputs [get_ports {rx_valid* rx_data* mac_ready* s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb*
+                            s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in*}]
+set data_outputs [get_ports {mac_busy* mac_event* mac_valid* s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
+                             s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
+set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_inputs
+set_input_delay {*}$scan_clock -min 0 $data_inputs
+set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_outputs
+set_output_delay {*}$scan_clock -min 0 $data_outputs
+
+# resets
+# Every reset is asserted asynchronously and released through a
+# cca_reset_sync, so the ports are bounded to one shift period and get no
+# hold check.
+set reset_ports [get_ports {por_n rst_n cfg_rst_n rx_rst_n*}]
+set_max_delay $scan_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports

@@ -1,0 +1,61 @@
+# cca_radio, one radio's partition, hardened once and placed four times
+# PROJECT_DIR, WORK_HOME, NUM_CORES and DONT_USE_CELLS come from the Makefile.
+export PROJECT_DIR
+
+export DESIGN_NAME = cca_radio
+export DESIGN_NICKNAME = cca_radio
+export PLATFORM = asap7
+BLOCK_DIR = $(PROJECT_DIR)/flow/cca_radio
+
+# synthesis
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cca_pkg.sv $(filter-out %/cca_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cca_radio_F.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 893
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# floorplan
+# flow/lib/outline.tcl derives the outline from the synthesized cell area,
+# for 58% utilization after scan replacement and placement.
+-include $(WORK_HOME)/outline.mk
+export DIE_AREA = $(RADIO_DIE_AREA)
+export CORE_AREA = $(RADIO_CORE_AREA)
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_replace.tcl
+export SCAN_KEEP_OUT = */meta*
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/vt_cap.tcl
+export VT_SWAP_SLACK = 100
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export SCAN_CHAINS = core_clk:3 rx_clk:1
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,73 @@
+# cca_top, with the four placed partitions as macros
+# PROJECT_DIR, WORK_HOME, NUM_CORES, DONT_USE_CELLS and RADIO_VIEWS come from the Makefile.
+export PROJECT_DIR
+
+export DESIGN_NAME = cca_top
+export DESIGN_NICKNAME = cca_top
+export PLATFORM = asap7
+BLOCK_DIR = $(PROJECT_DIR)/flow/cca_top
+RADIO_VIEWS ?= $(WORK_HOME)/views/cca_radio
+
+# synthesis
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cca_pkg.sv $(filter-out %/cca_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/cca_top_F.sdc
+export BLOCK_SDC = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_BLACKBOXES = cca_radio
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 893
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# macros: the SRAMs (typical views only) and the partition's views per corner
+SRAMS = fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(wildcard $(RADIO_VIEWS)/cca_radio.lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(RADIO_VIEWS)/cca_radio_typical.lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# timing corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(RADIO_VIEWS)/cca_radio_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(RADIO_VIEWS)/cca_radio_fast.lib)
+export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
+
+# floorplan
+# The die follows from the partition's outline (flow/lib/outline.tcl).
+-include $(WORK_HOME)/outline.mk
+export DIE_AREA = $(TOP_DIE_AREA)
+export CORE_AREA = $(TOP_CORE_AREA)
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_replace.tcl
+export SCAN_KEEP_OUT = */meta*
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# keep-out for the process monitor, northeast corner, um
+export KEEP_OUT_SIZE = 25
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/vt_cap.tcl
+export VT_SWAP_SLACK = 100
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
+export SCAN_FIRST_CHAIN = 16
+export SCAN_CHAINS = core_clk:3 cfg_clk:1
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS = 1

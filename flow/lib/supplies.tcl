@@ -1,0 +1,2 @@
+# Supply pins of the cells that placement added (port and repair buffers)
+global_connect

@@ -1,0 +1,33 @@
+First run of .ci/run
+====================
+
+``.ci/run`` ran at 01:21 on a copy of the working tree without ``build/``
+and ``.git``, with ``HOME`` set to an empty folder and ``CI=true``. It took
+17 minutes and ended with status 0. The copy had no ``../shared/lock``
+beside it, so ``lock`` was N/A; in CI the lock is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff validate``, both levels
+     - valid
+   * - ``signoff run --only lock,design,bench``, ``cca_radio``
+     - SIGNOFF PARTIAL (design 14 of 14, bench 16 of 16)
+   * - ``signoff run --only lock,design,bench``, ``cca_top``
+     - SIGNOFF PARTIAL (design 14 of 14, bench 20 of 20)
+   * - synthesis of both levels side by side
+     - about 5 minutes
+   * - ``cca_radio`` floorplan and placement
+     - 141.2 x 123.9 um, 9,743 scan flops in 4 chains
+   * - flow gates and placed timing (mode F, slow)
+     - passed; WNS +188.7 ps, TNS 0, hold +1.6 ps (ideal clocks)
+   * - ``signoff run --early``, ``cca_radio`` on ``3_place.odb``
+     - SIGNOFF PARTIAL (placement, constrained, exceptions, sdc)
+   * - ``signoff run --early``, ``cca_top`` on ``1_2_yosys.v``
+     - SIGNOFF PARTIAL (constrained, exceptions, sdc)
+   * - ``scripts/check_floorplan.tcl``, ``cca_radio``
+     - all checks passed, utilization 56.7%
+
+Mutants are not in ``make ci`` yet, and the top is only synthesized there.

@@ -1,0 +1,11 @@
+run,time_utc,level,stage,commit,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct,record
+radio-synth-1,2026-12-23 22:40,cca_radio,synthesis,uncommitted,,,,,,5586,44411,,,size_first_synthesis.rst
+top-synth-1,2026-12-24 00:00,cca_top,synthesis,uncommitted,,,,,,11640,91622,,,size_first_synthesis.rst
+radio-place-1,2026-12-23 23:25,cca_radio,placement,uncommitted,53.7,0.0,-8.0,,,6693,47704,52.1,20.8,cca_radio_place.rst
+radio-place-2,2026-12-23 23:59,cca_radio,placement,uncommitted,,,,,,,,54.5,,cca_radio_place.rst
+radio-place-3,2026-12-24 00:12,cca_radio,placement,uncommitted,174.8,0.0,-3.5,,,7611,51474,56.3,37.5,cca_radio_place.rst
+radio-place-4,2026-12-24 00:56,cca_radio,placement,uncommitted,191.6,0.0,9.8,,,9551,64306,57.9,0.0,cca_radio_place.rst
+top-synth-2,2026-12-24 01:00,cca_top,synthesis,uncommitted,,,,,,7630,59899,,,size_first_synthesis.rst
+top-place-1,2026-12-24 01:16,cca_top,placement,uncommitted,-140.9,-7741.9,-804.2,,,8099,60040,80.4,0.1,cca_top_place.rst
+ci-1,2026-12-24 01:21,cca_radio,placement,uncommitted,188.7,0.0,1.6,,,9549,64299,56.7,0.0,ci_first_run.rst
+top-place-2,2026-12-24 01:50,cca_top,placement,uncommitted,-84.0,-411.6,-804.2,,,8367,62604,80.6,0.0,cca_top_place.rst

@@ -1,0 +1,80 @@
+# cca_radio sign-off configuration
+include = "signoff/cca_radio.limits.toml"
+design = "designs/cca_radio.json"
+
+# Layout files as far as the flow has built them: placement for now.
+[files]
+synth = "build/flow/results/asap7/cca_radio/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/cca_radio/base/3_place.odb"
+
+# Port budgets of the partition. The stream carries the top's 1,400 ps
+# plus its input buffer; every other port is registered at both levels and
+# gets half of its clock's period on each side.
+[[timing.port]]
+name = "rx_valid"
+modes = ["F", "E"]
+input_ns = [0.150, 1.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rx_data*"
+modes = ["F", "E"]
+input_ns = [0.150, 1.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "F"
+sdc = ["constraints/cca_radio_F.sdc"]
+
+[[mode]]
+name = "E"
+sdc = ["constraints/cca_radio_E.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cca_radio_shift.sdc"]
+
+# stream FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_ready", "u_fifo.write_held"]
+reason = "the FIFO pointers cross as Gray codes, and the read side's ready and the write side's hold are levels, each through a cca_sync"
+
+# Synthesis merges the Gray pointer's top bit with the binary pointer's,
+# which is the same register, so the crossing starts at the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_bin[4]"]
+reason = "top bit of the write pointer, equal in binary and Gray, through the same cca_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entries"]
+reason = "a FIFO word is read only after its write pointer has come through the synchronizer"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "core_rst_n"]
+modes = ["F", "E"]
+reason = "each reset reaches both FIFO domains through a cca_reset_sync of its own"
+
+# Scan flops replace the plain flops after the floorplan, and the chains are
+# stitched to the scan ports after global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and chain stitching are done in the flow, after synthesis"
+
+[power]
+workload = "test=workload"
