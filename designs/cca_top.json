@@ -88,7 +88,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=mode_e",

@@ -73,6 +73,7 @@ class CaseSpec:
     config: Config = field(default_factory=Config)
     show_duration: bool = False
     no_detection: bool = False
+    partition_only: bool = False
 
 
 def clock_writes(mode):
@@ -270,8 +271,9 @@ def case_files(case, seed):
     reset_ns = None if reset_line is None else reset_line * RX_PERIOD_NS
     run_ns = max(s.duration_ns for s in streams) + 1 * US
     results = top_results(case, detections, energy, line_maps, reset_ns)
-    warnings = sorted({w for r in results.values() for w in r.warnings}
-                      | {w for m in models if m is not None for w in m.warnings})
+    # A partition case is not played at the top, so its jobs need no clean timing.
+    top_warnings = set() if case.partition_only else {w for r in results.values() for w in r.warnings}
+    warnings = sorted(top_warnings | {w for m in models if m is not None for w in m.warnings})
     if case.no_detection and detections:
         d = detections[0]
         raise RuntimeError("%s: unexpected detection on radio %d subchannel %d at sample %d"
@@ -673,9 +675,99 @@ def case_wide(seed):
                     "run shows past the end of the PD holds.", 1, radios, clock_writes(1), show_duration=True)
 
 
+def case_confirm(seed):
+    length = 46.0
+    radios = [
+        RadioSpec(list(range(16)), length, transmissions=[transmission([7], 22.0, 10.0, seed + 2, 18, 1024,
+                                                               until_us=length)]),
+        RadioSpec(),
+        RadioSpec(list(range(16)), length, transmissions=[transmission([3], 1.2, 12.0, seed, 54, 100,
+                                                               until_us=length)]),
+        RadioSpec(list(range(16)), length, transmissions=[transmission([12], 1.6, 7.0, seed + 1, 48, 4000,
+                                                               until_us=length),
+                                                  transmission([5], 10.6, 9.0, seed + 3, 6, 100,
+                                                               until_us=length)]),
+    ]
+    return CaseSpec("confirm", "Mode F, 46 us at 640 Msps on radios 0, 2 and 3. 20 MHz preambles on radio 2 "
+                    "subchannel 3 at 1.2 us (12 dB, rate 54, LENGTH 100, TXTIME 36 us), on radio 3 subchannel "
+                    "12 at 1.6 us (7 dB, rate 48, LENGTH 4,000) and, once the engines are free again, on radio "
+                    "0 subchannel 7 at 22 us (10 dB, rate 18, LENGTH 1,024). A second preamble on radio 3 "
+                    "subchannel 5 at 10.6 us comes 9 us after the first, too late to join its job, and finds "
+                    "no free engine at NUM_ENGINES 2. The other three are confirmed, and busy on radio 2 "
+                    "falls at the end of the short duration within the run.",
+                    1, radios, clock_writes(1))
+
+
+def case_cfo_pair(seed):
+    length = 25.0
+    first = transmission([2], 1.0, 10.0, seed, 12, 300, 40.0, until_us=length)
+    second = transmission([9], 1.3, 10.0, seed + 1, 24, 500, -20.0, until_us=length)
+    radios = [RadioSpec(), RadioSpec(list(range(16)), length, transmissions=[first, second]), RadioSpec(),
+              RadioSpec()]
+    return CaseSpec("cfo_pair", "Mode F, 25 us at 640 Msps on radio 1. Two 20 MHz preambles 0.3 us apart, on "
+                    "subchannel 2 at +40 ppm and on subchannel 9 at -20 ppm, both at 10 dB, are grouped into "
+                    "one job. The engine must decode the first with its own C, since the second's offset "
+                    "differs by 60 ppm.", 1, radios, clock_writes(1))
+
+
+def case_energy_stop(seed):
+    length = 23.0
+    first = ppdu.Transmission([6], samples_at(0.5), 1800, 6, 0, symbols=3, preamble=False, seed=seed)
+    second = ppdu.Transmission([9], samples_at(2.0), 1800, 6, 0, symbols=3, preamble=False, seed=seed + 1)
+    radios = [RadioSpec(), RadioSpec(),
+              RadioSpec(list(range(16)), length, transmissions=[first], stops={6: samples_at(7.5)}),
+              RadioSpec(list(range(16)), length, transmissions=[second], stops={9: samples_at(7.0)})]
+    return CaseSpec("energy_stop", "Mode F, 23 us at 640 Msps on radios 2 and 3. OFDM data without a preamble "
+                    "at 1,800 LSB on radio 2 subchannel 6 from 0.5 us and on radio 3 subchannel 9 from 2 us, "
+                    "whose beats stop at 7.5 and 7 us with the energy-detect bit set, so each bit must fall "
+                    "8,192 to 16,384 core cycles later.", 1, radios, clock_writes(1), no_detection=True)
+
+
+def case_dwell(seed):
+    length = 14.0
+    n = samples_at(length) + 2
+    rng = np.random.default_rng(seed)
+    custom = {}
+    # a long noise-free L-STF saturates the run: one detection at the 255th pass, then none
+    period = periodic_low(n, 600)
+    for sub, start in ((2, 40), (9, 200)):
+        x = ppdu.complex_noise(n, NOISE, rng)
+        x[start:] += (period[0][:n - start] + 1j * period[1][:n - start])
+        custom[sub] = ppdu.quantize(x)
+    radios = [RadioSpec(list(range(16)), length, custom=custom,
+                        transmissions=[transmission([5], 1.0, 20.0, seed, 6, 100, until_us=length)]),
+              RadioSpec(list(range(16)), length,
+                        transmissions=[transmission([11], 2.0, 6.0, seed + 1, 6, 100, until_us=length)]),
+              RadioSpec(), RadioSpec()]
+    config = Config(pd_dwell=255)
+    return CaseSpec("dwell", "Mode F, PD_DWELL 255, 14 us at 640 Msps, for the partition testbench. Radio 0 "
+                    "carries a noise-free repeated L-STF at 600 LSB under noise on subchannels 2 and 9, "
+                    "whose runs saturate after one detection each, and a preamble at 20 dB on subchannel 5. "
+                    "Radio 1 carries a preamble at threshold on subchannel 11, too short a run for a "
+                    "detection.", 1, radios, clock_writes(1) + [(0x014, 255)], config=config,
+                    partition_only=True)
+
+
+def case_threshold(seed):
+    length = 20.0
+    radios = []
+    for radio in range(4):
+        ppdus = [transmission([radio * 4 + 1], 1.0 + 0.3 * radio, 7.0 + radio, seed + radio, 6, 100, until_us=length),
+                 transmission([15 - radio * 4, 14 - radio * 4], 8.0 + 0.5 * radio, 10.0 - radio, seed + 8 + radio,
+                              12, 100, until_us=length)]
+        radios.append(RadioSpec(list(range(16)), length, transmissions=ppdus))
+    config = Config(pd_threshold=0xB7, pd_dwell=5, pd_min_power=0x0A5A5, ed_threshold=0x2A5A5)
+    writes = clock_writes(1) + [(0x010, 0xB7), (0x014, 5), (0x018, 0x0A5A5), (0x01C, 0x2A5A5)]
+    return CaseSpec("threshold", "Mode F, 20 us at 640 Msps, for the partition testbench, with PD_THRESHOLD "
+                    "0xB7, PD_DWELL 5, PD_MIN_POWER 0x0A5A5 and ED_THRESHOLD 0x2A5A5. Every radio carries "
+                    "a 20 MHz preamble between 7 and 10 dB and a 40 MHz one between 7 and 10 dB, near the "
+                    "raised threshold, and energy detect follows the preambles' blocks.",
+                    1, radios, writes, config=config, partition_only=True)
+
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
-            case_overflow, case_wide]
+            case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold]
 
 
 def main(names):

@@ -78,3 +78,10 @@ reason = "scan replacement and chain stitching are done in the flow, after synth
 
 [power]
 workload = "test=workload"
+
+# the partition's own bench, played from the model's radio streams
+[[extra_bench]]
+top = "cca_radio_tb"
+files = ["tb/cca_radio_tb.sv"]
+plusargs = ["+test=workload", "+test=mode_e", "+test=energy", "+test=power_start", "+test=rx_reset",
+            "+test=both_resets", "+test=cfo", "+test=r1", "+test=sequence", "+test=dwell", "+test=clock_stop"]

@@ -705,7 +705,8 @@ module cca_tb;
       for (int number = 0; number < mac_event_count(radio); number++) begin
         logic [47:0] seen;
         seen = mac_event(radio, number);
-        if (seen[21:20] == KIND_CONFIRMED && int'(seen[19:16]) == primary && seen[15:0] == entry[55:40]
+        // A job can hold more PPDUs than this one, so its bitmap need only cover the PPDU's.
+        if (seen[21:20] == KIND_CONFIRMED && int'(seen[19:16]) == primary && (seen[15:0] & entry[55:40]) == entry[55:40]
             && seen[25:22] == entry[39:36] && seen[37:26] == entry[35:24]) begin
           confirmed = 1'b1;
         end
@@ -744,7 +745,7 @@ module cca_tb;
         for (int line = 0; line < lines; line++) begin
           logic [63:0] entry;
           entry = lsig_lines[line];
-          if (int'(entry[63:60]) == radio && entry[59:56] == seen[19:16] && entry[55:40] == seen[15:0]
+          if (int'(entry[63:60]) == radio && entry[59:56] == seen[19:16] && (entry[55:40] & seen[15:0]) == entry[55:40]
               && entry[39:36] == seen[25:22] && entry[35:24] == seen[37:26]) begin
             sent = 1'b1;
           end
@@ -810,6 +811,7 @@ module cca_tb;
     real run_ns;
     real end_ns;
     string suffix;
+    int reference;
 
     load_case(name);
     wait_running(1, 2000.0);
@@ -843,8 +845,14 @@ module cca_tb;
       end
     end
     #(4.0);
+    // An idle radio takes its times from the first radio that plays.
+    reference = 0;
+    while (reference < NUM_RADIOS - 1 && meta[32 + 16 * reference] == 0) begin
+      reference++;
+    end
     for (int radio = 0; radio < NUM_RADIOS; radio++) begin
-      stream_start_ns[radio] = meta[32 + 16 * radio] != 0 ? stream_line_time(radio, 0) : stream_line_time(0, 0);
+      stream_start_ns[radio] = meta[32 + 16 * radio] != 0 ? stream_line_time(radio, 0)
+                                                          : stream_line_time(reference, 0);
     end
 
     run_ns = given(meta[6]) ? real'(meta[6]) : last_line * 3.125;
@@ -875,7 +883,7 @@ module cca_tb;
         end
       end
     join
-    end_ns = stream_start_ns[0] + run_ns;
+    end_ns = stream_start_ns[reference] + run_ns;
     if ($realtime < end_ns) begin
       #(end_ns - $realtime);
     end
@@ -1170,9 +1178,42 @@ module cca_tb;
     for (int radio = 0; radio < NUM_RADIOS; radio++) begin
       reset_rx_alone($sformatf("rx_rst_n%0d alone", radio), radio, 64.0, 7 + 13 * radio);
     end
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      reset_rx_stopped($sformatf("rst_n with rx_clk%0d stopped", radio), radio);
+    end
     reset_cfg_alone("cfg_rst_n alone", 64.0);
     reset_por_alone("por_n alone", 100.0);
     reset_rx_strong("rx_rst_n in a strong signal");
+  endtask
+
+  task automatic rx_clock_run(input int radio, input bit run);
+    case (radio)
+      0: if (run) u_rx_clk0.start(); else u_rx_clk0.stop();
+      1: if (run) u_rx_clk1.start(); else u_rx_clk1.stop();
+      2: if (run) u_rx_clk2.start(); else u_rx_clk2.stop();
+      default: if (run) u_rx_clk3.start(); else u_rx_clk3.stop();
+    endcase
+  endtask
+
+  // rst_n while one rx clock is stopped. That FIFO must stay in reset until its
+  // clock runs again and then restart clean, with no stale beat replayed.
+  task automatic reset_rx_stopped(input string what, input int radio);
+    longint restart;
+    longint total;
+    streams_noise(16, 200);
+    #(400.0);
+    rx_clock_run(radio, 1'b0);
+    rst_n = 1'b0;
+    #(64.0);
+    rst_n = 1'b1;
+    #(300.0);
+    snapshot();
+    restart = stream_beats(radio, 16'hFFFF);
+    rx_clock_run(radio, 1'b1);
+    #(500.0);
+    streams_stop();
+    total = stream_beats(radio, 16'hFFFF);
+    check_delta(what, radio, 2 * (total - restart - 32), 2 * (total - restart), 0, 0, 1'b0);
   endtask
 
   // A stream reset inside a strong periodic signal must leave no offset in the
@@ -1603,6 +1644,58 @@ module cca_tb;
       end
     end
     check(mac_valid1 == 1'b0, "rst_n near an edge: mac_valid1 high after the reset with no new job");
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      queue_wrap(radio);
+    end
+  endtask
+
+  // Event ring wrap. Two batches of three no-engine events queue behind a held
+  // head, so the second batch writes the ring past its last entry and reads it
+  // back from the start. Each event carries the subchannel that opened its job.
+  task automatic queue_wrap(input int radio);
+    int count;
+    logic [15:0] mask;
+    int order [6];
+    order = '{2, 5, 7, 10, 12, 15};
+    power_up();
+    u_axi.write_ok(REG_JOB_DEADLINE, 32'd40);
+    wait_running(1, 2000.0);
+    switch_mode(1'b1, 1'b1);
+    mac_clear_all();
+    for (int other = 0; other < NUM_RADIOS; other++) begin
+      if (other != radio) begin
+        `CCA_TB_STREAM(other, generate_tone(16, 600, 16'h0001, 100))
+      end
+    end
+    `CCA_TB_STREAM(radio, generate_noise(16, 200))
+    #(3500.0);
+    count = mac_event_count(radio);
+    mask = '0;
+    for (int batch = 0; batch < 2; batch++) begin
+      mac_ready_mode(radio, 1);
+      for (int number = 3 * batch; number < 3 * batch + 3; number++) begin
+        mask = mask | (16'h1 << order[number]);
+        `CCA_TB_STREAM(radio, generate_tone(16, 600, mask, 100))
+        #(1200.0);
+      end
+      #(2500.0);
+      check(mac_event_count(radio) == count + 3 * batch,
+            $sformatf("queue wrap on radio %0d: %0d events taken while mac_ready was low", radio,
+                      mac_event_count(radio) - count));
+      mac_ready_mode(radio, 0);
+      #(100.0);
+    end
+    check(mac_event_count(radio) == count + 6, $sformatf("queue wrap on radio %0d: %0d events, expected 6", radio,
+                                                        mac_event_count(radio) - count));
+    for (int number = 0; number < 6 && count + number < mac_event_count(radio); number++) begin
+      logic [47:0] seen;
+      seen = mac_event(radio, count + number);
+      check(seen[21:20] == KIND_NO_ENGINE && int'(seen[19:16]) == order[number]
+            && seen[15:0] == (16'h1 << order[number]) && seen[37:22] == 16'h0,
+            $sformatf("queue wrap on radio %0d: event %0d is 0x%012h, expected no engine on subchannel %0d", radio,
+                      number, seen, order[number]));
+    end
+    streams_noise(16, 200);
   endtask
 
   // Lost, repeated and overflowing beats, one at a time and back to back
@@ -1951,15 +2044,20 @@ module cca_tb;
     void'($value$plusargs("cases=%s", case_folder));
     case (test_name)
       "workload": watchdog_ns = 45000.0;
-      "resets", "reset_sweep", "switch", "clock_detect": watchdog_ns = 30000.0;
+      "cfo": watchdog_ns = 130000.0;
+      "energy": watchdog_ns = 120000.0;
+      "engine_release": watchdog_ns = 150000.0;
+      "resets": watchdog_ns = 45000.0;
+      "reset_sweep", "switch", "clock_detect": watchdog_ns = 30000.0;
       default: watchdog_ns = 80000.0;
     endcase
     watchdog_armed = 1'b1;
     case (test_name)
       "workload": test_workload();
-      "mode_e": test_cases("mode_e", "");
+      "mode_e": test_cases("mode_e", "cfo_pair");
       "energy": begin
         test_cases("energy", "silence");
+        test_cases("energy_stop", "");
         test_energy_all();
       end
       "switch": test_switch();
@@ -1969,7 +2067,10 @@ module cca_tb;
       "r1": test_cases("r1", "");
       "counters": test_counters();
       "power_start": test_cases("power_start", "");
-      "cfo": test_cases("cfo_p40", "cfo_m40");
+      "cfo": begin
+        test_cases("cfo_p40", "cfo_m40");
+        test_cases("confirm", "");
+      end
       "engine_release": test_engine_release();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
