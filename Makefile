@@ -104,8 +104,8 @@ early:
 	fi
 
 signoff-quick:
-	$(SIGNOFF) run signoff/cca_radio.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/cca_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cca_radio.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/cca_top.toml --only lock,design,bench,mutants
 
 validate:
 	$(SIGNOFF) validate signoff/cca_radio.toml

@@ -96,17 +96,21 @@ set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
 # scan ports
 # Chain 3 of each partition is on its rx_clk, every other chain on core_clk.
+# Nothing outside samples the chains in this mode, so the outside gets only a
+# tenth of the period. Half of it left too little for the wire from the south
+# edge to the northern partitions, and only the shift mode needs their real
+# budget.
 for {set chain 0} {$chain < 20} {incr chain} {
   if {$chain < 16 && $chain % 4 == 3} {
     set chain_clock [at_mean_arrival rx_clk[expr {$chain / 4}]]
-    set chain_period $rx_period
+    set chain_budget [expr {0.1 * $rx_period}]
   } else {
     set chain_clock $core_clock
-    set chain_period $core_period
+    set chain_budget [expr {0.1 * $core_period}]
   }
-  set_input_delay {*}$chain_clock -max [expr {0.5 * $chain_period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_clock -max $chain_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_clock -max [expr {0.5 * $chain_period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock -max $chain_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

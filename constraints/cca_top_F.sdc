@@ -96,17 +96,21 @@ set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
 # scan ports
 # Chain 3 of each partition is on its rx_clk, every other chain on core_clk.
+# Nothing outside samples the chains in this mode, so the outside gets only a
+# tenth of the period. Half of it left too little for the wire from the south
+# edge to the northern partitions, and only the shift mode needs their real
+# budget.
 for {set chain 0} {$chain < 20} {incr chain} {
   if {$chain < 16 && $chain % 4 == 3} {
     set chain_clock [at_mean_arrival rx_clk[expr {$chain / 4}]]
-    set chain_period $rx_period
+    set chain_budget [expr {0.1 * $rx_period}]
   } else {
     set chain_clock $core_clock
-    set chain_period $core_period
+    set chain_budget [expr {0.1 * $core_period}]
   }
-  set_input_delay {*}$chain_clock -max [expr {0.5 * $chain_period}] [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_clock -max $chain_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$chain_clock -max [expr {0.5 * $chain_period}] [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_clock -max $chain_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
@@ -131,11 +135,12 @@ foreach radio {0 1 2 3} {
 # clock control crossings
 # The mux handshake, the activity detectors and the mux state cross between
 # clk_fast, clk_eco and cfg_clk (and into core_clk for the tick) through
-# cca_sync only. In this mode core_clk and cfg_clk come from clk_fast, but
+# cca_sync only (the clk_eco start sequence releases the divider's reset
+# synchronizer on core_clk). In this mode core_clk and cfg_clk come from clk_fast, but
 # their tree latency is not that of the clock-control flops, so these paths
 # are bounded to one clk_fast period as crossings and get no hold check.
 foreach {from to} {clk_fast clk_eco  clk_eco clk_fast  clk_fast cfg_clk  clk_eco cfg_clk
-                   cfg_clk clk_fast  cfg_clk clk_eco  clk_fast core_clk} {
+                   cfg_clk clk_fast  cfg_clk clk_eco  clk_fast core_clk  clk_eco core_clk} {
   set_max_delay $fast_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

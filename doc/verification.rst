@@ -180,8 +180,9 @@ generates itself.
    * - ``r1``
      - case ``r1``: a 320 MHz PPDU on radio 0, a 20 MHz preamble on radio 1
        3 us later
-     - one job for radio 0 with all 16 bits, both confirmed at two engines,
-       16 busy bits held by the duration
+     - one job for radio 0 with all 16 bits, confirmed, and its 16 busy bits
+       held by the duration; at one engine radio 1's job is reported as kind
+       2 and kept busy by its PD hold
      - R1
    * - ``counters``
      - generated injection; cases ``sequence`` and ``overflow`` hold the same
@@ -207,9 +208,25 @@ generates itself.
      - no unknown output, clean restart
      - reset rules
    * - ``engine_release``
-     - generated tone, channel change and stream reset during a job
-     - kind 3 event, engine free again
-     - R14
+     - generated tone, channel change and stream reset during a job, an
+       event-queue wrap on every radio
+     - kind 3 event, engine free again, queue order and drops
+     - R14, R15
+
+The ``cfo`` run also plays ``confirm``, ``mode_e`` plays ``cfo_pair`` and
+``energy`` plays ``energy_stop``. The ``resets`` run also pulses ``rst_n``
+with each rx clock stopped and checks that no stale beat returns (R17).
+
+The partition has a testbench of its own, ``cca_radio_tb``, which is run
+beside ``cca_tb`` at the partition level (an extra bench in
+``signoff/cca_radio.toml``). It drives ``cca_radio`` alone with a history model
+written from the specification (two banks, bit 0 of the address selects the
+bank, read data 5 cycles after the request, random contents), plays each
+radio of a case, and compares every ``det_valid`` (subchannel, index and C),
+every ``det_ed`` change and the sums of the ``stat_*`` outputs exactly. Its
+runs are ``workload``, ``mode_e``, ``energy``, ``power_start``, ``rx_reset``,
+``both_resets``, ``cfo``, ``r1``, ``sequence``, ``dwell`` and ``clock_stop``
+(a reset while rx_clk is stopped, and ``rx_rst_n`` while core_clk is stopped).
 
 Test cases
 ----------
@@ -429,6 +446,14 @@ Cases
      - F, 25 us: a 320 MHz PPDU (LENGTH 250, TXTIME 360 us) on radio 0 at
        1 us, a 20 MHz preamble on radio 1 at 4 us
      - 20, 1
+
+Five further cases serve the mutant runs. ``confirm`` has confirmed decodes
+on radios 2, 3 and 0 at 54, 48 and 18 Mb/s with LENGTH 100, 4,000 and 1,024,
+and a second preamble on radio 3 9 us later. ``cfo_pair`` has two preambles
+0.3 us apart at +40 and -20 ppm, grouped into one job. ``energy_stop`` has
+activity clears on radios 2 and 3. ``dwell`` (``PD_DWELL`` 255 with saturating
+runs) and ``threshold`` (near-threshold settings on all four radios) are for
+the partition testbench only.
 
 A subchannel can detect one preamble more than once when a failing sample
 breaks the run inside the L-STF, as on radio 3 of ``workload``, three

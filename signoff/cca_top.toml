@@ -7,10 +7,20 @@ design = "designs/cca_top.json"
 synth = "build/flow/results/asap7/cca_top/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/cca_top/base/3_place.odb"
 
-# Port budgets beyond the specification's: the scan ports get half of their
-# chain's clock period on each side, and in shift every port half of scan_clk.
+# Port budgets beyond the specification's. In F and E nothing outside samples
+# the scan chains, so the outside gets a tenth of the period; in shift every
+# port gets half of scan_clk.
 [[timing.port]]
 name = "*"
+modes = ["F", "E"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
