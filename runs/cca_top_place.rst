@@ -123,3 +123,42 @@ E or the chains get a flop near the south edge; this is open.
 ``check_floorplan.tcl`` and the early run passed again.
 
 Not run: clock tree and routing.
+
+Run 3: local reset stages and the scan-port budget
+--------------------------------------------------
+
+Run 2 (01:50) still missed by 84 ps, now on the scan ports: ``scan_out[12]``
+of ``u_radio3`` had half a core period to reach the south edge from the
+northernmost partition. Run 1's reset fan-out had been cut in the RTL by a
+register per unit (commit c7ca89c). Nothing outside samples the chains in F
+and E, so the outside now gets a tenth of the period on the scan ports in
+those modes (shift keeps half of scan_clk). Run 3 placed the RTL of commit
+f2fa537 (with the clock-control start sequence) from synthesis on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+   * - WNS / TNS (ps)
+     - -84.0 / -411.6
+     - +14.5 / 0
+   * - worst hold, ideal clocks (ps)
+     - -804.2
+     - -762.3
+   * - cells / cell area (um2)
+     - 62,604 / 8,367
+     - 62,554 / 8,362
+   * - SLVT
+     - 0%
+     - 0%
+
+The worst setup path is now inside the engine::
+
+   gen_engine0.u_engine0/u_cordic/z_out[9]  ->  u_cmul/coef_value[0][5]   14.5 ps
+
+The four hold misses are the partitions' rx_clk chain outputs
+(``scan_out[3]``, ``[7]``, ``[11]``, ``[15]``) through the partition's view,
+still unexplained. ``signoff run signoff/cca_top.toml --early`` on this
+database gives SIGNOFF PARTIAL with sdc 34 of 34.
