@@ -3,8 +3,8 @@ First run of .ci/run
 
 ``.ci/run`` ran at 01:21 on a copy of the working tree without ``build/``
 and ``.git``, with ``HOME`` set to an empty folder and ``CI=true``. It took
-17 minutes and ended with status 0. The copy had no ``../shared/lock``
-beside it, so ``lock`` was N/A; in CI the lock is there.
+17 minutes and ended with status 0. The copy had no folder of locked
+limits beside it, so ``lock`` was N/A; in CI that folder is there.
 
 .. list-table::
    :header-rows: 1
@@ -31,3 +31,30 @@ beside it, so ``lock`` was N/A; in CI the lock is there.
      - all checks passed, utilization 56.7%
 
 Mutants are not in ``make ci`` yet, and the top is only synthesized there.
+
+Clean clone of commit 1a8594a
+-----------------------------
+
+``.ci/run`` ran again at 02:52 on a fresh clone of commit 1a8594a, with the
+locked limits beside it, an empty ``HOME`` and ``CI=true``, now with mutants
+at both levels. It took 16 min 55 s and ended with status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff --only lock,design,bench,mutants``, ``cca_radio``
+     - SIGNOFF PARTIAL: bench 16 of 16, mutants passed (27 of 30 with the
+       partition bench; 83.3% and 85% by the design's own bench alone)
+   * - ``signoff --only lock,design,bench,mutants``, ``cca_top``
+     - SIGNOFF PARTIAL, mutants open: 13 of 30 (tb/pending)
+   * - ``cca_radio`` placed, mode F, SS
+     - WNS +181.0 ps, TNS 0, hold +2.9 ps (ideal clocks), 56.7%, SLVT 0%
+   * - ``signoff --early``
+     - SIGNOFF PARTIAL at both levels (top on its synthesized netlist)
+   * - ``scripts/check_floorplan.tcl``, ``cca_radio``
+     - all checks passed
+
+The partition's slack differs from run ``ci-1`` (+188.7 ps) because this run
+synthesized the partition afresh from the committed RTL.

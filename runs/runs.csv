@@ -10,3 +10,4 @@ top-place-1,2026-12-24 01:16,cca_top,placement,uncommitted,-140.9,-7741.9,-804.2
 ci-1,2026-12-24 01:21,cca_radio,placement,uncommitted,188.7,0.0,1.6,,,9549,64299,56.7,0.0,ci_first_run.rst
 top-place-2,2026-12-24 01:50,cca_top,placement,uncommitted,-84.0,-411.6,-804.2,,,8367,62604,80.6,0.0,cca_top_place.rst
 top-place-3,2026-12-24 02:44,cca_top,placement,f2fa537,14.5,0.0,-762.3,,,8362,62554,79.9,0.0,cca_top_place.rst
+ci-2,2026-12-24 03:08,cca_radio,placement,1a8594a,181.0,0.0,2.9,,,9550,64291,56.7,0.0,ci_first_run.rst

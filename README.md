@@ -32,17 +32,17 @@ ideal clocks, 5% OCV and 3% setup uncertainty at the slow corner.
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
 | Shortest core_clk phase over mode switches and resets | at least 446 ps | 446.5 ps on RTL and on both synthesized netlists | `scripts/phase_check.sh` |
 | Mode switch completion at the ports | within 100 ns | within 100 ns (checked) | bench `test=switch` |
-| cca_radio setup at SS, mode F, placed | slack >= 0 at 893 ps | +188.7 ps | `ci-1` |
+| cca_radio setup at SS, mode F, placed | slack >= 0 at 893 ps | +181.0 ps | `ci-2` |
 | cca_top setup at SS, mode F, placed | slack >= 0 at 893 ps | +14.5 ps | `top-place-3` |
 | Modes E and shift, hold at FF | closed | not timed yet beyond `signoff --early` | |
-| Partition utilization | 58% | 56.7% | `ci-1` |
-| SLVT share of cells | at most 28% | 0% partition, 0% top | `ci-1`, `top-place-3` |
+| Partition utilization | 58% | 56.7% | `ci-2` |
+| SLVT share of cells | at most 28% | 0% partition, 0% top | `ci-2`, `top-place-3` |
 | Outline | about 2.5:1 | 205.3 x 513.3 um (2.5:1) | `top-place-3` |
 | Channels between partitions | at most 12 um | 6.2 um | `top-place-3` |
-| Cells, partition | 24,000 planned (locked ceiling 48,000 x 1.5) | 62,367 synthesized, 64,299 placed | `ci-1` |
+| Cells, partition | 24,000 planned (locked ceiling 48,000 x 1.5) | 62,367 synthesized, 64,291 placed | `ci-2` |
 | Cells, top without partitions | 17,000 planned (locked ceiling 34,000 x 1.5) | 59,899 synthesized, over the ceiling | `top-synth-2` |
 | Clock insertion and skew, IR drop, DRC, LVS | as the specification | not run (no tree or routing) | |
-| Mutants caught | 85% of 30, 70% of 20 in control | below the bars, see `tb/pending` | `make ci` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 27 of 30 (with its own bench), cca_top 13 of 30 (open, `tb/pending`) | `ci-2` |
 
 `NUM_ENGINES` is 1. The first synthesis gave about 62,000 cells per partition
 and about 30,000 per engine in the flow, so one engine comes nearest the
@@ -67,7 +67,7 @@ It validates both sign-off configurations, runs `signoff --only
 lock,design,bench,mutants` at both levels, synthesizes both levels, takes
 `cca_radio` through placement with its timing report, runs `signoff --early`
 on both levels, and holds the placed partition and the flow's settings to the
-floorplan and scan targets (`scripts/check_floorplan.tcl`). It takes about 25
+floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 17
 minutes on 15 cores.
 
 Other targets: `make radio`, `make top` (through placement of both levels
@@ -79,7 +79,7 @@ with the partition's views), `make pictures`, `python3 model/gen_cases.py`
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench `cca_tb` (12 runs), its pending list |
+| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb` (11 runs), the pending list |
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected results |
 | `constraints/` | SDC per level and mode (F, E, shift), in ps |
