@@ -1,7 +1,7 @@
 Mode-switch phase check
 =======================
 
-``scripts/phase_check.sh`` ran at 03:15 on the RTL of commit 7807c8f: eight
+``scripts/phase_check.sh`` ran at 03:10 on the RTL of commit 7807c8f: eight
 F to E to F switch pairs with the clk_eco phase stepped, and ``rst_n`` alone
 and ``cfg_rst_n`` alone six times each in E and F. It passed in 30 s::
 
