@@ -22,8 +22,9 @@ TOP_RESULTS := $(WORK_HOME)/results/asap7/cca_top/base
 RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
-        top-netlist top-synth top-floorplan top-place top-report \
-        check-floorplan early signoff-quick validate ci clean-flow pictures
+        top-netlist top-synth top-floorplan top-place top-cts top-final top-report \
+        radio-cts radio-final \
+        stage-report check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
 all: radio top
 
@@ -53,35 +54,67 @@ radio-place: radio-floorplan
 
 # Each corner's view is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
-radio-views: radio-place
+# RADIO_VIEW_ODB picks the stage: 3_place.odb for an early top, 6_final.odb
+# (with its extracted SPEF) for hand-off.
+RADIO_VIEW_ODB ?= 6_final.odb
+RADIO_VIEW_SPEF ?= $(if $(filter 6_final.odb,$(RADIO_VIEW_ODB)),$(RADIO_RESULTS)/6_final.spef)
+
+radio-views:
 	mkdir -p $(RADIO_VIEWS)
 	for corner in slow typical fast; do \
 	  $(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(RADIO_VIEWS) \
+	    VIEW_ODB=$(RADIO_VIEW_ODB) VIEW_SPEF=$(RADIO_VIEW_SPEF) \
 	    RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
 	done
+
+radio-cts: radio-place
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) cts
+
+radio-final: radio-cts
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) finish
 
 radio-report: radio-place
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_timing run
 
-# top level, with the placed partition as a macro
+# top level, with the partition as a macro
+# The top reads the partition's views from RADIO_VIEWS, so radio-views runs
+# ahead of the top's floorplan.
+TOP_CORES ?= $(NUM_CORES)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) NUM_CORES=$(TOP_CORES)
+
 top: top-place top-report
 
 top-netlist:
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) $(WORK_HOME)/results/asap7/cca_top/base/1_2_yosys.v
+	$(TOP_ORFS) $(WORK_HOME)/results/asap7/cca_top/base/1_2_yosys.v
 
-top-synth: radio-views
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) synth
+top-synth:
+	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) floorplan
+	$(TOP_ORFS) floorplan
 
 top-place: top-floorplan
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) place
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-final: top-cts
+	$(TOP_ORFS) finish
 
 top-report: top-place
-	$(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) CORNERS=slow \
-	  RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing run
+	$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing run
+
+# timing of any stage, for run records: make stage-report LEVEL=cca_top STAGE=4_1_cts
+LEVEL ?= cca_radio
+STAGE ?= 4_1_cts
+STAGE_SDC ?= $(if $(filter 4_%,$(STAGE)),4_cts.sdc,$(if $(filter 5_% 6_%,$(STAGE)),$(basename $(STAGE)).sdc,3_place.sdc))
+
+stage-report:
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk RADIO_VIEWS=$(RADIO_VIEWS) CORNERS=slow \
+	  REPORT_ODB=$(STAGE).odb REPORT_SDC=$(STAGE_SDC) RUN_SCRIPT=$(CURDIR)/flow/lib/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=stage_$(STAGE) run
 
 # checks
 check-floorplan:
@@ -92,6 +125,42 @@ check-floorplan:
 	    CHECK_LEF="$(RADIO_VIEWS)/cca_radio.lef $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)" \
 	    $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl; \
 	fi
+
+# layout targets that signoff does not measure
+# The routed databases are checked. For the placed ones, run
+# make check-layout LAYOUT_STAGE=3_place CHECK_UNROUTED=1
+LAYOUT_STAGE ?= 6_final
+LAYOUT_FAULT_DIR ?= $(WORK_HOME)/layout_faults
+SRAM_LEFS = $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
+CHECK_LAYOUT = FLOW_HOME=$(FLOW_HOME) CHECK_TOP_CONFIG=$(TOP_CONFIG) CHECK_LEF="$(RADIO_VIEWS)/cca_radio.lef $(SRAM_LEFS)" \
+  $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/scripts/check_layout.tcl
+
+check-layout:
+	CHECK_RADIO_ODB=$(RADIO_RESULTS)/$(LAYOUT_STAGE).odb CHECK_TOP_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(CHECK_LAYOUT)
+
+# Each fault is written into a copy of one level's database, and the check
+# must fail on the figure named with it.
+LAYOUT_FAULTS = keep_out_cell:cca_top:keep_out_cells keep_out_wire:cca_top:keep_out_signal_routing \
+  keep_out_strap:cca_top:keep_out_special_routing slvt:cca_radio:slvt_cca_radio slvt:cca_radio:slvt_block \
+  slvt:cca_top:slvt_cca_top channel:cca_top:channel_u_radio0_u_radio1 utilization:cca_radio:utilization_cca_radio
+
+check-layout-faults:
+	mkdir -p $(LAYOUT_FAULT_DIR)
+	for entry in $(LAYOUT_FAULTS); do \
+	  set -- $$(echo $$entry | tr : ' '); \
+	  radio=$(RADIO_RESULTS)/$(LAYOUT_STAGE).odb; top=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb; \
+	  damaged=$(LAYOUT_FAULT_DIR)/$$1_$$2.odb; \
+	  if [ $$2 = cca_radio ]; then input=$$radio; radio=$$damaged; else input=$$top; top=$$damaged; fi; \
+	  FAULT=$$1 FAULT_ODB=$$input FAULT_OUT=$$damaged $(OPENROAD) -no_init -no_splash -exit \
+	    $(CURDIR)/tests/cases/layout_faults/damage.tcl > $(LAYOUT_FAULT_DIR)/$$1_$$2.log 2>&1 || { echo "$$1 in $$2: damage.tcl failed"; exit 1; }; \
+	  CHECK_RADIO_ODB=$$radio CHECK_TOP_ODB=$$top $(CHECK_LAYOUT) > $(LAYOUT_FAULT_DIR)/$$1_$$2_$$3.txt 2>&1 \
+	    && { echo "$$1 in $$2: check_layout passed"; exit 1; }; \
+	  grep -q "^FIGURE $$3 .* FAIL$$" $(LAYOUT_FAULT_DIR)/$$1_$$2_$$3.txt || { echo "$$1 in $$2: $$3 did not fail"; exit 1; }; \
+	  echo "$$1 in $$2: $$(grep "^FIGURE $$3 " $(LAYOUT_FAULT_DIR)/$$1_$$2_$$3.txt)"; \
+	done
+	CHECK_RADIO_ODB=$(LAYOUT_FAULT_DIR)/missing.odb CHECK_TOP_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(CHECK_LAYOUT) \
+	  > $(LAYOUT_FAULT_DIR)/missing.txt 2>&1 && { echo "missing database: check_layout passed"; exit 1; }; \
+	  echo "missing database: $$(grep ERROR $(LAYOUT_FAULT_DIR)/missing.txt)"
 
 # The top is judged on its placed database once there is one, else on its
 # synthesized netlist.

@@ -135,11 +135,12 @@ foreach radio {0 1 2 3} {
 # clock control crossings
 # The mux handshake, the activity detectors and the mux state cross between
 # clk_fast, clk_eco and cfg_clk (and into core_clk for the tick) through
-# cca_sync only. In this mode core_clk and cfg_clk come from clk_eco, but
+# cca_sync only (the clk_eco start sequence releases the divider's reset
+# synchronizer on core_clk). In this mode core_clk and cfg_clk come from clk_eco, but
 # their tree latency is not that of the clock-control flops, so these paths
 # are bounded to one clk_fast period as crossings and get no hold check.
 foreach {from to} {clk_fast clk_eco  clk_eco clk_fast  clk_fast cfg_clk  clk_eco cfg_clk
-                   cfg_clk clk_fast  cfg_clk clk_eco  clk_fast core_clk} {
+                   cfg_clk clk_fast  cfg_clk clk_eco  clk_fast core_clk  clk_eco core_clk} {
   set_max_delay $fast_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }

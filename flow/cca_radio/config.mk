@@ -8,7 +8,10 @@ export PLATFORM = asap7
 BLOCK_DIR = $(PROJECT_DIR)/flow/cca_radio
 
 # synthesis
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/cca_pkg.sv $(filter-out %/cca_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The partition's own modules only, so that a change at the top leaves its
+# synthesis standing.
+RADIO_MODULES = radio radio_* rx_fifo autocorr normalize energy_detect reset_sync sync scan_clock_mux
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cca_pkg.sv $(sort $(foreach module,$(RADIO_MODULES),$(wildcard $(PROJECT_DIR)/rtl/cca_$(module).sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/cca_radio_F.sdc
 export BLOCK_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
@@ -57,5 +60,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# routing
+# Repair after global routing ran over half an hour on the partition's
+# 72,000 nets without an end. The tree's own repair leaves setup and hold
+# margin, and the routed database gets an ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export SKIP_REPORT_METRICS = 1

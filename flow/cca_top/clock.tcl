@@ -18,13 +18,83 @@ if {![info exists ::sram_clocks]} {
   return
 }
 
+# register tree leaves of core_clk
+# The leaves are the nets below the root that clock registers directly.
+# Only the tree builder's own buffers are followed, so the trees behind the
+# clock gates stay out.
+set block [ord::get_db_block]
+set root_net [[$block findITerm u_clock_ctrl/u_core_scan_mux/u_mux/Y] getNet]
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set clocks_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} {
+      lappend pending [[$inst getFirstOutput] getNet]
+    } elseif {[$iterm isClocked]} {
+      set clocks_registers 1
+    }
+  }
+  if {$clocks_registers} {
+    lappend leaves [list $net [[$net getFirstOutput] getInst]]
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 930 "The core_clk tree from [$root_net getName] has no register leaves."
+}
+
+# SRAM clock pins on the nearest leaf
+# Hung on the root, the SRAMs would be clocked a whole tree ahead of the
+# registers that they talk to.
 foreach entry $::sram_clocks {
   lassign $entry iterm net
-  $iterm connect $net
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# cfg_clk divider on the root
+# As a leaf of the core_clk tree the divider would start the cfg_clk tree a
+# whole tree late, about 550 ps behind the core_clk registers that exchange
+# data with cfg_clk every cycle. On the root its own tree makes up that depth.
+set divider_input [$block findITerm u_clock_ctrl/u_cfg_div_buf/u_buf/A]
+set driver [[$divider_input getNet] getFirstOutput]
+while {![[[$driver getInst] getMaster] isSequential]} {
+  set inputs [lmap iterm [[$driver getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $inputs] != 1} {
+    utl::error FLW 931 "No single path from the cfg_clk buffer back to the divider at [[$driver getInst] getName]."
+  }
+  set driver [[[lindex $inputs 0] getNet] getFirstOutput]
+}
+set divider [$driver getInst]
+foreach iterm [$divider getITerms] {
+  if {[$iterm isClocked]} {
+    puts "[$divider getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$root_net getName]"
+    $iterm connect $root_net
+  }
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
+# The flow leaves scan_en free, so that the shift paths between scan flops get
+# hold repair on the same tree; the sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,18 +1,35 @@
-# Timing view of one corner, and the abstract LEF, of a placed block
+# Timing view of one corner, and the abstract LEF, of a built block
 # Run through ORFS 'make run' with CORNERS set to the one corner.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
 
 # The view is written without port drivers: write_timing_model would count
 # the driving cell into every arc.
 set ::timing_view 1
+set tree_built [expr {$::env(VIEW_ODB) ne "3_place.odb"}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
 
-# The top adds its own insertion to the clock pins.
+# scan_en stays free, so that the view has the scan arcs that the top's shift
+# mode times as well as the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+source $::env(LAYER_PARASITICS_FILE)
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# The view carries the tree's own insertion; the top adds its own to the
+# clock pins.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(VIEW_CORNER)
