@@ -416,7 +416,7 @@ the specification leaves an outcome open or an estimate is off.
        values act as 16. The engine also ends a job that reaches it 24 to 31
        words after its detection with ``res_ok`` low (see :doc:`engine`).
      - Bench: a preamble confirmed at ``GROUP_WINDOW`` = 16 and at 255.
-     - fixed in the plan; RTL pending
+     - fixed in the RTL; test pending
    * - R30
      - The front end leaves a DC level on an idle channel, for example I = 100
        and Q = 0. Every 8-bit sample is 6, so C = P = 1,152, above

@@ -9,6 +9,9 @@ US = 1000.0
 # slack on either side of a timing decision below which a case is refused
 DECISION_MARGIN_NS = 300.0
 
+# GROUP_WINDOW values above this many 0.1 us ticks act as this value
+GROUP_WINDOW_LIMIT = 16
+
 
 @dataclass
 class TopConfig:
@@ -19,7 +22,7 @@ class TopConfig:
 
     @property
     def window_ns(self):
-        return self.group_window * 100.0
+        return min(self.group_window, GROUP_WINDOW_LIMIT) * 100.0
 
 
 @dataclass

@@ -64,12 +64,20 @@ module cca_alloc #(
   end
 
   // configuration in core_clk
+  logic [7:0]  group_window_written;
   logic [7:0]  group_window;
   logic [15:0] job_deadline;
 
   always_ff @(posedge clk) begin
-    group_window <= cfg_group_window;
+    group_window_written <= cfg_group_window;
     job_deadline <= cfg_job_deadline;
+  end
+
+  // The window is held to 16 ticks (1.6 us), because the engine cannot place
+  // a job that reaches it 24 or more history words after its detection. The
+  // register still reads back the value written.
+  always_ff @(posedge clk) begin
+    group_window <= (group_window_written > 8'd16) ? 8'd16 : group_window_written;
   end
 
   // microsecond time

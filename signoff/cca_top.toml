@@ -73,8 +73,10 @@ lib = { slow = "build/flow/views/cca_radio/cca_radio_slow.lib", typical = "build
 # clock control
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_ctrl.u_enable_fast.enable", "u_clock_ctrl.u_enable_eco.enable", "u_clock_ctrl.u_switch.select_fast"]
-reason = "the glitch-free mux handshake: each enable and the requested source reach the other clocks through a cca_sync"
+from = ["u_clock_ctrl.u_enable_fast.enable", "u_clock_ctrl.u_enable_eco.enable", "u_clock_ctrl.u_switch.select_fast",
+        "u_clock_ctrl.u_enable_fast.owner", "u_clock_ctrl.u_enable_eco.owner",
+        "u_clock_ctrl.u_enable_fast.reclaim", "u_clock_ctrl.u_enable_eco.reclaim"]
+reason = "the glitch-free mux handshake: each enable and the requested source reach the other clocks, and each side's owner and reclaim flags the switch logic, through a cca_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,12 +84,51 @@ from = ["u_clock_ctrl.u_fast_activity.divide_count", "u_clock_ctrl.u_eco_activit
         "u_clock_ctrl.u_fast_activity.running", "u_clock_ctrl.u_eco_activity.running"]
 reason = "activity detectors: each PLL clock divided by 8 into the other clock, and the verdicts into cfg_clk"
 
-# resets
+# The start sequence on clk_eco releases the divider and the switch logic
+# through reset synchronizers of their own clocks.
 [[crossing]]
 scheme = "reset"
-from = ["por_n", "rst_n", "cfg_rst_n", "rx_rst_n*"]
+from = ["u_clock_ctrl.divider_start_n", "u_clock_ctrl.start_n"]
+to = ["u_clock_ctrl.u_divider_rst_sync.*", "u_clock_ctrl.u_switch_rst_sync.*"]
 modes = ["F", "E"]
-reason = "every reset is released through a cca_reset_sync in each domain that it resets"
+reason = "divider_start_n is released through a cca_reset_sync on core_clk, and start_n through one on cfg_clk"
+
+# Each mux side is held in asynchronous reset by the other side's reclaim and,
+# on clk_fast, by the start sequence until clk_fast has been seen.
+[[crossing]]
+scheme = "other"
+from = ["u_clock_ctrl.u_enable_fast.hold_other", "u_clock_ctrl.u_enable_eco.hold_other",
+        "u_clock_ctrl.start_n", "u_clock_ctrl.fast_seen"]
+to = ["u_clock_ctrl.u_enable_fast.*", "u_clock_ctrl.u_enable_eco.*"]
+modes = ["F", "E"]
+reason = "the hold is asserted at once and released at any time. While ready is 0, every flop that it clears keeps its reset value as its next state except ready[0], and ready[0] to ready[2] retime the release as a reset synchronizer does before the enable can rise"
+
+# resets
+# por_n is released without a synchronizer, because clk_fast may be down.
+[[crossing]]
+scheme = "other"
+from = ["por_n"]
+modes = ["F", "E"]
+reason = "at the release every flop that por_n clears keeps its reset value as its next state, except bit 0 of the counters, which may step one cycle late, ready[0] and settle[0], which two more stages retime, and divided_last, which nothing reads until settle[2] rises. core_clk and cfg_clk are stopped while por_n is low and start four or more clk_eco cycles after it rises, so the switch logic sees no edge near the release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["F", "E"]
+reason = "rst_n and cfg_rst_n are released through a cca_reset_sync in core_clk and in cfg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*", "u_clock_ctrl.u_core_rst_sync.sync_stage[1]"]
+to = ["u_radio*.rx_rst_n", "u_radio*.core_rst_n"]
+modes = ["F", "E"]
+reason = "each partition takes rx_rst_nN and the core reset into both FIFO domains through a cca_reset_sync of its own, which the partition's sign-off checks"
+
+# partition outputs
+[[crossing]]
+scheme = "static"
+from = ["u_radio*.stat_samples[0]"]
+reason = "bit 0 of the partition's sample count is always 0, since a beat carries two samples, so its view gives the pin no clock"
 
 # Scan flops replace the plain flops after the floorplan, and the top's four
 # chains are stitched to their ports after global placement.
