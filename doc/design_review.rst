@@ -363,7 +363,7 @@ the specification leaves an outcome open or an estimate is off.
      - Bench: stop clk_fast 10 ns before a write of F, with 8 subchannels in
        E. The write answers SLVERR, traffic continues on clk_eco and no
        sample is lost.
-     - fixed in the plan; RTL pending
+     - fixed in the plan and the RTL; ``switch`` passes
    * - R26
      - A switch to E with 12 subchannels enabled brings 480 Msps to a
        partition that takes 560 Msps in E, so no beat is dropped, but the
@@ -416,7 +416,7 @@ the specification leaves an outcome open or an estimate is off.
        values act as 16. The engine also ends a job that reaches it 24 to 31
        words after its detection with ``res_ok`` low (see :doc:`engine`).
      - Bench: a preamble confirmed at ``GROUP_WINDOW`` = 16 and at 255.
-     - fixed in the RTL; test pending
+     - fixed in the RTL; ``r1`` passes (cases ``group_16``, ``group_255``)
    * - R30
      - The front end leaves a DC level on an idle channel, for example I = 100
        and Q = 0. Every 8-bit sample is 6, so C = P = 1,152, above
@@ -431,7 +431,7 @@ the specification leaves an outcome open or an estimate is off.
        unconfirmed.
      - Bench: a DC level on one subchannel. One detection, its job ends as
        kind 1 or 3, and busy falls after ``PD_HOLD``.
-     - fixed in the plan; test pending
+     - fixed in the plan; ``energy`` passes (case ``dc_level``)
    * - R31
      - In E with 12 subchannels enabled, clk_fast stops within the detector's
        lag and a write of F follows. The clk_eco side waits 32 of its cycles
@@ -446,7 +446,7 @@ the specification leaves an outcome open or an estimate is off.
        would keep the FIFO within 16 beats.
      - Bench: the R25 case with 12 subchannels in E, ``OVERFLOW`` and
        ``LOST`` as stated.
-     - open; the plan states the loss
+     - open; the plan states the loss; ``switch`` passes, one beat of each radio dropped and counted
    * - R32
      - In E a partition takes one enabled beat every two clk_eco cycles,
        280 Mbeat/s, and 14 subchannels bring exactly 280 Mbeat/s. rx_clkN is

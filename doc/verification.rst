@@ -164,26 +164,28 @@ generates itself.
      - as ``workload``
      - mode E, 320 Msps pacing
    * - ``energy``
-     - cases ``energy`` then ``silence``
+     - cases ``energy`` then ``silence``, ``dc_level``, ``zero_corr`` and
+       a full-scale DC level
      - ED changes and ``ED_COUNT``; no detection and no busy in silence
      - energy-detect fallback, the power floor (R13), no detection after
-       abrupt ends of strong bursts, the activity clear (R21)
+       abrupt ends of strong bursts, the activity clear (R21), a DC level
+       (R30)
    * - ``power_start``
      - case ``power_start``: ``rst_n`` during strong signals, then a
        preamble at threshold
      - detections after the reset, busy of the weak preamble
      - R3, separate subtraction starts (R11), abrupt ends
    * - ``cfo``
-     - cases ``cfo_p40`` and ``cfo_m40``
+     - cases ``cfo_p40``, ``cfo_m40`` and ``cfo_p80``
      - detections, confirmed L-SIG
      - offset removal (R12)
    * - ``r1``
      - case ``r1``: a 320 MHz PPDU on radio 0, a 20 MHz preamble on radio 1
-       3 us later
+       3 us later; cases ``group_16`` and ``group_255``
      - one job for radio 0 with all 16 bits, confirmed, and its 16 busy bits
        held by the duration; at one engine radio 1's job is reported as kind
        2 and kept busy by its PD hold
-     - R1
+     - R1, R29
    * - ``counters``
      - generated injection; cases ``sequence`` and ``overflow`` hold the same
        checks as files
@@ -191,9 +193,11 @@ generates itself.
      - R2, the sequence rule, overflow in E
    * - ``switch``
      - generated 8-subchannel noise, F to E to F, a switch to a stopped
-       clk_fast
-     - completion within 100 ns, no lost or repeated sample, SLVERR
-     - requirement 6, R4
+       clk_fast, a write of F 10 ns after clk_fast stops in E with 8 and 12
+       subchannels
+     - completion within 100 ns, no lost or repeated sample, SLVERR; no
+       loss at 8 subchannels, the loss counted at 12
+     - requirement 6, R4, R25, R31
    * - ``clock_detect``
      - PLL offsets of +-5 ppm and swept phase
      - both clocks reported running, every switch accepted
@@ -277,7 +281,13 @@ the case sends, its seed and its margins.
 
 A radio with no traffic has a ``radioN.hex`` of one zero line and 0 lines in
 ``meta.hex``. An empty expected file holds one zero line. The whole of
-``tests/cases/`` is about 3.1 MB.
+``tests/cases/`` is about 6.7 MB.
+
+``group_16`` and ``group_255`` carry a 40 MHz preamble at those
+``GROUP_WINDOW`` values. ``dc_level`` carries a DC level of I = 100 on one
+subchannel. ``zero_corr`` gives C = 0 at its detection, with
+``PD_MIN_POWER`` and ``ED_THRESHOLD`` at exactly the level of its samples.
+``cfo_p80`` is a preamble at +80 ppm.
 
 Time base
 ~~~~~~~~~

@@ -74,6 +74,8 @@ class CaseSpec:
     show_duration: bool = False
     no_detection: bool = False
     partition_only: bool = False
+    top: dict = field(default_factory=dict)
+    unowned_jobs: bool = False
 
 
 def clock_writes(mode):
@@ -189,6 +191,7 @@ def engine_decoder(case, line_maps):
     the L-SIG that was sent."""
     period_ns = 0.893 if case.mode else 1.786
     cycles = 320 if case.mode else 370
+    window_ns = TopConfig(**case.top).window_ns
 
     def beat_ns(radio, sub, sample):
         line = line_maps[radio].get((sub, sample - sample % 2))
@@ -212,6 +215,9 @@ def engine_decoder(case, line_maps):
             return context.samples[n] if 0 <= n < len(context.samples) else (0, 0)
 
         result = engine_model.decode(history, detection.index & 0xFFFF, detection.corr_re, detection.corr_im)
+        if result.lag < 0:
+            # C without an angle: the engine ends the job as soon as it takes it
+            return Outcome(1, job.first_ns + window_ns + 1 * US)
         last = 4 * engine_model.last_word(detection.index & 0xFFFF, result.lag) + 3
         if last >= len(context.samples):
             return None
@@ -236,7 +242,7 @@ def top_results(case, detections, energy, line_maps, reset_ns):
     live = [d for d in detections if not d.pre_reset]
     results = {}
     for engines in (1, 2, 3):
-        config = TopConfig(num_engines=engines)
+        config = TopConfig(num_engines=engines, **case.top)
         result = allocate(live, config, decoder, decode_ns)
         for job in result.jobs:
             if getattr(job, "decode_failed", False):
@@ -273,6 +279,9 @@ def case_files(case, seed):
     results = top_results(case, detections, energy, line_maps, reset_ns)
     # A partition case is not played at the top, so its jobs need no clean timing.
     top_warnings = set() if case.partition_only else {w for r in results.values() for w in r.warnings}
+    # A case that sends no PPDU on purpose expects jobs that no PPDU owns.
+    if case.unowned_jobs:
+        top_warnings = {w for w in top_warnings if "job without a PPDU" not in w}
     warnings = sorted(top_warnings | {w for m in models if m is not None for w in m.warnings})
     if case.no_detection and detections:
         d = detections[0]
@@ -765,9 +774,72 @@ def case_threshold(seed):
                     1, radios, writes, config=config, partition_only=True)
 
 
+def case_group(window, name):
+    def build(seed):
+        length = 24.0
+        wide = transmission([6, 7], 1.0, SNR_AT_THRESHOLD, seed, 12, 100, until_us=length)
+        radios = [RadioSpec(), RadioSpec(list(range(16)), length, transmissions=[wide]), RadioSpec(), RadioSpec()]
+        writes = clock_writes(1) + [(0x028, window)]
+        return CaseSpec(name, "Mode F, 24 us at 640 Msps on radio 1, GROUP_WINDOW %d. A 40 MHz preamble at "
+                        "threshold on subchannels 6 and 7 at 1 us (rate 12, LENGTH 100) is grouped into one "
+                        "job, which reaches the engine %d ticks after its first detection and is confirmed."
+                        % (window, min(window, 16)), 1, radios, writes, top=dict(group_window=window))
+    return build
+
+
+def constant(n, i_value, q_value):
+    return (np.full(n, i_value, dtype=np.int64), np.full(n, q_value, dtype=np.int64))
+
+
+def case_dc(seed):
+    length = 22.0
+    n = samples_at(length) + 2
+    radios = [RadioSpec(list(range(16)), length, custom={3: constant(n, 100, 0)}),
+              RadioSpec(), RadioSpec(), RadioSpec()]
+    writes = clock_writes(1) + [(0x020, 8)]
+    return CaseSpec("dc_level", "Mode F, 22 us at 640 Msps on radio 0, PD_HOLD 8. Subchannel 3 carries a DC "
+                    "level of I = 100, Q = 0 (8-bit samples of 6, C = P = D = 1,152), with noise on every "
+                    "other subchannel. The level is detected once, at its 79th sample, its job ends "
+                    "unconfirmed, and busy falls after PD_HOLD.", 1, radios, writes,
+                    top=dict(pd_hold_us=8), unowned_jobs=True)
+
+
+def case_zero_corr(seed):
+    length = 14.0
+    n = samples_at(length) + 2
+    zero = constant(n, 0, 0)
+    # 8-bit samples of +6 up to sample 47 and -6 from 48 cancel in C at sample 63
+    turn = constant(n, 100, 0)
+    turn[0][48:] = -100
+    custom = {sub: zero for sub in range(16)}
+    custom[5] = turn
+    custom[6] = constant(n, 87, 0)
+    radios = [RadioSpec(list(range(16)), length, custom=custom), RadioSpec(), RadioSpec(), RadioSpec()]
+    config = Config(pd_threshold=0, pd_dwell=0, pd_min_power=1152, ed_threshold=4608)
+    writes = clock_writes(1) + [(0x010, 0), (0x014, 0), (0x018, 1152), (0x01C, 4608)]
+    return CaseSpec("zero_corr", "Mode F, 14 us at 640 Msps on radio 0, with PD_THRESHOLD 0, PD_DWELL 0 (acts "
+                    "as 1), PD_MIN_POWER 1,152 and ED_THRESHOLD 4,608. Subchannel 5 carries 8-bit samples "
+                    "of +6 up to sample 47 and -6 from sample 48, so P = 1,152 from sample 31 and C = 0 at "
+                    "sample 63, which is detected. Its job has no angle and ends at once unconfirmed. "
+                    "Every 128-sample block of subchannel 5 sums to exactly ED_THRESHOLD and sets energy "
+                    "detect. Subchannel 6 carries 8-bit samples of 5 (P = 800, block energy 3,200), "
+                    "below both, and the other subchannels are zero.", 1, radios, writes, config=config,
+                    unowned_jobs=True)
+
+
+def case_cfo_wide(seed):
+    length = 24.0
+    tx = transmission([10], 2.0, SNR_AT_THRESHOLD, seed, 24, 200, 80.0, until_us=length)
+    radios = [RadioSpec(), RadioSpec(), RadioSpec(list(range(16)), length, transmissions=[tx]), RadioSpec()]
+    return CaseSpec("cfo_p80", "Mode F, 24 us at 640 Msps on radio 2. A 20 MHz preamble at threshold on "
+                    "subchannel 10 at 2 us with a carrier offset of +80 ppm (+440 kHz at 5.5 GHz), so that "
+                    "C turns by 127 degrees and its real part is negative.", 1, radios, clock_writes(1))
+
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
-            case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold]
+            case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold,
+            case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide]
 
 
 def main(names):

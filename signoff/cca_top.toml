@@ -1,5 +1,5 @@
 # cca_top sign-off configuration
-include = "signoff/cca_top.limits.toml"
+include = ["signoff/cca_top.limits.toml", "signoff/cca_top.coverage.toml"]
 design = "designs/cca_top.json"
 
 # Layout files as far as the flow has built them: placement for now.

@@ -1376,6 +1376,64 @@ module cca_tb;
     end
   endtask
 
+  // clk_fast stops in mode E just before a write of F, too late for its
+  // detector, so the switch starts and is refused after the handover wait.
+  // core_clk pauses meanwhile, which 8 subchannels ride out and 12 may not.
+  task automatic switch_timeout(input int subs);
+    string what;
+    logic [15:0] mask;
+    real latency_ns;
+    what = $sformatf("switch to a clk_fast stopped 10 ns before, %0d subchannels in E", subs);
+    mask = 16'((32'h1 << subs) - 1);
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      u_axi.write_ok(radio_reg(radio, RREG_SUB_MASK), {16'h0, mask});
+    end
+    wait_running(1, 2000.0);
+    switch_mode(1'b0, 1'b1);
+    snapshot();
+    streams_noise(subs, 200);
+    #(1000.0);
+    u_clk_fast.stop();
+    #(10.0);
+    u_core_phase.longest_ns = 0.0;
+    switch_mode(1'b1, 1'b0);
+    latency_ns = u_axi.write_response_ns - u_axi.write_accept_ns;
+    $display("%s: refused %0.1f ns after the write, longest core_clk_out phase %0.1f ns", what, latency_ns,
+             u_core_phase.longest_ns);
+    check(u_core_phase.longest_ns > 30.0,
+          $sformatf("%s: core_clk_out never paused (longest phase %0.1f ns), so the switch did not start", what,
+                    u_core_phase.longest_ns));
+    #(1000.0);
+    u_clk_fast.start();
+    wait_running(1, 1000.0);
+    switch_mode(1'b1, 1'b1);
+    #(300.0);
+    streams_stop();
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      logic [31:0] values [9];
+      longint sent;
+      longint lost;
+      longint overflow;
+      sent = 2 * stream_beats(radio, mask);
+      read_counters(radio, values);
+      lost = longint'(values[1] - snap[radio][1]);
+      overflow = longint'(values[3] - snap[radio][3]);
+      $display("%s: radio %0d SAMPLES +%0d, LOST +%0d, OVERFLOW +%0d of %0d samples sent", what, radio,
+               values[0] - snap[radio][0], lost, overflow, sent);
+      check(longint'(values[0] - snap[radio][0]) + lost == sent,
+            $sformatf("%s: radio %0d SAMPLES + LOST rose by %0d, expected %0d", what, radio,
+                      longint'(values[0] - snap[radio][0]) + lost, sent));
+      check(values[2] == snap[radio][2], $sformatf("%s: radio %0d REPEAT rose", what, radio));
+      check(values[4] == snap[radio][4], $sformatf("%s: radio %0d DETECTIONS rose on noise", what, radio));
+      check((overflow == 0) == (lost == 0) && lost >= 2 * overflow,
+            $sformatf("%s: radio %0d OVERFLOW +%0d does not account for LOST +%0d", what, radio, overflow, lost));
+      if (subs <= 8) begin
+        check(lost == 0, $sformatf("%s: radio %0d lost %0d samples", what, radio, lost));
+      end
+      snap[radio] = values;
+    end
+  endtask
+
   // Mode switches under traffic, and a switch to a stopped clk_fast
   task automatic test_switch();
     power_up();
@@ -1425,6 +1483,9 @@ module cca_tb;
       samples = 2 * stream_beats(radio, radio % 2 == 0 ? 16'h5555 : 16'hAAAA);
       check_delta($sformatf("SUB_MASK 0x%04h", radio % 2 == 0 ? 16'h5555 : 16'hAAAA), radio, samples, samples, 0, 0, 1'b0);
     end
+
+    switch_timeout(8);
+    switch_timeout(12);
     $display("worst switch %0.1f ns from the write to its response", switch_latency_worst_ns);
   endtask
 
@@ -1772,6 +1833,8 @@ module cca_tb;
   task automatic test_energy_all();
     logic [31:0] values [9];
     logic [31:0] ed_before [NUM_RADIOS];
+    logic [31:0] detections_before;
+    int events_before;
     power_up();
     wait_running(1, 2000.0);
     switch_mode(1'b1, 1'b1);
@@ -1809,6 +1872,24 @@ module cca_tb;
       check(mac_event_count(radio) == 0, $sformatf("CTRL bit 0 low: radio %0d gave %0d events", radio,
                                                    mac_event_count(radio)));
     end
+    streams_noise(16, 200);
+
+    // A full-scale DC level (C = 2^20) is detected once and its job ends
+    // unconfirmed, while energy detect keeps the subchannel busy.
+    #(2000.0);
+    u_axi.write_ok(REG_CTRL, 32'h1);
+    u_axi.write_ok(REG_JOB_DEADLINE, 32'd4);
+    read_counters(2, values);
+    detections_before = values[4];
+    events_before = mac_event_count(2);
+    u_stream2.generate_level(16, -2048, -2048, 16'h0100, 200);
+    expect_event(2, events_before, KIND_FAILED, KIND_ABORTED, 8, 9000.0, "full-scale DC level on radio 2 subchannel 8");
+    check(mac_busy(2) == 16'h0100, $sformatf("full-scale DC level: mac_busy2 0x%04h, expected 0x0100", mac_busy(2)));
+    read_counters(2, values);
+    check(values[4] == detections_before + 1, $sformatf("full-scale DC level: radio 2 DETECTIONS rose by %0d, expected 1",
+                                                        values[4] - detections_before));
+    check(mac_event_count(2) == events_before + 1, $sformatf("full-scale DC level: radio 2 gave %0d events, expected 1",
+                                                             mac_event_count(2) - events_before));
     streams_noise(16, 200);
   endtask
 
@@ -2044,11 +2125,13 @@ module cca_tb;
     void'($value$plusargs("cases=%s", case_folder));
     case (test_name)
       "workload": watchdog_ns = 45000.0;
-      "cfo": watchdog_ns = 130000.0;
-      "energy": watchdog_ns = 120000.0;
+      "cfo": watchdog_ns = 160000.0;
+      "energy": watchdog_ns = 160000.0;
       "engine_release": watchdog_ns = 150000.0;
       "resets": watchdog_ns = 45000.0;
-      "reset_sweep", "switch", "clock_detect": watchdog_ns = 30000.0;
+      "reset_sweep", "clock_detect": watchdog_ns = 30000.0;
+      "switch": watchdog_ns = 40000.0;
+      "r1": watchdog_ns = 120000.0;
       default: watchdog_ns = 80000.0;
     endcase
     watchdog_armed = 1'b1;
@@ -2058,18 +2141,22 @@ module cca_tb;
       "energy": begin
         test_cases("energy", "silence");
         test_cases("energy_stop", "");
+        test_cases("dc_level", "zero_corr");
         test_energy_all();
       end
       "switch": test_switch();
       "clock_detect": test_clock_detect();
       "resets": test_resets();
       "reset_sweep": test_reset_sweep();
-      "r1": test_cases("r1", "");
+      "r1": begin
+        test_cases("r1", "");
+        test_cases("group_16", "group_255");
+      end
       "counters": test_counters();
       "power_start": test_cases("power_start", "");
       "cfo": begin
         test_cases("cfo_p40", "cfo_m40");
-        test_cases("confirm", "");
+        test_cases("confirm", "cfo_p80");
       end
       "engine_release": test_engine_release();
       default: fail($sformatf("unknown test %s", test_name));

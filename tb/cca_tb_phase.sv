@@ -10,6 +10,7 @@ module cca_tb_phase #(
 
   real last_edge_ns = -1.0;
   real shortest_ns = 1.0e9;
+  real longest_ns = 0.0;
   real last_high_ns = 0.0;
   real last_low_ns = 0.0;
   real last_period_ns = 0.0;
@@ -24,6 +25,9 @@ module cca_tb_phase #(
       phase_ns = $realtime - last_edge_ns;
       if (phase_ns < shortest_ns) begin
         shortest_ns = phase_ns;
+      end
+      if (phase_ns > longest_ns) begin
+        longest_ns = phase_ns;
       end
       if (clk) begin
         last_low_ns = phase_ns;

@@ -14,7 +14,8 @@ module cca_tb_stream #(
     IDLE,
     PLAY,
     NOISE,
-    TONE
+    TONE,
+    LEVEL
   } source_t;
 
   logic [64:0] lines [DEPTH];
@@ -30,6 +31,7 @@ module cca_tb_stream #(
   int sub_count = 16;
   int beats_per_cycle_half = 0;
   int amplitude = 0;
+  logic [23:0] level_sample = '0;
   int noise_rms = 0;
   logic [31:0] lfsr = 32'h1357_9BDF ^ RADIO;
   int phase [16];
@@ -127,6 +129,9 @@ module cca_tb_stream #(
     if (source == TONE && tone_mask[tag]) begin
       early = tone_sample(tag);
       late = tone_sample(tag);
+    end else if (source == LEVEL && tone_mask[tag]) begin
+      early = level_sample;
+      late = level_sample;
     end else begin
       early = {noise_component(noise_rms), noise_component(noise_rms)};
       late = {noise_component(noise_rms), noise_component(noise_rms)};
@@ -134,7 +139,8 @@ module cca_tb_stream #(
     return {12'h000, 4'(tag), late, early};
   endfunction
 
-  // Radio's subchannels in round robin; a 160 MHz channel fills every other cycle
+  // Radio's subchannels in round robin, each at 40 Msps: a 160 MHz channel fills
+  // every other cycle and 12 subchannels three cycles in four
   always @(posedge clk) begin
     logic send;
     logic [63:0] beat;
@@ -153,9 +159,9 @@ module cca_tb_stream #(
           source = IDLE;
         end
       end
-      NOISE, TONE: begin
+      NOISE, TONE, LEVEL: begin
         rotation++;
-        if (sub_count == 16 || rotation % 2 == 0) begin
+        if ((rotation * sub_count) % 16 < sub_count) begin
           send = 1'b1;
           beat = generated_beat();
           tag = (tag + 1) % sub_count;
@@ -209,6 +215,16 @@ module cca_tb_stream #(
     noise_rms = rms;
     tone_mask = mask;
     source = TONE;
+  endtask
+
+  // constant I and Q on the subchannels of mask, noise of rms on the others
+  task automatic generate_level(input int subs, input int i_value, input int q_value, input logic [15:0] mask,
+                                input int rms);
+    sub_count = subs;
+    level_sample = {12'(q_value), 12'(i_value)};
+    noise_rms = rms;
+    tone_mask = mask;
+    source = LEVEL;
   endtask
 
   task automatic stop();
