@@ -23,8 +23,8 @@ RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
         top-netlist top-synth top-floorplan top-place top-cts top-final top-report \
-        radio-cts radio-final \
-        stage-report check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
+        radio-cts radio-final radio-eco top-eco \
+        stage-report bump-sources signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
 all: radio top
 
@@ -54,10 +54,11 @@ radio-place: radio-floorplan
 
 # Each corner's view is written in a session of its own, because with
 # several corners loaded every view gets the slow clock-to-output.
-# RADIO_VIEW_ODB picks the stage: 3_place.odb for an early top, 6_final.odb
-# (with its extracted SPEF) for hand-off.
-RADIO_VIEW_ODB ?= 6_final.odb
-RADIO_VIEW_SPEF ?= $(if $(filter 6_final.odb,$(RADIO_VIEW_ODB)),$(RADIO_RESULTS)/6_final.spef)
+# RADIO_VIEW_ODB picks the stage (relative to the base results): 3_place.odb
+# or 4_1_cts.odb for an early top, the ECO's 6_final.odb (with its extracted
+# SPEF) for hand-off.
+RADIO_VIEW_ODB ?= ../eco/6_final.odb
+RADIO_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(RADIO_VIEW_ODB)),$(RADIO_RESULTS)/$(dir $(RADIO_VIEW_ODB))6_final.spef)
 
 radio-views:
 	mkdir -p $(RADIO_VIEWS)
@@ -72,6 +73,20 @@ radio-cts: radio-place
 
 radio-final: radio-cts
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) finish
+
+# Timing ECO on the routed database, one corner a session: setup and hold at
+# the slow corner, then hold at the fast one. The result is the ECO
+# variant's 6_1_fill.odb, from which the stock final report and GDS follow.
+ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco
+
+radio-eco: radio-final
+	mkdir -p $(WORK_HOME)/results/asap7/cca_radio/eco
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
+	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
+	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
+	cp $(WORK_HOME)/results/asap7/cca_radio/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.sdc
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
 
 radio-report: radio-place
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl \
@@ -103,6 +118,15 @@ top-cts: top-place
 top-final: top-cts
 	$(TOP_ORFS) finish
 
+top-eco: top-final
+	mkdir -p $(WORK_HOME)/results/asap7/cca_top/eco
+	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
+	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	$(TOP_ORFS) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
+	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
+	cp $(WORK_HOME)/results/asap7/cca_top/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_top/eco/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 top-report: top-place
 	$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing run
 
@@ -115,6 +139,30 @@ stage-report:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk RADIO_VIEWS=$(RADIO_VIEWS) CORNERS=slow \
 	  REPORT_ODB=$(STAGE).odb REPORT_SDC=$(STAGE_SDC) RUN_SCRIPT=$(CURDIR)/flow/lib/report_stage.tcl \
 	  RUN_LOG_NAME_STEM=stage_$(STAGE) run
+
+# sign-off of both levels
+# Both levels are built to GDS with their ECOs, then the command and the
+# project's own checks run, each to the end, and the target fails if any of
+# them failed.
+RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
+TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
+OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-routed
+
+signoff:
+	$(MAKE) --no-print-directory radio-eco
+	$(MAKE) --no-print-directory radio-views
+	$(MAKE) --no-print-directory top-eco
+	status=0; \
+	for step in signoff-radio signoff-top $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-radio:
+	$(SIGNOFF) run signoff/cca_radio.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/cca_top.toml
 
 # checks
 check-floorplan:
@@ -130,13 +178,15 @@ check-floorplan:
 # The routed databases are checked. For the placed ones, run
 # make check-layout LAYOUT_STAGE=3_place CHECK_UNROUTED=1
 LAYOUT_STAGE ?= 6_final
+LAYOUT_VARIANT ?= eco
 LAYOUT_FAULT_DIR ?= $(WORK_HOME)/layout_faults
 SRAM_LEFS = $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef)
 CHECK_LAYOUT = FLOW_HOME=$(FLOW_HOME) CHECK_TOP_CONFIG=$(TOP_CONFIG) CHECK_LEF="$(RADIO_VIEWS)/cca_radio.lef $(SRAM_LEFS)" \
   $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/scripts/check_layout.tcl
 
 check-layout:
-	CHECK_RADIO_ODB=$(RADIO_RESULTS)/$(LAYOUT_STAGE).odb CHECK_TOP_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(CHECK_LAYOUT)
+	CHECK_RADIO_ODB=$(WORK_HOME)/results/asap7/cca_radio/$(LAYOUT_VARIANT)/$(LAYOUT_STAGE).odb \
+	  CHECK_TOP_ODB=$(WORK_HOME)/results/asap7/cca_top/$(LAYOUT_VARIANT)/$(LAYOUT_STAGE).odb $(CHECK_LAYOUT)
 
 # Each fault is written into a copy of one level's database, and the check
 # must fail on the figure named with it.
@@ -161,6 +211,10 @@ check-layout-faults:
 	CHECK_RADIO_ODB=$(LAYOUT_FAULT_DIR)/missing.odb CHECK_TOP_ODB=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(CHECK_LAYOUT) \
 	  > $(LAYOUT_FAULT_DIR)/missing.txt 2>&1 && { echo "missing database: check_layout passed"; exit 1; }; \
 	  echo "missing database: $$(grep ERROR $(LAYOUT_FAULT_DIR)/missing.txt)"
+
+# bump feed points for the top's drop analysis, pasted into signoff/cca_top.toml
+bump-sources:
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/scripts/bump_sources.tcl | grep '^sources'
 
 # The top is judged on its placed database once there is one, else on its
 # synthesized netlist.

@@ -2,10 +2,11 @@
 include = "signoff/cca_radio.limits.toml"
 design = "designs/cca_radio.json"
 
-# Layout files as far as the flow has built them: placement for now.
+# The flow's synthesis, and the layout after the routed database's ECO
 [files]
 synth = "build/flow/results/asap7/cca_radio/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cca_radio/base/3_place.odb"
+odb = "build/flow/results/asap7/cca_radio/eco/6_final.odb"
+gds = "build/flow/results/asap7/cca_radio/eco/6_final.gds"
 
 # Port budgets of the partition. The stream carries the top's 1,400 ps
 # plus its input buffer; every other port is registered at both levels and

@@ -2,10 +2,11 @@
 include = ["signoff/cca_top.limits.toml", "signoff/cca_top.coverage.toml"]
 design = "designs/cca_top.json"
 
-# Layout files as far as the flow has built them: placement for now.
+# The flow's synthesis, and the layout after the routed database's ECO
 [files]
 synth = "build/flow/results/asap7/cca_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cca_top/base/3_place.odb"
+odb = "build/flow/results/asap7/cca_top/eco/6_final.odb"
+gds = "build/flow/results/asap7/cca_top/eco/6_final.gds"
 
 # Port budgets beyond the specification's. In F and E nothing outside samples
 # the scan chains, so the outside gets a tenth of the period; in shift every
@@ -63,11 +64,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
-# the partition, as placed: views from the placed database, one corner each
+# the partition: views from its final database, one corner a session
 [[macro]]
 name = "cca_radio"
 lef = "build/flow/views/cca_radio/cca_radio.lef"
-gds = "build/flow/results/asap7/cca_radio/base/6_final.gds"
+gds = "build/flow/results/asap7/cca_radio/eco/6_final.gds"
 lib = { slow = "build/flow/views/cca_radio/cca_radio_slow.lib", typical = "build/flow/views/cca_radio/cca_radio_typical.lib", fast = "build/flow/views/cca_radio/cca_radio_fast.lib" }
 
 # clock control
@@ -140,3 +141,8 @@ reason = "scan replacement and chain stitching are done in the flow, after synth
 
 [power]
 workload = "test=workload"
+# Bumps on a 50 um grid for each rail, half a pitch apart, fed at the M9
+# strap under each bump. Written by scripts/bump_sources.tcl from the top's
+# grid (make bump-sources).
+sources.VDD = [["M9", 34.280, 25.000], ["M9", 34.280, 75.000], ["M9", 34.280, 125.000], ["M9", 34.280, 175.000], ["M9", 34.280, 225.000], ["M9", 34.280, 275.000], ["M9", 34.280, 325.000], ["M9", 34.280, 375.000], ["M9", 34.280, 425.000], ["M9", 34.280, 475.000], ["M9", 84.280, 25.000], ["M9", 84.280, 75.000], ["M9", 84.280, 125.000], ["M9", 84.280, 175.000], ["M9", 84.280, 225.000], ["M9", 84.280, 275.000], ["M9", 84.280, 325.000], ["M9", 84.280, 375.000], ["M9", 84.280, 425.000], ["M9", 84.280, 475.000], ["M9", 134.280, 25.000], ["M9", 134.280, 75.000], ["M9", 134.280, 125.000], ["M9", 134.280, 175.000], ["M9", 134.280, 225.000], ["M9", 134.280, 275.000], ["M9", 134.280, 325.000], ["M9", 134.280, 375.000], ["M9", 134.280, 425.000], ["M9", 134.280, 475.000], ["M9", 184.280, 25.000], ["M9", 184.280, 75.000], ["M9", 184.280, 125.000], ["M9", 184.280, 175.000], ["M9", 184.280, 225.000], ["M9", 184.280, 275.000], ["M9", 184.280, 325.000], ["M9", 184.280, 375.000], ["M9", 184.280, 425.000], ["M9", 184.280, 475.000]]
+sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 150.000], ["M9", 56.080, 200.000], ["M9", 56.080, 250.000], ["M9", 56.080, 300.000], ["M9", 56.080, 350.000], ["M9", 56.080, 400.000], ["M9", 56.080, 450.000], ["M9", 56.080, 500.000], ["M9", 106.080, 50.000], ["M9", 106.080, 100.000], ["M9", 106.080, 150.000], ["M9", 106.080, 200.000], ["M9", 106.080, 250.000], ["M9", 106.080, 300.000], ["M9", 106.080, 350.000], ["M9", 106.080, 400.000], ["M9", 106.080, 450.000], ["M9", 106.080, 500.000], ["M9", 156.080, 50.000], ["M9", 156.080, 100.000], ["M9", 156.080, 150.000], ["M9", 156.080, 200.000], ["M9", 156.080, 250.000], ["M9", 156.080, 300.000], ["M9", 156.080, 350.000], ["M9", 156.080, 400.000], ["M9", 156.080, 450.000], ["M9", 156.080, 500.000], ["M9", 206.080, 50.000], ["M9", 206.080, 100.000], ["M9", 206.080, 150.000], ["M9", 206.080, 200.000], ["M9", 206.080, 250.000], ["M9", 206.080, 300.000], ["M9", 206.080, 350.000], ["M9", 206.080, 400.000], ["M9", 206.080, 450.000], ["M9", 206.080, 500.000]]

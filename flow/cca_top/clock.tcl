@@ -69,10 +69,24 @@ foreach entry $::sram_clocks {
     [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 
-# cfg_clk divider on the root
-# As a leaf of the core_clk tree the divider would start the cfg_clk tree a
-# whole tree late, about 550 ps behind the core_clk registers that exchange
-# data with cfg_clk every cycle. On the root its own tree makes up that depth.
+# cfg_clk divider at the end of the root's delay chain
+# The tree builder delays the whole register tree by a chain of buffers at
+# its root to meet the partitions' own insertion. As a leaf the divider would
+# start the cfg_clk tree a whole tree late (550 ps behind the core_clk
+# registers that exchange data with cfg_clk every cycle), and on the root
+# 170 ps early. At the chain's end the divider and the cfg_clk tree take
+# about the depth of the register tree below it.
+set chain_end $root_net
+while {1} {
+  set next ""
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      set next [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  if {$next eq ""} break
+  set chain_end $next
+}
 set divider_input [$block findITerm u_clock_ctrl/u_cfg_div_buf/u_buf/A]
 set driver [[$divider_input getNet] getFirstOutput]
 while {![[[$driver getInst] getMaster] isSequential]} {
@@ -85,8 +99,8 @@ while {![[[$driver getInst] getMaster] isSequential]} {
 set divider [$driver getInst]
 foreach iterm [$divider getITerms] {
   if {[$iterm isClocked]} {
-    puts "[$divider getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$root_net getName]"
-    $iterm connect $root_net
+    puts "[$divider getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$chain_end getName]"
+    $iterm connect $chain_end
   }
 }
 

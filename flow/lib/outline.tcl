@@ -2,7 +2,7 @@
 # Usage: tclsh outline.tcl RADIO_SYNTH_STAT TOP_SYNTH_STAT OUTLINE_MK
 #
 # The partition's core must hold its cells at 58% once the flops are scan
-# flops and placement has added its buffers and taps. The four partitions are
+# flops and placement and the clock tree have added their buffers and taps. The four partitions are
 # stacked on the west edge of a die of 2.5:1, so the partition's height
 # follows from the die's, and the die is as narrow as the partition, the
 # history channel and column and the spine allow. The spine holds the top's
@@ -11,7 +11,9 @@
 lassign $argv stat_file top_stat_file outline_file
 
 set utilization 0.58
-set placement_growth 1.0
+# The tree and its hold repair added 8% to the partition's placed cell area
+# in the first routed run, so the outline is sized for 58% after them.
+set placement_growth 1.08
 set scan_growth [expr {1.35 / 1.08}]
 set core_margin 1.08
 set site 0.054
