@@ -73,4 +73,9 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# routing
+# Repair after global routing stalls on the largest nets, as in the
+# partition. The routed database gets an ECO stage instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export SKIP_REPORT_METRICS = 1
