@@ -35,16 +35,21 @@ radio-synth:
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) synth
 
 # The partition's outline and the top's die follow from both levels'
-# synthesized areas.
+# synthesized areas. The top's area comes from a synthesis of its own
+# (variant outline) ahead of the partition's views, with every module kept,
+# because the partition has no cost for keep_hierarchy yet. That netlist
+# serves only the outline, which then stays as it is once the top is
+# synthesized again with the views.
 OUTLINE := $(WORK_HOME)/outline.mk
+TOP_OUTLINE_NETLIST := $(WORK_HOME)/results/asap7/cca_top/outline/1_2_yosys.v
 
-$(OUTLINE): $(RADIO_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(CURDIR)/flow/lib/outline.tcl
+$(OUTLINE): $(RADIO_RESULTS)/1_2_yosys.v $(TOP_OUTLINE_NETLIST) $(CURDIR)/flow/lib/outline.tcl
 	tclsh $(CURDIR)/flow/lib/outline.tcl $(WORK_HOME)/reports/asap7/cca_radio/base/synth_stat.txt \
-	  $(WORK_HOME)/reports/asap7/cca_top/base/synth_stat.txt $@
+	  $(WORK_HOME)/reports/asap7/cca_top/outline/synth_stat.txt $@
 
 $(RADIO_RESULTS)/1_2_yosys.v: radio-synth
 
-$(TOP_RESULTS)/1_2_yosys.v: top-netlist
+$(TOP_OUTLINE_NETLIST): top-netlist
 
 radio-floorplan: radio-synth $(OUTLINE)
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) floorplan
@@ -101,7 +106,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) NUM_CO
 top: top-place top-report
 
 top-netlist:
-	$(TOP_ORFS) $(WORK_HOME)/results/asap7/cca_top/base/1_2_yosys.v
+	$(TOP_ORFS) FLOW_VARIANT=outline SYNTH_MINIMUM_KEEP_SIZE=0 $(TOP_OUTLINE_NETLIST)
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -223,7 +228,7 @@ early:
 	if [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  $(SIGNOFF) run signoff/cca_top.toml --early $(TOP_RESULTS)/3_place.odb; \
 	else \
-	  $(SIGNOFF) run signoff/cca_top.toml --early $(TOP_RESULTS)/1_2_yosys.v; \
+	  $(SIGNOFF) run signoff/cca_top.toml --early $(TOP_OUTLINE_NETLIST); \
 	fi
 
 signoff-quick:
