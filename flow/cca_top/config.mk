@@ -78,4 +78,10 @@ export SETUP_SLACK_MARGIN = 0
 # partition. The routed database gets an ECO stage instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit's technology LEF has no antenna rules, so antenna repair finds
+# nothing (none in the first routed partition) after a quarter of an hour
+# of checking.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 export SKIP_REPORT_METRICS = 1
