@@ -24,7 +24,7 @@ RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
         top-netlist top-synth top-floorplan top-place top-cts top-final top-report \
         radio-cts radio-final radio-eco top-eco \
-        stage-report bump-sources signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
+        stage-report bump-sources flat-timing flat-timing-develop signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
 all: radio top
 
@@ -168,6 +168,14 @@ signoff-radio:
 
 signoff-top:
 	$(SIGNOFF) run signoff/cca_top.toml
+
+# flat timing of both levels together in every mode and corner, on the
+# signed-off layouts (build/signoff/NAME/layout and parasitics)
+flat-timing:
+	scripts/flat_timing.sh
+
+flat-timing-develop:
+	scripts/flat_timing.sh --develop
 
 # checks
 check-floorplan:
