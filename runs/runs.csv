@@ -11,3 +11,11 @@ ci-1,2026-12-24 01:21,cca_radio,placement,uncommitted,188.7,0.0,1.6,,,9549,64299
 top-place-2,2026-12-24 01:50,cca_top,placement,uncommitted,-84.0,-411.6,-804.2,,,8367,62604,80.6,0.0,cca_top_place.rst
 top-place-3,2026-12-24 02:44,cca_top,placement,f2fa537,14.5,0.0,-762.3,,,8362,62554,79.9,0.0,cca_top_place.rst
 ci-2,2026-12-24 03:08,cca_radio,placement,1a8594a,181.0,0.0,2.9,,,9550,64291,56.7,0.0,ci_first_run.rst
+radio-cts-1,2026-12-24 03:33,cca_radio,clock tree,2bd27de,71.5,0.0,37.3,,,,,61.4,0.5,first_full_pass.rst
+radio-grt-1,2026-12-24 04:39,cca_radio,global route,2bd27de,56.7,0.0,34.2,0,,,,,,first_full_pass.rst
+radio-drt-1,2026-12-24 05:45,cca_radio,detailed route (killed),2bd27de,,,,,0,,,,,first_full_pass.rst
+top-cts-1,2026-12-24 03:55,cca_top,clock tree,uncommitted,-943.7,-511337.1,-1454.1,,,,,,,first_full_pass.rst
+top-cts-2,2026-12-24 04:20,cca_top,clock tree,uncommitted,-298.3,-51867.2,-488.8,,,,,,,first_full_pass.rst
+top-cts-3,2026-12-24 04:37,cca_top,clock tree,uncommitted,-32.8,,-112.0,,,,,,,first_full_pass.rst
+top-cts-4,2026-12-24 04:50,cca_top,clock tree,2bd27de,0.1,,-195.0,,,,,,,first_full_pass.rst
+top-grt-1,2026-12-24 05:40,cca_top,global route,2bd27de,,,,0,,,,,,first_full_pass.rst
