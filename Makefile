@@ -239,9 +239,10 @@ early:
 	  $(SIGNOFF) run signoff/cca_top.toml --early $(TOP_OUTLINE_NETLIST); \
 	fi
 
+# Coverage joins the quick checks from the RTL freeze on.
 signoff-quick:
-	$(SIGNOFF) run signoff/cca_radio.toml --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/cca_top.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/cca_radio.toml --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/cca_top.toml --only lock,design,bench,coverage,mutants
 
 validate:
 	$(SIGNOFF) validate signoff/cca_radio.toml
