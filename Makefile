@@ -36,10 +36,9 @@ radio-synth:
 
 # The partition's outline and the top's die follow from both levels'
 # synthesized areas. The top's area comes from a synthesis of its own
-# (variant outline) ahead of the partition's views, with every module kept,
-# because the partition has no cost for keep_hierarchy yet. That netlist
-# serves only the outline, which then stays as it is once the top is
-# synthesized again with the views.
+# (variant outline) ahead of the partition's views. That netlist serves only
+# the outline, which then stays as it is once the top is synthesized again
+# with the views.
 OUTLINE := $(WORK_HOME)/outline.mk
 TOP_OUTLINE_NETLIST := $(WORK_HOME)/results/asap7/cca_top/outline/1_2_yosys.v
 
@@ -106,7 +105,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) RADIO_VIEWS=$(RADIO_VIEWS) NUM_CO
 top: top-place top-report
 
 top-netlist:
-	$(TOP_ORFS) FLOW_VARIANT=outline SYNTH_MINIMUM_KEEP_SIZE=0 $(TOP_OUTLINE_NETLIST)
+	$(TOP_ORFS) FLOW_VARIANT=outline $(TOP_OUTLINE_NETLIST)
 
 top-synth:
 	$(TOP_ORFS) synth

@@ -16,10 +16,14 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cca_radio_F.sdc
 export BLOCK_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-# Modules under 1,000 NAND2 areas are flattened into their parents, so that
-# constants reach the gates that they feed. Kept whole, the partition's
-# carry-save cells took 7,600 tie cells and full adders with a constant input.
-export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Constants are carried across the kept modules (opt -hier), so that they
+# reach the gates that they feed. Without it the partition's carry-save cells
+# took 7,600 tie cells and full adders with a constant input. Flattening the
+# small modules instead renamed the clock wrappers that the constraints find
+# and put the synchronizers' first stages on the scan chains.
+export SYNTH_OPT_HIER = 1
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
