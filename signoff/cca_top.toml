@@ -146,3 +146,10 @@ workload = "test=workload"
 # grid (make bump-sources).
 sources.VDD = [["M9", 34.280, 25.000], ["M9", 34.280, 75.000], ["M9", 34.280, 125.000], ["M9", 34.280, 175.000], ["M9", 34.280, 225.000], ["M9", 34.280, 275.000], ["M9", 34.280, 325.000], ["M9", 34.280, 375.000], ["M9", 34.280, 425.000], ["M9", 34.280, 475.000], ["M9", 84.280, 25.000], ["M9", 84.280, 75.000], ["M9", 84.280, 125.000], ["M9", 84.280, 175.000], ["M9", 84.280, 225.000], ["M9", 84.280, 275.000], ["M9", 84.280, 325.000], ["M9", 84.280, 375.000], ["M9", 84.280, 425.000], ["M9", 84.280, 475.000], ["M9", 134.280, 25.000], ["M9", 134.280, 75.000], ["M9", 134.280, 125.000], ["M9", 134.280, 175.000], ["M9", 134.280, 225.000], ["M9", 134.280, 275.000], ["M9", 134.280, 325.000], ["M9", 134.280, 375.000], ["M9", 134.280, 425.000], ["M9", 134.280, 475.000], ["M9", 184.280, 25.000], ["M9", 184.280, 75.000], ["M9", 184.280, 125.000], ["M9", 184.280, 175.000], ["M9", 184.280, 225.000], ["M9", 184.280, 275.000], ["M9", 184.280, 325.000], ["M9", 184.280, 375.000], ["M9", 184.280, 425.000], ["M9", 184.280, 475.000]]
 sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 150.000], ["M9", 56.080, 200.000], ["M9", 56.080, 250.000], ["M9", 56.080, 300.000], ["M9", 56.080, 350.000], ["M9", 56.080, 400.000], ["M9", 56.080, 450.000], ["M9", 56.080, 500.000], ["M9", 106.080, 50.000], ["M9", 106.080, 100.000], ["M9", 106.080, 150.000], ["M9", 106.080, 200.000], ["M9", 106.080, 250.000], ["M9", 106.080, 300.000], ["M9", 106.080, 350.000], ["M9", 106.080, 400.000], ["M9", 106.080, 450.000], ["M9", 106.080, 500.000], ["M9", 156.080, 50.000], ["M9", 156.080, 100.000], ["M9", 156.080, 150.000], ["M9", 156.080, 200.000], ["M9", 156.080, 250.000], ["M9", 156.080, 300.000], ["M9", 156.080, 350.000], ["M9", 156.080, 400.000], ["M9", 156.080, 450.000], ["M9", 156.080, 500.000], ["M9", 206.080, 50.000], ["M9", 206.080, 100.000], ["M9", 206.080, 150.000], ["M9", 206.080, 200.000], ["M9", 206.080, 250.000], ["M9", 206.080, 300.000], ["M9", 206.080, 350.000], ["M9", 206.080, 400.000], ["M9", 206.080, 450.000], ["M9", 206.080, 500.000]]
+
+# exact counters and events at the top's ports for model cases near their
+# decision limits
+[[extra_bench]]
+top = "cca_top_unit_tb"
+files = ["tb/cca_tb_clock.sv", "tb/cca_tb_axi.sv", "tb/cca_tb_stream.sv", "tb/cca_tb_mac.sv", "tb/cca_top_unit_tb.sv"]
+plusargs = ["+test=hover", "+test=decode", "+test=join"]
