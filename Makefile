@@ -24,7 +24,7 @@ RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
         top-netlist top-synth top-floorplan top-place top-cts top-final top-report \
         radio-cts radio-final radio-eco top-eco \
-        stage-report bump-sources flat-timing flat-timing-develop signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
+        stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
 all: radio top
 
@@ -175,6 +175,23 @@ flat-timing:
 
 flat-timing-develop:
 	scripts/flat_timing.sh --develop
+
+# scan shift through every chain, the four-state run and the mode-switch
+# phase monitor, on the final netlists
+RADIO_NETLIST ?= $(RADIO_FINAL)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL)/6_final.v
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) SCAN_RADIO_NETLIST=$(RADIO_NETLIST) SCAN_TOP_NETLIST=$(TOP_NETLIST) scripts/scan_shift.sh
+
+four-state:
+	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_RADIO_NETLIST=$(RADIO_NETLIST) FOUR_STATE_TOP_NETLIST=$(TOP_NETLIST) scripts/four_state.sh
+
+phase-rtl:
+	scripts/phase_check.sh
+
+phase-routed:
+	FLOW_HOME=$(FLOW_HOME) PHASE_WORK=$(CURDIR)/build/phase_routed scripts/phase_check.sh $(TOP_NETLIST) $(RADIO_NETLIST)
 
 # checks
 check-floorplan:
