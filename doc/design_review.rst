@@ -116,7 +116,9 @@ the specification leaves an outcome open or an estimate is off.
        synthesized area at 58% (see R18).
      - First placement of ``cca_radio``, utilization measured by the
        project's own script against 58%.
-     - fixed in the flow; placement at 58 to 60%
+     - fixed in the flow; scripts/check_layout.tcl measured 56.7% at the
+       first placement and 61.4% after the first tree (run radio-cts-1), so
+       the outline now allows 8% for the tree
    * - R8
      - With the forwarded clock taken at the tree's root, ``mac_busyN``
        reaches its pin about 680 ps after the ``core_clk_out`` edge (600 ps
@@ -126,7 +128,10 @@ the specification leaves an outcome open or an estimate is off.
        balanced with the port registers.
      - Routed timing of ``cca_top`` in F and E, and the project's own check
        of each forwarded pin against the mean port-register arrival.
-     - fixed in the RTL; clock tree pending
+     - fixed in the RTL; scripts/flat_timing.sh on the tree databases with
+       placement estimates: MAC outputs +37.6 ps against core_clk_out,
+       core_clk_out 39.5 ps early on the mean port-register arrival (run
+       record first_full_pass.rst); routed figures pending
    * - R9
      - A ripple add and compare in the add-compare-select loop takes about
        1,108 ps at SS against 866 ps. Prefix versions need about 75 cells a
@@ -137,7 +142,8 @@ the specification leaves an outcome open or an estimate is off.
        synthesis.
      - First synthesis cell count per level. Placed timing of the ACS loop at
        SS.
-     - fixed in the RTL; placed timing pending
+     - fixed in the RTL; the ACS loop at +94.8 ps at SS after the tree, flat
+       timing with placement estimates (first_full_pass.rst)
    * - R10
      - An in-place radix-2 transform on one single-port 64x28 takes
        6 x 128 = 768 cycles before equalization and decoding, against about
@@ -148,8 +154,8 @@ the specification leaves an outcome open or an estimate is off.
        (see :doc:`engine`).
      - ``FIGURE decode_cycles`` of ``test=workload`` and the
        ``DECODE_CYCLES`` register.
-     - fixed in the RTL; ``workload`` passes at 308 cycles, and the latest
-       engine takes 321 to 323 in its unit bench
+     - fixed in the RTL; ``workload`` passes at 323 decode cycles (``FIGURE
+       decode_cycles``)
    * - R11
      - The power sum must subtract p[n-32] from n = 32, but the fill rule
        held every subtraction until 64. Samples 0 to 31 then stay in P. Reset
