@@ -23,3 +23,18 @@ both levels (``1_2_yosys.v``, about 11 minutes, mostly compiling), with the
 same shortest phases; that run was on the RTL before the clock-control start
 sequence of commit 2c4287d and has not been repeated since. No routed netlist
 exists yet.
+
+On the flat netlists written from both levels' tree databases
+(``4_1_cts.odb`` of the first pass), with zero cell and wire delays, since
+Verilator reads no SDF, the check passed in 22 min 48 s with the same
+shortest phases (0.446 ns at the mux output and on core_clk, 0.893 ns on
+cfg_clk). With the mux's OR cell left open (``tests/cases/phase_open_mux``)
+it fails::
+
+   mux output ... shortest phase 0.037 ns
+   PHASE CHECK FAIL: 9996 failures
+
+The first run of that case ended with status 141 and no FAIL line, because
+``grep ... | head -60`` broke the pipe under ``pipefail``. The script now
+reads the output through ``sed -n 1,60p``. The routed netlists of the second
+pass are checked by ``make phase-routed``.
