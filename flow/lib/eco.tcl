@@ -7,6 +7,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) [file rootname $::env(ECO_INPUT)].sdc
 set_propagated_clock [all_clocks]
 
+# The tree hook's hold false paths between cfg_clk and core_clk end here.
+if {[llength [get_clocks -quiet cfg_clk]]} {
+  reset_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+  reset_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+}
+
 set block [ord::get_db_block]
 set corner $::env(CORNERS)
 define_process_corner -ext_model_index 0 X
