@@ -3,10 +3,14 @@ include = "signoff/cca_radio.limits.toml"
 design = "designs/cca_radio.json"
 
 # The flow's synthesis, and the layout after the routed database's ECO
+# (-D variant=base judges the routed database before it)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/cca_radio/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cca_radio/eco/6_final.odb"
-gds = "build/flow/results/asap7/cca_radio/eco/6_final.gds"
+odb = "build/flow/results/asap7/cca_radio/$variant/6_final.odb"
+gds = "build/flow/results/asap7/cca_radio/$variant/6_final.gds"
 
 # Port budgets of the partition. The stream carries the top's 1,400 ps
 # plus its input buffer; every other port is registered at both levels and

@@ -3,10 +3,14 @@ include = ["signoff/cca_top.limits.toml", "signoff/cca_top.coverage.toml"]
 design = "designs/cca_top.json"
 
 # The flow's synthesis, and the layout after the routed database's ECO
+# (-D variant=base judges the routed database before it)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/cca_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cca_top/eco/6_final.odb"
-gds = "build/flow/results/asap7/cca_top/eco/6_final.gds"
+odb = "build/flow/results/asap7/cca_top/$variant/6_final.odb"
+gds = "build/flow/results/asap7/cca_top/$variant/6_final.gds"
 
 # Port budgets beyond the specification's. In F and E nothing outside samples
 # the scan chains, so the outside gets a tenth of the period; in shift every
