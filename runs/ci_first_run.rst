@@ -58,3 +58,14 @@ at both levels. It took 16 min 55 s and ended with status 0.
 
 The partition's slack differs from run ``ci-1`` (+188.7 ps) because this run
 synthesized the partition afresh from the committed RTL.
+
+Third run
+---------
+
+``.ci/run`` ran again at 06:12 on a clean clone of commit 45e2992 (with the
+locked limits beside it), an empty ``HOME`` and ``CI=true``, beside the
+second pass's partition routing. It ended with status 0 in 21 min 47 s.
+Coverage now runs in CI: 3 of 3 items at the partition and 6 of 6 at the
+top. The top's mutants stayed open at 13 of 30 (the extra bench came later).
+The partition placed at +188.5 ps with 53,721 cells at 50.4% utilization,
+which the outline now leaves for the tree to fill to 58%.

@@ -19,3 +19,4 @@ top-cts-2,2026-12-24 04:20,cca_top,clock tree,uncommitted,-298.3,-51867.2,-488.8
 top-cts-3,2026-12-24 04:37,cca_top,clock tree,uncommitted,-32.8,,-112.0,,,,,,,first_full_pass.rst
 top-cts-4,2026-12-24 04:50,cca_top,clock tree,2bd27de,0.1,,-195.0,,,,,,,first_full_pass.rst
 top-grt-1,2026-12-24 05:40,cca_top,global route,2bd27de,,,,0,,,,,,first_full_pass.rst
+ci-3,2026-12-24 06:34,cca_radio,placement,45e2992,188.5,0.0,9.9,,,8409,53721,50.4,0.0,ci_first_run.rst
