@@ -11,18 +11,26 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (mode F) or 560 MHz (mode E) from a glitch-free mux. The specification is in
 [doc/](doc/index.rst).
 
-<img src="runs/cca_top_placed.png" width="160" alt="cca_top placed">
+<img src="runs/cca_top_routed.png" width="160" alt="cca_top routed">
 
-**Status: not signed off.** Both levels are built at full size through
-placement. There is no clock tree, routing or GDS yet, the RTL is not frozen,
-and the design is about 1.7 times larger than planned (see below).
+**Status: not signed off.** Both levels have been routed to GDS in the
+second pass (a clean clone running `make signoff`, driven by hand where the
+session's time ran short, see `runs/second_pass.rst`). The partition's whole
+sign-off ran and fails on hold in shift, the unbuffered `scan_en`, two
+constant outputs and an unexplained RTL mismatch. The top's timing was
+signed off alone and fails; its ECO and its other checks have not run.
+
+**RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
+clamp of review finding R29). Later RTL changes need a reason from a report,
+a review or a failing test, named in the commit. Coverage runs in CI from the
+freeze on.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit. The bench figures are from `signoff run signoff/cca_top.toml --only
-lock,design,bench` on the RTL of this landing. Timing at placement is with
-ideal clocks, 5% OCV and 3% setup uncertainty at the slow corner.
+commit, and `runs/second_pass.rst` describes the second pass. The bench
+figures are from `signoff run signoff/cca_top.toml --only lock,design,bench`
+on the frozen RTL.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -30,32 +38,30 @@ ideal clocks, 5% OCV and 3% setup uncertainty at the slow corner.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Shortest core_clk phase over mode switches and resets | at least 446 ps | 446.5 ps on RTL and on both synthesized netlists | `scripts/phase_check.sh` |
-| Mode switch completion at the ports | within 100 ns | within 100 ns (checked) | bench `test=switch` |
-| cca_radio setup at SS, mode F, placed | slack >= 0 at 893 ps | +181.0 ps | `ci-2` |
-| cca_top setup at SS, mode F, placed | slack >= 0 at 893 ps | +14.5 ps | `top-place-3` |
-| Modes E and shift, hold at FF | closed | not timed yet beyond `signoff --early` | |
-| Partition utilization | 58% | 56.7% | `ci-2` |
-| SLVT share of cells | at most 28% | 0% partition, 0% top | `ci-2`, `top-place-3` |
-| Outline | about 2.5:1 | 205.3 x 513.3 um (2.5:1) | `top-place-3` |
-| Channels between partitions | at most 12 um | 6.2 um | `top-place-3` |
-| Cells, partition | 24,000 planned (locked ceiling 48,000 x 1.5) | 62,367 synthesized, 64,291 placed | `ci-2` |
-| Cells, top without partitions | 17,000 planned (locked ceiling 34,000 x 1.5) | 59,899 synthesized, over the ceiling | `top-synth-2` |
-| Clock insertion and skew, IR drop, DRC, LVS | as the specification | not run (no tree or routing) | |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 27 of 30 (with its own bench), cca_top 13 of 30 (open, `tb/pending`) | `ci-2` |
-
-`NUM_ENGINES` is 1. The first synthesis gave about 62,000 cells per partition
-and about 30,000 per engine in the flow, so one engine comes nearest the
-requirements' total of about 113,000 (it is still about 310,000). The sizes
-are recorded as they are (`runs/size_first_synthesis.rst`).
+| Shortest core_clk phase over switches and resets | at least 446 ps | 446 ps on RTL and on the tree netlists (zero delays) | `scripts/phase_check.sh` |
+| cca_radio setup at SS, F / E / shift | slack >= 0 | +85.7 / +532.2 / +4,270.7 ps | `radio-route-2` |
+| cca_radio hold, F and E at FF / shift at SS | slack >= 0 | +1.3 ps / -273.8 ps (open) | `radio-route-2` |
+| cca_top setup at SS in F | slack >= 0 | -56.2 ps (open) | `top-route-2` |
+| cca_top hold | slack >= 0 | -283.6 ps in F, -410.3 ps in shift (open, ECO not run) | `top-route-2` |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 715 / 345 / 32 ps (tree databases, placement estimates; open) | `first_full_pass.rst` |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 267 / 176 to 195 ps (same run) | `first_full_pass.rst` |
+| Partition utilization | 58% | 55.0% routed | `radio-route-2` |
+| SLVT share of cells | at most 28% | 0% (flow cap) | `ci-3` |
+| Static IR drop, partition | 1% of the 3% | 0.28% | `radio-route-2` |
+| DRC, LVS, router violations, partition | clean | 0, 7 of 7, 0 | `radio-route-2` |
+| Cells, partition | 48,000 x 1.5 | 59,271 synthesized (passes) | `radio-route-2` |
+| Cells, top without partitions | 34,000 x 1.5 | 52,173 without buffers and ties (open) | second pass synthesis |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `ci-3` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio passes; cca_top 23 of 30 (open), 15 of 20 | mutants runs of this session |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 207.9 x 519.75 um, 6.2 um, clean at placement | `scripts/check_layout.tcl` on the placed databases |
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with
-its ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
-Verilog, and Python 3 with numpy. `.ci/run` installs what is missing from
-Debian's packages.
+its ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA (`sta`),
+Verilator 5, Icarus Verilog, KLayout, and Python 3 with numpy. `.ci/run`
+installs what is missing from Debian's packages.
 
 ## Test command
 
@@ -64,24 +70,44 @@ make ci
 ```
 
 It validates both sign-off configurations, runs `signoff --only
-lock,design,bench,mutants` at both levels, synthesizes both levels, takes
-`cca_radio` through placement with its timing report, runs `signoff --early`
-on both levels, and holds the placed partition and the flow's settings to the
-floorplan and scan targets (`scripts/check_floorplan.tcl`). It took 17
-minutes on 15 cores.
+lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
+takes `cca_radio` through placement with its timing report, runs `signoff
+--early` on both levels, and holds the placed partition and the flow's
+settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
+It took 21 min 47 s on a clean clone of 45e2992 (`runs/ci_first_run.rst`).
 
-Other targets: `make radio`, `make top` (through placement of both levels
-with the partition's views), `make pictures`, `python3 model/gen_cases.py`
-(rewrites `tests/cases/`), `scripts/phase_check.sh [netlist]`.
+## Sign-off
+
+```
+make signoff
+```
+
+It builds both levels to GDS from a clean checkout (synthesis, scan, floorplan,
+placement, clock trees, routing, the ECO stage on each routed database), writes
+the partition's views for the top, and then runs `signoff run` at both levels
+and the project's own checks, each to the end. It fails if any of them failed.
+The own checks are:
+
+| Target | Script | What it measures |
+|---|---|---|
+| `check-layout` | `scripts/check_layout.tcl` | SLVT share, partition utilization, channels between partitions, the keep-out free of cells and of routing below M8 |
+| `flat-timing` | `scripts/flat_timing.sh` | setup and hold of the whole hierarchy in sta with both levels' netlists and SPEF, in F, E and shift at SS and FF; core_clk insertion and skew, cfg_clk and rx_clk insertion, forwarded clocks against the mean port-register arrival, MAC and AXI4-Lite port timing, the ACS loop |
+| `scan-shift` | `scripts/scan_shift.sh` | every chain of both final netlists traced and shifted |
+| `four-state` | `scripts/four_state.sh` | no control output unknown after reset, on the RTL and the final netlist (Icarus) |
+| `phase-rtl`, `phase-routed` | `scripts/phase_check.sh` | no core_clk phase under 446 ps over mode switches and resets, on the RTL and the routed netlists (zero delays) |
+
+Each script has been seen to fail on a bad input kept in `tests/cases/`.
+Where one of them misses, its figure stands in `signoff/pending` under a key
+without a colon.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb` (11 runs), the pending list |
-| `model/` | the Python reference model and the case generator |
-| `tests/cases/` | generated test inputs and expected results |
+| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb`, the port-level unit bench `cca_top_unit_tb`, the scan and four-state benches, the pending list |
+| `model/` | the Python reference model and the case generators |
+| `tests/cases/` | generated test inputs and expected results, and the bad inputs of the own checks |
 | `constraints/` | SDC per level and mode (F, E, shift), in ps |
 | `flow/` | Tcl library and per-level setup, floorplan, power grid, clock and ECO scripts, ORFS configurations |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations; `*.limits.toml` are the specification's locked limits |
@@ -91,12 +117,19 @@ with the partition's views), `make pictures`, `python3 model/gen_cases.py`
 
 ## Open items
 
-- cca_top misses the locked cell ceiling (59,899 synthesized cells against
-  51,000); the partition and the engine are larger than planned.
-- No clock tree, routing, GDS, hand-off views or full sign-off run yet; modes
-  E and shift are timed only by `signoff --early` at placement.
-- Mutant catches are below the bars at both levels (`tb/pending`).
-- The top's crossings check has unlisted crossings in the clock control and
-  between cfg_clk and clk_eco in mode E (seen in a trial run, not yet listed).
-- The hold figure at the top's placement (-804 ps on `scan_out[3]` through the
-  partition's view) is not explained yet; hold is repaired after the tree.
+Every open item stands in `tb/pending` with its figure. In short:
+
+- The partition's ECO session at FF did not finish (it sat in the
+  incremental global route), so the partition was judged before it. Hold in
+  shift, removal on `core_rst_n` in shift, the unbuffered `scan_en` (the
+  flow's repair sees it held at 0), two constant outputs, 12 unread
+  `rx_data` bits and an RTL mismatch over random states are open there.
+- The top's ECO, and every check of the routed top but timing, did not run.
+  Its setup misses by 56 ps and its hold misses between cfg_clk and core_clk
+  were left to that ECO.
+- The core_clk tree misses its insertion and skew across the block; the
+  top's registers are clocked well before the partitions' registers.
+- The top is over its cell ceiling by 2.3%, and its mutants are below the bar
+  (seven survivors, five of which no legal input shows at a port).
+- The own checks have run on the tree databases and the partition's routed
+  netlist only (`runs/second_pass.rst`).
