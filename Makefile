@@ -79,16 +79,25 @@ radio-final: radio-cts
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) finish
 
 # Timing ECO on the routed database, one corner a session: setup and hold at
-# the slow corner, then hold at the fast one. The result is the ECO
+# the slow corner, hold in shift at the slow corner (the shift constraints,
+# where the stream and cfg_clk trees take scan_clk through their scan muxes),
+# then hold at the fast one. The result is the ECO
 # variant's 6_1_fill.odb, from which the stock final report and GDS follow.
-ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco
+# Its hold margin is smaller than the tree's 15 ps: with 15, the second
+# pass's fast session took 1,910 endpoints and 1,859 buffers for misses of
+# at most 25.7 ps. 5 ps covers the few ps by which hold inside a block reads
+# worse in flat timing than alone.
+ECO_HOLD_MARGIN ?= 5
+ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 
 radio-eco: radio-final
 	mkdir -p $(WORK_HOME)/results/asap7/cca_radio/eco
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
 	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_radio_shift.sdc \
+	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
-	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
+	  ECO_INPUT=6_1_shift.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
 	cp $(WORK_HOME)/results/asap7/cca_radio/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.sdc
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
 
@@ -126,8 +135,10 @@ top-eco: top-final
 	mkdir -p $(WORK_HOME)/results/asap7/cca_top/eco
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
 	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_top_shift.sdc \
+	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
-	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
+	  ECO_INPUT=6_1_shift.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
 	cp $(WORK_HOME)/results/asap7/cca_top/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_top/eco/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

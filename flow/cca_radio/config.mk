@@ -56,6 +56,7 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/port_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/vt_cap.tcl
 export VT_SWAP_SLACK = 100
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/supplies.tcl
@@ -64,6 +65,7 @@ export SCAN_CHAINS = core_clk:3 rx_clk:1
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

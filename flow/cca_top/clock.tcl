@@ -77,6 +77,7 @@ foreach entry $::sram_clocks {
 # 170 ps early. At the chain's end the divider and the cfg_clk tree take
 # about the depth of the register tree below it.
 set chain_end $root_net
+set chain_length 0
 while {1} {
   set next ""
   foreach iterm [$chain_end getITerms] {
@@ -86,6 +87,7 @@ while {1} {
   }
   if {$next eq ""} break
   set chain_end $next
+  incr chain_length
 }
 set divider_input [$block findITerm u_clock_ctrl/u_cfg_div_buf/u_buf/A]
 set driver [[$divider_input getNet] getFirstOutput]
@@ -103,6 +105,27 @@ foreach iterm [$divider getITerms] {
     $iterm connect $chain_end
   }
 }
+
+# cfg_clk in shift
+# In shift the cfg_clk scan mux takes scan_clk straight from its port, while
+# the core_clk registers sit below the core_clk scan mux and the root's delay
+# chain, so the cfg_clk tree ran ahead by about the chain (hold -410.3 ps in
+# shift from cfg_clk to core_clk registers in the second pass). The mux's
+# scan input gets a chain of as many buffers, and four more for the core_clk
+# scan mux, the divider and its buffer, which the functional path has on top.
+set cfg_mux [$block findInst u_clock_ctrl/u_cfg_scan_mux/u_mux]
+if {$cfg_mux eq "NULL"} { utl::error FLW 932 "No u_clock_ctrl/u_cfg_scan_mux/u_mux." }
+lassign [$cfg_mux getLocation] mux_x mux_y
+set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
+set shift_buffers [expr {$chain_length + 4}]
+for {set i 0} {$i < $shift_buffers} {incr i} {
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_clock_ctrl/u_cfg_scan_mux/u_mux/B1] \
+    -location $location -buffer_name cfg_shift_delay_$i -net_name cfg_shift_delay_net_$i
+}
+foreach inst [$block getInsts] {
+  if {[string match cfg_shift_delay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "u_clock_ctrl/u_cfg_scan_mux/u_mux/B1: $shift_buffers buffers for a root delay chain of $chain_length"
 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)

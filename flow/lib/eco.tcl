@@ -3,8 +3,18 @@
 # corner gets a session of its own, because with both loaded the divided
 # cfg_clk takes the slow corner's latency at the fast one, and hold repair
 # then chases misses that do not exist.
+# ECO_SDC, where set, replaces the flow's constraints for the session (the
+# shift mode's hold); the output then keeps the input's constraints.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT) [file rootname $::env(ECO_INPUT)].sdc
+set input_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].sdc
+set mode_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}]
+if {$mode_sdc ne ""} {
+  set ::clock_tree_built 1
+  file copy -force $mode_sdc $::env(RESULTS_DIR)/eco_mode.sdc
+  load_design $::env(ECO_INPUT) eco_mode.sdc
+} else {
+  load_design $::env(ECO_INPUT) [file rootname $::env(ECO_INPUT)].sdc
+}
 set_propagated_clock [all_clocks]
 
 # The tree hook's hold false paths between cfg_clk and core_clk end here.
@@ -67,4 +77,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+if {$mode_sdc ne ""} {
+  file copy -force $input_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+} else {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+}
