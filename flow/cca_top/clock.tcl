@@ -106,24 +106,37 @@ foreach iterm [$divider getITerms] {
   }
 }
 
+# The divider and its buffer move beside the chain's end, so that its clock
+# pin is not 120 um away as placed (101.7 ps of slew at TT in the second pass,
+# against 60). Legalization after the repair puts them on rows.
+lassign [[[$chain_end getFirstOutput] getInst] getLocation] chain_x chain_y
+foreach inst [list $divider [$block findInst u_clock_ctrl/u_cfg_div_buf/u_buf]] {
+  $inst setLocation $chain_x $chain_y
+  $inst setPlacementStatus PLACED
+}
+
 # cfg_clk in shift
 # In shift the cfg_clk scan mux takes scan_clk straight from its port, while
 # the core_clk registers sit below the core_clk scan mux and the root's delay
 # chain, so the cfg_clk tree ran ahead by about the chain (hold -410.3 ps in
 # shift from cfg_clk to core_clk registers in the second pass). The mux's
-# scan input gets a chain of as many buffers, and four more for the core_clk
-# scan mux, the divider and its buffer, which the functional path has on top.
+# scan input gets a chain of as many buffers and eleven more. On the second
+# pass's tree (a chain of 10) 14 buffers left -143.9 ps from cfg_clk to
+# core_clk and 21 left none, the rest being the core_clk scan mux, the
+# divider, its buffer and the deeper core_clk tree. Port paths that this
+# moves are left to the ECO's shift session.
 set cfg_mux [$block findInst u_clock_ctrl/u_cfg_scan_mux/u_mux]
 if {$cfg_mux eq "NULL"} { utl::error FLW 932 "No u_clock_ctrl/u_cfg_scan_mux/u_mux." }
 lassign [$cfg_mux getLocation] mux_x mux_y
 set location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]]
-set shift_buffers [expr {$chain_length + 4}]
+set shift_buffers [expr {$chain_length + 11}]
+estimate_parasitics -placement
 for {set i 0} {$i < $shift_buffers} {incr i} {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_clock_ctrl/u_cfg_scan_mux/u_mux/B1] \
     -location $location -buffer_name cfg_shift_delay_$i -net_name cfg_shift_delay_net_$i
 }
 foreach inst [$block getInsts] {
-  if {[string match cfg_shift_delay_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[string match *cfg_shift_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 puts "u_clock_ctrl/u_cfg_scan_mux/u_mux/B1: $shift_buffers buffers for a root delay chain of $chain_length"
 
