@@ -22,3 +22,4 @@ top-grt-1,2026-12-24 05:40,cca_top,global route,2bd27de,,,,0,,,,,,first_full_pas
 ci-3,2026-12-24 06:34,cca_radio,placement,45e2992,188.5,0.0,9.9,,,8409,53721,50.4,0.0,ci_first_run.rst
 radio-route-2,2026-12-24 07:44,cca_radio,routed (signoff),aacbbd4,85.7,,-273.8,0,0,9177,,55.0,,second_pass.rst
 top-route-2,2026-12-24 08:35,cca_top,routed (signoff timing),aacbbd4,-56.2,,-410.3,0,,,,,,second_pass.rst
+radio-route-3,2026-12-24 14:41,cca_radio,routed (signoff before ECO),dc005a0,109.0,,-29.2,0,0,9231,,,,third_pass.rst

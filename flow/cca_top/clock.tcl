@@ -106,15 +106,6 @@ foreach iterm [$divider getITerms] {
   }
 }
 
-# The divider and its buffer move beside the chain's end, so that its clock
-# pin is not 120 um away as placed (101.7 ps of slew at TT in the second pass,
-# against 60). Legalization after the repair puts them on rows.
-lassign [[[$chain_end getFirstOutput] getInst] getLocation] chain_x chain_y
-foreach inst [list $divider [$block findInst u_clock_ctrl/u_cfg_div_buf/u_buf]] {
-  $inst setLocation $chain_x $chain_y
-  $inst setPlacementStatus PLACED
-}
-
 # cfg_clk in shift
 # In shift the cfg_clk scan mux takes scan_clk straight from its port, while
 # the core_clk registers sit below the core_clk scan mux and the root's delay

@@ -14,11 +14,13 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 <img src="runs/cca_top_routed.png" width="160" alt="cca_top routed">
 
 **Status: not signed off.** Both levels have been routed to GDS in the
-second pass (a clean clone running `make signoff`, driven by hand where the
-session's time ran short, see `runs/second_pass.rst`). The partition's whole
-sign-off ran and fails on hold in shift, the unbuffered `scan_en`, two
-constant outputs and an unexplained RTL mismatch. The top's timing was
-signed off alone and fails; its ECO and its other checks have not run.
+second pass (`runs/second_pass.rst`). The third pass (`runs/third_pass.rst`,
+a clean clone running `make signoff`) routed the partition again with a
+buffered `scan_en` and a corrected stream clock, and its sign-off before the
+ECO now fails only on 29 ps of hold in shift, 28 pins slightly over the slew
+limit, an RTL comparison whose register names disagree, and the missing
+record. The ECO's detailed route stops with a segmentation fault, so
+`make signoff` has not yet run through to the top.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -28,7 +30,8 @@ freeze on.
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit, and `runs/second_pass.rst` describes the second pass. The bench
+commit, and `runs/second_pass.rst` and `runs/third_pass.rst` describe the
+passes. The bench
 figures are from `signoff run signoff/cca_top.toml --only lock,design,bench`
 on the frozen RTL.
 
@@ -39,8 +42,8 @@ on the frozen RTL.
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
 | Shortest core_clk phase over switches and resets | at least 446 ps | 446 ps on RTL and on the tree netlists (zero delays) | `scripts/phase_check.sh` |
-| cca_radio setup at SS, F / E / shift | slack >= 0 | +85.7 / +532.2 / +4,270.7 ps | `radio-route-2` |
-| cca_radio hold, F and E at FF / shift at SS | slack >= 0 | +1.3 ps / -273.8 ps (open) | `radio-route-2` |
+| cca_radio setup at SS in F | slack >= 0 | +109.0 ps | `radio-route-3` |
+| cca_radio hold, F and E / shift at SS | slack >= 0 | met / -29.2 ps (open, ECO not run) | `radio-route-3` |
 | cca_top setup at SS in F | slack >= 0 | -56.2 ps (open) | `top-route-2` |
 | cca_top hold | slack >= 0 | -283.6 ps in F, -410.3 ps in shift (open, ECO not run) | `top-route-2` |
 | core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 715 / 345 / 32 ps (tree databases, placement estimates; open) | `first_full_pass.rst` |
@@ -83,7 +86,8 @@ make signoff
 ```
 
 It builds both levels to GDS from a clean checkout (synthesis, scan, floorplan,
-placement, clock trees, routing, the ECO stage on each routed database), writes
+placement, clock trees, routing, the ECO stage on each routed database, with
+sessions for F at SS, shift at SS and F at FF), writes
 the partition's views for the top, and then runs `signoff run` at both levels
 and the project's own checks, each to the end. It fails if any of them failed.
 The own checks are:
@@ -97,8 +101,9 @@ The own checks are:
 | `phase-rtl`, `phase-routed` | `scripts/phase_check.sh` | no core_clk phase under 446 ps over mode switches and resets, on the RTL and the routed netlists (zero delays) |
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
-Where one of them misses, its figure stands in `signoff/pending` under a key
-without a colon.
+Where one of them misses, its figure stands in `tb/pending` under a key
+without a colon. In the third pass the ECO stage stopped the target in the
+partition's first session (`runs/third_pass.rst`).
 
 ## Layout of the repository
 
@@ -119,11 +124,12 @@ without a colon.
 
 Every open item stands in `tb/pending` with its figure. In short:
 
-- The partition's ECO session at FF did not finish (it sat in the
-  incremental global route), so the partition was judged before it. Hold in
-  shift, removal on `core_rst_n` in shift, the unbuffered `scan_en` (the
-  flow's repair sees it held at 0), two constant outputs, 12 unread
-  `rx_data` bits and an RTL mismatch over random states are open there.
+- The partition's ECO stops in its detailed route (`checkConnectivity
+  break` on 3,357 nets it had not touched, then a segmentation fault), so
+  the partition is judged before it: hold in shift (-29.2 ps on `rx_data`),
+  28 pins over the slew limit, the RTL comparison (the netlist names each
+  `context_sum` array as two wide words, so registers seem to be paired by
+  a name that means different bits) and the record are open there.
 - The top's ECO, and every check of the routed top but timing, did not run.
   Its setup misses by 56 ps and its hold misses between cfg_clk and core_clk
   were left to that ECO.
