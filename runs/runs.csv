@@ -23,3 +23,4 @@ ci-3,2026-12-24 06:34,cca_radio,placement,45e2992,188.5,0.0,9.9,,,8409,53721,50.
 radio-route-2,2026-12-24 07:44,cca_radio,routed (signoff),aacbbd4,85.7,,-273.8,0,0,9177,,55.0,,second_pass.rst
 top-route-2,2026-12-24 08:35,cca_top,routed (signoff timing),aacbbd4,-56.2,,-410.3,0,,,,,,second_pass.rst
 radio-route-3,2026-12-24 14:41,cca_radio,routed (signoff before ECO),dc005a0,109.0,,-29.2,0,0,9231,,,,third_pass.rst
+ci-4,2026-12-24 15:00,cca_radio,placement,7adfa0f,,,,,,,,,,third_pass.rst

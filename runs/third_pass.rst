@@ -90,3 +90,18 @@ buffers (before the tree's repair). Moving the divider beside the chain's
 end as well took the tree's setup repair to -513.4 ps on
 ``u_axi_regs/read_snapshot[5]`` (it had stopped at -152.3 ps). Hold repair
 then stopped after 612 buffers, so the move was taken out again.
+
+Without the move (commit ade61ce), the same trial's setup repair stopped at
+-144.8 ps on ``u_axi_regs/read_snapshot[5]`` (61 endpoints; the second pass
+stopped at -152.3 ps), and hold repair reached its margin with 7,110
+buffers. With the shift constraints and placement estimates, the worst
+shift hold of that tree is -139.5 ps (``scan_in`` to
+``u_clock_ctrl/u_cfg_sync/q[4]`` SI), then -102.9 ps from core_clk to
+cfg_clk registers (``u_axi_regs/s_axi_rdata``), against -432.4 ps for the
+second pass's tree. Those are left to the ECO's shift session.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 7adfa0f with an empty HOME and
+``CI=true``: status 0 in 23 minutes 30 seconds (run ``ci-4``).
