@@ -22,8 +22,8 @@ TOP_RESULTS := $(WORK_HOME)/results/asap7/cca_top/base
 RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
-        top-netlist top-synth top-floorplan top-place top-cts top-final top-report \
-        radio-cts radio-final radio-eco top-eco \
+        top-netlist top-synth top-floorplan top-place top-cts top-grt top-report \
+        radio-cts radio-grt radio-eco top-grt top-eco \
         stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
 all: radio top
@@ -75,31 +75,32 @@ radio-views:
 radio-cts: radio-place
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) cts
 
-radio-final: radio-cts
-	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) finish
+radio-grt: radio-cts
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) grt
 
-# Timing ECO on the routed database, one corner a session: setup and hold at
+# Timing ECO after global routing, one corner a session: setup and hold at
 # the slow corner, hold in shift at the slow corner (the shift constraints,
 # where the stream and cfg_clk trees take scan_clk through their scan muxes),
-# then hold at the fast one. The result is the ECO
-# variant's 6_1_fill.odb, from which the stock final report and GDS follow.
+# then hold at the fast one. The ECO variant's 5_1_grt.odb then goes through
+# the stock detailed route, fill, final report and GDS (flow/lib/eco.tcl says
+# why the rounds no longer run on the routed database).
 # Its hold margin is smaller than the tree's 15 ps: with 15, the second
 # pass's fast session took 1,910 endpoints and 1,859 buffers for misses of
 # at most 25.7 ps. 5 ps covers the few ps by which hold inside a block reads
 # worse in flat timing than alone.
 ECO_HOLD_MARGIN ?= 5
 ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+ECO_FINISH = FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-radio-eco: radio-final
+radio-eco: radio-grt
 	mkdir -p $(WORK_HOME)/results/asap7/cca_radio/eco
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
-	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_radio_shift.sdc \
-	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
+	  ECO_INPUT=5_1_slow.odb ECO_OUTPUT=5_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
-	  ECO_INPUT=6_1_shift.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
-	cp $(WORK_HOME)/results/asap7/cca_radio/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.sdc
-	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) FLOW_VARIANT=eco do-6_report do-gds
+	  ECO_INPUT=5_1_shift.odb ECO_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=eco_fast run
+	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_FINISH)
 
 radio-report: radio-place
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl \
@@ -128,19 +129,18 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-top-final: top-cts
-	$(TOP_ORFS) finish
+top-grt: top-cts
+	$(TOP_ORFS) grt
 
-top-eco: top-final
+top-eco: top-grt
 	mkdir -p $(WORK_HOME)/results/asap7/cca_top/eco
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
-	  ECO_INPUT=../base/6_final.odb ECO_OUTPUT=6_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
+	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_top_shift.sdc \
-	  ECO_INPUT=6_1_slow.odb ECO_OUTPUT=6_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
+	  ECO_INPUT=5_1_slow.odb ECO_OUTPUT=5_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
-	  ECO_INPUT=6_1_shift.odb ECO_OUTPUT=6_1_fill.odb RUN_LOG_NAME_STEM=eco_fast run
-	cp $(WORK_HOME)/results/asap7/cca_top/eco/6_1_fill.sdc $(WORK_HOME)/results/asap7/cca_top/eco/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	  ECO_INPUT=5_1_shift.odb ECO_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=eco_fast run
+	$(TOP_ORFS) $(ECO_FINISH)
 
 top-report: top-place
 	$(TOP_ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/lib/report_placed.tcl RUN_LOG_NAME_STEM=placed_timing run

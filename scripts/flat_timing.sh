@@ -31,7 +31,7 @@ netlist_of() {
   if [ -f "build/signoff/$1/layout/final.v" ]; then
     echo "$root/build/signoff/$1/layout/final.v"
   else
-    echo "$results/$1/base/6_final.v"
+    echo "$results/$1/eco/6_final.v"
   fi
 }
 top_netlist=$(netlist_of cca_top)

@@ -13,8 +13,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 work=${FOUR_STATE_WORK:-$root/build/four_state}
 results=$root/build/flow/results/asap7
-top_netlist=${FOUR_STATE_TOP_NETLIST:-$results/cca_top/base/6_final.v}
-radio_netlist=${FOUR_STATE_RADIO_NETLIST:-$results/cca_radio/base/6_final.v}
+top_netlist=${FOUR_STATE_TOP_NETLIST:-$results/cca_top/eco/6_final.v}
+radio_netlist=${FOUR_STATE_RADIO_NETLIST:-$results/cca_radio/eco/6_final.v}
 targets=("$@")
 if [ ${#targets[@]} -eq 0 ]; then
   targets=(rtl netlist)

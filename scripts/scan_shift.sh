@@ -15,8 +15,8 @@ cd "$root"
 work=${SCAN_WORK:-$root/build/scan_shift}
 results=$root/build/flow/results/asap7
 logs=$root/build/flow/logs/asap7
-radio_netlist=${SCAN_RADIO_NETLIST:-$results/cca_radio/base/6_final.v}
-top_netlist=${SCAN_TOP_NETLIST:-$results/cca_top/base/6_final.v}
+radio_netlist=${SCAN_RADIO_NETLIST:-$results/cca_radio/eco/6_final.v}
+top_netlist=${SCAN_TOP_NETLIST:-$results/cca_top/eco/6_final.v}
 radio_log=${SCAN_RADIO_LOG-$logs/cca_radio/base/3_3_place_gp.log}
 top_log=${SCAN_TOP_LOG-$logs/cca_top/base/3_3_place_gp.log}
 levels=("$@")

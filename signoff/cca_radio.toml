@@ -2,8 +2,9 @@
 include = "signoff/cca_radio.limits.toml"
 design = "designs/cca_radio.json"
 
-# The flow's synthesis, and the layout after the routed database's ECO
-# (-D variant=base judges the routed database before it)
+# The flow's synthesis, and the layout of the ECO variant
+# (the ECO runs between global and detailed routing, so only the eco variant
+# is routed)
 [vars]
 variant = "eco"
 

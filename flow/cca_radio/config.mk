@@ -25,6 +25,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # and put the synchronizers' first stages on the scan chains.
 export SYNTH_OPT_HIER = 1
 export SYNTH_ARGS = -noabc
+# arrays mapped to registers word by word (flow/lib/memory_early.tcl)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/lib/memory_early.tcl
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 893

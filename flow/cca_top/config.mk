@@ -24,6 +24,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_OPT_HIER = 1
 export SYNTH_BLACKBOXES = cca_radio
 export SYNTH_ARGS = -noabc
+# arrays mapped to registers word by word (flow/lib/memory_early.tcl)
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/lib/memory_early.tcl
 export ADDER_MAP_FILE :=
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 893

@@ -1,10 +1,18 @@
-# Timing ECO round on a routed database, at the one corner in CORNERS
+# Timing ECO on the globally routed database, at the one corner in CORNERS
 # ECO_INPUT and ECO_OUTPUT name databases relative to RESULTS_DIR. Each
 # corner gets a session of its own, because with both loaded the divided
 # cfg_clk takes the slow corner's latency at the fast one, and hold repair
 # then chases misses that do not exist.
 # ECO_SDC, where set, replaces the flow's constraints for the session (the
 # shift mode's hold); the output then keeps the input's constraints.
+#
+# The rounds run between global and detailed routing, on the global route's
+# parasitics, and the detailed router then routes the repaired design once.
+# On the routed database they could not be finished: the detailed router,
+# started again in a session of its own, took every kept wire for a
+# violation (1.28 million in its first iteration on the partition, also
+# with the guides of all unchanged nets removed) and stopped with broken
+# nets and a crash (the third pass).
 source $::env(SCRIPTS_DIR)/load.tcl
 set input_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].sdc
 set mode_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}]
@@ -23,20 +31,15 @@ if {[llength [get_clocks -quiet cfg_clk]]} {
   reset_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 }
 
+if {![grt::have_routes]} {
+  error "eco: $::env(ECO_INPUT) has no global route"
+}
 set block [ord::get_db_block]
 set corner $::env(CORNERS)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# placement before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 if {$::env(ECO_SETUP)} {
@@ -45,35 +48,22 @@ if {$::env(ECO_SETUP)} {
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement
+global_route -end_incremental
 
-# nets whose pins were added, moved or resized
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+# Every net with two or more pins leaves with guides for the router.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    incr unguided
+    if {$unguided <= 10} { puts "eco: [$net getName] has no guides" }
   }
 }
-puts "[dict size $changed] nets changed in the $corner round"
-
-# Their wires are destroyed so that the router takes them up again.
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-if {[dict size $changed]} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_${corner}_drc.rpt -verbose 1
+if {$unguided} {
+  error "eco: $unguided nets without guides after the $corner round"
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
