@@ -158,7 +158,7 @@ stage-report:
 # sign-off of both levels
 # Both levels are built to GDS with their ECOs, then the command and the
 # project's own checks run, each to the end, and the target fails if any of
-# them failed.
+# them failed. The partition's sign-off runs beside the top's build.
 RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
 TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
 OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-routed
@@ -166,9 +166,13 @@ OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-rout
 signoff:
 	$(MAKE) --no-print-directory radio-eco
 	$(MAKE) --no-print-directory radio-views
-	$(MAKE) --no-print-directory top-eco
 	status=0; \
-	for step in signoff-radio signoff-top $(OWN_CHECKS); do \
+	( $(MAKE) --no-print-directory signoff-radio > $(WORK_HOME)/signoff-radio.log 2>&1; \
+	  echo $$? > $(WORK_HOME)/signoff-radio.status ) & \
+	$(MAKE) --no-print-directory top-eco || { echo "make signoff: top-eco failed"; status=1; }; \
+	wait; cat $(WORK_HOME)/signoff-radio.log; \
+	[ "$$(cat $(WORK_HOME)/signoff-radio.status)" = 0 ] || { echo "make signoff: signoff-radio failed"; status=1; }; \
+	for step in signoff-top $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
