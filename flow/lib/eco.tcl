@@ -42,6 +42,14 @@ report_worst_slack -min
 
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Routed wires slow some edges past the library's limit (the third pass had
+# 28 pins at SS up to 0.3323 ns against 0.32 ns). The corner's own limits
+# are repaired here with a margin, since the global route's estimate reads
+# a little short of the extracted wires.
+if {$mode_sdc eq ""} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
 if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 }
