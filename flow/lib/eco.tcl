@@ -43,11 +43,15 @@ report_worst_slack -min
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Routed wires slow some edges past the library's limit (the third pass had
-# 28 pins at SS up to 0.3323 ns against 0.32 ns). The corner's own limits
-# are repaired here with a margin, since the global route's estimate reads
-# a little short of the extracted wires.
+# Slew limit of every corner, and a fanout cap
+# Routed wires slowed the edges of the widest nets past 0.32 ns in the third
+# pass (28 pins at SS, 98 at FF, all on a buffer with 140 loads). The global
+# route's estimate gave that pin 213 ps where the extracted wires gave
+# 332 ps, so a slew margin alone does not find it: nets of more than
+# ECO_MAX_FANOUT loads are split too.
 if {$mode_sdc eq ""} {
+  set_max_transition 320 [current_design]
+  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 if {$::env(ECO_SETUP)} {
