@@ -122,6 +122,14 @@ DECODE_PLAN = [(3, 5, 180, 25.0, -40.0, 12, 59, 0.2, 1),
                (1, 2, 800, 25.0, 20.0, 24, 237, 0.2, 1),
                (2, 2, 150, 12.0, 20.0, 24, 1514, 0.2, 399)]
 
+# Each of these L-SIGs turns on one rounding in the transform. With the
+# imaginary product of a butterfly 2 LSB higher before its 9-bit shift, the
+# model decodes radio 0's and radio 2's as failed and radio 1's with another
+# LENGTH (build/ screen of 27,000 random PPDUs, about 1 in 3,000 is so close).
+ROUND_PLAN = [(0, 3, 300, 12.0, 20.0, 18, 554, 0.15, 44877),
+              (1, 15, 800, 8.0, -20.0, 48, 1321, 0.2, 10224),
+              (2, 0, 150, 25.0, 0.0, 12, 3921, 0.2, 27417)]
+
 BUILDERS = [
     (case_hover, [8]),
     (case_decode("engine_decode", DECODE_PLAN,
@@ -133,6 +141,13 @@ BUILDERS = [
                  "rate 12 LENGTH 59, radio 0 rate 12 LENGTH 1,267, radio 1 rate 24 LENGTH 237 and radio 2 "
                  "rate 24 LENGTH 1,514. Each takes the encoder from state 20 to state 42, and the first "
                  "and third also through state 59."), range(1, 40)),
+    (case_decode("engine_round", ROUND_PLAN,
+                 "Mode F. One 20 MHz PPDU on each of radios 0 to 2 in turn, 22 us apart, each subchannel at its "
+                 "own 40 Msps and alone on its radio, with the L-SIG 12 to 20 dB below the training fields. "
+                 "Each decode depends on the rounding of single butterfly products: a pilot angle within a "
+                 "few LSB of a 64th of a turn, or a soft value at a step of the demap. The model decodes "
+                 "radio 0 rate 18 LENGTH 554, radio 1 rate 48 LENGTH 1,321 and radio 2 rate 6 LENGTH 3,921."),
+     range(1, 40)),
 ]
 
 

@@ -103,8 +103,25 @@ foreach iterm [$divider getITerms] {
   if {[$iterm isClocked]} {
     puts "[$divider getName]/[[$iterm getMTerm] getName] moved from [[$iterm getNet] getName] to [$chain_end getName]"
     $iterm connect $chain_end
+    set divider_clock "[$divider getName]/[[$iterm getMTerm] getName]"
   }
 }
+
+# divider clock buffer
+# The divider stays where placement put it, 120 um from the chain's end in
+# the second pass, and that bare wire gave its clock pin a 101.7 ps edge
+# against the 60 ps clock slew limit. A buffer halfway halves each wire.
+lassign [[[$chain_end getFirstOutput] getInst] getLocation] chain_x chain_y
+lassign [$divider getLocation] divider_x divider_y
+set halfway [list [ord::dbu_to_microns [expr {($chain_x + $divider_x) / 2}]] \
+  [ord::dbu_to_microns [expr {($chain_y + $divider_y) / 2}]]]
+estimate_parasitics -placement
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $divider_clock] \
+  -location $halfway -buffer_name cfg_divider_clock -net_name cfg_divider_clock_net
+foreach inst [$block getInsts] {
+  if {[string match *cfg_divider_clock* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "$divider_clock: buffer at $halfway"
 
 # cfg_clk in shift
 # In shift the cfg_clk scan mux takes scan_clk straight from its port, while
