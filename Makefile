@@ -89,8 +89,7 @@ radio-grt: radio-cts
 # at most 25.7 ps. 5 ps covers the few ps by which hold inside a block reads
 # worse in flat timing than alone.
 ECO_HOLD_MARGIN ?= 5
-ECO_MAX_FANOUT ?= 32
-ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT)
+ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 ECO_FINISH = FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 radio-eco: radio-grt

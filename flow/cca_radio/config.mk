@@ -85,3 +85,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export SKIP_REPORT_METRICS = 1
+
+# ECO stage (flow/lib/eco.tcl): the fourth pass's fanout cap and slew margin
+export ECO_FANOUT_CAP = 32
+export ECO_SLEW_MARGIN = 10

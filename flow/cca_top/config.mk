@@ -92,3 +92,8 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export SKIP_REPORT_METRICS = 1
+
+# ECO stage (flow/lib/eco.tcl): no fanout cap, and a slew margin for the
+# global route's short estimate of long wires (213 ps against 332 ps
+# extracted on the partition's worst pin in the third pass)
+export ECO_SLEW_MARGIN = 35

@@ -43,17 +43,22 @@ report_worst_slack -min
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Slew limit of every corner, and a fanout cap
+# Slew limit of every corner
 # Routed wires slowed the edges of the widest nets past 0.32 ns in the third
-# pass (28 pins at SS, 98 at FF, all on a buffer with 140 loads). The global
+# pass (28 pins at SS, 98 at FF, on a buffer with 140 loads). The global
 # route's estimate gave that pin 213 ps where the extracted wires gave
-# 332 ps, so a slew margin alone does not find it: nets of more than
-# ECO_MAX_FANOUT loads are split too.
+# 332 ps, so the margin is ECO_SLEW_MARGIN percent. ECO_FANOUT_CAP, where
+# set, splits wider nets too; in the fourth pass it left the partition with
+# 73 pins over (BUFx2 on 32 loads across 36 um), so the top runs without it.
+# Each level's configuration sets both.
 if {$mode_sdc eq ""} {
   set_max_transition 320 [current_design]
-  set_max_fanout $::env(ECO_MAX_FANOUT) [current_design]
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {[info exists ::env(ECO_FANOUT_CAP)]} {
+    set_max_fanout $::env(ECO_FANOUT_CAP) [current_design]
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
 }
+
 if {$::env(ECO_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
 }

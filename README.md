@@ -86,10 +86,16 @@ make signoff
 ```
 
 It builds both levels to GDS from a clean checkout (synthesis, scan, floorplan,
-placement, clock trees, routing, the ECO stage on each routed database, with
-sessions for F at SS, shift at SS and F at FF), writes
-the partition's views for the top, and then runs `signoff run` at both levels
-and the project's own checks, each to the end. It fails if any of them failed.
+placement, clock trees, global routing, the ECO stage, detailed routing, fill),
+writes the partition's views for the top, and then runs `signoff run` at both
+levels and the project's own checks, each to the end; the partition's sign-off
+runs beside the top's build. It fails if any of them failed. The ECO stage
+(`flow/lib/eco.tcl`) works on the global route's parasitics in three sessions,
+each with one corner loaded: F at SS (fanout, slew and capacitance, setup,
+hold), shift at SS (hold) and F at FF (fanout, slew and capacitance, hold).
+The detailed router then routes the repaired design once. On the routed
+database the ECO could not be finished, because the router, started again in
+a session of its own, took every kept wire for a violation (third pass).
 The own checks are:
 
 | Target | Script | What it measures |
