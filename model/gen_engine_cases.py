@@ -98,7 +98,7 @@ def signal_field_scaled(tx, gain):
     return tx
 
 
-def case_decode(name, plan, text):
+def case_decode(name, plan, text, mode=1):
     """plan: (radio, sub, level, snr_db, ppm, rate, length, signal gain, seed) for each slot, one radio a slot."""
 
     def build(seed):
@@ -112,7 +112,7 @@ def case_decode(name, plan, text):
             samples = ppdu.subchannel_samples(samples_at(SLOT_US) + 2, noise[radio], by_radio[radio], sub, rng)
             custom[radio] = {sub: samples}
         radios = slotted(by_radio, order, custom, noise)
-        return CaseSpec(name, text, 1, radios, clock_writes(1))
+        return CaseSpec(name, text, mode, radios, clock_writes(mode))
 
     return build
 
@@ -122,10 +122,11 @@ DECODE_PLAN = [(3, 5, 180, 25.0, -40.0, 12, 59, 0.2, 1),
                (1, 2, 800, 25.0, 20.0, 24, 237, 0.2, 1),
                (2, 2, 150, 12.0, 20.0, 24, 1514, 0.2, 399)]
 
-# Each of these L-SIGs turns on one rounding in the transform. With the
-# imaginary product of a butterfly 2 LSB higher before its 9-bit shift, the
-# model decodes radio 0's and radio 2's as failed and radio 1's with another
-# LENGTH (build/ screen of 27,000 random PPDUs, about 1 in 3,000 is so close).
+# PPDUs whose decode turns on the rounding of single butterfly products, found
+# by running random PPDUs through the engine model with the imaginary product
+# of every butterfly 2 LSB higher before its 9-bit shift. That change moves one
+# soft value of radio 0 and of radio 2 by a step and radio 1's pilot phase by
+# a 64th of a turn, and the model then fails all three L-SIGs.
 ROUND_PLAN = [(0, 3, 300, 12.0, 20.0, 18, 554, 0.15, 44877),
               (1, 15, 800, 8.0, -20.0, 48, 1321, 0.2, 10224),
               (2, 0, 150, 25.0, 0.0, 12, 3921, 0.2, 27417)]
@@ -142,12 +143,12 @@ BUILDERS = [
                  "rate 24 LENGTH 1,514. Each takes the encoder from state 20 to state 42, and the first "
                  "and third also through state 59."), range(1, 40)),
     (case_decode("engine_round", ROUND_PLAN,
-                 "Mode F. One 20 MHz PPDU on each of radios 0 to 2 in turn, 22 us apart, each subchannel at its "
-                 "own 40 Msps and alone on its radio, with the L-SIG 12 to 20 dB below the training fields. "
-                 "Each decode depends on the rounding of single butterfly products: a pilot angle within a "
-                 "few LSB of a 64th of a turn, or a soft value at a step of the demap. The model decodes "
-                 "radio 0 rate 18 LENGTH 554, radio 1 rate 48 LENGTH 1,321 and radio 2 rate 6 LENGTH 3,921."),
-     range(1, 40)),
+                 "Mode E. One 20 MHz PPDU on each of radios 0 to 2 in turn, 22 us apart, each subchannel at its "
+                 "own 40 Msps and alone on its radio, with the L-SIG 14 to 17 dB below the training fields. "
+                 "Each decode turns on the rounding of single butterfly products: one soft value of radios 0 "
+                 "and 2 lies at a step of the demap, and radio 1's pilot angle at a 64th of a turn. The model "
+                 "decodes radio 0 rate 18 LENGTH 554, radio 1 rate 48 LENGTH 1,321 and radio 2 rate 12 "
+                 "LENGTH 3,921.", mode=0), range(1, 40)),
 ]
 
 
@@ -209,6 +210,29 @@ def write_bad_copy():
         "meta.hex. Run +test=hover +cases=tests/cases/engine_bad, which must end in BENCH FAIL."])
 
 
+def write_round_bad():
+    """engine_round_bad/engine_round: the round case with radio 1's LENGTH one higher in
+    every events_eK.hex, which tb/cca_top_unit_tb.sv must fail."""
+    source = os.path.join(gen_cases.CASES, "engine_round")
+    target = os.path.join(gen_cases.CASES, "engine_round_bad", "engine_round")
+    if os.path.isdir(os.path.dirname(target)):
+        shutil.rmtree(os.path.dirname(target))
+    shutil.copytree(source, target)
+    for engines in (1, 2, 3):
+        path = os.path.join(target, "events_e%d.hex" % engines)
+        lines = []
+        for line in open(path).read().split():
+            value = int(line, 16)
+            if value >> 64 == 1:
+                value += 1 << 26
+            lines.append(gen_cases.hexline(value, 17))
+        gen_cases.write_lines(path, lines)
+    gen_cases.write_lines(os.path.join(gen_cases.CASES, "engine_round_bad", "README"), [
+        GENERATED, "",
+        "A bad input for tb/cca_top_unit_tb.sv: engine_round with radio 1's LENGTH one higher in its "
+        "events_eK.hex. Run +test=round +cases=tests/cases/engine_round_bad, which must end in BENCH FAIL."])
+
+
 def main(names, folder=None):
     if folder:
         gen_cases.CASES = folder
@@ -223,6 +247,8 @@ def main(names, folder=None):
         print("\n".join("  " + line for line in text[2:]))
         if case.name == "engine_hover":
             write_bad_copy()
+        if case.name == "engine_round":
+            write_round_bad()
     if not names or "engine_join" in names:
         write_join()
 

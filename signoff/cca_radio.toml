@@ -99,11 +99,6 @@ names = ["stat_samples[0]"]
 reason = "a beat gives 0 or 2 samples, so the count is always even"
 
 [[allow]]
-what = "constant_output"
-names = ["stat_lost[12]"]
-reason = "a gap adds 2d with d below 2,048, so at most 4,094 samples, which fit in the low 12 bits"
-
-[[allow]]
 what = "unread_input"
 names = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[12]", "rx_data[13]", "rx_data[14]",
          "rx_data[24]", "rx_data[25]", "rx_data[26]", "rx_data[36]", "rx_data[37]", "rx_data[38]"]

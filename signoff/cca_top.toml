@@ -157,4 +157,4 @@ sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 1
 [[extra_bench]]
 top = "cca_top_unit_tb"
 files = ["tb/cca_tb_clock.sv", "tb/cca_tb_axi.sv", "tb/cca_tb_stream.sv", "tb/cca_tb_mac.sv", "tb/cca_top_unit_tb.sv"]
-plusargs = ["+test=hover", "+test=decode", "+test=join"]
+plusargs = ["+test=hover", "+test=decode", "+test=join", "+test=round", "+test=slow_eco"]

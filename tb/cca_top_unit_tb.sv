@@ -356,6 +356,38 @@ module cca_top_unit_tb;
     end
   endtask
 
+  // clk_eco at 200 MHz (case slow_eco) gives its detector about 2.9 toggles
+  // in a 64-cycle window of clk_fast, under the 4 that mark a running clock.
+  logic [31:0] slow_period_ps [1];
+
+  task automatic test_slow_eco();
+    logic [31:0] status;
+    logic [1:0] response;
+    slow_period_ps[0] = 32'hFFFF_FFFF;
+    $readmemh(case_file("slow_eco", "clock.hex"), slow_period_ps);
+    check(given(slow_period_ps[0]), "case slow_eco: clock.hex not read");
+    u_clk_eco.set_period(real'(slow_period_ps[0]) / 1000.0);
+    #(300.0);
+    for (int poll = 0; poll < 8; poll++) begin
+      u_axi.read_ok(REG_CLOCK_STATUS, status);
+      check(status[2:0] == 3'b011, $sformatf("clk_eco at %0d ps: CLOCK_STATUS 0x%08h, expected clk_eco absent",
+                                             slow_period_ps[0], status));
+    end
+    u_axi.write(REG_CLOCK_MODE, 32'd0, response);
+    check(response == 2'd2, $sformatf("switch to the slow clk_eco answered %0d, expected SLVERR", response));
+    u_axi.read_ok(REG_CLOCK_STATUS, status);
+    check(status[4] && status[0], $sformatf("refused switch: CLOCK_STATUS 0x%08h", status));
+
+    u_clk_eco.set_period(1.786);
+    #(300.0);
+    u_axi.read_ok(REG_CLOCK_STATUS, status);
+    check(status[2:0] == 3'b111, $sformatf("clk_eco at 560 MHz again: CLOCK_STATUS 0x%08h", status));
+    u_axi.write(REG_CLOCK_MODE, 32'd0, response);
+    check(response == 2'd0, $sformatf("switch to clk_eco at 560 MHz answered %0d, expected OKAY", response));
+    u_axi.read_ok(REG_CLOCK_STATUS, status);
+    check(status[4] == 1'b0 && status[0] == 1'b0, $sformatf("switch to E: CLOCK_STATUS 0x%08h", status));
+  endtask
+
   task automatic finish_run();
     errors += u_axi.errors + u_mac0.errors + u_mac1.errors + u_mac2.errors + u_mac3.errors;
     $display("test %s: %0d errors", test_name, errors);
@@ -384,7 +416,9 @@ module cca_top_unit_tb;
     case (test_name)
       "hover": play_case("engine_hover", 1'b1);
       "decode": play_case("engine_decode", 1'b0);
+      "round": play_case("engine_round", 1'b0);
       "join": test_join();
+      "slow_eco": test_slow_eco();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
