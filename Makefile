@@ -64,6 +64,11 @@ radio-place: radio-floorplan
 RADIO_VIEW_ODB ?= ../eco/6_final.odb
 RADIO_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(RADIO_VIEW_ODB)),$(RADIO_RESULTS)/$(dir $(RADIO_VIEW_ODB))6_final.spef)
 
+# the final views, written again only when the partition's layout changes
+RADIO_FINAL_VIEWS := $(RADIO_VIEWS)/cca_radio_fast.lib
+$(RADIO_FINAL_VIEWS): $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.gds
+	$(MAKE) --no-print-directory radio-views
+
 radio-views:
 	mkdir -p $(RADIO_VIEWS)
 	for corner in slow typical fast; do \
@@ -93,6 +98,9 @@ ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARG
 ECO_FINISH = FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 radio-eco: radio-grt
+	$(MAKE) --no-print-directory $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.gds
+
+$(WORK_HOME)/results/asap7/cca_radio/eco/6_final.gds: $(RADIO_RESULTS)/5_1_grt.odb
 	mkdir -p $(WORK_HOME)/results/asap7/cca_radio/eco
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
 	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
@@ -133,6 +141,9 @@ top-grt: top-cts
 	$(TOP_ORFS) grt
 
 top-eco: top-grt
+	$(MAKE) --no-print-directory $(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds
+
+$(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
 	mkdir -p $(WORK_HOME)/results/asap7/cca_top/eco
 	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
 	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
@@ -158,14 +169,16 @@ stage-report:
 # sign-off of both levels
 # Both levels are built to GDS with their ECOs, then the command and the
 # project's own checks run, each to the end, and the target fails if any of
-# them failed. The partition's sign-off runs beside the top's build.
+# them failed. The partition's sign-off runs beside the top's build. The ECO
+# stages and the final views are files, so that a second make signoff goes on
+# from the stage that stopped.
 RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
 TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
 OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-routed
 
 signoff:
 	$(MAKE) --no-print-directory radio-eco
-	$(MAKE) --no-print-directory radio-views
+	$(MAKE) --no-print-directory $(RADIO_FINAL_VIEWS)
 	status=0; \
 	( $(MAKE) --no-print-directory signoff-radio > $(WORK_HOME)/signoff-radio.log 2>&1; \
 	  echo $$? > $(WORK_HOME)/signoff-radio.status ) & \

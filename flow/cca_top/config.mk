@@ -97,3 +97,7 @@ export SKIP_REPORT_METRICS = 1
 # global route's short estimate of long wires (213 ps against 332 ps
 # extracted on the partition's worst pin in the third pass)
 export ECO_SLEW_MARGIN = 35
+# The flow's constraints after the tree carry the tree hook's hold false
+# paths between cfg_clk and core_clk, which the ECO must repair, and OpenSTA
+# has no reset_path: the F sessions read the mode's own constraints.
+export ECO_MODE_SDC = $(PROJECT_DIR)/constraints/cca_top_F.sdc

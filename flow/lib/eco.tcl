@@ -4,7 +4,8 @@
 # cfg_clk takes the slow corner's latency at the fast one, and hold repair
 # then chases misses that do not exist.
 # ECO_SDC, where set, replaces the flow's constraints for the session (the
-# shift mode's hold); the output then keeps the input's constraints.
+# shift mode's hold), and ECO_MODE_SDC does so for the F sessions; the output
+# then keeps the input's constraints.
 #
 # The rounds run between global and detailed routing, on the global route's
 # parasitics, and the detailed router then routes the repaired design once.
@@ -15,7 +16,12 @@
 # nets and a crash (the third pass).
 source $::env(SCRIPTS_DIR)/load.tcl
 set input_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_INPUT)].sdc
-set mode_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : ""}]
+set mode_sdc ""
+if {[info exists ::env(ECO_SDC)]} {
+  set mode_sdc $::env(ECO_SDC)
+} elseif {[info exists ::env(ECO_MODE_SDC)]} {
+  set mode_sdc $::env(ECO_MODE_SDC)
+}
 if {$mode_sdc ne ""} {
   set ::clock_tree_built 1
   file copy -force $mode_sdc $::env(RESULTS_DIR)/eco_mode.sdc
@@ -24,12 +30,6 @@ if {$mode_sdc ne ""} {
   load_design $::env(ECO_INPUT) [file rootname $::env(ECO_INPUT)].sdc
 }
 set_propagated_clock [all_clocks]
-
-# The tree hook's hold false paths between cfg_clk and core_clk end here.
-if {[llength [get_clocks -quiet cfg_clk]]} {
-  reset_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
-  reset_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-}
 
 if {![grt::have_routes]} {
   error "eco: $::env(ECO_INPUT) has no global route"
@@ -51,7 +51,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # set, splits wider nets too; in the fourth pass it left the partition with
 # 73 pins over (BUFx2 on 32 loads across 36 um), so the top runs without it.
 # Each level's configuration sets both.
-if {$mode_sdc eq ""} {
+if {![info exists ::env(ECO_SDC)]} {
   set_max_transition 320 [current_design]
   if {[info exists ::env(ECO_FANOUT_CAP)]} {
     set_max_fanout $::env(ECO_FANOUT_CAP) [current_design]
