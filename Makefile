@@ -299,17 +299,21 @@ ci: validate signoff-quick
 	$(MAKE) --no-print-directory radio-place
 	$(MAKE) --no-print-directory radio-report early check-floorplan
 
-# layout pictures of the placed levels, for runs/
+# layout pictures for runs/: the placed levels, or the routed ones with
+# make pictures PICTURE_VARIANT=eco PICTURE_STAGE=6_final PICTURE_NAME=routed
+PICTURE_VARIANT ?= base
+PICTURE_STAGE ?= 3_place
+PICTURE_NAME ?= placed
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(KIT_LEF)/$(sram).lef) $(RADIO_VIEWS)/cca_radio.lef
 
 pictures:
 	for level in cca_radio cca_top; do \
-	  odb=$(WORK_HOME)/results/asap7/$$level/base/3_place.odb; \
+	  odb=$(WORK_HOME)/results/asap7/$$level/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb; \
 	  [ -f $$odb ] || continue; \
 	  DEF_ODB=$$odb DEF_OUT=$(WORK_HOME)/$$level.def $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/write_def.tcl; \
-	  klayout -zz -rd layout=$(WORK_HOME)/$$level.def -rd lefs="$(PICTURE_LEFS)" -rd png=$(CURDIR)/runs/$${level}_placed.png \
+	  klayout -zz -rd layout=$(WORK_HOME)/$$level.def -rd lefs="$(PICTURE_LEFS)" -rd png=$(CURDIR)/runs/$${level}_$(PICTURE_NAME).png \
 	    -rd width=$$([ $$level = cca_top ] && echo 300 || echo 500) -r $(CURDIR)/flow/lib/picture.py || exit 1; \
 	done
 

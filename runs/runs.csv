@@ -24,3 +24,5 @@ radio-route-2,2026-12-24 07:44,cca_radio,routed (signoff),aacbbd4,85.7,,-273.8,0
 top-route-2,2026-12-24 08:35,cca_top,routed (signoff timing),aacbbd4,-56.2,,-410.3,0,,,,,,second_pass.rst
 radio-route-3,2026-12-24 14:41,cca_radio,routed (signoff before ECO),dc005a0,109.0,,-29.2,0,0,9231,,,,third_pass.rst
 ci-4,2026-12-24 15:00,cca_radio,placement,7adfa0f,,,,,,,,,,third_pass.rst
+radio-route-4,2026-12-24 17:51,cca_radio,routed with the ECO before detailed routing (signoff),dfad048,44.6,,-5.1,0,0,9231,58810,55.2,,fourth_pass.rst
+ci-5,2026-12-24 17:23,cca_radio,placement,040ccf6,,,,,,,,,,fourth_pass.rst
