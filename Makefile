@@ -64,10 +64,15 @@ radio-place: radio-floorplan
 RADIO_VIEW_ODB ?= ../eco/6_final.odb
 RADIO_VIEW_SPEF ?= $(if $(filter %6_final.odb,$(RADIO_VIEW_ODB)),$(RADIO_RESULTS)/$(dir $(RADIO_VIEW_ODB))6_final.spef)
 
-# the final views, written again only when the partition's layout changes
+# the final views, written again only when the partition's layout changes,
+# and the partition's GDS for the top's
 RADIO_FINAL_VIEWS := $(RADIO_VIEWS)/cca_radio_fast.lib
 $(RADIO_FINAL_VIEWS): $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.gds
 	$(MAKE) --no-print-directory radio-views
+
+$(RADIO_VIEWS)/cca_radio.gds: $(WORK_HOME)/results/asap7/cca_radio/eco/6_final.gds
+	mkdir -p $(RADIO_VIEWS)
+	cp $< $@
 
 radio-views:
 	mkdir -p $(RADIO_VIEWS)
@@ -95,6 +100,13 @@ radio-grt: radio-cts
 # worse in flat timing than alone.
 ECO_HOLD_MARGIN ?= 5
 ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+# The top's margins cover what the global route's estimate missed in the
+# fourth pass: hold -42 ps and setup -44 ps after extraction, where the
+# ECO's last estimates were +10.9 ps and -0.8 ps.
+TOP_ECO_HOLD_MARGIN ?= 60
+TOP_ECO_SETUP_MARGIN ?= 30
+TOP_ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+  SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 ECO_FINISH = FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 radio-eco: radio-grt
@@ -143,13 +155,13 @@ top-grt: top-cts
 top-eco: top-grt
 	$(MAKE) --no-print-directory $(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds
 
-$(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb
+$(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb $(RADIO_VIEWS)/cca_radio.gds
 	mkdir -p $(WORK_HOME)/results/asap7/cca_top/eco
-	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=1 \
+	$(TOP_ORFS) $(TOP_ECO_RUN) CORNERS=slow ECO_SETUP=1 \
 	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
-	$(TOP_ORFS) $(ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_top_shift.sdc \
+	$(TOP_ORFS) $(TOP_ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_top_shift.sdc \
 	  ECO_INPUT=5_1_slow.odb ECO_OUTPUT=5_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
-	$(TOP_ORFS) $(ECO_RUN) CORNERS=fast ECO_SETUP=0 \
+	$(TOP_ORFS) $(TOP_ECO_RUN) CORNERS=fast ECO_SETUP=0 \
 	  ECO_INPUT=5_1_shift.odb ECO_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=eco_fast run
 	$(TOP_ORFS) $(ECO_FINISH)
 

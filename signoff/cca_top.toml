@@ -158,3 +158,20 @@ sources.VSS = [["M9", 56.080, 50.000], ["M9", 56.080, 100.000], ["M9", 56.080, 1
 top = "cca_top_unit_tb"
 files = ["tb/cca_tb_clock.sv", "tb/cca_tb_axi.sv", "tb/cca_tb_stream.sv", "tb/cca_tb_mac.sv", "tb/cca_top_unit_tb.sv"]
 plusargs = ["+test=hover", "+test=decode", "+test=join", "+test=round", "+test=slow_eco"]
+
+# AXI4-Lite fields that the register map leaves fixed or unread
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "reads always answer OKAY and writes OKAY or SLVERR (2), so those bits never rise"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words at byte addresses, and bits [1:0] of an address are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable field of the register map lies above bit 22; those bits are reserved"

@@ -38,6 +38,7 @@ SRAM_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(wildcard $(RADIO_VIEWS)/cca_radio.lef)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(wildcard $(RADIO_VIEWS)/cca_radio_typical.lib)
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(wildcard $(RADIO_VIEWS)/cca_radio.gds)
 
 # timing corners for repair
 export CORNERS = slow fast
@@ -101,3 +102,5 @@ export ECO_SLEW_MARGIN = 35
 # paths between cfg_clk and core_clk, which the ECO must repair, and OpenSTA
 # has no reset_path: the F sessions read the mode's own constraints.
 export ECO_MODE_SDC = $(PROJECT_DIR)/constraints/cca_top_F.sdc
+# scan ports held constant in F, lifted for the ECO's slew repair
+export ECO_CASE_PORTS = scan_mode scan_en

@@ -51,12 +51,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 # set, splits wider nets too; in the fourth pass it left the partition with
 # 73 pins over (BUFx2 on 32 loads across 36 um), so the top runs without it.
 # Each level's configuration sets both.
+# ECO_CASE_PORTS are taken off their case analysis for this repair, since it
+# passes over constant nets: the top's scan_mode crossed 400 um from one
+# BUFx4 with a 1.2 ns edge in the fourth pass.
 if {![info exists ::env(ECO_SDC)]} {
   set_max_transition 320 [current_design]
   if {[info exists ::env(ECO_FANOUT_CAP)]} {
     set_max_fanout $::env(ECO_FANOUT_CAP) [current_design]
   }
+  set case_ports [expr {[info exists ::env(ECO_CASE_PORTS)] ? $::env(ECO_CASE_PORTS) : ""}]
+  foreach port $case_ports { unset_case_analysis [get_ports $port] }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
+  foreach port $case_ports { set_case_analysis 0 [get_ports $port] }
 }
 
 if {$::env(ECO_SETUP)} {
@@ -79,6 +85,14 @@ foreach net [$block getNets] {
 if {$unguided} {
   error "eco: $unguided nets without guides after the $corner round"
 }
+
+# Supply pins of every cell, the tree hook's untouchable buffers too
+# (global_connect passes over them, which left 38 supply pins of the fourth
+# pass's top on no net)
+set untouchable [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $untouchable { $inst setDoNotTouch 0 }
+global_connect
+foreach inst $untouchable { $inst setDoNotTouch 1 }
 
 estimate_parasitics -global_routing
 report_worst_slack -max
