@@ -5,7 +5,7 @@
 #   scripts/flat_timing.sh --develop    on netlists and placement estimates from the flow's databases, always FAIL
 #
 # The layouts are build/signoff/NAME/layout/final.v (else the flow's 6_final.v) with
-# build/signoff/NAME/parasitics/CORNER.spef. FLAT_TOP_NETLIST, FLAT_PARTITION_NETLIST,
+# build/signoff/NAME/parasitics/SS.spef and FF.spef. FLAT_TOP_NETLIST, FLAT_PARTITION_NETLIST,
 # FLAT_TOP_PARASITICS and FLAT_PARTITION_PARASITICS (folders of CORNER.spef) replace them.
 # FLAT_MODES and FLAT_CORNERS pick sessions. FLAT_JOBS runs that many at once, sharing 4 threads,
 # and each session can take 3 GB on placement estimates.
@@ -25,6 +25,16 @@ develop=0
 if [ "${1:-}" = --develop ]; then
   develop=1
 fi
+
+# Sign-off names its SPEF by the kit's corner (SS, FF), the development
+# inputs by the flow's (slow, fast).
+spef_name() {
+  if [ $develop = 1 ]; then
+    echo "$1.spef"
+  else
+    case $1 in slow) echo SS.spef ;; fast) echo FF.spef ;; *) echo "$1.spef" ;; esac
+  fi
+}
 
 # layouts
 netlist_of() {
@@ -107,7 +117,7 @@ session() {
   mkdir -p "$reports"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_DEVELOP=$develop FLAT_REPORTS=$reports \
     FLAT_TOP_NETLIST=$top_netlist FLAT_PARTITION_NETLIST=$partition_netlist \
-    FLAT_TOP_SPEF=$top_parasitics/$corner.spef FLAT_PARTITION_SPEF=$partition_parasitics/$corner.spef \
+    FLAT_TOP_SPEF=$top_parasitics/$(spef_name $corner) FLAT_PARTITION_SPEF=$partition_parasitics/$(spef_name $corner) \
     sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" > "$reports/flat.log" 2>&1 || true
 }
 export -f session
