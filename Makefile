@@ -103,7 +103,10 @@ ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARG
 # The top's margins cover what the global route's estimate missed in the
 # fourth pass: hold -42 ps and setup -44 ps after extraction, where the
 # ECO's last estimates were +10.9 ps and -0.8 ps.
+# At FF, 60 ps took over 16,000 endpoints into repair with no look at SS
+# setup, so the fast session keeps 25 ps (the F/FF miss was -22 ps).
 TOP_ECO_HOLD_MARGIN ?= 60
+TOP_ECO_FAST_HOLD_MARGIN ?= 25
 TOP_ECO_SETUP_MARGIN ?= 30
 TOP_ECO_RUN = RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl FLOW_VARIANT=eco HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN)
@@ -161,7 +164,7 @@ $(WORK_HOME)/results/asap7/cca_top/eco/6_final.gds: $(TOP_RESULTS)/5_1_grt.odb $
 	  ECO_INPUT=../base/5_1_grt.odb ECO_OUTPUT=5_1_slow.odb RUN_LOG_NAME_STEM=eco_slow run
 	$(TOP_ORFS) $(TOP_ECO_RUN) CORNERS=slow ECO_SETUP=0 ECO_SDC=$(CURDIR)/constraints/cca_top_shift.sdc \
 	  ECO_INPUT=5_1_slow.odb ECO_OUTPUT=5_1_shift.odb RUN_LOG_NAME_STEM=eco_shift run
-	$(TOP_ORFS) $(TOP_ECO_RUN) CORNERS=fast ECO_SETUP=0 \
+	$(TOP_ORFS) $(TOP_ECO_RUN) HOLD_SLACK_MARGIN=$(TOP_ECO_FAST_HOLD_MARGIN) CORNERS=fast ECO_SETUP=0 \
 	  ECO_INPUT=5_1_shift.odb ECO_OUTPUT=5_1_grt.odb RUN_LOG_NAME_STEM=eco_fast run
 	$(TOP_ORFS) $(ECO_FINISH)
 
