@@ -120,7 +120,7 @@ session() {
     FLAT_TOP_SPEF=$top_parasitics/$(spef_name $corner) FLAT_PARTITION_SPEF=$partition_parasitics/$(spef_name $corner) \
     sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" > "$reports/flat.log" 2>&1 || true
 }
-export -f session
+export -f session spef_name
 export root work develop threads top_netlist partition_netlist top_parasitics partition_parasitics
 
 for mode in $modes; do
