@@ -26,3 +26,5 @@ radio-route-3,2026-12-24 14:41,cca_radio,routed (signoff before ECO),dc005a0,109
 ci-4,2026-12-24 15:00,cca_radio,placement,7adfa0f,,,,,,,,,,third_pass.rst
 radio-route-4,2026-12-24 17:51,cca_radio,routed with the ECO before detailed routing (signoff),dfad048,44.6,,-5.1,0,0,9231,58810,55.2,,fourth_pass.rst
 ci-5,2026-12-24 17:23,cca_radio,placement,040ccf6,,,,,,,,,,fourth_pass.rst
+top-route-4,2026-12-24 20:13,cca_top,routed with the ECO before detailed routing (signoff),0d7c3a4,-111.3,-431.2,-17.9,0,0,9057,56616,,2.57,fourth_pass.rst
+ci-6,2026-12-24 20:20,cca_radio,placement,0d7c3a4,,,,,,,,,,fourth_pass.rst

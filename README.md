@@ -13,14 +13,16 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="160" alt="cca_top routed">
 
-**Status: not signed off.** Both levels have been routed to GDS in the
-second pass (`runs/second_pass.rst`). The third pass (`runs/third_pass.rst`,
-a clean clone running `make signoff`) routed the partition again with a
-buffered `scan_en` and a corrected stream clock, and its sign-off before the
-ECO now fails only on 29 ps of hold in shift, 28 pins slightly over the slew
-limit, an RTL comparison whose register names disagree, and the missing
-record. The ECO's detailed route stops with a segmentation fault, so
-`make signoff` has not yet run through to the top.
+**Status: not signed off.** The fourth pass (`runs/fourth_pass.rst`, a
+clean clone running `make signoff`, with the timing ECO moved between global
+and detailed routing) took both levels to GDS and signed both off in all
+three modes at SS, TT and FF. The partition is SIGNOFF OPEN: 25 checks pass,
+and only a 5.1 ps hold miss in shift at FF and 73 pins over the slew limit at
+SS remain, both in `tb/pending`. The top is SIGNOFF FAIL with 22 checks
+passing; setup (-111.3 ps), a few ps of hold, the engine's clock slew, the
+IR drop at the engine's SRAM, the RTL comparison in the engine and its
+record are open. The pass needed three invocations of `make signoff` and one
+ECO session by hand, so an unattended clean run is still owed.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -42,21 +44,23 @@ on the frozen RTL.
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
 | Shortest core_clk phase over switches and resets | at least 446 ps | 446 ps on RTL and on the tree netlists (zero delays) | `scripts/phase_check.sh` |
-| cca_radio setup at SS in F | slack >= 0 | +109.0 ps | `radio-route-3` |
-| cca_radio hold, F and E / shift at SS | slack >= 0 | met / -29.2 ps (open, ECO not run) | `radio-route-3` |
-| cca_top setup at SS in F | slack >= 0 | -56.2 ps (open) | `top-route-2` |
-| cca_top hold | slack >= 0 | -283.6 ps in F, -410.3 ps in shift (open, ECO not run) | `top-route-2` |
-| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 715 / 345 / 32 ps (tree databases, placement estimates; open) | `first_full_pass.rst` |
-| cfg_clk / rx_clk insertion | 420 / 350 ps | 267 / 176 to 195 ps (same run) | `first_full_pass.rst` |
-| Partition utilization | 58% | 55.0% routed | `radio-route-2` |
-| SLVT share of cells | at most 28% | 0% (flow cap) | `ci-3` |
-| Static IR drop, partition | 1% of the 3% | 0.28% | `radio-route-2` |
-| DRC, LVS, router violations, partition | clean | 0, 7 of 7, 0 | `radio-route-2` |
-| Cells, partition | 48,000 x 1.5 | 59,271 synthesized (passes) | `radio-route-2` |
-| Cells, top without partitions | 34,000 x 1.5 | 52,173 without buffers and ties (open) | second pass synthesis |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `ci-3` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio passes; cca_top 23 of 30 (open), 15 of 20 | mutants runs of this session |
-| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 207.9 x 519.75 um, 6.2 um, clean at placement | `scripts/check_layout.tcl` on the placed databases |
+| cca_radio setup at SS in F | slack >= 0 | +44.6 ps | `radio-route-4` |
+| cca_radio hold, F and E / shift | slack >= 0 | met / -5.1 ps at FF (open) | `radio-route-4` |
+| cca_radio slew | 0.32 ns | 0.357 ns at SS, 73 pins (open) | `radio-route-4` |
+| cca_top setup at SS in F | slack >= 0 | -111.3 ps (open) | `top-route-4` |
+| cca_top hold | slack >= 0 | -1.2 ps in F, -11.4 ps in E at FF, -17.9 ps in shift at FF (open) | `top-route-4` |
+| cca_top clock slew | 60 ps | 82.1 ps at the engine's capture registers (open) | `top-route-4` |
+| Static IR drop, partition / top | 1% / 2% | 0.35% / 10.3% (open) | `radio-route-4`, `top-route-4` |
+| DRC, LVS, router violations | clean | clean at both levels | `radio-route-4`, `top-route-4` |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | not measured on routed data (open); 715 / 345 / 32 ps on the first pass's trees | `first_full_pass.rst` |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 326 / 162 ps (flat timing, F at SS) | `top-route-4` |
+| Partition utilization | 58% to 60% | 55.6% routed (open) | `scripts/check_layout.tcl`, fourth pass |
+| SLVT share of cells | at most 28% | 0.61% partition, 2.57% top, 1.04% block | `scripts/check_layout.tcl`, fourth pass |
+| Cells, partition | 48,000 x 1.5 | 58,810 synthesized (passes) | `radio-route-4` |
+| Cells, top without partitions | 34,000 x 1.5 | 52,028 without buffers and ties (open) | `top-route-4` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `ci-6` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio passes; cca_top 24 of 30 (open), 17 of 20 | `top-route-4` |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 206.6 x 516.5 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, fourth pass |
 
 ## Tools
 
@@ -77,7 +81,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 21 min 47 s on a clean clone of 45e2992 (`runs/ci_first_run.rst`).
+It took 63 min 58 s on a clean clone of 0d7c3a4 at low priority beside a
+detailed route (run `ci-6`), and 26 min 33 s on 040ccf6 (`ci-5`).
 
 ## Sign-off
 
@@ -108,8 +113,11 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon. In the third pass the ECO stage stopped the target in the
-partition's first session (`runs/third_pass.rst`).
+without a colon. In the fourth pass scan shift passed at both levels (4 and
+20 chains, 3,180 shifts each) and four-state passed; check-layout failed on
+the partition's utilization alone, and flat timing failed on hold (-746.8 ps
+at SS, not yet explained against the levels' own -17.9 ps at most) and on
+cfg_clk_out's offset.
 
 ## Layout of the repository
 
@@ -130,18 +138,19 @@ partition's first session (`runs/third_pass.rst`).
 
 Every open item stands in `tb/pending` with its figure. In short:
 
-- The partition's ECO stops in its detailed route (`checkConnectivity
-  break` on 3,357 nets it had not touched, then a segmentation fault), so
-  the partition is judged before it: hold in shift (-29.2 ps on `rx_data`),
-  28 pins over the slew limit, the RTL comparison (the netlist names each
-  `context_sum` array as two wide words, so registers seem to be paired by
-  a name that means different bits) and the record are open there.
-- The top's ECO, and every check of the routed top but timing, did not run.
-  Its setup misses by 56 ps and its hold misses between cfg_clk and core_clk
-  were left to that ECO.
-- The core_clk tree misses its insertion and skew across the block; the
-  top's registers are clocked well before the partitions' registers.
-- The top is over its cell ceiling by 2.3%, and its mutants are below the bar
-  (seven survivors, five of which no legal input shows at a port).
-- The own checks have run on the tree databases and the partition's routed
-  netlist only (`runs/second_pass.rst`).
+- Top setup misses by 111 ps on the AXI4-Lite read path from
+  `read_snapshot` to `s_axi_rdata`, which the ECO's 60 ps hold margin made
+  worse (-44 ps before it). Hold misses by a few ps in F and by up to 18 ps
+  at FF in shift and E.
+- The top's VDD drop is 10.3% at the engine's SRAM and its VSS bump source
+  lies on no wire; the engine's capture registers see an 82 ps clock edge.
+- The RTL comparison at the top differs in the engine over random states,
+  and the top has no record row yet.
+- Flat timing shows hold misses of hundreds of ps that neither level shows
+  alone, and no longer finds the clock mux, so core_clk insertion and skew
+  are unmeasured on routed data.
+- The partition misses hold in shift at FF by 5 ps and slew at SS (behind
+  the ECO's fanout-cap buffers), and its utilization is 55.6% against 58%.
+- The top is over its cell ceiling by 2%, and its mutants are at 24 of 30
+  (five survivors no legal input shows at a port).
+- `make signoff` has not yet run through unattended from a clean checkout.
