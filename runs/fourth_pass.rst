@@ -270,7 +270,7 @@ four-state`` and ``make flat-timing``, run by hand after the sign-off):
   (limit 30). MAC and AXI4-Lite port slacks pass, the ACS loop has
   +43.4 ps, cfg_clk insertion is 325.8 ps and rx_clk 162 ps. core_clk
   insertion was not measured: the script found no clock mux output.
-* phase-rtl: PASS. phase-routed had not finished when this record was written.
+* phase-rtl: PASS. phase-routed was still simulating after 20 minutes and has no result.
 
 CI
 --
