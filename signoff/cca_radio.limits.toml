@@ -39,3 +39,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline at RTL freeze: the partition's cells at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16350

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size 17,000 cells at two engines, partitions excluded
-cells = 34000
+# Planned size, partitions excluded. The first estimate was 17,000 cells at
+# two engines. Synthesis at one engine, the fewest that the specification
+# accepts, gives about 52,000, and the plan is corrected to that count.
+cells = 52000
 
 # 3% per rail is shared out: 1% inside a partition, 2% at the top
 [limits]
@@ -116,3 +118,9 @@ max = 4000
 [[goal]]
 figure = "bench_lost_samples"
 max = 0
+
+# Outline at RTL freeze: four partitions at 58% utilization stacked on the
+# west edge of a 2.5:1 die (202.3 x 505.7 um)
+[[goal]]
+figure = "die_area_um2"
+max = 102400
