@@ -22,7 +22,7 @@ TOP_RESULTS := $(WORK_HOME)/results/asap7/cca_top/base
 RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
-        top-netlist top-synth top-floorplan top-place top-cts top-grt top-report \
+        top-netlist outline-estimate top-synth top-floorplan top-place top-cts top-grt top-report \
         radio-cts radio-grt radio-eco top-grt top-eco top-port-nets top-vt-eco \
         stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
 
@@ -34,17 +34,17 @@ radio: radio-place radio-views radio-report
 radio-synth:
 	$(ORFS) DESIGN_CONFIG=$(RADIO_CONFIG) synth
 
-# The partition's outline and the top's die follow from both levels'
-# synthesized areas. The top's area comes from a synthesis of its own
-# (variant outline) ahead of the partition's views. That netlist serves only
-# the outline, which then stays as it is once the top is synthesized again
-# with the views.
-OUTLINE := $(WORK_HOME)/outline.mk
+# The partition's outline and the top's die are frozen in flow/outline.mk,
+# so that a later netlist cannot move them. outline-estimate derives them
+# again from both levels' synthesized areas (the top from a synthesis of its
+# own, variant outline), into the build folder, for comparison.
+OUTLINE := $(CURDIR)/flow/outline.mk
 TOP_OUTLINE_NETLIST := $(WORK_HOME)/results/asap7/cca_top/outline/1_2_yosys.v
 
-$(OUTLINE): $(RADIO_RESULTS)/1_2_yosys.v $(TOP_OUTLINE_NETLIST) $(CURDIR)/flow/lib/outline.tcl
+outline-estimate: radio-synth top-netlist
 	tclsh $(CURDIR)/flow/lib/outline.tcl $(WORK_HOME)/reports/asap7/cca_radio/base/synth_stat.txt \
-	  $(WORK_HOME)/reports/asap7/cca_top/outline/synth_stat.txt $@
+	  $(WORK_HOME)/reports/asap7/cca_top/outline/synth_stat.txt $(WORK_HOME)/outline_estimate.mk
+	diff $(OUTLINE) $(WORK_HOME)/outline_estimate.mk || true
 
 $(RADIO_RESULTS)/1_2_yosys.v: radio-synth
 
@@ -359,8 +359,8 @@ validate:
 	$(SIGNOFF) validate signoff/cca_radio.toml
 	$(SIGNOFF) validate signoff/cca_top.toml
 
-# Both levels are synthesized side by side (the partition's outline needs
-# both areas), then the partition is placed and both levels are checked.
+# Both levels are synthesized side by side (the top's netlist serves its
+# early check), then the partition is placed and both levels are checked.
 ci: validate signoff-quick
 	$(MAKE) --no-print-directory -j2 radio-synth top-netlist
 	$(MAKE) --no-print-directory radio-place

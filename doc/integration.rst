@@ -47,7 +47,7 @@ timing carries a 10% derate in every view.
 Outline, pins and keep-out
 --------------------------
 
-The block is about 205 x 513 um at the current outline (see :doc:`sizing`),
+The block is 202.284 x 505.710 um, an outline frozen at RTL freeze (see :doc:`sizing`),
 tall and narrow at 2.5:1, with its partitions along the west edge. Routing
 inside the block uses M1 to M7, and the supply mesh uses M7 to M9.
 

@@ -585,10 +585,12 @@ its band, and the clock control at mid-height by the clk_fast and clk_eco
 pins. A 25 x 25 um keep-out at the northeast corner has a placement blockage
 and routing blockages on M1 to M7. Partitions route to M5 and the top to M7.
 
-The partition outline is derived by the flow from the synthesized cell area
-of ``cca_radio``: the area with its flops grown to scan flops, over 58%
+The partition outline was derived from the synthesized cell area of
+``cca_radio``: the area with its flops grown to scan flops, over 58%
 utilization, at the height that four partitions and their channels give in a
-2.5:1 die wide enough for the spine. :doc:`sizing` gives the figures.
+2.5:1 die wide enough for the spine. It is frozen since RTL freeze at
+134.838 x 120.960 um, in a die of 202.284 x 505.710 um (``flow/outline.mk``),
+and :doc:`sizing` gives the derivation.
 
 Scan
 ----

@@ -71,39 +71,73 @@ duration, while a preamble on radio 1 3 us later is reported as kind 2 (no
 free engine) and kept busy by its PD hold. The ``r1`` bench run shows exactly
 that at one engine.
 
+Corrected planned sizes
+-----------------------
+
+The planned size of the top, partitions excluded, is corrected to the count
+at one engine, the fewest that the specification accepts. The partition keeps
+its plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First plan
+     - Corrected plan
+     - Sign-off ceiling (1.5 times)
+     - Sixth pass (synthesis, without buffers and ties)
+   * - ``cca_radio``
+     - 24,000 cells
+     - 24,000 cells (ceiling set at 48,000 for synthesis settings)
+     - 72,000
+     - 50,638
+   * - ``cca_top``
+     - 17,000 cells at two engines
+     - 52,000 cells at one engine
+     - 78,000
+     - 51,915
+
 Partition outline
 -----------------
 
-The flow derives the partition's outline from the synthesized cell area of
-``cca_radio`` (``flow/lib/outline.tcl``). The flop area is grown by the ratio
-of a scan flop to a plain one (1.35 and 1.08 um wide at x1), the total is
-scaled by 0.98 for the resizing at placement, and the core is that area over
-58%. The height follows from the die. Four partitions, three 6.2 um channels
-and the die margins make up the die's height, and the die is 2.5 times as
-tall as it is wide. The partition is made taller until the die's width holds
-the 6 um stream strip, the partition, the 12 um history channel, the history
-column and a spine that holds the top's cells at 55%.
+The outline was derived from the synthesized cell area of ``cca_radio``
+(``flow/lib/outline.tcl``) and is frozen since RTL freeze in
+``flow/outline.mk``, so that a later netlist cannot move the die. ``make
+outline-estimate`` derives it again into the build folder for comparison.
 
-The flow's own synthesis of the partition gives 62,367 cells in 9,089 um2,
-2,926 um2 of them flops, and the outline below is derived from it. It counts
-more cells than the first synthesis above, whose script mapped differently,
-and it is the netlist that is placed.
+The derivation grows the flop area by the ratio of a scan flop to a plain one
+(1.35 and 1.08 um wide at x1) and the total by 8% for the tree and its hold
+repair, and sizes the core for 61.5% of that estimate. In the fourth pass the
+routed partition used 9,290 um2 where the estimate gave 9,690, so 61.5% of the
+estimate is 59% of what is used. The height follows from the die. Four
+partitions, three 6.21 um channels and the die margins make up the die's
+height, and the die is 2.5 times as tall as it is wide. The partition is made
+taller until the die's width holds the 6 um stream strip, the partition, the
+12 um history channel, the history column and a spine that holds the top's
+cells at 55%.
+
+The sixth pass's synthesis (5c181fd) gave the frozen figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - cells after scan replacement and placement
-     - 9,624 um2
-   * - core at 58%
-     - 16,593 um2
-   * - partition outline
-     - 139.64 x 122.85 um
+   * - partition cells (synthesis), of them flops
+     - 8,245 um2, 2,907 um2
+   * - placed estimate
+     - 9,690 um2
+   * - partition core
+     - 132.68 x 118.80 um (15,762 um2)
+   * - partition outline, with 1.08 um margins
+     - 134.838 x 120.960 um (16,310 um2, the specification's goal is at
+       most 16,350)
+   * - top cells besides 6,224 um2 of SRAMs
+     - 7,125 um2, placed estimate 8,377 um2, spine 30.1 um
    * - die
-     - 205.31 x 513.27 um (2.5:1)
-   * - cells going into the latest placement of ``cca_radio``
-     - 9,883 um2, 60% of the core
+     - 202.284 x 505.710 um (102,297 um2, the goal is at most 102,400)
+   * - routed partition, sixth pass
+     - 58.8% utilization
 
 The plan's first cut of 68 x 86 um assumed about 4,400 flops and 24,000
 cells. The outline is larger because the partition is, and the die grows with
@@ -144,7 +178,7 @@ in M4.
      - 1
      - spine, above the engines
 
-Across the die, from west to east, at the flow's current outline:
+Across the die, from west to east, at the frozen outline:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +190,7 @@ Across the die, from west to east, at the flow's current outline:
      - 6
      - stream and rx clock buffers by the west pins
    * - partitions
-     - 139.64
+     - 134.84
      - ``u_radio0`` to ``u_radio3``
    * - history channel
      - 12
@@ -165,23 +199,23 @@ Across the die, from west to east, at the flow's current outline:
      - 18.72
      - eight fakeram_256x64, with 2 um beside them
    * - spine
-     - 28.94
+     - 30.73
      - engine, allocator, timers, AXI4-Lite, MAC reports, clock control
    * - die
-     - 205.31
+     - 202.28
      -
 
-Up the die, the stack is 1.62 um of margin, four partitions of 122.85 um
+Up the die, the stack is 1.62 um of margin, four partitions of 120.96 um
 with three 6.21 um channels between them (the limit is 12 um), and 1.62 um at
-the north edge, 513.27 um in all. Each radio's band is therefore about
-129 um tall, and its two history macros (84 um with a 2 um gap) sit inside
+the north edge, 505.71 um in all. Each radio's band is therefore about
+127 um tall, and its two history macros (84 um with a 2 um gap) sit inside
 it. The 25 x 25 um keep-out takes the northeast corner of the spine.
 
 The spine must hold the top's own cells at 55% beside its macros. The flow's
-synthesis of the top at one engine came to 7,612 um2 of cells besides
-6,224 um2 of SRAMs, which needs a spine of 28.6 um. The flow makes
-the partition taller until the 2.5:1 die is wide enough for the strips, the
-partition and that spine, which gives the outline above.
+synthesis of the top at one engine came to 7,125 um2 of cells besides
+6,224 um2 of SRAMs in the sixth pass, which needs a spine of 30.1 um. The
+derivation makes the partition taller until the 2.5:1 die is wide enough for
+the strips, the partition and that spine, which gives the frozen outline.
 
 Pins
 ----
@@ -198,25 +232,25 @@ tracks a pin (0.192 um) a partition edge of 123 um holds about 640 pins.
      - Pitch at that count (um)
    * - top, west (four streams of 67)
      - 268
-     - 513
-     - 1.91
+     - 506
+     - 1.89
    * - top, east (MAC 4 x 66, AXI4-Lite 106, clocks and resets 7)
      - 377
-     - 488 (keep-out excluded)
+     - 481 (keep-out excluded)
      - 1.29
    * - top, south (scan)
      - 43
-     - 205
-     - 4.8
+     - 202
+     - 4.7
    * - partition, west (clocks, resets, stream)
      - 69
-     - 123
-     - 1.78
+     - 121
+     - 1.75
    * - partition, east (history 139, configuration 77, detections 82,
        counter pulses 17, scan 10)
      - 325
-     - 123
-     - 0.38
+     - 121
+     - 0.37
    * - fakeram_256x64, left edge
      - 139
      - 42

@@ -41,9 +41,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 
 # floorplan
-# flow/lib/outline.tcl derives the outline from the synthesized cell area,
-# for 58% utilization after scan replacement and placement.
--include $(WORK_HOME)/outline.mk
+# outline frozen at RTL freeze (doc/sizing.rst)
+include $(PROJECT_DIR)/flow/outline.mk
 export DIE_AREA = $(RADIO_DIE_AREA)
 export CORE_AREA = $(RADIO_CORE_AREA)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl

@@ -47,8 +47,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(RADIO_VIE
 export LAYER_PARASITICS_FILE = $(BLOCK_DIR)/setup.tcl
 
 # floorplan
-# The die follows from the partition's outline (flow/lib/outline.tcl).
--include $(WORK_HOME)/outline.mk
+# outline frozen at RTL freeze (doc/sizing.rst)
+include $(PROJECT_DIR)/flow/outline.mk
 export DIE_AREA = $(TOP_DIE_AREA)
 export CORE_AREA = $(TOP_CORE_AREA)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
