@@ -36,6 +36,14 @@ set_input_delay {*}$scan_clock -min 0 $data_inputs
 set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs
 
+# sample stream
+# In shift the stream registers take core_clk through the rx clock scan mux,
+# behind about 300 ps of the top's tree at FF that they share with the
+# budget's reference register. OCV opens about 30 ps between the early and
+# late arrival there, which pessimism removal can't credit to a port budget,
+# so the stream inputs are held 40 ps early here and the partition pads them.
+set_input_delay {*}$scan_clock -min -40 [get_ports {rx_valid rx_data*}]
+
 # stream reset
 # rx_rst_n is raw and asynchronous and only reaches reset synchronizers, so
 # it is bounded to one shift period with no hold check.
