@@ -302,7 +302,8 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``JOB_DEADLINE``
      - RW
      - 32
-     - [15:0] microseconds after which a job that has not decoded is aborted
+     - [15:0] microseconds after the job's first detection at which a job
+       that has not decoded is aborted (kind 3)
    * - 0x028
      - ``GROUP_WINDOW``
      - RW
@@ -462,6 +463,15 @@ Where requests meet
    * - An abort (``det_clear``, mask or deadline) in the cycle of the
        engine's result
      - The abort wins. The job ends as kind 3 and the result is dropped.
+   * - ``JOB_DEADLINE`` already passed when the group is handed over (0, or
+       less than the grouping window)
+     - The group goes to the free engine as usual and the job is aborted in
+       the next cycle, so its kind 3 event follows the window's close and the
+       engine is free again. With every engine busy the group is reported as
+       kind 2. A deadline that passes while the job runs aborts it between
+       ``JOB_DEADLINE`` - 1 and ``JOB_DEADLINE`` microseconds after the first
+       detection, since the deadline counts whole ticks of the microsecond
+       timer, whose phase against the detection is free.
    * - ``det_clear`` or a disabled primary while a group is still open
      - The group is reported at once as kind 3 and reaches no engine.
    * - A detection on a subchannel that a running job of the radio holds

@@ -232,6 +232,16 @@ runs are ``workload``, ``mode_e``, ``energy``, ``power_start``, ``rx_reset``,
 ``both_resets``, ``cfo``, ``r1``, ``sequence``, ``dwell`` and ``clock_stop``
 (a reset while rx_clk is stopped, and ``rx_rst_n`` while core_clk is stopped).
 
+The port-level bench ``cca_top_unit_tb`` (another extra bench in
+``signoff/cca_top.toml``) plays the ``engine_*`` cases and runs directed
+checks at the top's decision limits. Its ``deadline`` run sends a DC level of
+I = 100 on radio 0 subchannel 8, which is detected once and sets no energy
+detect, at ``JOB_DEADLINE`` 0 and 1 with ``GROUP_WINDOW`` 16 and at
+``JOB_DEADLINE`` 3 with ``GROUP_WINDOW`` 0. Each step must give one kind 3
+event for that subchannel alone, with the engine free afterwards. The event
+must come 1.2 to 1.8 us after the PD busy rise in the first two steps, where
+the job is aborted at the hand-over, and 1.7 to 3.2 us after it in the third.
+
 Test cases
 ----------
 

@@ -117,9 +117,11 @@ class Allocator:
                 job.end_ns = outcome.end_ns
                 job.due_ns = outcome.end_ns + 1.5 * US
             else:
+                # A deadline that has passed by the hand-over aborts the job in
+                # the cycle after it, so the engine frees at the dispatch.
                 job.kind = 3
-                job.end_ns = deadline
-                job.due_ns = deadline + 1 * US
+                job.end_ns = max(deadline, dispatch)
+                job.due_ns = job.end_ns + 1 * US
             engines_free[job.engine] = job.end_ns
             running.append(job)
 

@@ -262,7 +262,8 @@ sources.VSS = [
 [[extra_bench]]
 top = "cca_top_unit_tb"
 files = ["tb/cca_tb_clock.sv", "tb/cca_tb_axi.sv", "tb/cca_tb_stream.sv", "tb/cca_tb_mac.sv", "tb/cca_top_unit_tb.sv"]
-plusargs = ["+test=hover", "+test=decode", "+test=join", "+test=round", "+test=slow_eco", "+test=overflow_reset"]
+plusargs = ["+test=hover", "+test=decode", "+test=join", "+test=round", "+test=slow_eco", "+test=overflow_reset",
+            "+test=deadline"]
 
 # AXI4-Lite fields that the register map leaves fixed or unread
 [[allow]]

@@ -467,6 +467,66 @@ module cca_top_unit_tb;
     end
   endtask
 
+  // A JOB_DEADLINE that has passed when the group is handed over, and one
+  // that passes while the job runs. A DC level of I = 100 on radio 0
+  // subchannel 8 is detected once (no energy detect at that level), and the
+  // job's kind 3 event is timed from the PD busy rise, which follows the
+  // detection by at most the timer sweep.
+  localparam int DEADLINE_STEPS = 3;
+  localparam int DEADLINE_WINDOW [DEADLINE_STEPS] = '{16, 16, 0};
+  localparam int DEADLINE_US [DEADLINE_STEPS] = '{0, 1, 3};
+  localparam real DEADLINE_EARLIEST_NS [DEADLINE_STEPS] = '{1200.0, 1200.0, 1700.0};
+  localparam real DEADLINE_LATEST_NS [DEADLINE_STEPS] = '{1800.0, 1800.0, 3200.0};
+
+  task automatic test_deadline();
+    logic [31:0] status;
+    logic [31:0] unconfirmed_before;
+    logic [31:0] unconfirmed;
+    logic [31:0] confirmed;
+    u_axi.write_ok(REG_PD_HOLD, 32'd1);
+    for (int step = 0; step < DEADLINE_STEPS; step++) begin
+      string what;
+      real started;
+      real delay;
+      logic [47:0] seen;
+      what = $sformatf("deadline: GROUP_WINDOW %0d, JOB_DEADLINE %0d", DEADLINE_WINDOW[step], DEADLINE_US[step]);
+      u_stream0.generate_noise(16, 200);
+      u_axi.write_ok(REG_GROUP_WINDOW, 32'(DEADLINE_WINDOW[step]));
+      u_axi.write_ok(REG_JOB_DEADLINE, 32'(DEADLINE_US[step]));
+      #(3000.0);
+      u_axi.read_ok(radio_reg(0, RREG_UNCONFIRMED), unconfirmed_before);
+      mac_clear_all();
+      started = $realtime;
+      u_stream0.generate_level(16, 100, 0, 16'h0100, 200);
+      while (event_count(0) == 0 && $realtime < started + 8000.0) begin
+        #(50.0);
+      end
+      check(event_count(0) == 1, $sformatf("%s: radio 0 gave %0d events, expected 1", what, event_count(0)));
+      if (event_count(0) == 0) begin
+        continue;
+      end
+      seen = event_at(0, 0);
+      check(seen[37:0] == {12'd0, 4'd0, KIND_ABORTED, 4'd8, 16'h0100},
+            $sformatf("%s: event 0x%012h, expected kind 3 on subchannel 8 alone", what, seen));
+      delay = u_mac0.event_times[0] - u_mac0.first_rise_ns[8];
+      $display("%s: event 0x%012h %0.1f ns after the busy rise", what, seen, delay);
+      check(u_mac0.first_rise_ns[8] >= 0.0 && delay >= DEADLINE_EARLIEST_NS[step]
+            && delay <= DEADLINE_LATEST_NS[step],
+            $sformatf("%s: event %0.1f ns after the busy rise, expected %0.0f to %0.0f", what, delay,
+                      DEADLINE_EARLIEST_NS[step], DEADLINE_LATEST_NS[step]));
+      #(200.0);
+      u_axi.read_ok(REG_ENGINE_STATUS, status);
+      check(status[0] == 1'b0, $sformatf("%s: ENGINE_STATUS 0x%08h after the event", what, status));
+      u_axi.read_ok(radio_reg(0, RREG_UNCONFIRMED), unconfirmed);
+      check(unconfirmed == unconfirmed_before + 1,
+            $sformatf("%s: UNCONFIRMED rose by %0d, expected 1", what, unconfirmed - unconfirmed_before));
+    end
+    u_stream0.generate_noise(16, 200);
+    u_axi.read_ok(radio_reg(0, RREG_CONFIRMED), confirmed);
+    u_axi.read_ok(REG_NO_ENGINE_COUNT, status);
+    check(confirmed == 0 && status == 0, $sformatf("deadline: CONFIRMED %0d, NO_ENGINE_COUNT %0d", confirmed, status));
+  endtask
+
   task automatic finish_run();
     errors += u_axi.errors + u_mac0.errors + u_mac1.errors + u_mac2.errors + u_mac3.errors;
     $display("test %s: %0d errors", test_name, errors);
@@ -499,6 +559,7 @@ module cca_top_unit_tb;
       "join": test_join();
       "slow_eco": test_slow_eco();
       "overflow_reset": test_overflow_reset();
+      "deadline": test_deadline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
