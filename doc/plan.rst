@@ -606,3 +606,85 @@ stages of each ``cca_reset_sync``) have no scan version in the kit, and
 leaving the switch logic alone also keeps the clock state through shift. The
 first stage of each ``cca_sync`` is kept plain, so that no chain passes
 through a synchronizer's first flop.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. They are added after
+global placement, once the chains are stitched (``flow/lib/spares.tcl``), in
+groups of nine: two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AO22x1 and a
+DFFHQNx1, all RVT, the flavour that both levels use most. The kit has no 2:1
+mux cell, so an AO22 with a spare inverter on the select serves as one. Each
+group has two TIELOx1 cells, one for the gates and one for the flop, which
+hold every input low, and every output is left open. The gates and their tie
+are dont_touch. The flop and its tie are not, because a dont_touch flop stops
+the tree builder.
+
+A level gets about 1% of its logic cells as spares, shared out between the
+regions that are likeliest to change. In each region the groups are spread
+on a grid over the box from the 10th to the 90th percentile of the region's
+cell positions, and each group starts at the region's cell nearest its grid
+point, so that none lands on a macro or in the keep-out. Detailed placement
+then legalizes them. On the sixth pass's databases this gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Instances
+     - Groups
+     - Spare cells
+     - Box (um)
+   * - cca_radio
+     - control
+     - ``u_ctrl`` (configuration capture, detection outputs, status)
+     - 28
+     - 252
+     - 126.9-132.6 x 12.9-88.8
+   * - cca_radio
+     - stream
+     - ``u_fifo`` (pointers, overflow and sequence checks)
+     - 14
+     - 126
+     - 4.2-25.2 x 26.3-63.9
+   * - cca_radio
+     - correlator
+     - ``u_autocorr`` without its multipliers and sums (history schedule,
+       sample assembly and staging)
+     - 14
+     - 126
+     - 37.0-125.6 x 18.7-78.4
+   * - cca_top
+     - engine
+     - ``gen_engine0.u_engine0``
+     - 31
+     - 279
+     - 159.0-193.4 x 95.5-399.7
+   * - cca_top
+     - allocator
+     - ``u_alloc``
+     - 15
+     - 135
+     - 144.8-191.2 x 144.6-282.6
+   * - cca_top
+     - registers
+     - ``u_axi_regs``
+     - 15
+     - 135
+     - 151.8-195.4 x 258.8-360.7
+
+That is 504 spare cells and 112 ties in the partition (0.99% of 50,724 logic
+cells) and 549 and 122 at the top (1.00% of 54,952). The count and the boxes
+follow the netlist, so a later synthesis moves them a little. A group takes
+1.02 um2, and the partition's 56 groups add 0.36 points to its utilization (53.86%
+to 54.22% after placement), which takes the sixth pass's routed 58.8% to
+about 59.2%, inside the band of 58% to 60%.
+
+The spare flops have their clock pin tied low with D. The clock trees, their
+skew and the clock checks are then the same as without spares, and the
+spares draw no clock power. An ECO that takes a spare flop connects its clock
+pin to a nearby leaf net of its domain's tree, which adds a small load and
+skew that the ECO's own timing run judges. With the clock tied a spare flop
+cannot shift, so the spare flops are plain flops and stay off the chains,
+besides the three kinds that the scan section names.

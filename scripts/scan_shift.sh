@@ -321,6 +321,8 @@ proc visit {module prefix} {
           set reason "on $clock"
         } elseif {[regexp {/meta(\[\d+\])?\$} $name]} {
           set reason "synchronizer first stage"
+        } elseif {[string match spare_* $name] && $clock eq ""} {
+          set reason "spare, clock tied off"
         } else {
           fail "flop $path ($master, clock from [expr {$clock eq {} ? {logic} : $clock}]) is on no chain"
           continue

@@ -56,7 +56,7 @@ export IO_PLACER_V = M5
 
 # placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/port_buffers.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/vt_cap.tcl
 export VT_SWAP_SLACK = 100

@@ -35,3 +35,5 @@ foreach name {u_or u_icg_fast u_icg_eco} {
   $inst setLocation $x $mux_y
   puts [format "%s at %.2f %.2f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $mux_y]]
 }
+
+source $::env(PROJECT_DIR)/flow/lib/spares.tcl
