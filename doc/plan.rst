@@ -585,6 +585,20 @@ its band, and the clock control at mid-height by the clk_fast and clk_eco
 pins. A 25 x 25 um keep-out at the northeast corner has a placement blockage
 and routing blockages on M1 to M7. Partitions route to M5 and the top to M7.
 
+Every SRAM has its pins on its west edge as M4 stubs 24 nm long (36 nm on
+fakeram7_64x28), inside an obstruction that covers M1 to M4. M4 keeps 72 nm
+from a shape wider than 25 nm, and the obstruction is one, so a via whose M4
+end lands within 72 nm of the edge breaks spacing. Each SRAM's y is a
+multiple of 48 nm, which puts every pin on an M4 track, and its x a multiple
+of 0.432 um (a whole number of sites, M3 pitches and M5 pitches), so that an
+M3 track crosses each pin 9 nm inside its end and an M5 track 12 nm inside.
+Along the west edge an M3 obstruction 72 nm wide and two M5 obstructions one
+track wide take out the tracks that would land vias there, and the pins are
+reached on M4 from farther west, inside the 2 um halo that has no rows. The
+partitions' pins are 84 nm long, so two M3 tracks and at least one M5 track
+cross each of them wherever the partition stands, and their y on the 48 nm
+grid puts them on the top's M4 tracks.
+
 The partition outline was derived from the synthesized cell area of
 ``cca_radio``: the area with its flops grown to scan flops, over 58%
 utilization, at the height that four partitions and their channels give in a

@@ -6,6 +6,7 @@
 # the timers' memory above them. The process monitor's keep-out is the
 # northeast corner.
 source $::env(PROJECT_DIR)/flow/lib/pins.tcl
+source $::env(PROJECT_DIR)/flow/lib/macro_edges.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -66,23 +67,10 @@ foreach radio {0 1 2 3} {
   set bank_height [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]
   set y [expr {$band($radio) + ($partition_height - 2 * $bank_height - $bank_gap) / 2}]
   foreach bank $banks {
-    place_fixed $bank $history_x $y
+    place_on_tracks $bank $history_x $y up
+    guard_pin_edge $bank
     set y [expr {$y + $bank_height + $bank_gap}]
   }
-}
-
-# M2 keep-off along each history bank's pin edge
-# The fifth pass's detailed router left nine M2 spacing violations, each
-# 13 nm between an M2 shape ending at x = 152.807 um and the M2 obstruction
-# of a bank whose west edge, where its M4 pins are, stands at 152.820 um:
-# 27 nm east of an M3 track, near enough for the router to land vias there.
-# An M2 obstruction 0.1 um wide along that edge keeps M2 off the track; the
-# pins are reached on M4 from farther west. The final database drops it.
-set bank_edge_strip [ord::microns_to_dbu 0.1]
-set m2 [[$db getTech] findLayer M2]
-foreach bank [macros_of fakeram_256x64 u_history*] {
-  set box [$bank getBBox]
-  odb::dbObstruction_create $block $m2 [expr {[$box xMin] - $bank_edge_strip}] [$box yMin] [$box xMin] [$box yMax]
 }
 
 # spine memories, against the east edge so that their pins face the spine's logic
@@ -108,14 +96,16 @@ foreach inst $stack {
 set y [expr {$die_height / 2 - $stack_height / 2}]
 foreach inst $stack {
   set master [$inst getMaster]
-  place_fixed $inst [expr {$spine_east - [ord::dbu_to_microns [$master getWidth]]}] $y
+  place_on_tracks $inst [expr {$spine_east - [ord::dbu_to_microns [$master getWidth]]}] $y down
+  guard_pin_edge $inst
   set y [expr {$y + [ord::dbu_to_microns [$master getHeight]] + $macro_gap}]
 }
 
 set timers [macros_of fakeram7_128x64 *]
 foreach inst $timers {
   set y [expr {$y + 2 * $macro_gap}]
-  place_fixed $inst [expr {$spine_east - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}] $y
+  place_on_tracks $inst [expr {$spine_east - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}] $y down
+  guard_pin_edge $inst
   set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
 }
 
