@@ -39,3 +39,5 @@ top-drt-5,2026-12-25 05:00,cca_top,fifth pass ECO database with the M2 strip (de
 radio-route-6,2026-12-25 05:29,cca_radio,routed with ECO hold sessions at FF in shift (signoff PASS),5c181fd,98.4,0,5.4,0,0,9214,58810,58.8,0.59,sixth_pass.rst
 top-route-6,2026-12-25 07:09,cca_top,routed with the threshold ECO (signoff OPEN),5c181fd,17.7,0,2.3,0,5,9019,56496,,2.44,sixth_pass.rst
 ci-9,2026-12-25 08:00,cca_radio,placement,5270c12,,,,,,,,,,sixth_pass.rst
+top-drt-6,2026-12-25 10:23,cca_top,sixth pass ECO database with the SRAMs on the routing grid and M3/M5 pin-edge guards (detailed route to the end),b0ef8c7,,,,,0,,,,,seventh_pass.rst
+radio-eco-7,2026-12-25 09:51,cca_radio,global route and ECO with the stream inputs held 40 ps early in shift (shift hold session at FF),02413e0,,,5.1,,,,,,,seventh_pass.rst
