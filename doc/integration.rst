@@ -47,32 +47,52 @@ timing carries a 10% derate in every view.
 Outline, pins and keep-out
 --------------------------
 
-The block is 202.284 x 505.710 um, an outline frozen at RTL freeze (see :doc:`sizing`),
-tall and narrow at 2.5:1, with its partitions along the west edge. Routing
-inside the block uses M1 to M7, and the supply mesh uses M7 to M9.
+The block is 202.284 x 505.710 um, an outline frozen at RTL freeze (see
+:doc:`sizing`), tall and narrow at 2.5:1, with its partitions along the west
+edge. Routing inside the block uses M1 to M7, and the supply mesh uses M7 to
+M9. Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, and the north edge has none.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
+     - Pins
      - Ports
      - Place
    * - west
+     - M4
+     - 268
      - ``rx_clkN``, ``rx_rst_nN``, ``rx_validN``, ``rx_dataN``
-     - each radio in its own band of about 129 um, radio 0 at the south
+     - each radio in its own band of about 127 um, radio 0 at the south,
+       clock and reset at the band's middle
    * - east
+     - M4
+     - 264
      - ``mac_busyN``, ``mac_eventN``, ``mac_validN``, ``mac_readyN``
      - each radio in its band
    * - east
+     - M4
+     - 106
      - ``s_axi_*``
      - upper half, below the keep-out
    * - east
+     - M4
+     - 7
      - ``clk_fast``, ``clk_eco``, ``core_clk_out``, ``cfg_clk_out``,
        ``por_n``, ``rst_n``, ``cfg_rst_n``
      - mid-height, by the clock control
    * - south
+     - M5
+     - 43
      - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - east of the partitions
+     - 10 um from each corner inwards
+   * - die
+     - M9
+     - 2
+     - ``VDD``, ``VSS``
+     - the M9 straps over the whole die
 
 A 25 x 25 um area at the northeast corner is kept for the chip's process
 monitor. It holds no cells of the block and no routing below M8, so the east
@@ -82,14 +102,21 @@ it, and the chip may use M8 and above there.
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS. Its top-level mesh on M7 to M9
-ends in M9 straps, which are the supply pins of its LEF, and the chip's
-bumps feed them directly at about a 50 um pitch for each rail. The
-partitions have their own rails and straps up to M5, and the top joins them
-from M6. The block's static IR budget is 2% at the top and 1%
-inside each partition, 3% of the supply per rail in all, and it is met with
-each bump feeding the straps under its whole footprint. The chip's own drop
-above M9 is not part of that budget.
+The block has one supply pair, VDD and VSS. Its mesh has M6 straps 0.288 um
+wide every 2.7 um, M7 straps 0.544 um wide every 5.4 um, and M8 and M9
+straps 1.6 um wide every 6.4 um, both rails alternating. The M9 straps are
+the supply pins of its LEF. The partitions have their own rails and straps
+up to M5, and the top joins them from M6. The block's static IR budget is
+2% at the top and 1% inside each partition, 3% of the supply per rail in all.
+
+The IR figure assumes the chip's bumps on a 50 um grid for each rail, the
+VSS grid offset from the VDD grid by 25 um in both directions, each bump a
+16 um pad that joins every M9 strap of its rail under it. With that pattern
+the sixth pass's top dropped 1.73% on VDD and 1.63% on VSS, and the
+partition 0.28%. A coarser bump pattern, or a pad that joins one strap,
+drops more (one feed point a bump read 2.7% in an earlier run), so the chip
+must keep the pattern or check the drop again. The chip's own drop above M9
+is not part of the budget.
 
 .. list-table::
    :header-rows: 1
@@ -145,12 +172,62 @@ Clocks
      - 560 or 280 MHz
      - the timing reference of the AXI4-Lite ports
 
+What the chip must drive depends on the mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Mode F
+     - Mode E
+     - Scan shift
+   * - ``clk_fast``
+     - 1,120 MHz
+     - 1,120 MHz or stopped
+     - held low
+   * - ``clk_eco``
+     - 560 MHz
+     - 560 MHz
+     - held low
+   * - ``rx_clkN``
+     - 320 MHz
+     - 320 MHz
+     - held low
+   * - ``scan_clk``
+     - held low
+     - held low
+     - 100 MHz
+   * - ``scan_mode``, ``scan_en``
+     - 0, 0
+     - 0, 0
+     - 1, 1
+
+In shift the scan muxes put scan_clk on every tree (core_clk, cfg_clk and
+each partition's rx_clk), and both forwarded clocks carry it.
+
 The two forwarded clocks are leaves of the block's own trees, balanced with
 the port registers, so the MAC receiver and the AXI4-Lite interconnect
 capture the block's outputs with them and launch the block's inputs on them.
-The budgets are 45% of the core_clk period outside the block for the MAC
-reports and 50% of the cfg_clk period for AXI4-Lite. The sample streams
-arrive from rx_clkN with at most 1,400 ps and at least 150 ps of delay.
+The budgets at the ports, outside the block, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Budget outside the block
+   * - ``mac_busyN``, ``mac_eventN``, ``mac_validN`` (out), ``mac_readyN`` (in)
+     - ``core_clk_out``
+     - 45% of the core_clk period, hold 0
+   * - ``s_axi_*``
+     - ``cfg_clk_out``
+     - 50% of the cfg_clk period, hold 0
+   * - ``rx_validN``, ``rx_dataN``
+     - ``rx_clkN`` at the block's pin
+     - arrive 150 to 1,400 ps after the clock edge
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``
+     - half the shift period, hold 0
 
 The MAC receivers and the AXI4-Lite interconnect must run on the forwarded
 clocks themselves. Those halve in frequency in mode E, pause for a few
@@ -160,7 +237,30 @@ to another chip clock is on the chip's side.
 Reset sequence
 --------------
 
-The block expects its resets in this order.
+Each reset's shortest assertion is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Shortest assertion
+   * - ``por_n``
+     - the clock control (mux enables, mode register, divider, detectors),
+       which returns to clk_eco
+     - 100 ns
+   * - ``rst_n``
+     - every core_clk register, the four stream FIFOs and contexts, the
+       counters, timers, engines and event queues
+     - 64 ns with core_clk running
+   * - ``cfg_rst_n``
+     - the AXI4-Lite slave and the configuration registers
+     - 64 ns with cfg_clk running
+   * - ``rx_rst_nN``
+     - radio N's FIFO as one unit and its contexts
+     - 64 ns with rx_clkN and core_clk running
+
+At power-up the block expects its resets in this order.
 
 1. Hold ``por_n``, ``rst_n``, ``cfg_rst_n`` and every ``rx_rst_nN`` low while
    the supplies and clk_eco come up. ``por_n`` must be low for at least

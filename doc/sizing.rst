@@ -221,7 +221,7 @@ Pins
 ----
 
 Pins are far from crowding any edge. M4 has a 48 nm pitch, so even at four
-tracks a pin (0.192 um) a partition edge of 123 um holds about 640 pins.
+tracks a pin (0.192 um) a partition edge of 121 um holds about 630 pins.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ tracks a pin (0.192 um) a partition edge of 123 um holds about 640 pins.
    * - top, east (MAC 4 x 66, AXI4-Lite 106, clocks and resets 7)
      - 377
      - 481 (keep-out excluded)
-     - 1.29
+     - 1.28
    * - top, south (scan)
      - 43
      - 202
