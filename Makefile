@@ -24,7 +24,8 @@ RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
 .PHONY: all radio top radio-synth radio-floorplan radio-place radio-views radio-report \
         top-netlist outline-estimate top-synth top-floorplan top-place top-cts top-grt top-report \
         radio-cts radio-grt radio-eco top-grt top-eco top-port-nets top-vt-eco \
-        stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures
+        stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures \
+        views views-radio switch-netlist
 
 all: radio top
 
@@ -239,17 +240,19 @@ stage-report:
 RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
 TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
 OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-routed
+OWN_CHECKS += switch-netlist
 
 signoff:
 	$(MAKE) --no-print-directory radio-eco
 	$(MAKE) --no-print-directory $(RADIO_FINAL_VIEWS)
+	$(MAKE) --no-print-directory views-radio
 	status=0; \
 	( $(MAKE) --no-print-directory signoff-radio > $(WORK_HOME)/signoff-radio.log 2>&1; \
 	  echo $$? > $(WORK_HOME)/signoff-radio.status ) & \
 	$(MAKE) --no-print-directory top-eco || { echo "make signoff: top-eco failed"; status=1; }; \
 	wait; cat $(WORK_HOME)/signoff-radio.log; \
 	[ "$$(cat $(WORK_HOME)/signoff-radio.status)" = 0 ] || { echo "make signoff: signoff-radio failed"; status=1; }; \
-	for step in signoff-top $(OWN_CHECKS); do \
+	for step in views signoff-top $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
@@ -285,6 +288,17 @@ phase-rtl:
 
 phase-routed:
 	FLOW_HOME=$(FLOW_HOME) PHASE_WORK=$(CURDIR)/build/phase_routed scripts/phase_check.sh $(TOP_NETLIST) $(RADIO_NETLIST)
+
+# Mode switches under traffic on the signed-off netlists of both levels
+# (build/signoff/NAME/layout and parasitics): phases, completion within
+# 100 ns, and no lost or repeated sample.
+# The bad case: SWITCH_CASE=tests/cases/switch_lost_beat scripts/switch_netlist.sh zero
+# make signoff runs it without delays and on the RTL. With SDF (slow, fast)
+# Icarus spends over an hour placing the delays alone, and folds each wire's
+# delay into the cell that it feeds (runs/seventh_pass.rst).
+SWITCH_TARGETS ?= zero rtl
+switch-netlist:
+	FLOW_HOME=$(FLOW_HOME) SWITCH_WORK=$(CURDIR)/build/switch_netlist scripts/switch_netlist.sh $(SWITCH_TARGETS)
 
 # checks
 check-floorplan:
@@ -386,3 +400,124 @@ pictures:
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# hand-off views of both levels, from their final databases
+# GDS, netlist and SPEF are built for chip integration, and LEF, Liberty and
+# SDC are the views that it keeps. Each timing model has a session of its own
+# (flow/views/timing_model.tcl), the top's built on the partition's model of
+# the same mode and corner. Each mode's SDC is written back from the final
+# database at the slow corner and read again alone in sta on the final
+# netlist, where it must give the same slacks. Two sessions run at a time
+# (VIEW_JOBS), with two threads each (VIEW_CORES).
+VIEWS_HOME ?= $(dir $(WORK_HOME))views
+VIEW_JOBS ?= 2
+VIEW_CORES ?= 2
+VIEW_MODES = F E shift
+VIEW_CORNERS = slow typical fast
+STA_EXE ?= $(shell command -v sta)
+RADIO_HANDOFF = $(VIEWS_HOME)/cca_radio
+TOP_HANDOFF = $(VIEWS_HOME)/cca_top
+RADIO_HANDOFF_REPORTS = $(WORK_HOME)/reports/asap7/cca_radio/eco
+TOP_HANDOFF_REPORTS = $(WORK_HOME)/reports/asap7/cca_top/eco
+VIEW_SRAM_LIBS = $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(sram).lib)
+VIEW_RUN = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(VIEW_CORES) RADIO_VIEWS=$(RADIO_VIEWS)
+RADIO_VIEW_RUN = $(VIEW_RUN) DESIGN_CONFIG=$(RADIO_CONFIG) VIEW_DIR=$(RADIO_HANDOFF) VIEW_MACRO_LIBS=
+TOP_VIEW_RUN = $(VIEW_RUN) DESIGN_CONFIG=$(TOP_CONFIG) VIEW_DIR=$(TOP_HANDOFF)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+# The threshold ECO is the top's last step, and the GDS the partition's.
+RADIO_FINAL_DONE = $(RADIO_FINAL)/6_final.gds
+TOP_FINAL_DONE = $(TOP_FINAL)/vt_eco.done
+
+level_view_files = $(VIEWS_HOME)/$(1)/$(1).gds $(VIEWS_HOME)/$(1)/$(1).v $(VIEWS_HOME)/$(1)/$(1).lef \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_HOME)/$(1)/$(1)_$(mode).sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_HOME)/$(1)/$(1)_$(mode)_$(corner).lib))
+RADIO_VIEW_FILES = $(call level_view_files,cca_radio) $(foreach mode,$(VIEW_MODES),$(RADIO_HANDOFF_REPORTS)/handoff_$(mode).checked)
+VIEW_FILES = $(RADIO_VIEW_FILES) $(call level_view_files,cca_top) \
+  $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF_REPORTS)/handoff_$(mode).checked)
+
+.SECONDARY: $(VIEW_FILES)
+
+# The partition's views alone, which make signoff builds ahead of the
+# partition's sign-off, since its rebuilt check compares them.
+views-radio:
+	[ -f $(RADIO_FINAL_DONE) ] || { echo "make views-radio: no $(RADIO_FINAL_DONE) (make signoff builds it)"; exit 1; }
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(RADIO_VIEW_FILES)
+
+views:
+	for file in $(RADIO_FINAL_DONE) $(TOP_FINAL_DONE); do \
+	  [ -f $$file ] || { echo "make views: no $$file, so the final databases are not built (make signoff builds them)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(VIEW_FILES)
+	find $(RADIO_HANDOFF) $(TOP_HANDOFF) -type f | sort
+
+# GDS and netlists as the flow wrote them
+# The top's GDS already holds the partitions' layout, merged in by the flow,
+# and the kit's SRAMs have no layout of their own.
+$(RADIO_HANDOFF)/cca_radio.gds: $(RADIO_FINAL_DONE)
+	mkdir -p $(@D)
+	cp $(RADIO_FINAL)/6_final.gds $@
+
+$(TOP_HANDOFF)/cca_top.gds: $(TOP_FINAL_DONE)
+	mkdir -p $(@D)
+	cp $(TOP_FINAL)/6_final.gds $@
+
+$(RADIO_HANDOFF)/cca_radio.v: $(RADIO_FINAL_DONE)
+	mkdir -p $(@D)
+	cp $(RADIO_FINAL)/6_final.v $@
+
+# the top's netlist, followed by the partition's module
+$(TOP_HANDOFF)/cca_top.v: $(TOP_FINAL_DONE) $(RADIO_FINAL_DONE)
+	mkdir -p $(@D)
+	cat $(TOP_FINAL)/6_final.v $(RADIO_FINAL)/6_final.v > $@
+
+# abstract and parasitics, with a SPEF for each corner
+$(RADIO_HANDOFF)/cca_radio.lef: $(RADIO_FINAL_DONE)
+	mkdir -p $(@D)
+	$(RADIO_VIEW_RUN) VIEW_CORNERS='$(VIEW_CORNERS)' RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl \
+	  RUN_LOG_NAME_STEM=handoff_layout run
+
+$(TOP_HANDOFF)/cca_top.lef: $(TOP_FINAL_DONE)
+	mkdir -p $(@D)
+	$(TOP_VIEW_RUN) VIEW_CORNERS='$(VIEW_CORNERS)' RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl \
+	  RUN_LOG_NAME_STEM=handoff_layout run
+
+# timing models, one mode and corner a session (cca_radio_F_slow.lib)
+$(RADIO_HANDOFF)/cca_radio_%.lib: $(RADIO_HANDOFF)/cca_radio.lef
+	$(RADIO_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_SDC=$(CURDIR)/constraints/cca_radio_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_radio_$(call view_corner,$*).spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
+
+$(TOP_HANDOFF)/cca_top_%.lib: $(TOP_HANDOFF)/cca_top.lef $(RADIO_HANDOFF)/cca_radio_%.lib
+	$(TOP_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_SDC=$(CURDIR)/constraints/cca_top_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_top_$(call view_corner,$*).spef \
+	  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER.lib' \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
+
+# constraints of each mode, with the database's slacks at the slow corner
+$(RADIO_HANDOFF)/cca_radio_%.sdc: $(RADIO_HANDOFF)/cca_radio.lef
+	$(RADIO_VIEW_RUN) VIEW_MODE=$* VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/constraints/cca_radio_$*.sdc VIEW_SPEF=$(@D)/cca_radio_slow.spef \
+	  VIEW_SLACKS=$(RADIO_HANDOFF_REPORTS)/handoff_$*_database.slacks \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/constraints.tcl RUN_LOG_NAME_STEM=handoff_$*_sdc run
+
+$(TOP_HANDOFF)/cca_top_%.sdc: $(TOP_HANDOFF)/cca_top.lef $(RADIO_HANDOFF)/cca_radio_%_slow.lib
+	$(TOP_VIEW_RUN) VIEW_MODE=$* VIEW_CORNER=slow VIEW_SDC=$(CURDIR)/constraints/cca_top_$*.sdc VIEW_SPEF=$(@D)/cca_top_slow.spef \
+	  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$*_CORNER.lib' \
+	  VIEW_SLACKS=$(TOP_HANDOFF_REPORTS)/handoff_$*_database.slacks \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/constraints.tcl RUN_LOG_NAME_STEM=handoff_$*_sdc run
+
+# each written SDC alone in sta on the final netlist
+$(RADIO_HANDOFF_REPORTS)/handoff_%.checked: $(RADIO_HANDOFF)/cca_radio_%.sdc
+	$(RADIO_VIEW_RUN) OPENROAD_EXE=$(STA_EXE) VIEW_MODE=$* VIEW_CORNER=slow VIEW_SPEF=$(RADIO_HANDOFF)/cca_radio_slow.spef \
+	  VIEW_SLACKS=$(@D)/handoff_$*_netlist.slacks \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/check_constraints.tcl RUN_LOG_NAME_STEM=handoff_$*_sta run
+	diff $(@D)/handoff_$*_database.slacks $(@D)/handoff_$*_netlist.slacks
+	cp $(@D)/handoff_$*_netlist.slacks $@
+
+$(TOP_HANDOFF_REPORTS)/handoff_%.checked: $(TOP_HANDOFF)/cca_top_%.sdc
+	$(TOP_VIEW_RUN) OPENROAD_EXE=$(STA_EXE) VIEW_MODE=$* VIEW_CORNER=slow VIEW_SPEF=$(TOP_HANDOFF)/cca_top_slow.spef \
+	  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$*_CORNER.lib' VIEW_SLACKS=$(@D)/handoff_$*_netlist.slacks \
+	  RUN_SCRIPT=$(CURDIR)/flow/views/check_constraints.tcl RUN_LOG_NAME_STEM=handoff_$*_sta run
+	diff $(@D)/handoff_$*_database.slacks $(@D)/handoff_$*_netlist.slacks
+	cp $(@D)/handoff_$*_netlist.slacks $@

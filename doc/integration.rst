@@ -11,8 +11,11 @@ sizes below are derived in :doc:`sizing`.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout. The flow lists the
-path of each file when it has run.
+``make views`` builds every view of both levels from their final databases,
+once ``make signoff`` has built them, into ``build/views/cca_top`` and
+``build/views/cca_radio``. The partition's views are delivered too, for the
+chip's own checks. LEF, Liberty and SDC are also kept in ``views/``, and
+sign-off compares the kept ones with those just built.
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +24,41 @@ path of each file when it has run.
      - Per
      - Notes
    * - GDS
-     - block
-     - ``cca_top`` with the partitions and macros merged in
+     - level
+     - ``cca_top`` with the four partitions merged in. The kit's SRAMs have
+       no layout, so their 12 instances are empty cells.
    * - LEF
-     - block
-     - outline, pins, obstructions up to M7, the keep-out, supply pins
+     - level
+     - outline, pins, obstructions on M1 to M7 everywhere but the keep-out,
+       M8 straps, and the M9 straps as the VDD and VSS pins
    * - Liberty
-     - corner (SS, TT, FF)
-     - timing model of ``cca_top``, written one corner a session and from an
-       SDC without a driving cell, so that no corner carries another's clock
-       arrivals
+     - mode (F, E, shift) and corner (SS, TT, FF)
+     - timing model written one mode and corner a session, from the mode's
+       SDC without a driving cell, on the extracted parasitics; the top's is
+       built on the partition's model of the same mode and corner
    * - Verilog netlist
-     - block
-     - after scan stitching, with the partitions as their own netlists
+     - level
+     - after scan stitching; the top's file holds the ``cca_radio`` module
+       after its own
    * - SPEF
-     - corner
-     - the top, and each partition under its instance path
+     - level
+     - the top, and the partition, to be read under each instance path
+       (``u_radio0`` to ``u_radio3``); the kit's extraction rules have one
+       corner, so one file serves SS, TT and FF
    * - SDC
      - mode (F, E, shift)
-     - clocks, case analysis and port budgets as signed off
+     - clocks, case analysis and port budgets as signed off, with every
+       budget tied by ``-reference_pin`` to a register of the block and no
+       sourced helper; each one, read alone in sta on the final netlist,
+       gives the database's slacks at SS
 
-Figures that rest on the SRAMs' typical-only views are estimates, and their
-timing carries a 10% derate in every view.
+The Liberty models have known gaps. OpenSTA writes arcs only against clocks
+defined at ports, and cfg_clk is divided inside the block, so the top's F and
+E models have no arcs for the AXI4-Lite ports (the shift model has them, on
+scan_clk). The forwarded clocks appear as arcs from the PLL clock. The models
+carry no on-chip variation derate, and at SS and FF they rest on the SRAMs'
+typical-only views, so their figures are estimates. The hand-off SDCs carry
+the 5% derate and the SRAMs' 10%.
 
 Outline, pins and keep-out
 --------------------------

@@ -561,3 +561,164 @@ Model
        :doc:`engine`
    * - ``model/gen_cases.py``
      - the cases above; ``margins`` gives the figures in each ``README``
+
+Mode switches on the netlist
+----------------------------
+
+The specification asks that a mode switch written over AXI4-Lite under
+traffic shows no phase of the clock mux output under 446 ps, completes within
+100 ns and loses or repeats no sample. The testbench ``cca_tb`` checks the
+three on the RTL (its ``switch`` and ``resets`` runs) and sign-off's gate
+simulation repeats them on both levels' netlists without delays. The phase
+check (``scripts/phase_check.sh``, ``make phase-rtl`` and ``make
+phase-routed``) follows the mux output, core_clk and cfg_clk through every
+switch, but reads no sample counter. ``make switch-netlist``
+(``scripts/switch_netlist.sh``) measures all three on the signed-off netlists
+of both levels together. ``make signoff`` runs it on the RTL and on the
+netlists without delays. Its ``slow`` and ``fast`` targets add the delays of
+the signed-off SPEF, but Icarus needs over an hour to place them, and neither
+has yet run to the end.
+
+The testbench ``tb/cca_switch_netlist_tb.sv`` links the top's netlist with the
+partition's netlist in all four instances and plays one scenario in Icarus:
+
+#. Power-on, then noise on 8 subchannels at all four radios for the rest of
+   the run (``SUB_MASK`` at its reset value).
+#. Eight pairs of switches, E to F and F to E, 150 ns apart, with the phase of
+   clk_eco stepped by 112 ps (an eighth of the clk_fast period) after each
+   pair, then a last switch to F.
+#. ``cfg_rst_n`` alone for 64 ns in F and in E, and ``rst_n`` alone for 64 ns in
+   F and in E, each at its own offset from a core_clk_out edge and each
+   followed at once by a switch to the other source.
+
+Every write of ``CLOCK_MODE`` must answer OKAY within 100 ns of its acceptance
+(the time from the accepting cfg_clk_out edge to the edge that shows
+``s_axi_bvalid``), and core_clk_out must run at the new period within 1%
+right after the response. A reset alone must leave the source as it was.
+After the switches and after each reset, the streams are stopped and the
+counters read: ``SAMPLES`` must have risen by exactly two for every beat sent,
+and ``LOST``, ``REPEAT`` and ``OVERFLOW`` must not have risen. After
+``rst_n`` the counters start again from 0 and the beats of the first 16
+rx_clk cycles may be dropped, so ``SAMPLES`` may then be up to 32 short.
+
+Phases are measured at the output pins of the mux's OR cell
+(``u_clock_ctrl/u_clock_mux/u_or``), of the core_clk and cfg_clk scan muxes,
+and at ``core_clk_out``. Without delays every phase must be at least 446 ps.
+With delays no phase of a running 1,120 MHz clock is 446 ps on both sides,
+because each cell's rise and fall delays differ (the OR cell alone gives
+26.0 ps rising and 33.5 ps falling at SS, so its low phase is 7.5 ps shorter
+than its input's). There a switch may shorten no phase of a probe by more
+than 1.5 ps below that probe's shortest phase in a steady 150 ns of F, which
+the testbench measures after the first switch. The duty distortion itself is
+sign-off's business: its pulse-width check passes in every mode and corner
+(worst slack 0.292 ns, F at SS), as does its clock-gating check.
+
+Delays
+~~~~~~
+
+OpenSTA links both netlists and reads the top's SPEF and the partition's
+under each instance, and writes one SDF of the hierarchy for each corner
+(``write_sdf``, with a 20 ps input transition and 10 fF on every output).
+Icarus reads it with ``$sdf_annotate`` on the kit's own cell models after
+these changes, each forced by what Icarus 13 accepts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Icarus
+     - Change
+   * - ignores a specify path's condition and edge, and drops ``ifnone``
+       next to an edge-sensitive path (``sorry: ifnone with an
+       edge-sensitive path is not supported``)
+     - each model gets one plain path per input and output, and each SDF
+       path the slowest (SS) or fastest (FF) of its ``COND`` variants
+   * - cannot parse a ``COND`` entry (``Invalid/malformed COND``)
+     - as above
+   * - with ``(TIMESCALE 1ps)`` annotates no delay at all, and with
+       ``1ns`` works
+     - values in ns
+   * - takes an escaped dot or bracket in a name as hierarchy
+       (``Submodule gen_engine0 in port path not found!``)
+     - those characters become an underscore in the SDF and in copies of
+       the netlists
+   * - cannot place a wire that crosses a partition's boundary or ends at
+       a port (``Could not find intermodpath!``, 240 wires, the partitions'
+       core_clk entries among them), and finds each end of an
+       ``INTERCONNECT`` by a search of its scope, about 100 wires a second
+   * - every wire's delay is added to the paths of the cell input that it
+       feeds
+   * - reads timing checks but cannot use the models' delayed nets
+     - timing checks are left out: a violation shows as a wrong value, not
+       as X
+
+A wire into an input without a path (a flop's data and scan pins, an ICG's
+enables) and the SRAM macros (behavioural models) have no delay. Even
+without ``INTERCONNECT`` entries, Icarus finds every cell by a search of its
+scope, so placing the delays of the 307,763 cells takes it about an hour
+before the simulation starts.
+
+Results
+~~~~~~~
+
+Sixth pass, signed-off netlists and SPEF of both levels. Every run made 21
+switches (11 to F, 10 to E), every one answered OKAY, and every reset alone
+kept the source. Phases are the shortest at the mux output, core_clk,
+cfg_clk and core_clk_out, in ps, and samples are those of all four radios
+over the five counted windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shortest phases
+     - Completion to F, to E (ns)
+     - Samples, lost, repeated
+     - Time
+   * - RTL (``rtl``)
+     - 446, 446, 893, 446
+     - 27.8 to 28.5, 30.4 to 31.2
+     - 6,646, 0, 0
+     - 8 min
+   * - netlist without delays (``zero``)
+     - 446, 446, 893, 446
+     - 27.8 to 28.5, 30.4 to 31.2
+     - 6,646, 0, 0
+     - 19 min
+   * - netlist, clock control with SS delays
+     - 398, 390, 889, 390
+     - 26.4 to 28.1, 27.4 to 30.8
+     - 6,618, 0, 0
+     - 43 min
+   * - netlist, clock control with FF delays
+     - 438, 438, 889, 438
+     - 26.6 to 28.3, 27.5 to 31.0
+     - 6,624, 0, 0
+     - 42 min
+
+Because placing the delays of all cells takes Icarus about an hour (the top's
+70,684 cells took 17 minutes), the delay runs of this pass carried the delays
+of the clock control alone: its 469 cells (mux, scan muxes, switch logic,
+activity detectors, synchronizers and divider) and the 38 buffers of the
+clk_fast and clk_eco trees, with the rest of both netlists as in the run
+without delays. These runs were made by hand from the same SDF. At SS the
+shortest phase at the mux output is 398 ps, and at core_clk 390 ps, in steady
+F as through the switches (438 ps at both at FF), so no switch shortened a
+phase. The 48 ps and 56 ps below a half period at SS are the duty distortion
+of the clk_fast path (input buffers, tree, ICG and OR cell, then the scan
+mux), which sign-off's pulse-width check bounds. core_clk_out follows core_clk
+here, since the tree after the scan mux has no delay in these runs. The
+script cannot limit the delays to the clock control, so these two runs are
+not repeated by any make target.
+
+What the run without delays cannot show: any effect of the order in which
+edges arrive through the tree (the mux's enable handshake, the ICG latches
+and the synchronizers all see ideal clocks), the width of a glitch that real
+cells would make or swallow, and any setup or hold miss. It shows that the
+netlist's logic switches glitch-free, in time and without losing a sample
+when every edge is ideal.
+
+The check was seen to fail on ``tests/cases/switch_lost_beat``, in which
+radio 2's stream skips one beat 1.5 us in::
+
+   SWITCH FAIL switches under traffic: radio 2 lost 2, repeated 0, overflowed 0 at 4661.174 ns
+   SWITCH NETLIST FAIL on zero (25 min, see .../zero/run.log)

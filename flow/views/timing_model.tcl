@@ -1,0 +1,48 @@
+# Timing model of one mode and corner
+# Each corner has a session of its own, because with several corners loaded
+# the fast model gets the slow delays.
+source $::env(PLATFORM_TCL)
+source $::env(PROJECT_DIR)/flow/views/libraries.tcl
+set corner $::env(VIEW_CORNER)
+read_view_libraries $corner
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(VIEW_SPEF)
+
+# The model is written without port drivers, because write_timing_model
+# would count the driving cell into every arc. The partition's constraints
+# leave them out for a timing view, and the top's are dropped here.
+set ::timing_view 1
+set ::clock_tree_built 1
+rename set_driving_cell view_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+rename set_driving_cell {}
+rename view_set_driving_cell set_driving_cell
+
+# In F and E scan_en stays free, as in the partition's views for the flow,
+# so that those models hold the scan arcs beside the functional ones. The
+# shift model keeps it at 1.
+if {$::env(VIEW_MODE) ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# write_timing_model gives arcs only against clocks defined at ports. The
+# top's generated clocks are removed, last defined first, so that the PLL
+# clock that the mux passes in this mode (scan_clk in shift) is the one at
+# the registers, at core_clk_out and at cfg_clk_out. cfg_clk is divided
+# inside the block, so in F and E its registers, and the AXI4-Lite ports,
+# are left without arcs.
+foreach clock [lreverse [all_clocks]] {
+  if {[$clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+
+# The model carries the tree's own insertion, and the chip adds its own at
+# the clock pins.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set library $::env(DESIGN_NAME)_$::env(VIEW_MODE)_$corner
+write_timing_model -library_name $library $::env(VIEW_DIR)/$library.lib.part
+file rename -force $::env(VIEW_DIR)/$library.lib.part $::env(VIEW_DIR)/$library.lib
