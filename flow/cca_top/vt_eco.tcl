@@ -63,11 +63,13 @@ proc swappable {inst} {
   return 1
 }
 
-# The worst slack over a cell's output pins
+# The worst slack over a cell's output pins, and a flop's data inputs too,
+# so that its guard covers the paths that it captures
 proc cell_slack {inst side} {
   set worst 1e30
+  set sequential [[$inst getMaster] isSequential]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
+    if {![$iterm isOutputSignal] && !($sequential && [$iterm isInputSignal])} continue
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin eq ""} continue
     set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
@@ -267,7 +269,29 @@ switch $step {
       report_worst_slack -min
       if {$swapped == 0 || [sta::worst_slack -min] >= $margin} break
     }
-    puts "vt_eco: $total cells slower at fast in $mode"
+
+    # A path whose cells are all RVT already, or were made faster for
+    # setup, can still miss by a ps or two. Its capturing flop then goes one
+    # threshold slower: the kit's RVT scan flop asks 3 to 4 ps less hold for
+    # a falling input at FF than the LVT one, and its guard covers the
+    # setup of the paths that it captures and launches.
+    set flops 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      set inst [$::block findInst [sta::get_full_name [[$path_end pin] instance]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || ![[$inst getMaster] isSequential]} continue
+      set parts [split_master [[$inst getMaster] getName]]
+      if {![llength $parts] || ![regexp {^(SDF|DFF)} [lindex $parts 0]]} continue
+      lassign $parts base vt
+      if {$vt eq "R" || [dict exists $swaps [$inst getName]]} continue
+      if {[dict exists $guards [$inst getName]] && [dict get $guards [$inst getName]] < $guard} continue
+      if {[swap $inst $base[dict get $slower $vt] hold_flop_$mode]} {
+        incr flops
+        dict set swaps [$inst getName] hold_flop_$mode
+      }
+    }
+    puts "vt_eco: $flops capturing flops slower"
+    report_worst_slack -min
+    puts "vt_eco: [expr {$total + $flops}] cells slower at fast in $mode"
     write_db $results/$::env(VT_ECO_OUTPUT)
   }
   final {
