@@ -147,7 +147,7 @@ proc failing_cells {side margin} {
                       -group_path_count 2000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
-      set inst [$::block findInst [sta::get_full_name [$pin instance]]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst ne "NULL"} { dict set found [$inst getName] $inst }
     }
   }
@@ -277,7 +277,7 @@ switch $step {
     # setup of the paths that it captures and launches.
     set flops 0
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
-      set inst [$::block findInst [sta::get_full_name [[$path_end pin] instance]]]
+      set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
       if {$inst eq "NULL" || [$inst isDoNotTouch] || ![[$inst getMaster] isSequential]} continue
       set parts [split_master [[$inst getMaster] getName]]
       if {![llength $parts] || ![regexp {^(SDF|DFF)} [lindex $parts 0]]} continue
