@@ -103,3 +103,16 @@ what = "unread_input"
 names = ["rx_data[0]", "rx_data[1]", "rx_data[2]", "rx_data[12]", "rx_data[13]", "rx_data[14]",
          "rx_data[24]", "rx_data[25]", "rx_data[26]", "rx_data[36]", "rx_data[37]", "rx_data[38]"]
 reason = "requantization rounds each 12-bit component as (x + 8) >> 4, so its three low bits change no result"
+
+# hand-off views (make views), kept in views/
+[[rebuilt]]
+committed = "views/cca_radio/cca_radio.lef"
+built = "build/views/cca_radio/cca_radio.lef"
+
+[[rebuilt]]
+committed = "views/cca_radio/cca_radio_*.lib"
+built = "build/views/cca_radio/cca_radio_*.lib"
+
+[[rebuilt]]
+committed = "views/cca_radio/cca_radio_*.sdc"
+built = "build/views/cca_radio/cca_radio_*.sdc"
