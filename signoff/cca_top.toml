@@ -281,3 +281,16 @@ what = "unread_input"
 names = ["s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "no writable field of the register map lies above bit 22; those bits are reserved"
+
+# hand-off views (make views), kept in views/
+[[rebuilt]]
+committed = "views/cca_top/cca_top.lef"
+built = "build/views/cca_top/cca_top.lef"
+
+[[rebuilt]]
+committed = "views/cca_top/cca_top_*.lib"
+built = "build/views/cca_top/cca_top_*.lib"
+
+[[rebuilt]]
+committed = "views/cca_top/cca_top_*.sdc"
+built = "build/views/cca_top/cca_top_*.sdc"
