@@ -215,7 +215,9 @@ top-vt-eco:
 	  RUN_LOG_NAME_STEM=vt_eco_hold_E run
 	$(VT_ECO_RUN) CORNERS=fast VT_ECO_STEP=hold VT_ECO_MODE=shift VT_ECO_INPUT=6_vt_hold_E.odb VT_ECO_OUTPUT=6_vt_hold_shift.odb \
 	  RUN_LOG_NAME_STEM=vt_eco_hold_shift run
-	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=final VT_ECO_INPUT=6_vt_hold_shift.odb RUN_LOG_NAME_STEM=vt_eco_final run
+	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=revert VT_ECO_MODE=F VT_ECO_INPUT=6_vt_hold_shift.odb VT_ECO_OUTPUT=6_vt_revert.odb \
+	  RUN_LOG_NAME_STEM=vt_eco_revert run
+	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=final VT_ECO_INPUT=6_vt_revert.odb RUN_LOG_NAME_STEM=vt_eco_final run
 	$(TOP_ORFS) FLOW_VARIANT=$(VT_ECO_VARIANT) do-gds
 
 top-report: top-place

@@ -292,6 +292,62 @@ switch $step {
     puts "vt_eco: $flops capturing flops slower"
     report_worst_slack -min
     puts "vt_eco: [expr {$total + $flops}] cells slower at fast in $mode"
+
+    # Cells that the setup step made faster on a path still under the
+    # margin, for the revert step at slow, where their setup slack is known
+    set out [open $results/vt_eco_revert_$mode.txt w]
+    set listed {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || [$inst getName] in $listed} continue
+        if {[dict exists $swaps [$inst getName]] && [string match setup_* [lindex [dict get $swaps [$inst getName]] end]]} {
+          lappend listed [$inst getName]
+          puts $out [list [$inst getName]]
+        }
+      }
+    }
+    close $out
+    puts "vt_eco: [llength $listed] cells made faster for setup on hold paths under $margin ps"
+    write_db $results/$::env(VT_ECO_OUTPUT)
+  }
+  revert {
+    # Each listed cell goes back one threshold where every path through it
+    # keeps the setup guard at slow in F, the mode that the setup step
+    # served. A slower cell only adds hold slack.
+    if {$corner ne "slow"} { fail "the revert step runs at slow" }
+    load_timed $::env(VT_ECO_INPUT) $mode
+    set guard [expr {$::env(VT_ECO_SETUP_GUARD)}]
+    set files [glob -nocomplain $results/vt_eco_revert_*.txt]
+    if {[llength $files] != 3} { fail "expected the revert lists of F, E and shift, found [llength $files]" }
+    set names {}
+    foreach file $files {
+      set in [open $file]
+      while {[gets $in line] >= 0} {
+        set name [lindex $line 0]
+        if {$name ni $names} { lappend names $name }
+      }
+      close $in
+    }
+    set reverted 0
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { fail "revert list names $name, which is not in the design" }
+      set parts [split_master [[$inst getMaster] getName]]
+      if {![llength $parts]} continue
+      lassign $parts base vt
+      if {$vt eq "R"} continue
+      set from [[$inst getMaster] getName]
+      swap $inst $base[dict get $slower $vt] revert_$mode
+      if {[cell_slack $inst max] < $guard} {
+        swap $inst $from revert_undo_$mode
+        continue
+      }
+      incr reverted
+    }
+    report_worst_slack -max
+    puts "vt_eco: $reverted of [llength $names] listed cells one threshold slower at slow in $mode"
     write_db $results/$::env(VT_ECO_OUTPUT)
   }
   final {
