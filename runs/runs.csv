@@ -41,3 +41,8 @@ top-route-6,2026-12-25 07:09,cca_top,routed with the threshold ECO (signoff OPEN
 ci-9,2026-12-25 08:00,cca_radio,placement,5270c12,,,,,,,,,,sixth_pass.rst
 top-drt-6,2026-12-25 10:23,cca_top,sixth pass ECO database with the SRAMs on the routing grid and M3/M5 pin-edge guards (detailed route to the end),b0ef8c7,,,,,0,,,,,seventh_pass.rst
 radio-eco-7,2026-12-25 09:51,cca_radio,global route and ECO with the stream inputs held 40 ps early in shift (shift hold session at FF),02413e0,,,5.1,,,,,,,seventh_pass.rst
+radio-route-7,2026-12-25 13:39,cca_radio,routed with the stream inputs held 40 ps early in shift (signoff PASS; --release PASS),b0ef8c7,103.3,0,6.7,0,0,9285,58810,59.3,,seventh_pass.rst
+top-route-7a,2026-12-25 13:17,cca_top,routed with the threshold ECO (first signoff FAIL on hold -0.64 ps at FF),b0ef8c7,13.2,0,-1.1,0,0,,56496,,,seventh_pass.rst
+top-route-7,2026-12-25 14:46,cca_top,same routed database with the threshold ECO's flop and revert steps (signoff OPEN on mutants),f475698,13.2,0,0.9,0,0,,56496,,,seventh_pass.rst
+ci-10,2026-12-25 12:03,cca_radio,placement,a202d87,,,,,,,,54.2,,seventh_pass.rst
+ci-11,2026-12-25 14:26,cca_radio,placement,a652ec5,,,,,,,,,,seventh_pass.rst

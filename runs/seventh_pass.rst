@@ -39,6 +39,127 @@ Trials on the sixth pass's databases
        top, placement legal, partition utilization 53.45% to 53.81% at
        that stage
 
+The seventh pass
+----------------
+
+The partition took 40 minutes from synthesis to its views. Its ECO's shift
+session at FF found the stream inputs 29.8 ps short and ended at +5.5 ps
+with 155 hold buffers, and the detailed router went from 14,071 violations
+to none in seven iterations. The top's ECO database was ready at 12:01, and
+its detailed router went from 22,711 violations to none in twelve
+iterations (43 min 50 s, 27 GB)::
+
+    22711 4007 2761 331 29 10 9 9 1 1 1 0
+
+The routed top missed setup by 12.3 ps at SS in F, and the threshold ECO
+swapped 112 cells (50 to LVT, 62 to SLVT) for +14.0 ps by its own estimate.
+Hold at FF read -0.64 ps in every mode, and the ECO's hold sessions swapped
+one cell, since every other cell on those paths was RVT already or had just
+been made faster for setup. The top's first sign-off ended SIGNOFF FAIL on
+slack alone, with mutants open::
+
+    fail hold/F/FF: -0.000641 ns (at least 0), u_radio2/hist_addr[4] to u_history2/wr_addr[4]$_DFF_P_/D; 1 of 18702 endpoints miss, by 0.000641 ns in all
+    fail hold/shift/FF: -0.001059 ns (at least 0), s_axi_araddr[9] to u_axi_regs/global_select[10]$_DFFE_PP_/D; 2 of 18417 endpoints miss, by 0.0017 ns in all
+
+The first path runs from the partition's pin through two RVT hold buffers
+into an LVT scan flop. On the second, seven of the nine hold buffers had
+been made faster by the threshold ECO's setup session (each within the
+15 ps hold guard on its own, but together 14 ps on one path). The threshold
+ECO's hold sessions now take the capturing flop of such a path one threshold
+slower when its setup guard allows: the kit's RVT scan flop asks 3 to 4 ps
+less hold for a falling input at FF than the LVT one. The first attempt
+found no flop, since ``findInst`` does not match a name with brackets as
+OpenSTA writes it, and the ECO now maps path cells with
+``sta::sta_to_db_inst`` (c56a89c). The stage was then run again on the same
+routed database (the final report, the port net names and the threshold
+ECO, from the pass's own ``6_1_fill.odb``): the setup session swapped the
+same 112 cells, and the hold sessions took 28 capturing flops and three
+cells to RVT, for +0.91 ps at FF in every mode by the ECO's estimate.
+
+Flat timing of the first layout passed every session but hold at FF in
+shift, -7.4 ps (-15.5 ps in all), on the same ``s_axi_araddr[9]`` path. The
+stream inputs, which missed by 16.0 ps in the sixth pass, no longer show.
+
+The top's second sign-off, on that layout with the hand-off views built
+(``make views``) and compared, missed hold only in shift, by 0.64 ps, now
+from ``s_axi_araddr[9]``, where the threshold ECO's own estimate had read
++0.91 ps. Seven of that path's nine hold buffers had been made faster by
+the setup step. The ECO now lists, in each hold session, the cells that the setup step made
+faster on a path still under its margin, and a revert step at SS in F takes
+each back one threshold where every path through it keeps the 40 ps setup
+guard (89a09a5). Run again the same way, the setup step swapped the same
+112 cells, the hold steps took 28 flops and three cells to RVT, and the
+revert step took back all 8 listed buffers, with setup still at +14.0 ps by
+the ECO's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - cca_radio
+     - cca_top, first sign-off
+     - cca_top, final
+   * - sign-off
+     - SIGNOFF PASS, 28 checks (29 with ``--release``)
+     - SIGNOFF FAIL on slack
+     - SIGNOFF OPEN on mutants, 29 checks pass
+   * - setup at SS in F
+     - +103.3 ps
+     - +13.2 ps
+     - +13.2 ps
+   * - hold at FF, F and E / shift
+     - +9.4 ps / +6.7 ps
+     - -0.64 ps / -1.06 ps
+     - +0.91 ps / +0.91 ps
+   * - IR drop
+     - 0.35%
+     - 1.80%
+     - 1.80%
+   * - router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - die area
+     - 16,310 um2
+     - 102,297 um2
+     - 102,297 um2
+   * - utilization
+     - 59.3%
+     -
+     -
+   * - mutants
+     - 28 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+     - 25 of 30, 17 of 20
+   * - hand-off views against ``views/``
+     - 13 of 13 equal
+     -
+     - 13 of 13 equal
+
+The own checks ran on the final layouts. ``check-layout`` passed
+(utilization 59.3%, SLVT 0.58% in the partition, 1.45% at the top, 0.77% in
+the block). ``switch-netlist`` passed on the RTL and on both routed
+netlists without delays: 21 switches, every phase at least 446 ps, the
+worst completion 31.2 ns, and no sample lost or repeated. ``phase-rtl``
+passed. Flat timing passed every figure but hold at FF in shift::
+
+    FIGURE hold_wns_shift_fast_ps -1.0 0 FAIL
+    FIGURE hold_tns_shift_fast_ps -3.4 0 FAIL
+
+on ``s_axi_araddr[7]`` to ``u_axi_regs/radio_select[39]``, another address
+path whose hold buffers the setup step made faster (they are not on the
+revert list, since the top's own timing holds them above the ECO's 4 ps
+margin). Flat timing counts the port budget from the mean arrival over both
+levels' registers and reads these paths about 6 ps worse than the top's own
+timing. Its other figures: setup +20.1 ps at SS in F, core_clk insertion
+586.1 ps, skew 91.3 ps across the block and 21.0 ps within a partition,
+cfg_clk 313.2 ps, rx_clk 167.4 ps, forwarded clocks -13.8 and -26.7 ps.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on a202d87 in
+28 min 45 s (``ci-10``) and on a652ec5 in 37 min 19 s (``ci-11``), both at
+low priority beside this pass. Later commits change the threshold ECO, the
+kept views, documents and run records.
+
 Router violations at the history banks
 --------------------------------------
 
