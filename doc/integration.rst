@@ -128,8 +128,7 @@ up to M5, and the top joins them from M6. The block's static IR budget is
 The IR figure assumes the chip's bumps on a 50 um grid for each rail, the
 VSS grid offset from the VDD grid by 25 um in both directions, each bump a
 16 um pad that joins every M9 strap of its rail under it. With that pattern
-the sixth pass's top dropped 1.73% on VDD and 1.63% on VSS, and the
-partition 0.28%. A coarser bump pattern, or a pad that joins one strap,
+the seventh pass's top dropped 1.80% at most, and the partition 0.35%. A coarser bump pattern, or a pad that joins one strap,
 drops more (one feed point a bump read 2.7% in an earlier run), so the chip
 must keep the pattern or check the drop again. The chip's own drop above M9
 is not part of the budget.
@@ -361,3 +360,18 @@ every flop that it passes. The flops of the clock control that run on
 clk_fast or clk_eco, and those with an asynchronous reset, are not on any
 chain. The clock-mode state therefore keeps its value through shift, and
 ``por_n`` brings the block back to a known clock after a test.
+
+Estimates and open items
+------------------------
+
+The kit's SRAMs have typical-only timing views, so every figure on a path
+through one is an estimate: the sign-off derates them by 10% instead of 5%,
+and the hand-off Liberty models at SS and FF rest on the typical view. The
+SRAMs' power in the IR run is the assumed figure in the table above, not a
+model's. The kit has no SRAM layout, so the block's GDS holds empty cells
+for them, and the chip's own SRAM layout must match their LEF.
+
+The block is not signed off (see the README's release section). The top's
+mutant score is under its bar, and flat timing misses hold at FF in shift by
+1.0 ps on an AXI4-Lite address path. Neither changes a view.
+
