@@ -198,6 +198,10 @@ VT_ECO_RUN = $(TOP_ORFS) FLOW_VARIANT=$(VT_ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flo
   VT_ECO_GUARD_LIST=60 VT_ECO_HOLD_GUARD=15 VT_ECO_SETUP_GUARD=40 VT_ECO_SETUP_MARGIN=10 \
   VT_ECO_HOLD_MARGIN=4 VT_ECO_ROUNDS=6 VT_ECO_SLEW=310
 VT_ECO_MODES = F E shift
+# Flat timing counts the shift port budgets from the mean arrival over both
+# levels' registers and read the AXI4-Lite address inputs about 6 ps worse
+# than the top's own timing in the seventh pass, so shift keeps 8 ps.
+VT_ECO_SHIFT_HOLD_MARGIN ?= 8
 
 top-vt-eco:
 	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=extract VT_ECO_INPUT=6_final.odb RUN_LOG_NAME_STEM=vt_eco_extract run
@@ -214,7 +218,7 @@ top-vt-eco:
 	$(VT_ECO_RUN) CORNERS=fast VT_ECO_STEP=hold VT_ECO_MODE=E VT_ECO_INPUT=6_vt_hold_F.odb VT_ECO_OUTPUT=6_vt_hold_E.odb \
 	  RUN_LOG_NAME_STEM=vt_eco_hold_E run
 	$(VT_ECO_RUN) CORNERS=fast VT_ECO_STEP=hold VT_ECO_MODE=shift VT_ECO_INPUT=6_vt_hold_E.odb VT_ECO_OUTPUT=6_vt_hold_shift.odb \
-	  RUN_LOG_NAME_STEM=vt_eco_hold_shift run
+	  VT_ECO_HOLD_MARGIN=$(VT_ECO_SHIFT_HOLD_MARGIN) RUN_LOG_NAME_STEM=vt_eco_hold_shift run
 	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=revert VT_ECO_MODE=F VT_ECO_INPUT=6_vt_hold_shift.odb VT_ECO_OUTPUT=6_vt_revert.odb \
 	  RUN_LOG_NAME_STEM=vt_eco_revert run
 	$(VT_ECO_RUN) CORNERS=slow VT_ECO_STEP=final VT_ECO_INPUT=6_vt_revert.odb RUN_LOG_NAME_STEM=vt_eco_final run

@@ -373,5 +373,5 @@ for them, and the chip's own SRAM layout must match their LEF.
 
 The block is not signed off (see the README's release section). The top's
 mutant score is under its bar, and flat timing misses hold at FF in shift by
-1.0 ps on an AXI4-Lite address path. Neither changes a view.
+1.0 ps on an AXI4-Lite address path.
 
