@@ -140,8 +140,7 @@ The own checks ran on the final layouts. ``check-layout`` passed
 (utilization 59.3%, SLVT 0.58% in the partition, 1.45% at the top, 0.77% in
 the block). ``switch-netlist`` passed on the RTL and on both routed
 netlists without delays: 21 switches, every phase at least 446 ps, the
-worst completion 31.2 ns, and no sample lost or repeated. ``phase-rtl``
-passed. Flat timing passed every figure but hold at FF in shift::
+worst completion 31.2 ns, and no sample lost or repeated. ``phase-rtl`` passed. Flat timing passed every figure but hold at FF in shift::
 
     FIGURE hold_wns_shift_fast_ps -1.0 0 FAIL
     FIGURE hold_tns_shift_fast_ps -3.4 0 FAIL
@@ -154,6 +153,21 @@ levels' registers and reads these paths about 6 ps worse than the top's own
 timing. Its other figures: setup +20.1 ps at SS in F, core_clk insertion
 586.1 ps, skew 91.3 ps across the block and 21.0 ps within a partition,
 cfg_clk 313.2 ps, rx_clk 167.4 ps, forwarded clocks -13.8 and -26.7 ps.
+
+A third attempt raised the shift hold session's margin to 8 ps (c0d518f),
+so that paths which the top's timing holds under 8 ps get the flop and
+revert steps too. Run again on a copy of the same routed top, the shift
+session took 17 cells and 67 capturing flops to RVT and the revert step all
+8 listed buffers; the top's sign-off was again SIGNOFF OPEN on mutants alone,
+with hold +0.92 ps at FF in every mode and setup +13.2 ps at SS, and the
+views were written again and compared equal. Flat timing read the same
+-1.0 ps (-3.4 ps in all) on ``radio_select[39]``, whose capturing flop the
+shift session left alone: the top's own timing holds that path above 8 ps,
+so flat timing reads it more than 9 ps worse. check-layout passed again.
+The scan shift (20 chains, 3,180 shifts), four-state, phase (5,739 core_clk
+edges, shortest phase 446 ps) and mode-switch checks ran on the layout
+before this last run (f475698), whose netlist differs only in the threshold
+flavour of those 84 cells, and all passed.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on a202d87 in
 28 min 45 s (``ci-10``) and on a652ec5 in 37 min 19 s (``ci-11``), both at

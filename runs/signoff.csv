@@ -25,11 +25,11 @@ cca_top,core_area_um2,100772
 cca_top,die_area_um2,102297
 cca_top,excepted_endpoints,596
 cca_top,exceptions,25
-cca_top,hold_slack_ns,0.00091
+cca_top,hold_slack_ns,0.000918
 cca_top,max_delays_ns,12.679
 cca_top,multicycles,1
 cca_top,period_ns,0.893
-cca_top,power_mw,214.509
+cca_top,power_mw,214.504
 cca_top,setup_slack_ns,0.013166
 cca_top,synth_cells,56496
 cca_top,timed_endpoints,56979

@@ -15,8 +15,9 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 **Status: not signed off.** Release 1.0 is the seventh pass
 (`runs/seventh_pass.rst`): `make signoff` on a clean clone of b0ef8c7, then
-the threshold ECO stage run again with two corrections on the same routed
-top, `make views`, both sign-offs and the own checks on f475698. The
+the threshold ECO stage run again with its corrections on the same routed
+top, `make views`, both sign-offs and the own checks on f475698 and
+5bf17c2. The
 partition is **SIGNOFF PASS** (28 checks, and 29 under `--release`). The top
 is **SIGNOFF OPEN**: every check passes (setup, hold, routing, IR drop, DRC,
 LVS, the rebuilt views) except the mutant score, 25 of 30 against 26, whose
@@ -46,7 +47,7 @@ the same.
 | cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-7` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-7` |
 | cca_top setup at SS in F | slack >= 0 | +13.2 ps (-12.3 ps before the threshold ECO) | `top-route-7` |
-| cca_top hold at FF | slack >= 0 | +0.91 ps in every mode | `top-route-7` |
+| cca_top hold at FF | slack >= 0 | +0.92 ps in every mode | `top-route-7b` |
 | cca_top clock slew | 60 ps | 34.2 ps | `top-route-7` |
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-7`, `top-route-7` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-7`, `top-route-7` |
@@ -127,13 +128,16 @@ The own checks are:
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
 without a colon. In the seventh pass check-layout passed (utilization 59.3%,
-SLVT 0.58% partition, 1.45% top, 0.77% block), scan shift traced all 20
-chains of the block, the phase check passed on the RTL, and the mode-switch
-check passed on the RTL and on both routed netlists without delays (21
-switches, shortest phase 446 ps, worst completion 31.2 ns, no lost or
-repeated sample). Flat timing passed in every mode and corner but hold at FF
+SLVT 0.58% partition, 1.45% top, 0.77% block), scan shift passed through
+all 20 chains of the block, four-state passed on the RTL and the final
+netlists, the phase check passed on the RTL and on the routed netlists
+(5,739 core_clk edges, shortest phase 446 ps), and the mode-switch check
+passed on the RTL and on both routed netlists without delays (21 switches,
+shortest phase 446 ps, worst completion 31.2 ns, no lost or repeated
+sample). These four ran on the layout at f475698, whose netlist differs from
+the final one only in the threshold flavour of 84 cells. Flat timing passed in every mode and corner but hold at FF
 in shift, -1.0 ps from `s_axi_araddr[7]`, a path that the top's own timing
-holds at +0.9 ps or more. The stream inputs' shift hold (-16.0 ps in the
+holds above 8 ps. The stream inputs' shift hold (-16.0 ps in the
 sixth pass) is closed by the partition's budget.
 
 ## Layout of the repository
@@ -161,13 +165,16 @@ failed on hold alone (-0.64 ps at FF). The threshold ECO got a flop step and
 a revert step (b6d240c, c56a89c, 89a09a5) and was run again on the same
 routed top from its own `6_1_fill.odb`, and then `make views`, both
 sign-offs with `--record` and the own checks ran on the clone at f475698.
+The ECO ran once more with 8 ps of shift hold margin (c0d518f) on a copy of
+that build, followed by `make views`, the top's sign-off, flat timing and
+check-layout at 5bf17c2.
 This is not the single unattended run on one commit that a release asks
 for, and no RTL changed.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `cca_radio` | SIGNOFF PASS (28 checks), and SIGNOFF PASS under `signoff run --release` (29 checks) | none |
-| `cca_top` | SIGNOFF OPEN (29 checks pass) | mutants, 25 of 30 against 26 |
+| `cca_top` | SIGNOFF OPEN (29 checks pass, 5bf17c2) | mutants, 25 of 30 against 26 |
 | flat timing | FAIL | hold at FF in shift, -1.0 ps |
 
 `signoff run --release` was not run on the top, since a row stays open.
@@ -185,7 +192,8 @@ Every open item stands in `tb/pending` with its figure. In short:
   counts, and `cca_tb` alone catches 43.3% of the top's mutants.
 - Flat timing misses hold at FF in shift by 1.0 ps on an AXI4-Lite address
   path whose hold buffers the threshold ECO made faster for setup in F; the
-  top's own timing reads it about 6 ps better.
+  top's own timing reads it more than 9 ps better. Three attempts are in
+  `tb/pending`.
 
 Known weaknesses that no check fails:
 
