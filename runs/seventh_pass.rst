@@ -84,7 +84,8 @@ The top's second sign-off, on that layout with the hand-off views built
 (``make views``) and compared, missed hold only in shift, by 0.64 ps, now
 from ``s_axi_araddr[9]``, where the threshold ECO's own estimate had read
 +0.91 ps. Seven of that path's nine hold buffers had been made faster by
-the setup step. The ECO now lists, in each hold session, the cells that the setup step made
+the setup step. The ECO now lists, in each hold session, the cells that the
+setup step made
 faster on a path still under its margin, and a revert step at SS in F takes
 each back one threshold where every path through it keeps the 40 ps setup
 guard (89a09a5). Run again the same way, the setup step swapped the same
@@ -140,7 +141,8 @@ The own checks ran on the final layouts. ``check-layout`` passed
 (utilization 59.3%, SLVT 0.58% in the partition, 1.45% at the top, 0.77% in
 the block). ``switch-netlist`` passed on the RTL and on both routed
 netlists without delays: 21 switches, every phase at least 446 ps, the
-worst completion 31.2 ns, and no sample lost or repeated. ``phase-rtl`` passed. Flat timing passed every figure but hold at FF in shift::
+worst completion 31.2 ns, and no sample lost or repeated. ``phase-rtl``
+passed. Flat timing passed every figure but hold at FF in shift::
 
     FIGURE hold_wns_shift_fast_ps -1.0 0 FAIL
     FIGURE hold_tns_shift_fast_ps -3.4 0 FAIL
@@ -228,7 +230,8 @@ as the partition's ``clkbuf_0_core_clk``, which the launch reaches at
 300.2 ps early and the capture at 340.4 ps late. Pessimism removal credits
 nothing to a port budget, so those 40 ps stay in the path. In the partition
 alone the shared part is 31 ps, and the same path had +13.2 ps at FF with
-the sixth pass's constraints (sta on its signed-off netlist and SPEF). The partition's
+the sixth pass's constraints (sta on its signed-off netlist and SPEF). The
+partition's
 shift constraints now hold ``rx_data`` and ``rx_valid`` 40 ps early at the
 minimum, which sign-off allows (the SDC's minimum may lie below the port's
 0), and the partition's hold ECO at FF in shift pads the paths.
