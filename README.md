@@ -17,12 +17,12 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (`runs/seventh_pass.rst`): `make signoff` on a clean clone of b0ef8c7, then
 the threshold ECO stage run again with its corrections on the same routed
 top, `make views`, both sign-offs and the own checks on f475698 and
-5bf17c2. The
-partition is **SIGNOFF PASS** (28 checks, and 29 under `--release`). The top
+5bf17c2. The partition is **SIGNOFF PASS** (28 checks, and 29 under `--release`). The top
 is **SIGNOFF OPEN**: every check passes (setup, hold, routing, IR drop, DRC,
 LVS, the rebuilt views) except the mutant score, 25 of 30 against 26, whose
-survivors change no port within the specification. Every miss stands in
-`tb/pending`.
+survivors change no port within the specification. Flat timing of both
+levels misses hold at FF in shift by 1.0 ps on one AXI4-Lite address path.
+Every miss stands in `tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
