@@ -47,3 +47,4 @@ top-route-7,2026-12-25 14:46,cca_top,same routed database with the threshold ECO
 ci-10,2026-12-25 12:03,cca_radio,placement,a202d87,,,,,,,,54.2,,seventh_pass.rst
 ci-11,2026-12-25 14:26,cca_radio,placement,a652ec5,,,,,,,,,,seventh_pass.rst
 top-route-7b,2026-12-25 15:27,cca_top,same routed database with the threshold ECO at 8 ps of shift hold margin (signoff OPEN on mutants),5bf17c2,13.2,0,0.92,0,0,,56496,,,seventh_pass.rst
+ci-12,2026-12-25 15:50,cca_radio,placement,230553b,,,,,,,,,,seventh_pass.rst

@@ -173,8 +173,8 @@ flavour of those 84 cells, and all passed.
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on a202d87 in
 28 min 45 s (``ci-10``) and on a652ec5 in 37 min 19 s (``ci-11``), both at
-low priority beside this pass. Later commits change the threshold ECO, the
-kept views, documents and run records.
+low priority beside this pass, and on 230553b in 20 min 3 s (``ci-12``).
+Later commits change only the README and run records.
 
 Router violations at the history banks
 --------------------------------------

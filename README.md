@@ -83,8 +83,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 37 min 19 s on a clean clone of a652ec5 with an empty HOME, at low
-priority beside the seventh pass's sign-offs (run `ci-11`).
+It took 20 min 3 s on a clean clone of 230553b with an empty HOME (run
+`ci-12`); later commits change only the README and run records.
 
 ## Sign-off
 
