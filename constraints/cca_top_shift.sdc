@@ -47,7 +47,15 @@ set data_inputs [get_ports {rx_valid* rx_data* mac_ready* s_axi_awaddr* s_axi_aw
 set data_outputs [get_ports {mac_busy* mac_event* mac_valid* s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
                              s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out*}]
 set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_inputs
-set_input_delay {*}$scan_clock -min 0 $data_inputs
+# The reference register sits at the mean arrival over the top's registers,
+# while the partitions, which hold most of the block's registers, are in
+# this view only as timing models. Over both levels the mean arrives earlier:
+# at FF, u_timers/busy[62] takes scan_clk at 399.9 ps in the top's timing and
+# the flat reference, u_mac_report0/mac_busy[8], at 393.6 ps (seventh pass).
+# The inputs' hold budget therefore counts 10 ps early, so that the top's own
+# timing and ECO cover what flat timing reads. It only tightens the check.
+set input_hold_early -10
+set_input_delay {*}$scan_clock -min $input_hold_early $data_inputs
 set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs
 

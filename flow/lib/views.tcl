@@ -12,18 +12,21 @@ set tree_built [expr {$::env(VIEW_ODB) ne "3_place.odb"}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
-
-# scan_en stays free, so that the view has the scan arcs that the top's shift
-# mode times as well as the functional ones.
-unset_case_analysis [get_ports scan_en]
-
+# Parasitics come before the SDC: its at_mean_arrival times the design, and
+# nets that were timed before a SPEF is read keep their first model, which
+# gave the views a clock-to-output about 27 ps short.
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }
+
+read_sdc $::env(SDC_FILE)
+
+# scan_en stays free, so that the view has the scan arcs that the top's shift
+# mode times as well as the functional ones.
+unset_case_analysis [get_ports scan_en]
 
 # The view carries the tree's own insertion; the top adds its own to the
 # clock pins.
