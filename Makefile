@@ -391,17 +391,22 @@ ci: validate signoff-quick
 PICTURE_VARIANT ?= base
 PICTURE_STAGE ?= 3_place
 PICTURE_NAME ?= placed
+PICTURE_DIR ?= $(CURDIR)/runs
+PICTURE_WORK ?= $(WORK_HOME)/pictures
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64,$(KIT_LEF)/$(sram).lef) $(RADIO_VIEWS)/cca_radio.lef
 
 pictures:
+	mkdir -p $(PICTURE_WORK) $(PICTURE_DIR)
 	for level in cca_radio cca_top; do \
 	  odb=$(WORK_HOME)/results/asap7/$$level/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb; \
 	  [ -f $$odb ] || continue; \
-	  DEF_ODB=$$odb DEF_OUT=$(WORK_HOME)/$$level.def $(OPENROAD) -no_init -no_splash -exit $(CURDIR)/flow/lib/write_def.tcl; \
-	  klayout -zz -rd layout=$(WORK_HOME)/$$level.def -rd lefs="$(PICTURE_LEFS)" -rd png=$(CURDIR)/runs/$${level}_$(PICTURE_NAME).png \
-	    -rd width=$$([ $$level = cca_top ] && echo 300 || echo 500) -r $(CURDIR)/flow/lib/picture.py || exit 1; \
+	  DEF_ODB=$$odb DEF_OUT=$(PICTURE_WORK)/$$level.def DEF_FACTS=$(PICTURE_WORK)/$$level.facts \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit $(CURDIR)/flow/lib/write_def.tcl || exit 1; \
+	  klayout -zz -rd layout=$(PICTURE_WORK)/$$level.def -rd facts=$(PICTURE_WORK)/$$level.facts -rd lefs="$(PICTURE_LEFS)" \
+	    -rd partitions=cca_radio -rd png=$(abspath $(PICTURE_DIR))/$${level}_$(PICTURE_NAME).png \
+	    -rd pixels=$$([ $$level = cca_top ] && echo 800 || echo 560) -r $(CURDIR)/flow/lib/picture.py || exit 1; \
 	done
 
 clean-flow:
