@@ -1,7 +1,7 @@
 # Hand-off views
 
 Written by `make views` (scripts in `flow/views/`) from the final databases of
-the seventh pass (`runs/seventh_pass.rst`). Sign-off's rebuilt check compares
+the eighth pass (`runs/eighth_pass.rst`). Sign-off's rebuilt check compares
 these files with the ones that `make views` builds into `build/views/`, so
 they change only with the layout.
 
