@@ -52,8 +52,10 @@ set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_inputs
 # this view only as timing models. Over both levels the mean arrives earlier:
 # at FF, u_timers/busy[62] takes scan_clk at 399.9 ps in the top's timing and
 # the flat reference, u_mac_report0/mac_busy[8], at 393.6 ps (seventh pass).
-# The inputs' hold budget therefore counts 10 ps early, so that the top's own
-# timing and ECO cover what flat timing reads. It only tightens the check.
+# The inputs' hold budget counts 10 ps early, which asks the top's own timing
+# and ECO for more than that difference. Flat timing reads the same budget
+# and stays 6.3 ps behind (eighth pass), so this tightens both and closes no
+# gap between them.
 set input_hold_early -10
 set_input_delay {*}$scan_clock -min $input_hold_early $data_inputs
 set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_outputs

@@ -58,7 +58,11 @@ E models have no arcs for the AXI4-Lite ports (the shift model has them, on
 scan_clk). The forwarded clocks appear as arcs from the PLL clock. The models
 carry no on-chip variation derate, and at SS and FF they rest on the SRAMs'
 typical-only views, so their figures are estimates. The hand-off SDCs carry
-the 5% derate and the SRAMs' 10%.
+the 5% derate and the SRAMs' 10%. Note that the partition's fast model gives
+its outputs about 15 ps later than the partition drives them at FF
+(``hist_wdata[10]``: 186.3 ps in the model, 170.7 ps in flat timing of the
+eighth pass), so a hold analysis of paths from a partition must not rest on
+it alone.
 
 Outline, pins and keep-out
 --------------------------
@@ -240,9 +244,10 @@ The budgets at the ports, outside the block, are these:
    * - ``rx_validN``, ``rx_dataN``
      - ``rx_clkN`` at the block's pin
      - arrive 150 to 1,400 ps after the clock edge
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``, and every data port in shift
      - ``scan_clk``
-     - half the shift period, hold 0
+     - half the shift period; inputs may change from 10 ps before the
+       reference edge, outputs hold 0
 
 The MAC receivers and the AXI4-Lite interconnect must run on the forwarded
 clocks themselves. Those halve in frequency in mode E, pause for a few
@@ -372,6 +377,7 @@ model's. The kit has no SRAM layout, so the block's GDS holds empty cells
 for them, and the chip's own SRAM layout must match their LEF.
 
 The block is not signed off (see the README's release section). The top's
-mutant score is under its bar, and flat timing misses hold at FF in shift by
-1.0 ps on an AXI4-Lite address path.
+mutant score is under its bar, and flat timing misses hold at FF by 6.6 ps
+on paths from the partitions into the top, with core_clk skew at 103.0 ps
+against 100 (eighth pass).
 

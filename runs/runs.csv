@@ -48,3 +48,7 @@ ci-10,2026-12-25 12:03,cca_radio,placement,a202d87,,,,,,,,54.2,,seventh_pass.rst
 ci-11,2026-12-25 14:26,cca_radio,placement,a652ec5,,,,,,,,,,seventh_pass.rst
 top-route-7b,2026-12-25 15:27,cca_top,same routed database with the threshold ECO at 8 ps of shift hold margin (signoff OPEN on mutants),5bf17c2,13.2,0,0.92,0,0,,56496,,,seventh_pass.rst
 ci-12,2026-12-25 15:50,cca_radio,placement,230553b,,,,,,,,,,seventh_pass.rst
+top-vt-8t,2026-12-25 16:44,cca_top,seventh pass's routed top: flow views with the SPEF first and the shift input budget 10 ps early; final report and threshold ECO again (timing PASS; flat hold shift -0.9 ps),7261240,13.2,0,5.5,0,,,56496,,,eighth_pass.rst
+radio-route-8,2026-12-25 17:13,cca_radio,unattended make signoff; layout identical to the seventh pass (signoff PASS),7261240,103.3,0,6.7,0,0,9285,58810,59.3,,eighth_pass.rst
+ci-13,2026-12-25 18:16,cca_radio,placement,5814d5d,,,,,,,,,,eighth_pass.rst
+top-route-8,2026-12-25 18:55,cca_top,unattended make signoff (signoff FAIL on stale views; OPEN on mutants with the run's views at 19:23; flat hold -6.6 ps),7261240,14.8,0,4.8,0,0,,56496,,,eighth_pass.rst

@@ -14,7 +14,9 @@ if {$tree_built} {
 }
 # Parasitics come before the SDC: its at_mean_arrival times the design, and
 # nets that were timed before a SPEF is read keep their first model, which
-# gave the views a clock-to-output about 27 ps short.
+# gave the views a clock-to-output about 27 ps short. Note that the fast view
+# now reads about 15 ps longer than flat timing, which hides hold misses on
+# paths that the partitions launch (eighth pass).
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)

@@ -1,0 +1,150 @@
+Eighth pass: one unattended run
+===============================
+
+The seventh pass ended with the partition signed off and the top at SIGNOFF
+OPEN on its mutants, but it was not one run: the threshold ECO got new steps
+after the pass had routed the top. The eighth pass is one ``make signoff
+NUM_CORES=12 SIGNOFF_ARGS=--record`` on a clean clone of 7261240 with an empty
+build folder, started at 16:19 and left alone to the end. It carries two
+changes against the seventh pass's flow:
+
+- The flow's partition views (``flow/lib/views.tcl``, the ones the top's flow
+  and sign-off read) now read the SPEF before the SDC, as the hand-off views
+  already did. The SDC's ``at_mean_arrival`` times the design, and nets that
+  were timed before the SPEF kept their first model, which had left the slow
+  view's clock-to-output 27.7 ps short (``hist_wdata[10]``: 302.6 against
+  330.5 ps at the smallest load).
+- The top's shift constraints count the data inputs' hold budget 10 ps early.
+  The top alone puts its reference register (``u_timers/busy[62]``) at
+  399.9 ps at FF, and flat timing puts its own (``u_mac_report0/mac_busy[8]``)
+  at 393.6 ps, so flat timing reads every input 6.3 ps worse than the top.
+
+Both were tried first on the seventh pass's routed top, with the final
+report, port names and threshold ECO run again from its ``6_1_fill.odb``
+(run ``top-vt-8t``). The top's timing passed (setup +13.2 ps, hold +5.5 ps
+at FF in shift), and flat timing missed hold at FF in shift by 0.9 ps on
+``s_axi_araddr[9]``, with F and E at +0.5 ps.
+
+The run
+-------
+
+The partition came out bit for bit as in the seventh pass (the same
+``6_final.v``), and its hand-off views equal the committed ones. Its
+sign-off is SIGNOFF PASS with 28 checks: setup +103.3 ps, hold +9.4 ps at FF
+(+6.7 ps in shift), IR drop 0.35%, utilization 59.3%, die 16,310 um2.
+
+The top's ECO at global route found 5,060 hold endpoints at FF in shift and
+inserted 5,193 buffers. Its detailed router went from 22,257 violations to
+none in twelve iterations (42 min 56 s, 27.3 GB)::
+
+    22257 3451 2593 232 87 78 78 6 6 2 2 0
+
+The routed top missed setup by 14.2 ps at SS in F, and the threshold ECO
+made 311 cells faster for +14.8 ps. Its hold sessions found nothing under 4 ps in F
+and E, and in shift took 16 capturing flops and one cell to RVT (+7.2 ps by
+its own estimate). The top's sign-off in the run failed only on its rebuilt
+views, since ``views/cca_top`` still held the seventh pass's, and stayed
+open on mutants::
+
+    SIGNOFF FAIL cca_top (not signed off): 28 passed; failed: rebuilt; open: mutants
+
+With the run's views copied into ``views/`` (this commit), a second sign-off
+of the same layout gave::
+
+    SIGNOFF OPEN cca_top (not signed off): 30 passed; open: mutants
+
+The mutant draw and verdicts are those of the seventh pass (25 of 30, the
+same five survivors).
+
+Flat timing
+-----------
+
+Flat timing failed hold at FF in every mode and core_clk skew::
+
+    FIGURE core_clk_skew_F_slow_ps 103.0 100 FAIL
+    FIGURE hold_wns_F_fast_ps -6.6 0 FAIL
+    FIGURE hold_tns_F_fast_ps -341.9 0 FAIL
+    FIGURE hold_wns_shift_fast_ps -6.6 0 FAIL
+    FIGURE hold_tns_shift_fast_ps -359.2 0 FAIL
+
+The worst path runs from ``u_radio3/u_autocorr/hist_wdata[10]`` through one
+hold buffer into ``u_history3/req_wdata[10]``. The top's own timing holds the
+same path at +8.0 ps. The difference is the partition's clock-to-output at
+FF. The fast view gives 186.3 ps at 1.44 fF, where the seventh pass's view
+gave 172.8 ps, while flat timing takes 162.2 ps from the partition's
+``core_clk`` pin to its ``hist_wdata[10]`` driver with the 0.95 early
+derate (170.7 ps without it). The hand-off views give the same 186.3 ps. The
+partition alone at FF with the same SPEF gives 175 ps on its shortest path
+and 183 ps on its longest at 10 fF, both below the view's 197 ps at that
+load. Writing the view with ``set_load 0`` on the outputs, or with the late
+derate at 0.95, left the arc unchanged, so the excess comes from
+``write_timing_model`` itself and was not found in this pass. The SDC-first
+order had hidden it at FF by accident. A view that is long at FF makes the
+top's hold repair pad partition-launched paths too little, which is what
+flat timing shows.
+
+The skew grew because the partitions' registers now take core_clk earlier
+(earliest register 472.3 ps against 486.9 ps), likely as the top's tree
+builder balanced against the new view. This was not checked further. The
+shift inputs also stayed short in flat timing. The top's own worst shift
+inputs are ``scan_in[19]`` at +4.8 ps and ``s_axi_araddr[5]`` at +6.8 ps,
+and flat timing reads them about 6.3 ps worse, since it applies the same
+10 ps budget. The budget therefore moves both readings together and closes
+nothing. The shift session's TNS is 17.3 ps more than F's, and the report
+does not split it out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seventh pass, final top
+     - Eighth pass
+   * - cca_top sign-off
+     - SIGNOFF OPEN on mutants, 29 checks pass
+     - SIGNOFF OPEN on mutants, 30 checks pass (second sign-off)
+   * - setup at SS in F
+     - +13.2 ps
+     - +14.8 ps
+   * - hold at FF, F and E / shift
+     - +0.92 ps / +0.92 ps
+     - +7.2 ps / +4.8 ps
+   * - IR drop, router violations, DRC, LVS
+     - 1.80%, 0, clean, clean
+     - 1.80%, 0, clean, clean
+   * - die area
+     - 102,297 um2
+     - 102,297 um2
+   * - flat timing hold at FF, F / shift
+     - +1.8 ps / -1.0 ps
+     - -6.6 ps / -6.6 ps
+   * - flat timing core_clk skew
+     - 91.3 ps
+     - 103.0 ps
+   * - not one run
+     - ECO steps added and run again
+     - one unattended run
+
+Own checks
+----------
+
+check-layout passed (SLVT 0.58% in the partition, 1.65% at the top, 0.82% in
+the block, utilization 59.3%, channels 6.19 to 6.24 um, nothing in the
+keep-out). The scan shift check passed on the partition (4 chains) and the
+top (20 chains). The results of four-state, phase and mode-switch checks are
+in ``runs/runs.csv`` under ``top-route-8``. ``make signoff`` ended with a
+failure status, since flat timing and the top's first sign-off failed.
+
+CI (``.ci/run`` on a clean clone of 5814d5d with an empty HOME, at low
+priority beside this pass) passed in 25 min 5 s (``ci-13``).
+
+What comes next
+---------------
+
+The fast partition view must not be longer than the partition at FF before
+the top can be closed against it. We need to find what ``write_timing_model``
+adds on top of the longest path, or else write the fast view's arcs from the
+partition's shortest paths, then run the top again. The shift inputs need
+about 7 ps more hold in the top's own reading than the threshold ECO can
+give by swaps. That takes either a larger shift margin in the ECO at global
+route for paths from the ports or a reference register that both readings
+share.

@@ -13,28 +13,31 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="160" alt="cca_top routed">
 
-**Status: not signed off.** Release 1.0 is the seventh pass
-(`runs/seventh_pass.rst`): `make signoff` on a clean clone of b0ef8c7, then
-the threshold ECO stage run again with its corrections on the same routed
-top, `make views`, both sign-offs and the own checks on f475698 and
-5bf17c2. The partition is **SIGNOFF PASS** (28 checks, and 29 under `--release`). The top
-is **SIGNOFF OPEN**: every check passes (setup, hold, routing, IR drop, DRC,
-LVS, the rebuilt views) except the mutant score, 25 of 30 against 26, whose
-survivors change no port within the specification. Flat timing of both
-levels misses hold at FF in shift by 1.0 ps on one AXI4-Lite address path.
-Every miss stands in `tb/pending`.
+**Status: not signed off.** The closing run is the eighth pass
+(`runs/eighth_pass.rst`): one unattended `make signoff` on a clean clone of
+7261240. The partition is **SIGNOFF PASS** (28 checks, and 29 under
+`--release` in the seventh pass, whose layout it repeats bit for bit). The
+top is **SIGNOFF OPEN** once the run's views are committed (a96e95b): every
+check passes (setup, hold, routing, IR drop, DRC, LVS, the rebuilt views)
+except the mutant score, 25 of 30 against 26, whose survivors change no port
+within the specification. Flat timing of both levels misses hold at FF by
+6.6 ps in every mode on paths that the partitions launch, and core_clk skew
+by 3.0 ps, because the partition's fast view reads its clock-to-output
+longer than the partition is. The seventh pass, with the views' earlier
+reading order, missed only 1.0 ps of shift hold. Every miss stands in
+`tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
-freeze on. No RTL changed in the seventh pass.
+freeze on. No RTL changed in the seventh or eighth pass.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit, and `runs/second_pass.rst` to `runs/seventh_pass.rst` describe the
+commit, and `runs/second_pass.rst` to `runs/eighth_pass.rst` describe the
 passes. The bench figures are from `signoff run signoff/cca_top.toml --only
-lock,design,bench` on the frozen RTL, and the seventh pass's sign-offs gave
+lock,design,bench` on the frozen RTL, and the eighth pass's sign-offs gave
 the same.
 
 | Target | Specification | Result | Run |
@@ -43,26 +46,26 @@ the same.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass |
-| cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-7` |
-| cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-7` |
-| cca_top setup at SS in F | slack >= 0 | +13.2 ps (-12.3 ps before the threshold ECO) | `top-route-7` |
-| cca_top hold at FF | slack >= 0 | +0.92 ps in every mode | `top-route-7b` |
-| cca_top clock slew | 60 ps | 34.2 ps | `top-route-7` |
-| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-7`, `top-route-7` |
-| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-7`, `top-route-7` |
-| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0, from 5 in the sixth pass) | `radio-route-7`, `top-route-7` |
-| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-7`, `top-route-7` |
-| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 586.1 / 91.3 / 21.0 ps (flat timing, F at SS) | seventh pass |
-| cfg_clk / rx_clk insertion | 420 / 350 ps | 313.2 / 167.4 ps (flat timing, F at SS) | seventh pass |
-| Forwarded clocks against their port registers | 30 ps | -13.8 ps core_clk_out, -26.7 ps cfg_clk_out (flat timing, SS) | seventh pass |
-| Flat timing, every mode and corner | slack >= 0 | passes but hold at FF in shift, -1.0 ps on one AXI4-Lite address path (open) | seventh pass |
-| Partition utilization | 58% to 60% | 59.3% routed | `radio-route-7` |
-| Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-7` |
-| Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-7` |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `top-route-7` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20 | `radio-route-7`, `top-route-7` |
-| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, seventh pass |
+| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass (eighth: see `runs/runs.csv`) |
+| cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-8` |
+| cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-8` |
+| cca_top setup at SS in F | slack >= 0 | +14.8 ps (-14.2 ps before the threshold ECO) | `top-route-8` |
+| cca_top hold at FF, F and E / shift | slack >= 0 | +7.2 ps / +4.8 ps | `top-route-8` |
+| cca_top clock slew | 60 ps | 36.5 ps | `top-route-8` |
+| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-8`, `top-route-8` |
+| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-8`, `top-route-8` |
+| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in twelve iterations) | `radio-route-8`, `top-route-8` |
+| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-8`, `top-route-8` |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 580.8 / 103.0 (open) / 21.0 ps (flat timing, F at SS) | eighth pass |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 301.1 / 167.4 ps (flat timing, F at SS) | eighth pass |
+| Forwarded clocks against their port registers | 30 ps | -9.7 ps core_clk_out, -27.4 ps cfg_clk_out (flat timing, SS) | eighth pass |
+| Flat timing, every mode and corner | slack >= 0 | setup passes (+14.8 ps); hold at FF -6.6 ps in every mode on partition-launched paths (open) | eighth pass |
+| Partition utilization | 58% to 60% | 59.3% routed | `radio-route-8` |
+| Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-8` |
+| Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-8` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `top-route-8` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20 | `radio-route-8`, `top-route-8` |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, eighth pass |
 
 ## Tools
 
@@ -83,8 +86,9 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 20 min 3 s on a clean clone of 230553b with an empty HOME (run
-`ci-12`); later commits change only the README and run records.
+It took 25 min 5 s on a clean clone of 5814d5d with an empty HOME (run
+`ci-13`, beside the eighth pass); later commits change the hand-off views,
+two comments, the pending list, the README and run records.
 
 ## Sign-off
 
@@ -158,24 +162,19 @@ sixth pass) is closed by the partition's budget.
 
 ## Release 1.0
 
-Release 1.0 is the seventh pass (`runs/seventh_pass.rst`). One `make signoff
-NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean clone of b0ef8c7 built both
-levels to GDS: the partition was SIGNOFF PASS, and the top's first sign-off
-failed on hold alone (-0.64 ps at FF). The threshold ECO got a flop step and
-a revert step (b6d240c, c56a89c, 89a09a5) and was run again on the same
-routed top from its own `6_1_fill.odb`, and then `make views`, both
-sign-offs with `--record` and the own checks ran on the clone at f475698.
-The ECO ran once more with 8 ps of shift hold margin (c0d518f) on a copy of
-that build, followed by `make views`, the top's sign-off, flat timing and
-check-layout at 5bf17c2.
-This is not the single unattended run on one commit that a release asks
-for, and no RTL changed.
+The candidate for release 1.0 is the eighth pass (`runs/eighth_pass.rst`),
+one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean clone of
+7261240, run unattended from 16:19. Its top sign-off failed only on the
+rebuilt views, since `views/` still held the seventh pass's, so the run's
+views were committed (a96e95b) and the top's sign-off was run again on the
+same layout. The seventh pass (`runs/seventh_pass.rst`) had needed its
+threshold ECO changed and run again after routing, and is not one run.
 
 | Level | Verdict | Open |
 |---|---|---|
-| `cca_radio` | SIGNOFF PASS (28 checks), and SIGNOFF PASS under `signoff run --release` (29 checks) | none |
-| `cca_top` | SIGNOFF OPEN (29 checks pass, 5bf17c2) | mutants, 25 of 30 against 26 |
-| flat timing | FAIL | hold at FF in shift, -1.0 ps |
+| `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the seventh pass's identical layout | none |
+| `cca_top` | SIGNOFF FAIL in the run (rebuilt, with the old views), then SIGNOFF OPEN (30 checks pass) with the run's views | mutants, 25 of 30 against 26 |
+| flat timing | FAIL | hold at FF, -6.6 ps in every mode; core_clk skew 103.0 ps |
 
 `signoff run --release` was not run on the top, since a row stays open.
 With rows in `tb/pending` the block is **not signed off**.
@@ -190,18 +189,23 @@ Every open item stands in `tb/pending` with its figure. In short:
   prover that would set them aside cannot model the clock control's
   cross-coupled asynchronous holds. At a release only the design's own bench
   counts, and `cca_tb` alone catches 43.3% of the top's mutants.
-- Flat timing misses hold at FF in shift by 1.0 ps on an AXI4-Lite address
-  path whose hold buffers the threshold ECO made faster for setup in F; the
-  top's own timing reads it more than 9 ps better. Three attempts are in
-  `tb/pending`.
+- Flat timing misses hold at FF by 6.6 ps in every mode on paths from the
+  partitions into the top (`hist_wdata` into the history's request
+  registers), which the top's own timing holds at +8.0 ps. The partition's
+  fast view, now written with the SPEF read before the SDC, gives 186.3 ps
+  from `core_clk` to `hist_wdata[10]`, where flat timing takes 170.7 ps
+  (162.2 ps with the early derate).
+  core_clk skew reads 103.0 ps against 100. The shift inputs stay about
+  6.3 ps worse in flat timing than in the top's own, and a 10 ps earlier
+  input budget did not change that, since flat timing reads it too. Four
+  attempts are in `tb/pending`.
 
 Known weaknesses that no check fails:
 
-- `flow/lib/views.tcl` reads the partition's SDC before its SPEF, and the
-  views that the top's flow uses give a clock-to-output about 27 ps short
-  (302.2 against 329.4 ps on `det_corr_im[1]` at SS, sixth pass). Flat
-  timing, which reads both netlists with their SPEF, is what covers those
-  paths.
+- The hand-off views of the partition give the same 186.3 ps at FF, so a
+  chip-level hold analysis with them reads partition outputs about 15 ps
+  late. `write_timing_model` gave the same arc with `set_load 0` and with a
+  late derate of 0.95, and the cause is not found.
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
