@@ -77,8 +77,12 @@ derate (170.7 ps without it). The hand-off views give the same 186.3 ps. The
 partition alone at FF with the same SPEF gives 175 ps on its shortest path
 and 183 ps on its longest at 10 fF, both below the view's 197 ps at that
 load. Writing the view with ``set_load 0`` on the outputs, or with the late
-derate at 0.95, left the arc unchanged, so the excess comes from
-``write_timing_model`` itself and was not found in this pass. The SDC-first
+derate at 0.95, left the arc unchanged. In the view's own session the timer
+puts the longest path's arrival at 195.3 ps with the SDC's 1.05 late derate
+and at 176.7 ps with the derate at 0.95 (10 fF load). The model's 196.9 ps
+at that load is near the first and stays there with the second. The
+excess comes from ``write_timing_model`` itself and was not found in this
+pass. The SDC-first
 order had hidden it at FF by accident. A view that is long at FF makes the
 top's hold repair pad partition-launched paths too little, which is what
 flat timing shows.
