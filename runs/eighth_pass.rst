@@ -10,10 +10,9 @@ changes against the seventh pass's flow:
 
 - The flow's partition views (``flow/lib/views.tcl``, the ones the top's flow
   and sign-off read) now read the SPEF before the SDC, as the hand-off views
-  already did. The SDC's ``at_mean_arrival`` times the design, and nets that
-  were timed before the SPEF kept their first model, which had left the slow
-  view's clock-to-output 27.7 ps short (``hist_wdata[10]``: 302.6 against
-  330.5 ps at the smallest load).
+  already did. The slow view's clock-to-output grew by 27.9 ps
+  (``hist_wdata[10]``: 302.6 against 330.5 ps at the smallest load), which
+  was taken for a fix and turned out to be the fault described below.
 - The top's shift constraints count the data inputs' hold budget 10 ps early.
   The top alone puts its reference register (``u_timers/busy[62]``) at
   399.9 ps at FF, and flat timing puts its own (``u_mac_report0/mac_busy[8]``)
@@ -70,22 +69,28 @@ Flat timing failed hold at FF in every mode and core_clk skew::
 The worst path runs from ``u_radio3/u_autocorr/hist_wdata[10]`` through one
 hold buffer into ``u_history3/req_wdata[10]``. The top's own timing holds the
 same path at +8.0 ps. The difference is the partition's clock-to-output at
-FF. The fast view gives 186.3 ps at 1.44 fF, where the seventh pass's view
+FF: the fast view gives 186.3 ps at 1.44 fF, where the seventh pass's view
 gave 172.8 ps, while flat timing takes 162.2 ps from the partition's
-``core_clk`` pin to its ``hist_wdata[10]`` driver with the 0.95 early
-derate (170.7 ps without it). The hand-off views give the same 186.3 ps. The
-partition alone at FF with the same SPEF gives 175 ps on its shortest path
-and 183 ps on its longest at 10 fF, both below the view's 197 ps at that
-load. Writing the view with ``set_load 0`` on the outputs, or with the late
-derate at 0.95, left the arc unchanged. In the view's own session the timer
-puts the longest path's arrival at 195.3 ps with the SDC's 1.05 late derate
-and at 176.7 ps with the derate at 0.95 (10 fF load). The model's 196.9 ps
-at that load is near the first and stays there with the second. The
-excess comes from ``write_timing_model`` itself and was not found in this
-pass. The SDC-first
-order had hidden it at FF by accident. A view that is long at FF makes the
-top's hold repair pad partition-launched paths too little, which is what
-flat timing shows.
+``core_clk`` pin to its ``hist_wdata[10]`` driver with the 0.95 early derate
+(170.7 ps without it). A view that is long at FF makes the top's hold repair
+pad partition-launched paths too little, which is what flat timing shows.
+
+The cause is the partition SDC's ``set_load 10`` on every output. Each arc's
+table is indexed by the load on the pin, and ``write_timing_model`` also
+counts the load that the SDC set, so every arc carried 10 fF twice. In the
+view's own session the timer puts the longest path at 186.0 ps with the
+10 fF load and no derate, which is the model's figure at its smallest load.
+Written with ``set_load`` dropped while the SDC is read, the same database
+gives 172.8 ps at FF and 302.6 ps at SS, the seventh pass's figures exactly.
+With the SDC read before the SPEF, the load had not reached the nets that
+``at_mean_arrival`` had already timed, so the older views were right by
+accident. The 27 ps by which the sixth pass had read the flow's views as
+short at SS matches this load (27.9 ps at SS). Setting ``set_load 0`` or a late derate
+after the SDC changed nothing, because the nets keep the model from their
+first timing. The hand-off views (``flow/views/timing_model.tcl``) read the
+SPEF first, so the committed partition and top models of the seventh pass
+had the same fault. Both view scripts now drop the SDC's port loads, like
+its drivers (next section).
 
 The skew grew because the partitions' registers now take core_clk earlier
 (earliest register 472.3 ps against 486.9 ps), likely as the top's tree

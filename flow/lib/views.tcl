@@ -12,11 +12,8 @@ set tree_built [expr {$::env(VIEW_ODB) ne "3_place.odb"}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-# Parasitics come before the SDC: its at_mean_arrival times the design, and
-# nets that were timed before a SPEF is read keep their first model, which
-# gave the views a clock-to-output about 27 ps short. Note that the fast view
-# now reads about 15 ps longer than flat timing, which hides hold misses on
-# paths that the partitions launch (eighth pass).
+
+# parasitics
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   read_spef $::env(VIEW_SPEF)
@@ -24,7 +21,14 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# The SDC's 10 fF output load is left out, since each arc's table is indexed
+# by the load and write_timing_model would count it twice (the eighth pass's
+# views gave hist_wdata[10] 186.3 ps at FF against 172.8 ps without it).
+rename set_load view_set_load
+proc set_load {args} {}
 read_sdc $::env(SDC_FILE)
+rename set_load {}
+rename view_set_load set_load
 
 # scan_en stays free, so that the view has the scan arcs that the top's shift
 # mode times as well as the functional ones.

@@ -8,16 +8,22 @@ read_view_libraries $corner
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(VIEW_SPEF)
 
-# The model is written without port drivers, because write_timing_model
-# would count the driving cell into every arc. The partition's constraints
-# leave them out for a timing view, and the top's are dropped here.
+# The model is written without port drivers or port loads, because
+# write_timing_model would count the driving cell into every arc, and the
+# SDC's 10 fF output load too, on top of the load that each table is indexed
+# by. The partition's constraints leave the drivers out for a timing view,
+# and the rest is dropped here.
 set ::timing_view 1
 set ::clock_tree_built 1
-rename set_driving_cell view_set_driving_cell
-proc set_driving_cell {args} {}
+foreach command {set_driving_cell set_load} {
+  rename $command view_$command
+  proc $command {args} {}
+}
 read_sdc $::env(VIEW_SDC)
-rename set_driving_cell {}
-rename view_set_driving_cell set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename view_$command $command
+}
 
 # In F and E scan_en stays free, as in the partition's views for the flow,
 # so that those models hold the scan arcs beside the functional ones. The
