@@ -58,11 +58,11 @@ E models have no arcs for the AXI4-Lite ports (the shift model has them, on
 scan_clk). The forwarded clocks appear as arcs from the PLL clock. The models
 carry no on-chip variation derate, and at SS and FF they rest on the SRAMs'
 typical-only views, so their figures are estimates. The hand-off SDCs carry
-the 5% derate and the SRAMs' 10%. Note that the partition's fast model gives
-its outputs about 15 ps later than the partition drives them at FF
-(``hist_wdata[10]``: 186.3 ps in the model, 170.7 ps in flat timing of the
-eighth pass), so a hold analysis of paths from a partition must not rest on
-it alone.
+the 5% derate and the SRAMs' 10%. The models are written without the SDC's
+output loads, which their tables carry. Before a4c9f4c every arc counted
+10 fF twice. Note that the partition's slow model can give an output up to
+13 ps earlier than flat timing (eighth pass), so a hold analysis at SS of
+paths from a partition is pessimistic there.
 
 Outline, pins and keep-out
 --------------------------
@@ -377,7 +377,7 @@ model's. The kit has no SRAM layout, so the block's GDS holds empty cells
 for them, and the chip's own SRAM layout must match their LEF.
 
 The block is not signed off (see the README's release section). The top's
-mutant score is under its bar, and flat timing misses hold at FF by 6.6 ps
-on paths from the partitions into the top, with core_clk skew at 103.0 ps
-against 100 (eighth pass).
+mutant score is under its bar, its layout misses hold on paths from the
+partitions once the views are right, and flat timing misses hold at FF by
+6.6 ps with core_clk skew at 103.0 ps against 100 (eighth pass).
 

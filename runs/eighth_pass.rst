@@ -146,14 +146,38 @@ failure status, since flat timing and the top's first sign-off failed.
 CI (``.ci/run`` on a clean clone of 5814d5d with an empty HOME, at low
 priority beside this pass) passed in 25 min 5 s (``ci-13``).
 
+Views without the load
+----------------------
+
+Both view scripts now leave out the SDC's ``set_load`` while it is read
+(a4c9f4c). Written again from the eighth pass's databases, the flow's fast
+partition view and the hand-off models give ``hist_wdata[10]`` 172.8 ps at
+FF and 302.6 ps at SS. The hand-off Liberty of both levels changed and was
+committed (29dbe7b), and the partition's rebuilt check passes 13 of 13 on
+it. Its sign-off does not read its own views, so its SIGNOFF PASS stands.
+
+A third sign-off of the top, on the same layout with these views, passes
+setup and the rebuilt views but now sees the hold misses that the layout
+was closed without::
+
+    fail hold/F/FF: -0.004759 ns (at least 0), u_radio2/hist_wdata[18] to u_history2/req_wdata[18]$_DFF_P_/D; 74 of 18702 endpoints miss, by 0.1459 ns in all
+    fail hold/F/SS: -0.012854 ns (at least 0), u_radio1/det_count[10] to gen_port[1].u_port/det_count[10]$_DFF_P_/D; 65 of 18702 endpoints miss, by 0.3408 ns in all
+
+E and shift read the same. At FF this is close to flat timing (-6.6 ps). At
+SS flat timing's worst hold is +0.4 ps, so there the model without the load
+reads partition outputs earlier than the partition drives them, by up to
+13 ps on this path. At FF the model's figure matched the longest path in
+the view's own session, which would make it late, not early, so we did not
+find what sets the SS figure.
+
 What comes next
 ---------------
 
-The fast partition view must not be longer than the partition at FF before
-the top can be closed against it. We need to find what ``write_timing_model``
-adds on top of the longest path, or else write the fast view's arcs from the
-partition's shortest paths, then run the top again. The shift inputs need
-about 7 ps more hold in the top's own reading than the threshold ECO can
-give by swaps. That takes either a larger shift margin in the ECO at global
-route for paths from the ports or a reference register that both readings
-share.
+The top must be closed again against the corrected views, from its
+floorplan, since its hold repair at global route and its threshold ECO both
+worked from the doubled load. The SS reading needs a look before that run:
+if the slow model is early on some pins, the top's hold repair at SS would
+pad them for nothing. The shift inputs need about 7 ps more hold in the top's
+own reading than the threshold ECO can give by swaps. That takes either a
+larger shift margin in the ECO at global route for paths from the ports or a
+reference register that both readings share.

@@ -17,15 +17,15 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (`runs/eighth_pass.rst`): one unattended `make signoff` on a clean clone of
 7261240. The partition is **SIGNOFF PASS** (28 checks, and 29 under
 `--release` in the seventh pass, whose layout it repeats bit for bit). The
-top is **SIGNOFF OPEN** once the run's views are committed (a96e95b): every
-check passes (setup, hold, routing, IR drop, DRC, LVS, the rebuilt views)
-except the mutant score, 25 of 30 against 26, whose survivors change no port
-within the specification. Flat timing of both levels misses hold at FF by
-6.6 ps in every mode on paths that the partitions launch, and core_clk skew
-by 3.0 ps, because the partition's fast view reads its clock-to-output
-longer than the partition is. The seventh pass, with the views' earlier
-reading order, missed only 1.0 ps of shift hold. Every miss stands in
-`tb/pending`.
+top's sign-off in the run was OPEN on mutants alone once the run's views
+were committed, but flat timing then missed hold at FF by 6.6 ps on paths
+from the partitions. The cause was in the timing views: `write_timing_model`
+counted the SDC's 10 fF output load into every arc besides the load that its
+tables carry, so the partition's fast view read 186.3 ps where 172.8 ps is
+right. With the views fixed (a4c9f4c, 29dbe7b) the top's sign-off of the
+same layout is **SIGNOFF FAIL** on hold (-4.8 ps at FF, -12.9 ps at SS) and
+OPEN on mutants (25 of 30 against 26). The top must be closed again against
+the fixed views. Every miss stands in `tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -50,7 +50,7 @@ the same.
 | cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-8` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-8` |
 | cca_top setup at SS in F | slack >= 0 | +14.8 ps (-14.2 ps before the threshold ECO) | `top-route-8` |
-| cca_top hold at FF, F and E / shift | slack >= 0 | +7.2 ps / +4.8 ps | `top-route-8` |
+| cca_top hold at FF / SS, every mode | slack >= 0 | -4.8 ps / -12.9 ps on paths from the partitions, with the fixed views (open; +7.2 ps / +4.8 ps at FF against the views of the run) | `top-route-8`, third sign-off |
 | cca_top clock slew | 60 ps | 36.5 ps | `top-route-8` |
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-8`, `top-route-8` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-8`, `top-route-8` |
@@ -173,7 +173,7 @@ threshold ECO changed and run again after routing, and is not one run.
 | Level | Verdict | Open |
 |---|---|---|
 | `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the seventh pass's identical layout | none |
-| `cca_top` | SIGNOFF FAIL in the run (rebuilt, with the old views), then SIGNOFF OPEN (30 checks pass) with the run's views | mutants, 25 of 30 against 26 |
+| `cca_top` | SIGNOFF FAIL in the run (rebuilt, with the old views); SIGNOFF OPEN (30 checks pass) with the run's views; SIGNOFF FAIL on slack with the fixed views | hold on paths from the partitions, mutants 25 of 30 against 26 |
 | flat timing | FAIL | hold at FF, -6.6 ps in every mode; core_clk skew 103.0 ps |
 
 `signoff run --release` was not run on the top, since a row stays open.
@@ -189,23 +189,23 @@ Every open item stands in `tb/pending` with its figure. In short:
   prover that would set them aside cannot model the clock control's
   cross-coupled asynchronous holds. At a release only the design's own bench
   counts, and `cca_tb` alone catches 43.3% of the top's mutants.
-- Flat timing misses hold at FF by 6.6 ps in every mode on paths from the
-  partitions into the top (`hist_wdata` into the history's request
-  registers), which the top's own timing holds at +8.0 ps. The partition's
-  fast view, now written with the SPEF read before the SDC, gives 186.3 ps
-  from `core_clk` to `hist_wdata[10]`, where flat timing takes 170.7 ps
-  (162.2 ps with the early derate).
-  core_clk skew reads 103.0 ps against 100. The shift inputs stay about
-  6.3 ps worse in flat timing than in the top's own, and a 10 ps earlier
-  input budget did not change that, since flat timing reads it too. Four
-  attempts are in `tb/pending`.
+- The top's layout of the eighth pass misses hold on paths from the
+  partitions once the partition's views no longer count the SDC's output
+  load twice: -4.8 ps at FF (74 endpoints) and -12.9 ps at SS (65
+  endpoints). Flat timing reads -6.6 ps at FF and +0.4 ps at SS, so the
+  fixed slow view still reads some partition outputs early. The top must be
+  closed again against the fixed views (pending row `cca_top:slack`).
+- Flat timing misses hold at FF by 6.6 ps in every mode and core_clk skew
+  by 3.0 ps. The shift inputs stay about 6.3 ps worse in flat timing than in
+  the top's own, and a 10 ps earlier input budget did not change that,
+  since flat timing reads it too. Four attempts are in `tb/pending`.
 
 Known weaknesses that no check fails:
 
-- The hand-off views of the partition give the same 186.3 ps at FF, so a
-  chip-level hold analysis with them reads partition outputs about 15 ps
-  late. `write_timing_model` gave the same arc with `set_load 0` and with a
-  late derate of 0.95, and the cause is not found.
+- The hand-off Liberty of the seventh pass and of the eighth pass's run
+  counted 10 fF twice in every output arc (partition `hist_wdata[10]` at
+  FF: 186.3 against 172.8 ps). The committed views are written again
+  without it.
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
