@@ -50,7 +50,7 @@ the same.
 | cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-8` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-8` |
 | cca_top setup at SS in F | slack >= 0 | +14.8 ps (-14.2 ps before the threshold ECO) | `top-route-8` |
-| cca_top hold at FF / SS, every mode | slack >= 0 | -4.8 ps / -12.9 ps on paths from the partitions, with the fixed views (open; +7.2 ps / +4.8 ps at FF against the views of the run) | `top-route-8`, third sign-off |
+| cca_top hold at FF / SS, every mode | slack >= 0 | -4.8 ps / -12.9 ps on paths from the partitions, with the fixed views (open; +7.2 ps / +4.8 ps at FF against the views of the run) | `top-route-8v` |
 | cca_top clock slew | 60 ps | 36.5 ps | `top-route-8` |
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-8`, `top-route-8` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-8`, `top-route-8` |
@@ -86,9 +86,10 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 25 min 5 s on a clean clone of 5814d5d with an empty HOME (run
-`ci-13`, beside the eighth pass); later commits change the hand-off views,
-two comments, the pending list, the README and run records.
+It took 33 min 14 s on a clean clone of a4c9f4c with an empty HOME (run
+`ci-14`, at low priority beside sign-off runs); later commits change only
+the hand-off views, the pending list, the README, the integration notes and
+run records.
 
 ## Sign-off
 
@@ -131,18 +132,14 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon. In the seventh pass check-layout passed (utilization 59.3%,
-SLVT 0.58% partition, 1.45% top, 0.77% block), scan shift passed through
-all 20 chains of the block, four-state passed on the RTL and the final
-netlists, the phase check passed on the RTL and on the routed netlists
-(5,739 core_clk edges, shortest phase 446 ps), and the mode-switch check
-passed on the RTL and on both routed netlists without delays (21 switches,
-shortest phase 446 ps, worst completion 31.2 ns, no lost or repeated
-sample). These four ran on the layout at f475698, whose netlist differs from
-the final one only in the threshold flavour of 84 cells. Flat timing passed in every mode and corner but hold at FF
-in shift, -1.0 ps from `s_axi_araddr[7]`, a path that the top's own timing
-holds above 8 ps. The stream inputs' shift hold (-16.0 ps in the
-sixth pass) is closed by the partition's budget.
+without a colon. In the eighth pass check-layout passed (utilization 59.3%,
+SLVT 0.58% partition, 1.65% top, 0.82% block), scan shift passed through
+all 20 chains of the block (3,180 shifts), four-state passed on the RTL and
+the final netlists, and the phase check passed on the RTL and on the routed
+netlists (5,739 core_clk edges, shortest phase 446 ps). The mode-switch
+result is in `runs/eighth_pass.rst`. Flat timing failed: hold at FF
+-6.6 ps in every mode on paths from the partitions, core_clk skew 103.0 ps
+against 100, setup +14.8 ps at SS in F.
 
 ## Layout of the repository
 
