@@ -5,8 +5,8 @@ The seventh pass ended with the partition signed off and the top at SIGNOFF
 OPEN on its mutants, but it was not one run: the threshold ECO got new steps
 after the pass had routed the top. The eighth pass is one ``make signoff
 NUM_CORES=12 SIGNOFF_ARGS=--record`` on a clean clone of 7261240 with an empty
-build folder, started at 16:19 and left alone to the end. It carries two
-changes against the seventh pass's flow:
+build folder, started at 16:19 and left alone to the end at 20:30 (4 h 11 min,
+peak 27.3 GB). It carries two changes against the seventh pass's flow:
 
 - The flow's partition views (``flow/lib/views.tcl``, the ones the top's flow
   and sign-off read) now read the SPEF before the SDC, as the hand-off views
@@ -38,16 +38,16 @@ none in twelve iterations (42 min 56 s, 27.3 GB)::
 
     22257 3451 2593 232 87 78 78 6 6 2 2 0
 
-The routed top missed setup by 14.2 ps at SS in F, and the threshold ECO
-made 311 cells faster for +14.8 ps. Its hold sessions found nothing under 4 ps in F
+The routed top missed setup by 14.2 ps at SS in F, and the threshold ECO made
+311 cells faster for +14.8 ps. Its hold sessions found nothing under 4 ps in F
 and E, and in shift took 16 capturing flops and one cell to RVT (+7.2 ps by
 its own estimate). The top's sign-off in the run failed only on its rebuilt
-views, since ``views/cca_top`` still held the seventh pass's, and stayed
-open on mutants::
+views, since ``views/cca_top`` still held the seventh pass's, and stayed open
+on mutants::
 
     SIGNOFF FAIL cca_top (not signed off): 28 passed; failed: rebuilt; open: mutants
 
-With the run's views copied into ``views/`` (this commit), a second sign-off
+With the run's views copied into ``views/`` (a96e95b), a second sign-off
 of the same layout gave::
 
     SIGNOFF OPEN cca_top (not signed off): 30 passed; open: mutants
@@ -78,19 +78,19 @@ pad partition-launched paths too little, which is what flat timing shows.
 The cause is the partition SDC's ``set_load 10`` on every output. Each arc's
 table is indexed by the load on the pin, and ``write_timing_model`` also
 counts the load that the SDC set, so every arc carried 10 fF twice. In the
-view's own session the timer puts the longest path at 186.0 ps with the
-10 fF load and no derate, which is the model's figure at its smallest load.
-Written with ``set_load`` dropped while the SDC is read, the same database
-gives 172.8 ps at FF and 302.6 ps at SS, the seventh pass's figures exactly.
-With the SDC read before the SPEF, the load had not reached the nets that
+view's own session the timer puts the longest path at 186.0 ps with the 10 fF
+load and no derate, which is the model's figure at its smallest load. Written
+with ``set_load`` dropped while the SDC is read, the same database gives 172.8
+ps at FF and 302.6 ps at SS, the seventh pass's figures exactly. With the SDC
+read before the SPEF, the load had not reached the nets that
 ``at_mean_arrival`` had already timed, so the older views were right by
-accident. The 27 ps by which the sixth pass had read the flow's views as
-short at SS matches this load (27.9 ps at SS). Setting ``set_load 0`` or a late derate
-after the SDC changed nothing, because the nets keep the model from their
-first timing. The hand-off views (``flow/views/timing_model.tcl``) read the
-SPEF first, so the committed partition and top models of the seventh pass
-had the same fault. Both view scripts now drop the SDC's port loads, like
-its drivers (next section).
+accident. The 27 ps by which the sixth pass had read the flow's views as short
+at SS matches this load (27.9 ps at SS). Setting ``set_load 0`` or a late
+derate after the SDC changed nothing, because the nets keep the model from
+their first timing. The hand-off views (``flow/views/timing_model.tcl``) read
+the SPEF first, so the committed partition and top models of the seventh pass
+had the same fault. Both view scripts now drop the SDC's port loads, like its
+drivers (next section).
 
 The skew grew because the partitions' registers now take core_clk earlier
 (earliest register 472.3 ps against 486.9 ps), likely as the top's tree
@@ -138,13 +138,19 @@ Own checks
 
 check-layout passed (SLVT 0.58% in the partition, 1.65% at the top, 0.82% in
 the block, utilization 59.3%, channels 6.19 to 6.24 um, nothing in the
-keep-out). The scan shift check passed on the partition (4 chains) and the
-top (20 chains). The results of four-state, phase and mode-switch checks are
-in ``runs/runs.csv`` under ``top-route-8``. ``make signoff`` ended with a
-failure status, since flat timing and the top's first sign-off failed.
+keep-out). Scan shift passed on both levels (20 chains at the top, 3,180
+shifts), four-state passed on the RTL and on the final netlists, and the phase
+check passed on the RTL and on the routed netlists (5,739 core_clk edges,
+shortest phase 446 ps). The mode-switch check passed on the RTL and on both
+routed netlists without delays (21 switches, shortest phase 446 ps, worst
+completion 31.2 ns, no sample lost or repeated). ``make signoff`` ended with a
+failure status, since flat timing and the top's first sign-off failed. The own
+checks after the top's sign-off ran while the view scripts in the clone were
+being changed for the next section; none of them reads a timing view.
 
-CI (``.ci/run`` on a clean clone of 5814d5d with an empty HOME, at low
-priority beside this pass) passed in 25 min 5 s (``ci-13``).
+CI (``.ci/run`` on a clean clone with an empty HOME, at low priority beside
+this pass) passed on 5814d5d in 25 min 5 s (``ci-13``) and on a4c9f4c in
+33 min 14 s (``ci-14``).
 
 Views without the load
 ----------------------
@@ -163,7 +169,13 @@ was closed without::
     fail hold/F/FF: -0.004759 ns (at least 0), u_radio2/hist_wdata[18] to u_history2/req_wdata[18]$_DFF_P_/D; 74 of 18702 endpoints miss, by 0.1459 ns in all
     fail hold/F/SS: -0.012854 ns (at least 0), u_radio1/det_count[10] to gen_port[1].u_port/det_count[10]$_DFF_P_/D; 65 of 18702 endpoints miss, by 0.3408 ns in all
 
-E and shift read the same. At FF this is close to flat timing (-6.6 ps). At
+E and shift read the same, and the sign-off ended::
+
+    SIGNOFF FAIL cca_top (not signed off): 29 passed; failed: slack; open: mutants
+
+These misses now stand in ``tb/pending`` as ``cca_top:slack:hold/*``, and
+``signoff run --only slack`` with that row reads ``open: slack``. At FF
+this is close to flat timing (-6.6 ps). At
 SS flat timing's worst hold is +0.4 ps, so there the model without the load
 reads partition outputs earlier than the partition drives them, by up to
 13 ps on this path. At FF the model's figure matched the longest path in

@@ -46,7 +46,7 @@ the same.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass (eighth: see `runs/runs.csv`) |
+| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh and eighth passes |
 | cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-8` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-8` |
 | cca_top setup at SS in F | slack >= 0 | +14.8 ps (-14.2 ps before the threshold ECO) | `top-route-8` |
@@ -136,8 +136,10 @@ without a colon. In the eighth pass check-layout passed (utilization 59.3%,
 SLVT 0.58% partition, 1.65% top, 0.82% block), scan shift passed through
 all 20 chains of the block (3,180 shifts), four-state passed on the RTL and
 the final netlists, and the phase check passed on the RTL and on the routed
-netlists (5,739 core_clk edges, shortest phase 446 ps). The mode-switch
-result is in `runs/eighth_pass.rst`. Flat timing failed: hold at FF
+netlists (5,739 core_clk edges, shortest phase 446 ps), and the
+mode-switch check passed on the RTL and on both routed netlists without
+delays (21 switches, worst completion 31.2 ns, no sample lost or repeated).
+Flat timing failed: hold at FF
 -6.6 ps in every mode on paths from the partitions, core_clk skew 103.0 ps
 against 100, setup +14.8 ps at SS in F.
 
