@@ -11,7 +11,7 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (mode F) or 560 MHz (mode E) from a glitch-free mux. The specification is in
 [doc/](doc/index.rst).
 
-<img src="runs/cca_top_routed.png" width="160" alt="cca_top routed">
+<img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, eighth pass">
 
 **Status: not signed off.** The closing run is the eighth pass
 (`runs/eighth_pass.rst`): one unattended `make signoff` on a clean clone of
@@ -21,10 +21,11 @@ top's sign-off in the run was OPEN on mutants alone once the run's views
 were committed, but flat timing then missed hold at FF by 6.6 ps on paths
 from the partitions. The cause was in the timing views: `write_timing_model`
 counted the SDC's 10 fF output load into every arc besides the load that its
-tables carry, so the partition's fast view read 186.3 ps where 172.8 ps is
-right. With the views fixed (a4c9f4c, 29dbe7b) the top's sign-off of the
+tables carry, so the partition's fast view read 186.3 ps where the load
+counted once gives 172.8 ps (flat timing: 170.7 ps). With the views fixed (a4c9f4c, 29dbe7b) the top's sign-off of the
 same layout is **SIGNOFF FAIL** on hold (-4.8 ps at FF, -12.9 ps at SS) and
-OPEN on mutants (25 of 30 against 26). The top must be closed again against
+open on mutants (25 of 30 against 26). The hold misses are now a pending
+row, so the same run would read SIGNOFF OPEN. The top must be closed again against
 the fixed views. Every miss stands in `tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
