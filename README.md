@@ -25,7 +25,7 @@ tables carry, so the partition's fast view read 186.3 ps where the load
 counted once gives 172.8 ps (flat timing: 170.7 ps). With the views fixed (a4c9f4c, 29dbe7b) the top's sign-off of the
 same layout is **SIGNOFF FAIL** on hold (-4.8 ps at FF, -12.9 ps at SS) and
 open on mutants (25 of 30 against 26). The hold misses are now a pending
-row, so the same run would read SIGNOFF OPEN. The top must be closed again against
+row, which `signoff run --only slack` reads as open. The top must be closed again against
 the fixed views. Every miss stands in `tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
