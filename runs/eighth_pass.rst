@@ -150,7 +150,8 @@ being changed for the next section; none of them reads a timing view.
 
 CI (``.ci/run`` on a clean clone with an empty HOME, at low priority beside
 this pass) passed on 5814d5d in 25 min 5 s (``ci-13``) and on a4c9f4c in
-33 min 14 s (``ci-14``).
+33 min 14 s (``ci-14``), and on 094682f, with the fixed views and pending
+rows, in 15 min 44 s (``ci-15``).
 
 Views without the load
 ----------------------

@@ -54,3 +54,4 @@ ci-13,2026-12-25 18:16,cca_radio,placement,5814d5d,,,,,,,,,,eighth_pass.rst
 top-route-8,2026-12-25 18:55,cca_top,unattended make signoff (signoff FAIL on stale views; OPEN on mutants with the run's views at 19:23; flat hold -6.6 ps),7261240,14.8,0,4.8,0,0,,56496,,,eighth_pass.rst
 ci-14,2026-12-25 20:11,cca_radio,placement,a4c9f4c,,,,,,,,,,eighth_pass.rst
 top-route-8v,2026-12-25 20:11,cca_top,eighth pass layout read with views that drop the SDC output load (signoff FAIL on hold; OPEN on slack with its pending row),29dbe7b,14.8,0,-12.9,0,0,,56496,,,eighth_pass.rst
+ci-15,2026-12-25 21:00,cca_radio,placement,094682f,,,,,,,,,,eighth_pass.rst

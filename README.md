@@ -87,10 +87,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 33 min 14 s on a clean clone of a4c9f4c with an empty HOME (run
-`ci-14`, at low priority beside sign-off runs); later commits change only
-the hand-off views, the pending list, the README, the integration notes and
-run records.
+It took 15 min 44 s on a clean clone of 094682f with an empty HOME (run
+`ci-15`); later commits change only the README and run records.
 
 ## Sign-off
 
