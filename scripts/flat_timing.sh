@@ -7,6 +7,9 @@
 # The layouts are build/signoff/NAME/layout/final.v (else the flow's 6_final.v) with
 # build/signoff/NAME/parasitics/SS.spef and FF.spef. FLAT_TOP_NETLIST, FLAT_PARTITION_NETLIST,
 # FLAT_TOP_PARASITICS and FLAT_PARTITION_PARASITICS (folders of CORNER.spef) replace them.
+# The constraints are the top's hand-off SDCs of the same layout, build/views/cca_top/cca_top_MODE.sdc
+# (make views), whose port budgets name the top's own reference registers; FLAT_SDC_DIR replaces the
+# folder. On development inputs they are constraints/cca_top_MODE.sdc.
 # FLAT_MODES and FLAT_CORNERS pick sessions. FLAT_JOBS runs that many at once, sharing 4 threads,
 # and each session can take 3 GB on placement estimates.
 set -euo pipefail
@@ -108,6 +111,11 @@ top_netlist=${FLAT_TOP_NETLIST:-$top_netlist}
 partition_netlist=${FLAT_PARTITION_NETLIST:-$partition_netlist}
 top_parasitics=${FLAT_TOP_PARASITICS:-$top_parasitics}
 partition_parasitics=${FLAT_PARTITION_PARASITICS:-$partition_parasitics}
+if [ $develop = 1 ]; then
+  sdc_dir=${FLAT_SDC_DIR:-$root/constraints}
+else
+  sdc_dir=${FLAT_SDC_DIR:-$root/build/views/cca_top}
+fi
 
 # sessions
 session() {
@@ -115,13 +123,13 @@ session() {
   corner=$2
   reports=$work/$mode.$corner
   mkdir -p "$reports"
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_DEVELOP=$develop FLAT_REPORTS=$reports \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_DEVELOP=$develop FLAT_REPORTS=$reports FLAT_SDC=$sdc_dir/cca_top_$mode.sdc \
     FLAT_TOP_NETLIST=$top_netlist FLAT_PARTITION_NETLIST=$partition_netlist \
     FLAT_TOP_SPEF=$top_parasitics/$(spef_name $corner) FLAT_PARTITION_SPEF=$partition_parasitics/$(spef_name $corner) \
     sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" > "$reports/flat.log" 2>&1 || true
 }
 export -f session spef_name
-export root work develop threads top_netlist partition_netlist top_parasitics partition_parasitics
+export root work develop threads sdc_dir top_netlist partition_netlist top_parasitics partition_parasitics
 
 for mode in $modes; do
   for corner in $corners; do

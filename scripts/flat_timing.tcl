@@ -147,14 +147,51 @@ if {[llength $partial]} {
 }
 
 # constraints
-# The tree is built, so the SDC's at_mean_arrival gives each port budget a
-# reference pin. Nothing is timed before the SDC's set_load, so the loads need
-# no second SPEF read. A second read of the top's SPEF would also drop the
-# partitions' part of every net that crosses their boundary.
+# On a layout, the mode's hand-off SDC of the top (FLAT_SDC, written by make
+# views from the same database): its port budgets are tied to the registers
+# that the top's own timing takes as reference (the one nearest the mean clock
+# arrival over the top's registers, macros left out). The project's SDC would
+# take the mean over both levels' registers here, which arrives earlier (at
+# FF in shift 393.6 against 399.9 ps in the seventh pass), and so would time
+# every port against a different contract from the one handed off. Each
+# reference pin must be found in the flat netlist, else the budget would be
+# set without it. On development inputs the project's SDC is read, where
+# at_mean_arrival finds no tree and gives no reference pin.
+# Nothing is timed before the SDC's set_load, so the loads need no second
+# SPEF read. A second read of the top's SPEF would also drop the partitions'
+# part of every net that crosses their boundary.
 set ::clock_tree_built 1
 cd $root
-if {[catch {read_sdc constraints/cca_top_$mode.sdc} message]} {
-  missing "constraints/cca_top_$mode.sdc: $message"
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : ""}]
+if {$sdc eq "" || ![file readable $sdc]} {
+  missing "SDC '$sdc'"
+  finish
+}
+puts "NOTE constraints $sdc"
+if {!$develop} {
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  set absent {}
+  set names {}
+  foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    lappend names $name
+    if {[get_pins -quiet $name] eq ""} { lappend absent $name }
+  }
+  if {![llength $references]} {
+    missing "reference pins in $sdc"
+    finish
+  }
+  if {[llength $absent]} {
+    missing "[llength $absent] reference pins of $sdc in the netlist, first [lrange $absent 0 2]"
+    finish
+  }
+  puts "NOTE port budgets against [llength $names] reference pins: [join $names {, }]"
+}
+if {[catch {read_sdc $sdc} message]} {
+  missing "$sdc: $message"
   finish
 }
 foreach clock [all_clocks] {
@@ -167,7 +204,15 @@ foreach clock [all_clocks] {
 # view too. They get the bound and reason of the partition's SDC
 # (constraints/cca_radio_F.sdc and _E.sdc): one core period, no hold check.
 if {$mode in {F E}} {
+  # A generated clock takes its period from its master only when the
+  # generated clocks are brought up to date, which the hand-off SDC, unlike
+  # the project's helper, does not do.
+  sta::update_generated_clks
   set flat_core_period [get_property [get_clocks core_clk] period]
+  if {!($flat_core_period > 0)} {
+    missing "a period of core_clk (read '$flat_core_period')"
+    finish
+  }
   foreach instance $partitions {
     set radio [string range $instance end end]
     set_max_delay $flat_core_period -ignore_clock_latency -from [get_clocks rx_clk$radio] -to [get_clocks core_clk]

@@ -242,6 +242,75 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# partition clock pins
+# The tree builder hangs each partition's core_clk pin on its macro tree, to
+# arrive ahead by the insertion that the partition's view gives. In the
+# eighth pass the partitions' registers still took core_clk 30 to 63 ps
+# ahead of the top's at SS in flat timing (means 789 to 822 ps against
+# 852 ps), radio 2's earliest set the 103.0 ps skew across the block against
+# 100, and u_radio0 and u_radio1 shared one net from a buffer 63 um away from
+# each pin, which gave the pins a 200 ps edge (about 300 ps on this stage's
+# estimate). The view is written with an ideal edge at its clock pin and has
+# no slew axis, so at that edge it read the partition's outputs 13 ps early.
+# Each pin gets a BUFx12 of its own beside it, outside the partition's halo,
+# and then one more for every 25 ps by which the partition's registers (the
+# pin's arrival plus the view's max_clock_tree_path) still lead the ungated
+# top registers' mean arrival. On the eighth pass's placement the first
+# buffer alone left the pins' edges at 20 to 25 ps.
+set radio_view ""
+foreach library $::env(SLOW_LIB_FILES) {
+  if {[string match */cca_radio_slow.lib $library]} { set radio_view $library }
+}
+if {$radio_view eq ""} { utl::error FLW 936 "No cca_radio_slow.lib in SLOW_LIB_FILES." }
+set file [open $radio_view]
+set view_text [read $file]
+close $file
+if {![regexp {pin\("core_clk"\) \{.*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view_text -> radio_insertion]} {
+  utl::error FLW 937 "No max_clock_tree_path rise for core_clk in $radio_view."
+}
+set radios {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cca_radio"} continue
+  set iterm [$inst findITerm core_clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 938 "[$inst getName]/core_clk is not connected." }
+  # beside the pin, 3 um out from the edge that it sits on
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set offset [ord::microns_to_dbu 3.0]
+  set best ""
+  foreach {distance point} [list \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $offset}] $pin_y] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $offset}] $pin_y] \
+      [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $offset}]] \
+      [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $offset}]]] {
+    if {$best eq "" || $distance < $best} { set best $distance; set place $point }
+  }
+  lappend radios [list [$inst getName] [lmap value $place { ord::dbu_to_microns $value }] [[$iterm getNet] getName]]
+}
+if {![llength $radios]} { utl::error FLW 939 "No cca_radio instances." }
+proc ::radio_clock_buffer {radio location index} {
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $radio/core_clk] \
+    -location $location -buffer_name ${radio}_clock_$index -net_name ${radio}_clock_net_$index
+}
+foreach entry $radios {
+  lassign $entry radio location
+  ::radio_clock_buffer $radio $location 0
+}
+estimate_parasitics -placement
+set ungated_mean [::mean_arrival $ungated]
+foreach entry $radios {
+  lassign $entry radio location net_before
+  set lead [expr {$ungated_mean - [get_property [get_pins $radio/core_clk] arrival_max_rise] - $radio_insertion}]
+  set count [expr {max(0, int(round($lead / 25.0)))}]
+  for {set i 1} {$i <= $count} {incr i} { ::radio_clock_buffer $radio $location $i }
+  puts [format "%s/core_clk: fed from %s through a buffer at %s, registers %.1f ps ahead of the ungated mean %.1f ps (insertion %.1f ps), %d more buffers" \
+    $radio $net_before $location $lead $ungated_mean $radio_insertion $count]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_radio[0-9]+_clock_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+estimate_parasitics -placement
+
 # forwarded clocks
 # core_clk_out and cfg_clk_out are sinks of their trees at their ports, but
 # the port's wire is not counted. In the fourth pass cfg_clk_out left 66.6 ps
