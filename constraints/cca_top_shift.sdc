@@ -53,9 +53,10 @@ set_input_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_inputs
 # at FF, u_timers/busy[62] takes scan_clk at 399.9 ps in the top's timing and
 # the flat reference, u_mac_report0/mac_busy[8], at 393.6 ps (seventh pass).
 # The inputs' hold budget counts 10 ps early, which asks the top's own timing
-# and ECO for more than that difference. Flat timing reads the same budget
-# and stays 6.3 ps behind (eighth pass), so this tightens both and closes no
-# gap between them.
+# and ECO for more than that difference. With this file, flat timing read the
+# same budget against its own earlier reference and stayed 6.3 ps behind
+# (eighth pass); it now reads the hand-off SDC, whose budgets name the
+# register that the top's timing chose, so both levels read one contract.
 set input_hold_early -10
 set_input_delay {*}$scan_clock -min $input_hold_early $data_inputs
 set_output_delay {*}$scan_clock -max [expr {0.5 * $scan_period}] $data_outputs

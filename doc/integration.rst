@@ -60,9 +60,15 @@ carry no on-chip variation derate, and at SS and FF they rest on the SRAMs'
 typical-only views, so their figures are estimates. The hand-off SDCs carry
 the 5% derate and the SRAMs' 10%. The models are written without the SDC's
 output loads, which their tables carry. Before a4c9f4c every arc counted
-10 fF twice. Note that the partition's slow model can give an output up to
-13 ps earlier than flat timing (eighth pass), so a hold analysis at SS of
-paths from a partition is pessimistic there.
+10 fF twice. Each arc has one table, which ``write_timing_model`` writes
+from the late path, and the tables have no axis for the clock pin's edge:
+they are written with an ideal edge. A hold analysis against a model
+therefore reads clock-to-output late, by up to 7.1% of the arc at FF and
+8.2% at SS at the partition's outputs (ninth pass), and a slow edge at the
+clock pin slows the block's own root buffers beyond what the model gives
+(the eighth pass's 200 ps edge at two partition pins read 13 ps). Drive
+the clock pins with a sharp edge, and give hold at paths from the block's
+outputs a margin or an early derate for the model.
 
 Outline, pins and keep-out
 --------------------------

@@ -55,3 +55,8 @@ top-route-8,2026-12-25 18:55,cca_top,unattended make signoff (signoff FAIL on st
 ci-14,2026-12-25 20:11,cca_radio,placement,a4c9f4c,,,,,,,,,,eighth_pass.rst
 top-route-8v,2026-12-25 20:11,cca_top,eighth pass layout read with views that drop the SDC output load (signoff FAIL on hold; OPEN on slack with its pending row),29dbe7b,14.8,0,-12.9,0,0,,56496,,,eighth_pass.rst
 ci-15,2026-12-25 21:00,cca_radio,placement,094682f,,,,,,,,,,eighth_pass.rst
+flat-handoff-8,2026-12-25 21:37,cca_top,eighth pass's layout in flat timing with the top's hand-off SDCs (setup +14.8 ps; hold FF -6.6 ps in F/E/shift with shift TNS -341.9 ps as F's; skew 103.0 ps),48bad3a,14.8,0,-6.6,,,,,,,ninth_pass.rst
+top-cts-clkbuf,2026-12-25 22:08,cca_top,tree stage on the eighth pass's placement with a buffer beside each partition clock pin (pin edges 299/301/88/45 to 20 ps; partition register estimates 876-893 ps against a top mean of 887 ps),48bad3a,-17.0,,,,,,,,,ninth_pass.rst
+radio-route-9,2026-12-25 22:12,cca_radio,make signoff; layout identical to the seventh and eighth passes (signoff PASS),48bad3a,103.3,0,6.7,0,0,9285,58810,59.3,,ninth_pass.rst
+top-route-9,2026-12-25 23:45,cca_top,make signoff closed against the fixed views (signoff FAIL on stale views and a stale pending row; flat hold FF -5.8 ps; skew 97.9 ps),48bad3a,14.2,0,1.2,0,0,,56496,,,ninth_pass.rst
+top-route-9b,2026-12-26 00:10,cca_top,second sign-off of the ninth pass's layout with its views committed (signoff OPEN on mutants; 29 checks pass),b4f7824,14.2,0,1.2,0,0,,56496,,,ninth_pass.rst
