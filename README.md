@@ -163,8 +163,9 @@ clock figure passed.
 The candidate for release 1.0 is the ninth pass (`runs/ninth_pass.rst`), one
 `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, started
 at 21:25 on 9606620 and fast-forwarded to 48bad3a at 22:13 while the top's
-global placement was paused; that commit changes only files that later
-stages read (the top's tree hook and the flat-timing script). Its top
+global placement was paused; that commit changes no file that an earlier
+stage had read (the top's tree hook, the flat-timing script and its bad
+inputs). Its top
 sign-off failed on the rebuilt views, since `views/` still held the eighth
 pass's, and on a pending row under which nothing failed any more, so the
 run's views were committed and the row removed (b4f7824), and the top's
@@ -210,9 +211,10 @@ Known weaknesses that no check fails:
 - The hand-off Liberty of both levels has one table per arc, written from
   the late path, and no axis for the clock pin's edge (written with an ideal
   edge). Hold against it reads clock-to-output late: at the partition's
-  outputs by up to 0.071 of the arc at FF and 0.082 at SS (ninth pass). The
-  top's own timing carries this for the partitions (`tb/pending`
-  flat_timing); `doc/integration.rst` tells chip integration.
+  outputs by up to 0.071 of the arc at FF and 0.082 at SS (ninth pass).
+  Inside the block flat timing shows it (`tb/pending` flat_timing); for the
+  top's own model no check measures it, and `doc/integration.rst` tells
+  chip integration.
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
