@@ -193,7 +193,8 @@ switches, worst completion 31.2 ns, no sample lost or repeated; 23 min on
 the netlists). Flat timing failed as above.
 
 CI (``.ci/run`` on a clean clone of 2a11af5 with an empty HOME) passed in
-19 min 56 s (run ``ci-16``).
+19 min 56 s (run ``ci-16``), and on aa31d7e, the last commit but the
+records, in 16 min 44 s (``ci-17``).
 
 Not checked
 -----------

@@ -62,3 +62,4 @@ top-route-9,2026-12-25 23:45,cca_top,make signoff closed against the fixed views
 top-route-9b,2026-12-26 00:10,cca_top,second sign-off of the ninth pass's layout with its views committed (signoff OPEN on mutants; 29 checks pass),b4f7824,14.2,0,1.2,0,0,,56496,,,ninth_pass.rst
 top-slack-derate-t,2026-12-26 00:52,cca_top,trial: ninth pass's layout timed by sign-off (--only slack) with an early derate of 0.87 on the partition's arcs in the top's SDCs (hold FF -13.7 ps on the flat-failing path; 308 endpoints; SS passes),2a11af5,14.2,,-13.7,,,,,,,ninth_pass.rst
 ci-16,2026-12-26 01:09,cca_radio,placement,2a11af5,,,,,,,,,,ninth_pass.rst
+ci-17,2026-12-26 01:40,cca_radio,placement,aa31d7e,,,,,,,,,,ninth_pass.rst

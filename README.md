@@ -86,9 +86,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 19 min 56 s on a clean clone of 2a11af5 with an empty HOME (run
-`ci-16`); later commits change only the README, `tb/pending` and run
-records.
+It took 16 min 44 s on a clean clone of aa31d7e with an empty HOME (run
+`ci-17`); later commits change only the README and run records.
 
 ## Sign-off
 
