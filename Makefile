@@ -25,7 +25,7 @@ RADIO_VIEWS := $(WORK_HOME)/views/cca_radio
         top-netlist outline-estimate top-synth top-floorplan top-place top-cts top-grt top-report \
         radio-cts radio-grt radio-eco top-grt top-eco top-port-nets top-vt-eco \
         stage-report bump-sources flat-timing flat-timing-develop scan-shift four-state phase-rtl phase-routed signoff signoff-radio signoff-top check-floorplan check-layout check-layout-faults early signoff-quick validate ci clean-flow pictures \
-        views views-radio switch-netlist
+        views views-radio switch-netlist early-ratio
 
 all: radio top
 
@@ -240,13 +240,23 @@ stage-report:
 # sign-off of both levels
 # Both levels are built to GDS with their ECOs, then the command and the
 # project's own checks run, each to the end, and the target fails if any of
-# them failed. The partition's sign-off runs beside the top's build. The ECO
+# them failed. The partition's sign-off runs beside the top's build. The own
+# checks that read the flow's databases and netlists, and the one that reads
+# the partition's sign-off, run beside the views and the top's sign-off
+# (OWN_CHECKS_BESIDE); the two that read the top's sign-off layout follow it,
+# side by side (OWN_CHECKS_AFTER). Each writes its output to
+# build/flow/own-TARGET.log, printed when all have ended. The ECO
 # stages and the final views are files, so that a second make signoff goes on
 # from the stage that stopped.
 RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
 TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
-OWN_CHECKS = check-layout flat-timing scan-shift four-state phase-rtl phase-routed
-OWN_CHECKS += switch-netlist
+OWN_CHECKS_BESIDE = check-layout scan-shift four-state phase-rtl phase-routed early-ratio
+OWN_CHECKS_AFTER = flat-timing switch-netlist
+OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
+
+# one own check, its output kept and its exit status in a file
+own-check-%:
+	$(MAKE) --no-print-directory $* > $(WORK_HOME)/own-$*.log 2>&1; echo $$? > $(WORK_HOME)/own-$*.status
 
 signoff:
 	$(MAKE) --no-print-directory radio-eco
@@ -258,8 +268,16 @@ signoff:
 	$(MAKE) --no-print-directory top-eco || { echo "make signoff: top-eco failed"; status=1; }; \
 	wait; cat $(WORK_HOME)/signoff-radio.log; \
 	[ "$$(cat $(WORK_HOME)/signoff-radio.status)" = 0 ] || { echo "make signoff: signoff-radio failed"; status=1; }; \
-	for step in views signoff-top $(OWN_CHECKS); do \
+	rm -f $(WORK_HOME)/own-*.status; \
+	for step in $(OWN_CHECKS_BESIDE); do $(MAKE) --no-print-directory own-check-$$step & done; \
+	for step in views signoff-top; do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	for step in $(OWN_CHECKS_AFTER); do $(MAKE) --no-print-directory own-check-$$step & done; \
+	wait; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== make $$step"; cat $(WORK_HOME)/own-$$step.log; \
+	  [ "$$(cat $(WORK_HOME)/own-$$step.status 2>/dev/null)" = 0 ] || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -274,6 +292,11 @@ signoff-top:
 # signed-off layouts (build/signoff/NAME/layout and parasitics)
 flat-timing:
 	scripts/flat_timing.sh
+
+# the early derate of the partition's views in the top's SDCs, against the
+# partition's signed-off layout (build/signoff/cca_radio)
+early-ratio:
+	FLOW_HOME=$(FLOW_HOME) scripts/early_ratio.sh
 
 flat-timing-develop:
 	scripts/flat_timing.sh --develop

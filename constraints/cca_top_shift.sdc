@@ -35,6 +35,30 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64} 
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
 }
 
+# The partition's timing views hold one table per arc, written from its late
+# paths (write_timing_model), while the kit's pin capacitance ranges make
+# every early path shorter. Early over late delay at the partition's outputs,
+# the partition alone on its signed-off layout (scripts/early_ratio.sh, run
+# radio-early-9): at worst 0.9275 at FF, 0.9247 at TT and 0.9185 at SS. The
+# views' delays get 0.95 times that as their early derate, rounded down, in
+# place of the global 0.95, so that hold at the top covers the partition's
+# early paths. The corner is read from the view's library name
+# (cca_radio_CORNER or cca_radio_MODE_CORNER), and with several views loaded
+# the least value stands. Where the partitions are netlists (flat timing) no
+# view is found and nothing is derated here.
+set radio_views [get_lib_cells -quiet */cca_radio]
+if {[llength $radio_views]} {
+  set radio_early 1.0
+  foreach view $radio_views {
+    set view_library [get_name [get_property $view library]]
+    if {![regexp {_(slow|typical|fast)$} $view_library -> view_corner]} {
+      error "the cca_radio view's library $view_library names no corner"
+    }
+    set radio_early [expr {min($radio_early, [dict get {slow 0.87 typical 0.87 fast 0.88} $view_corner])}]
+  }
+  set_timing_derate -cell_delay -early $radio_early $radio_views
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

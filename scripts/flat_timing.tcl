@@ -157,6 +157,10 @@ if {[llength $partial]} {
 # reference pin must be found in the flat netlist, else the budget would be
 # set without it. On development inputs the project's SDC is read, where
 # at_mean_arrival finds no tree and gives no reference pin.
+# The hand-off SDC's early derate on the partition's timing view (a lib cell
+# of the view's library, cca_radio_MODE_slow/cca_radio) finds no such library
+# here, where the partitions are netlists, and sets nothing; the partitions'
+# cells take the global derate of the same SDC.
 # Nothing is timed before the SDC's set_load, so the loads need no second
 # SPEF read. A second read of the top's SPEF would also drop the partitions'
 # part of every net that crosses their boundary.

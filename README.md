@@ -101,7 +101,8 @@ detailed routing, fill), writes the partition's views for the top and the
 hand-off views of both levels (`make views`, which chip integration uses and
 sign-off compares with `views/`), and then runs `signoff run` at both levels
 and the project's own checks, each to the end; the partition's sign-off runs
-beside the top's build. It fails if any of them failed. The outline is
+beside the top's build, and the own checks that do not read the top's
+sign-off layout run beside the views and the top's sign-off. It fails if any of them failed. The outline is
 frozen in `flow/outline.mk`. The ECO stage (`flow/lib/eco.tcl`) works on the
 global route's parasitics, one corner loaded a session: F at SS (fanout,
 slew and capacitance, setup, hold), shift at SS (hold), and F, E and shift at
@@ -126,6 +127,7 @@ The own checks are:
 | `scan-shift` | `scripts/scan_shift.sh` | every chain of both final netlists traced and shifted |
 | `four-state` | `scripts/four_state.sh` | no control output unknown after reset, on the RTL and the final netlist (Icarus) |
 | `phase-rtl`, `phase-routed` | `scripts/phase_check.sh` | no core_clk phase under 446 ps over mode switches and resets, and no read snapshot load on a cfg_clk rising edge, on the RTL and the routed netlists (zero delays) |
+| `early-ratio` | `scripts/early_ratio.sh` | the early derate that the top's SDCs give the partition's timing views at FF, TT and SS, against 0.95 times the least ratio of early to late arrival from core_clk at the partition's outputs, timed alone on its signed-off layout |
 | `switch-netlist` | `scripts/switch_netlist.sh` | mode switches over AXI4-Lite under traffic and resets on the RTL and both routed netlists (zero delays): phases, completion within 100 ns, no lost or repeated sample |
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
