@@ -68,7 +68,18 @@ therefore reads clock-to-output late, by up to 7.1% of the arc at FF and
 clock pin slows the block's own root buffers beyond what the model gives
 (the eighth pass's 200 ps edge at two partition pins read 13 ps). Drive
 the clock pins with a sharp edge, and give hold at paths from the block's
-outputs a margin or an early derate for the model.
+outputs a margin or an early derate for the model. The top does so for the
+partition's models: its SDCs give them an early cell-delay derate of 0.88 at
+FF and 0.87 at TT and SS in place of the global 0.95, taken from the least
+early to late ratio at the partition's outputs (run radio-early-9), and
+``scripts/early_ratio.sh`` checks those values against the signed-off
+partition. The hand-off SDCs keep that line, written at SS against the
+partition's model of the mode (``cca_radio_MODE_slow``). For the block's
+own models, flat timing of the ninth pass's layout in mode F without derates
+(run top-early-9) gives an early to late ratio from the clock port at the
+block's outputs of at worst 0.945 at FF and 0.940 at SS on the MAC and
+AXI4-Lite ports (``mac_valid0``, ``mac_valid1``; medians 0.971 and 0.956),
+and 0.882 at FF and 0.920 at SS on the scan outputs (``scan_out[7]``).
 
 Outline, pins and keep-out
 --------------------------

@@ -63,3 +63,7 @@ top-route-9b,2026-12-26 00:10,cca_top,second sign-off of the ninth pass's layout
 top-slack-derate-t,2026-12-26 00:52,cca_top,trial: ninth pass's layout timed by sign-off (--only slack) with an early derate of 0.87 on the partition's arcs in the top's SDCs (hold FF -13.7 ps on the flat-failing path; 308 endpoints; SS passes),2a11af5,14.2,,-13.7,,,,,,,ninth_pass.rst
 ci-16,2026-12-26 01:09,cca_radio,placement,2a11af5,,,,,,,,,,ninth_pass.rst
 ci-17,2026-12-26 01:40,cca_radio,placement,aa31d7e,,,,,,,,,,ninth_pass.rst
+radio-early-9,2026-12-26 02:16,cca_radio,scripts/early_ratio.sh on the ninth pass's signed-off partition: least early/late arrival ratio at the outputs 0.9275 FF (scan_out[3]) 0.9247 TT (scan_out[3]) 0.9185 SS (hist_wdata[55]); EARLY_RATIO PASS against 0.88/0.87/0.87; the bad case tests/cases/early_ratio_high_derate (0.93 at FF) gives EARLY_RATIO FAIL,e907aa4,,,,,,,,,,tenth_pass.rst
+top-slack-derate-10t,2026-12-26 02:12,cca_top,trial: ninth pass's layout timed by sign-off (--only slack) with the per-corner early derate of e907aa4 (hold FF -11.8 ps on det_corr_im[19] with 247 endpoints; TT -8.1 ps with 54; SS passes; setup +14.2),e907aa4,14.2,,-11.8,,,,,,,tenth_pass.rst
+top-sdc-derate-10t,2026-12-26 02:25,cca_top,trial: ninth pass's layout with the SDCs of e907aa4 (--only sdc constrained exceptions corners levels clocks: all pass),e907aa4,,,,,,,,,,tenth_pass.rst
+top-early-9,2026-12-26 02:40,cca_top,flat sta of the ninth pass's layout in mode F with the derates set to 1: least early/late arrival ratio at the block's outputs 0.9447 FF (mac_valid0) and 0.9398 SS (mac_valid1) over 298 functional ports; scan_out[7] 0.8818 FF and 0.9197 SS,48bad3a,,,,,,,,,,tenth_pass.rst
