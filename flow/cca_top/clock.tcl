@@ -167,10 +167,27 @@ for {set i 0} {$i < $shift_buffers} {incr i} {
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins u_clock_ctrl/u_cfg_scan_mux/u_mux/B1] \
     -location $location -buffer_name cfg_shift_delay_$i -net_name cfg_shift_delay_net_$i
 }
+# Every buffer of the chain but the first is dont_touch. The first one's input
+# is the scan_clk net that also reaches the core_clk scan mux, and the
+# resizer cannot buffer a net in front of a dont_touch load: in the tenth
+# pass the ECO's slew repair stopped on that net with RSZ-3006, where the
+# scan_clk wire ran 110 um to the chain and 150 um to the other mux. The
+# first buffer is told by its input, the one net of the chain that the chain
+# did not make.
+set open_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match *cfg_shift_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {![string match *cfg_shift_delay* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL" && [string match *cfg_shift_delay_net* [$input getName]]} {
+    $inst setDoNotTouch 1
+  } else {
+    lappend open_buffers [$inst getName]
+  }
 }
-puts "u_clock_ctrl/u_cfg_scan_mux/u_mux/B1: $shift_buffers buffers for a root delay chain of $chain_length"
+if {[llength $open_buffers] != 1} {
+  utl::error FLW 933 "The cfg_clk shift chain has [llength $open_buffers] buffers without a chain net at their input ($open_buffers), not 1."
+}
+puts "u_clock_ctrl/u_cfg_scan_mux/u_mux/B1: $shift_buffers buffers for a root delay chain of $chain_length, all but [lindex $open_buffers 0] dont_touch"
 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
