@@ -393,8 +393,8 @@ SRAMs' power in the IR run is the assumed figure in the table above, not a
 model's. The kit has no SRAM layout, so the block's GDS holds empty cells
 for them, and the chip's own SRAM layout must match their LEF.
 
-The block is not signed off (see the README's release section). The top's
-mutant score is under its bar, its layout misses hold on paths from the
-partitions once the views are right, and flat timing misses hold at FF by
-6.6 ps with core_clk skew at 103.0 ps against 100 (eighth pass).
+The block is not signed off (see the README's release section): the top's
+mutant score is under its bar. In the tenth pass every other check of both
+levels passes, and so does flat timing of both levels together (hold at FF
++2.9 ps, core_clk skew 85.8 ps).
 

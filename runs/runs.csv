@@ -67,3 +67,7 @@ radio-early-9,2026-12-26 02:16,cca_radio,scripts/early_ratio.sh on the ninth pas
 top-slack-derate-10t,2026-12-26 02:12,cca_top,trial: ninth pass's layout timed by sign-off (--only slack) with the per-corner early derate of e907aa4 (hold FF -11.8 ps on det_corr_im[19] with 247 endpoints; TT -8.1 ps with 54; SS passes; setup +14.2),e907aa4,14.2,,-11.8,,,,,,,tenth_pass.rst
 top-sdc-derate-10t,2026-12-26 02:25,cca_top,trial: ninth pass's layout with the SDCs of e907aa4 (--only sdc constrained exceptions corners levels clocks: all pass),e907aa4,,,,,,,,,,tenth_pass.rst
 top-early-9,2026-12-26 02:40,cca_top,flat sta of the ninth pass's layout in mode F with the derates set to 1: least early/late arrival ratio at the block's outputs 0.9447 FF (mac_valid0) and 0.9398 SS (mac_valid1) over 298 functional ports; scan_out[7] 0.8818 FF and 0.9197 SS,48bad3a,,,,,,,,,,tenth_pass.rst
+top-eco-10a,2026-12-26 03:30,cca_top,make signoff on a clean clone of e907aa4: partition signoff PASS; the top's first ECO session (SS in F) stopped with RSZ-3006 on net2888 in front of the dont_touch cfg_shift_delay chain (1 h 04 min 51 s),e907aa4,,,,,,,,,,tenth_pass.rst
+radio-route-10,2026-12-26 03:05,cca_radio,make signoff; layout identical to the seventh to ninth passes (signoff PASS; early_ratio PASS),e907aa4,103.3,0,6.7,0,0,9285,58810,59.3,,tenth_pass.rst
+top-route-10,2026-12-26 06:15,cca_top,make signoff resumed from the top's tree stage on 31813a1 (router 0 in 33 iterations; signoff FAIL on rebuilt views alone; flat timing PASS: hold FF +2.9 ps shift / +8.6 ps F and E; skew 85.8 ps),31813a1,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst
+top-route-10b,2026-12-26 06:41,cca_top,second sign-off of the tenth pass's layout with its views committed (signoff OPEN on mutants; 29 checks pass),b93607a,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst

@@ -11,33 +11,33 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (mode F) or 560 MHz (mode E) from a glitch-free mux. The specification is in
 [doc/](doc/index.rst).
 
-<img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, ninth pass">
+<img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
 
-**Status: not signed off.** The closing run is the ninth pass
-(`runs/ninth_pass.rst`): one `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
-in a clean clone, started on 9606620 and fast-forwarded to 48bad3a while the
-top's placement was paused, before any stage had read the changed files. The
-partition is **SIGNOFF PASS** (28 checks, and 29 under `--release` in the
-seventh pass, whose layout it repeats bit for bit). The top, closed against
-the fixed partition views, is **SIGNOFF OPEN** on its mutants alone (25 of
-30 against 26; 29 checks pass) once the run's views were committed (b4f7824).
-Flat timing passes setup, the slow corner and every clock figure (core_clk
-skew 97.9 ps against 100), and misses hold at FF by 5.8 ps on paths from the
-partitions: the partition's views carry one table per arc, written from the
-late path, which at FF reads the worst one 8.4 ps later than its early
-path. Every miss stands in `tb/pending`.
+**Status: not signed off.** The closing run is the tenth pass
+(`runs/tenth_pass.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
+in a clean clone of e907aa4, which stopped in the top's first ECO session
+(RSZ-3006 at a dont_touch buffer), and the same command again on that clone
+at 31813a1 from the top's tree stage on, the earlier stages being up to
+date and unread by the change. The partition is **SIGNOFF PASS** (28
+checks, and 29 under `--release` in the seventh pass, whose layout it
+repeats bit for bit). The top, closed with an early derate on the
+partition's late-only timing views, is **SIGNOFF OPEN** on its mutants
+alone (25 of 30 against 26; 29 checks pass) once the run's views were
+committed (b93607a). Flat timing passes in every mode and corner (hold at
+FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. The one
+miss stands in `tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
-freeze on. No RTL changed in the seventh, eighth or ninth pass.
+freeze on. No RTL changed in the seventh to tenth passes.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit, and `runs/second_pass.rst` to `runs/ninth_pass.rst` describe the
+commit, and `runs/second_pass.rst` to `runs/tenth_pass.rst` describe the
 passes. The bench figures are from `signoff run signoff/cca_top.toml --only
-lock,design,bench` on the frozen RTL, and the ninth pass's sign-offs gave
+lock,design,bench` on the frozen RTL, and the tenth pass's sign-offs gave
 the same.
 
 | Target | Specification | Result | Run |
@@ -46,26 +46,26 @@ the same.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh to ninth passes |
-| cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-9` |
-| cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-9` |
-| cca_top setup at SS in F | slack >= 0 | +14.2 ps (+5.9 ps before the threshold ECO) | `top-route-9` |
-| cca_top hold at FF / SS, every mode | slack >= 0 | +1.2 ps / +27.7 ps | `top-route-9` |
-| cca_top clock slew | 60 ps | 33.8 ps | `top-route-9` |
-| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-9`, `top-route-9` |
-| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-9`, `top-route-9` |
-| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in nine iterations) | `radio-route-9`, `top-route-9` |
-| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-9`, `top-route-9` |
-| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 589.9 / 97.9 / 21.0 ps (flat timing, F at SS) | ninth pass |
-| cfg_clk / rx_clk insertion | 420 / 350 ps | 313.9 / 167.4 ps (flat timing, F at SS) | ninth pass |
-| Forwarded clocks against their port registers | 30 ps | -17.2 ps core_clk_out, -24.9 ps cfg_clk_out (flat timing, SS) | ninth pass |
-| Flat timing, every mode and corner | slack >= 0 | setup +14.2 ps, hold at SS +15.9 ps; hold at FF -5.8 ps in every mode on partition-launched paths (open) | ninth pass |
-| Partition utilization | 58% to 60% | 59.3% routed | `radio-route-9` |
-| Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-9` |
-| Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-9` |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `top-route-9` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20 | `radio-route-9`, `top-route-9` |
-| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, ninth pass |
+| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh to tenth passes |
+| cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-10` |
+| cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-9`, `radio-route-10` (same layout) |
+| cca_top setup at SS in F | slack >= 0 | +19.2 ps (+6.6 ps before the threshold ECO) | `top-route-10b` |
+| cca_top hold at FF / TT / SS, every mode | slack >= 0 | +2.8 ps (shift), +4.9 ps (F, E) / +13.7 ps / +32.2 ps, the partition views derated early | `top-route-10b` |
+| cca_top clock slew | 60 ps | 34.0 ps | `top-route-10b` |
+| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-10`, `top-route-10b` |
+| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
+| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 33 iterations) | `radio-route-10`, `top-route-10` |
+| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-10`, `top-route-10b` |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass |
+| Forwarded clocks against their port registers | 30 ps | -20.4 ps core_clk_out, -25.5 ps cfg_clk_out (flat timing, SS) | tenth pass |
+| Flat timing, every mode and corner | slack >= 0 | setup +19.2 ps, hold at FF +2.9 ps (shift) / +8.6 ps (F, E), hold at SS +27.1 ps | tenth pass |
+| Partition utilization | 58% to 60% | 59.3% routed | `radio-route-10` |
+| Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-10` |
+| Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-10b` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-10`, `top-route-10b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20 | `radio-route-10`, `top-route-10b` |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass |
 
 ## Tools
 
@@ -132,16 +132,16 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon. In the ninth pass check-layout passed (utilization 59.3%,
-SLVT 0.58% partition, 1.60% top, 0.80% block), scan shift passed through
-all 20 chains of the block (3,180 shifts), four-state passed on the RTL and
-the final netlists, and the phase check passed on the RTL and on the routed
-netlists (5,739 core_clk edges, shortest phase 446 ps), and the mode-switch
-check passed on the RTL and on both routed netlists without delays (21
-switches, worst completion 31.2 ns, no sample lost or repeated).
-Flat timing failed: hold at FF -5.8 ps in every mode on paths from the
-partitions; setup (+14.2 ps at SS in F), hold at SS (+15.9 ps) and every
-clock figure passed.
+without a colon. In the tenth pass every own check passed: check-layout
+(utilization 59.3%, SLVT 0.58% partition, 1.63% top, 0.81% block), scan
+shift through all 20 chains of the block (3,180 shifts), four-state on the
+RTL and the final netlists, the phase check on the RTL and on the routed
+netlists (5,739 core_clk edges, shortest phase 446 ps), the early derate
+against the signed-off partition (least early/late ratio 0.9275 at FF,
+0.9247 at TT, 0.9185 at SS), flat timing (setup +19.2 ps at SS in F, hold
++2.9 ps at FF in shift, every clock figure), and the mode-switch check on
+the RTL and on both routed netlists without delays (21 switches, worst
+completion 31.2 ns, no sample lost or repeated).
 
 ## Layout of the repository
 
@@ -161,29 +161,29 @@ clock figure passed.
 
 ## Release 1.0
 
-The candidate for release 1.0 is the ninth pass (`runs/ninth_pass.rst`), one
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone, started
-at 21:25 on 9606620 and fast-forwarded to 48bad3a at 22:13 while the top's
-global placement was paused; that commit changes no file that an earlier
-stage had read (the top's tree hook, the flat-timing script and its bad
-inputs). Its top
-sign-off failed on the rebuilt views, since `views/` still held the eighth
-pass's, and on a pending row under which nothing failed any more, so the
-run's views were committed and the row removed (b4f7824), and the top's
-sign-off was run again on the same layout.
+The candidate for release 1.0 is the tenth pass (`runs/tenth_pass.rst`).
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of
+e907aa4 stopped in the top's first ECO session after 1 h 05 min, on a
+dont_touch buffer in front of which the resizer could not buffer the
+scan_clk net. The clone was fast-forwarded to 31813a1, which changes only
+the top's tree hook, the top's outputs from the tree stage on were deleted,
+and the same command ran again (2 h 52 min), finding every earlier stage up
+to date. Its top sign-off failed on the rebuilt views alone, since `views/`
+still held the ninth pass's, so the run's views were committed (b93607a)
+and the top's sign-off was run again on the same layout.
 
 | Level | Verdict | Open |
 |---|---|---|
 | `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the seventh pass's identical layout | none |
-| `cca_top` | SIGNOFF FAIL in the run (rebuilt, stale pending row); SIGNOFF OPEN (29 checks pass) with the run's views | mutants 25 of 30 against 26 |
-| flat timing | FAIL | hold at FF, -5.8 ps in every mode |
+| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views | mutants 25 of 30 against 26 |
+| own checks | all PASS, flat timing included | none |
 
 `signoff run --release` was not run on the top, since a row stays open.
-With rows in `tb/pending` the block is **not signed off**.
+With a row in `tb/pending` the block is **not signed off**.
 
 ## Open items
 
-Every open item stands in `tb/pending` with its figure. In short:
+The open item stands in `tb/pending` with its figure. In short:
 
 - The top's mutants are at 25 of 30 against 26. Each survivor was checked
   against what software can write and which resets the specification
@@ -191,17 +191,6 @@ Every open item stands in `tb/pending` with its figure. In short:
   prover that would set them aside cannot model the clock control's
   cross-coupled asynchronous holds. At a release only the design's own bench
   counts, and `cca_tb` alone catches 43.3% of the top's mutants.
-- Flat timing misses hold at FF by 5.8 ps in every mode (-69.3 ps in all) on
-  paths from the partitions' outputs, which the top's own timing holds at
-  +1.2 ps. `write_timing_model` writes one table per arc, from the late
-  path, and the top times hold against it; the partition's early paths are
-  at worst 0.929 of the late ones at FF and 0.918 at SS. A layout closed
-  with an early arc for hold (an early derate on the partition's arcs in
-  the top's SDC, or views with early tables) has not been built; timed by
-  sign-off with 0.87 on the partition's arcs, the top fails the same path
-  at FF by 13.7 ps against flat timing's 5.8 ps (`top-slack-derate-t`), so
-  the derate wants sizing per corner. Six attempts at earlier causes are in
-  `tb/pending`.
 
 Known weaknesses that no check fails:
 
@@ -212,10 +201,17 @@ Known weaknesses that no check fails:
 - The hand-off Liberty of both levels has one table per arc, written from
   the late path, and no axis for the clock pin's edge (written with an ideal
   edge). Hold against it reads clock-to-output late: at the partition's
-  outputs by up to 0.071 of the arc at FF and 0.082 at SS (ninth pass).
-  Inside the block flat timing shows it (`tb/pending` flat_timing); for the
-  top's own model no check measures it, and `doc/integration.rst` tells
-  chip integration.
+  outputs the early path is at worst 0.9185 of the late one (SS, run
+  `radio-early-9`). Inside the block the top's SDCs derate the partition's
+  models early per corner, `make early-ratio` checks the values, and flat
+  timing passes. For the top's own model flat timing of the ninth pass's
+  layout read at worst 0.945 (FF) on the functional outputs and 0.882 (FF)
+  on `scan_out[7]` (run `top-early-9`); no check holds those figures, and
+  `doc/integration.rst` tells chip integration.
+- The top's router needed 33 iterations in the tenth pass (nine in the
+  ninth): the added hold buffers crowd the 12 um channel between
+  `u_radio1` and the history bank's pin edge, where its fifth iteration
+  found 1,002 of 1,030 violations. No change was tried.
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
