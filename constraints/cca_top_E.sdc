@@ -72,17 +72,22 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_64x28 fakeregfile_64x64} 
 # place of the global 0.95, so that hold at the top covers the partition's
 # early paths. The corner is read from the view's library name
 # (cca_radio_CORNER or cca_radio_MODE_CORNER), and with several views loaded
-# the least value stands. Where the partitions are netlists (flat timing) no
-# view is found and nothing is derated here.
+# the least value stands. A library that names no corner (sign-off's stand-in
+# for a view not yet built, in an early run) takes the least value of the
+# table. Where the partitions are netlists (flat timing) no view is found and
+# nothing is derated here.
 set radio_views [get_lib_cells -quiet */cca_radio]
 if {[llength $radio_views]} {
   set radio_early 1.0
   foreach view $radio_views {
     set view_library [get_name [get_property $view library]]
-    if {![regexp {_(slow|typical|fast)$} $view_library -> view_corner]} {
-      error "the cca_radio view's library $view_library names no corner"
+    set view_derates {slow 0.87 typical 0.87 fast 0.88}
+    if {[regexp {_(slow|typical|fast)$} $view_library -> view_corner]} {
+      set view_derate [dict get $view_derates $view_corner]
+    } else {
+      set view_derate [tcl::mathfunc::min {*}[dict values $view_derates]]
     }
-    set radio_early [expr {min($radio_early, [dict get {slow 0.87 typical 0.87 fast 0.88} $view_corner])}]
+    set radio_early [expr {min($radio_early, $view_derate)}]
   }
   set_timing_derate -cell_delay -early $radio_early $radio_views
 }

@@ -71,3 +71,4 @@ top-eco-10a,2026-12-26 03:30,cca_top,make signoff on a clean clone of e907aa4: p
 radio-route-10,2026-12-26 03:05,cca_radio,make signoff; layout identical to the seventh to ninth passes (signoff PASS; early_ratio PASS),e907aa4,103.3,0,6.7,0,0,9285,58810,59.3,,tenth_pass.rst
 top-route-10,2026-12-26 06:15,cca_top,make signoff resumed from the top's tree stage on 31813a1 (router 0 in 33 iterations; signoff FAIL on rebuilt views alone; flat timing PASS: hold FF +2.9 ps shift / +8.6 ps F and E; skew 85.8 ps),31813a1,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst
 top-route-10b,2026-12-26 06:41,cca_top,second sign-off of the tenth pass's layout with its views committed (signoff OPEN on mutants; 29 checks pass),b93607a,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst
+radio-release-10,2026-12-26 06:58,cca_radio,signoff run --release on the tenth pass's partition layout (SIGNOFF PASS; 29 checks),b93607a,103.3,0,6.7,0,0,9285,58810,59.3,,tenth_pass.rst

@@ -82,6 +82,11 @@ ps, hold +6.7 ps)::
 
     SIGNOFF PASS cca_radio: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
 
+and under the release bars on the same layout after the run
+(``signoff run signoff/cca_radio.toml --release``, run ``radio-release-10``)::
+
+    SIGNOFF PASS cca_radio: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
 The top's tree stage inserted 6,165 hold buffers (5,766 in the ninth pass),
 its two corners loaded, so with the derate at 0.87. The ECO at global route
 started from -17.8 ps of setup at SS (-11.3 ps in the ninth pass) and

@@ -39,7 +39,7 @@ for mode in F E shift; do
     continue
   fi
   mode_global=$(sed -nE 's/^set_timing_derate -early ([0-9.]+)$/\1/p' "$sdc")
-  mode_table=$(sed -nE 's/.*\[dict get \{(slow [0-9.]+ typical [0-9.]+ fast [0-9.]+)\} \$view_corner\].*/\1/p' "$sdc")
+  mode_table=$(sed -nE 's/^ *set view_derates \{(slow [0-9.]+ typical [0-9.]+ fast [0-9.]+)\}$/\1/p' "$sdc")
   if [ "$(wc -w <<< "$mode_global")" != 1 ] || [ "$(wc -w <<< "$mode_table")" != 6 ]; then
     fail "MISSING one global early derate and one partition table in $sdc (read '$mode_global' and '$mode_table')"
     continue

@@ -8,8 +8,13 @@ if {[llength $radio_views]} {
   set radio_early 1.0
   foreach view $radio_views {
     set view_library [get_name [get_property $view library]]
-    regexp {_(slow|typical|fast)$} $view_library -> view_corner
-    set radio_early [expr {min($radio_early, [dict get {slow 0.87 typical 0.87 fast 0.93} $view_corner])}]
+    set view_derates {slow 0.87 typical 0.87 fast 0.93}
+    if {[regexp {_(slow|typical|fast)$} $view_library -> view_corner]} {
+      set view_derate [dict get $view_derates $view_corner]
+    } else {
+      set view_derate [tcl::mathfunc::min {*}[dict values $view_derates]]
+    }
+    set radio_early [expr {min($radio_early, $view_derate)}]
   }
   set_timing_derate -cell_delay -early $radio_early $radio_views
 }

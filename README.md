@@ -19,8 +19,8 @@ in a clean clone of e907aa4, which stopped in the top's first ECO session
 (RSZ-3006 at a dont_touch buffer), and the same command again on that clone
 at 31813a1 from the top's tree stage on, the earlier stages being up to
 date and unread by the change. The partition is **SIGNOFF PASS** (28
-checks, and 29 under `--release` in the seventh pass, whose layout it
-repeats bit for bit). The top, closed with an early derate on the
+checks in the run, 29 under `--release` on its layout; it repeats the
+seventh to ninth passes' layout bit for bit). The top, closed with an early derate on the
 partition's late-only timing views, is **SIGNOFF OPEN** on its mutants
 alone (25 of 30 against 26; 29 checks pass) once the run's views were
 committed (b93607a). Flat timing passes in every mode and corner (hold at
@@ -174,7 +174,7 @@ and the top's sign-off was run again on the same layout.
 
 | Level | Verdict | Open |
 |---|---|---|
-| `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the seventh pass's identical layout | none |
+| `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the run's layout (`radio-release-10`) | none |
 | `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views | mutants 25 of 30 against 26 |
 | own checks | all PASS, flat timing included | none |
 
