@@ -72,3 +72,6 @@ radio-route-10,2026-12-26 03:05,cca_radio,make signoff; layout identical to the 
 top-route-10,2026-12-26 06:15,cca_top,make signoff resumed from the top's tree stage on 31813a1 (router 0 in 33 iterations; signoff FAIL on rebuilt views alone; flat timing PASS: hold FF +2.9 ps shift / +8.6 ps F and E; skew 85.8 ps),31813a1,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst
 top-route-10b,2026-12-26 06:41,cca_top,second sign-off of the tenth pass's layout with its views committed (signoff OPEN on mutants; 29 checks pass),b93607a,19.2,0,2.8,0,0,,56496,,,tenth_pass.rst
 radio-release-10,2026-12-26 06:58,cca_radio,signoff run --release on the tenth pass's partition layout (SIGNOFF PASS; 29 checks),b93607a,103.3,0,6.7,0,0,9285,58810,59.3,,tenth_pass.rst
+ci-18,2026-12-26 07:03,cca_radio,placement (.ci/run failed: the top's early run stopped on the SDC's no-corner error for sign-off's unbuilt stand-in view),937a9d1,,,,,,,,,,tenth_pass.rst
+top-sdc-7fa,2026-12-26 07:19,cca_top,tenth pass's layout with the SDCs of 7fa1494 (--only slack sdc constrained exceptions rebuilt: all pass; the same slacks),7fa1494,19.2,,2.8,,,,,,,tenth_pass.rst
+ci-19,2026-12-26 07:25,cca_radio,placement,7fa1494,,,,,,,,,,tenth_pass.rst

@@ -181,6 +181,19 @@ top cell area                  9,023.6 um2          9,067.4 um2
 cca_top verdict                OPEN (mutants)       OPEN (mutants)
 =============================  ===================  ===================
 
+After the run
+-------------
+
+``make ci`` failed on 937a9d1 (run ``ci-18``): in its early run the top's
+sign-off has no partition views yet and stands a library named
+``unbuilt`` in for them, and the SDCs stopped on its name, which gives no
+corner. 7fa1494 gives such a library the table's least derate (0.87); the
+values for named views are unchanged. The tenth pass's layout timed by
+sign-off with those SDCs (``--only slack,sdc,constrained,exceptions,rebuilt``,
+run ``top-sdc-7fa``) passed every item with the same slacks, and ``.ci/run``
+on a clean clone of 7fa1494 with an empty HOME passed in 16 min 48 s (run
+``ci-19``).
+
 What failed or went unchecked
 -----------------------------
 

@@ -23,7 +23,9 @@ checks in the run, 29 under `--release` on its layout; it repeats the
 seventh to ninth passes' layout bit for bit). The top, closed with an early derate on the
 partition's late-only timing views, is **SIGNOFF OPEN** on its mutants
 alone (25 of 30 against 26; 29 checks pass) once the run's views were
-committed (b93607a). Flat timing passes in every mode and corner (hold at
+committed (b93607a), and again with the SDCs of 7fa1494, which change only
+their branch for a view library that names no corner (run `top-sdc-7fa`).
+Flat timing passes in every mode and corner (hold at
 FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. The one
 miss stands in `tb/pending`.
 
@@ -86,8 +88,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 16 min 44 s on a clean clone of aa31d7e with an empty HOME (run
-`ci-17`); later commits change only the README and run records.
+It took 16 min 48 s on a clean clone of 7fa1494 with an empty HOME (run
+`ci-19`); later commits change only the README and run records.
 
 ## Sign-off
 
