@@ -23,8 +23,9 @@ checks in the run, 29 under `--release` on its layout; it repeats the
 seventh to ninth passes' layout bit for bit). The top, closed with an early derate on the
 partition's late-only timing views, is **SIGNOFF OPEN** on its mutants
 alone (25 of 30 against 26; 29 checks pass) once the run's views were
-committed (b93607a), and again with the SDCs of 7fa1494, which change only
-their branch for a view library that names no corner (run `top-sdc-7fa`).
+committed (b93607a). Timed again with the SDCs of 7fa1494, which change
+only their branch for a view library that names no corner, its slack and
+constraint checks pass with the same slacks (`--only`, run `top-sdc-7fa`).
 Flat timing passes in every mode and corner (hold at
 FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. The one
 miss stands in `tb/pending`.
