@@ -49,6 +49,12 @@ foreach clock [lreverse [all_clocks]] {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# The arcs of a pin that several clocks reach come out in a different order
+# from one session to the next, so each pin's timing groups are sorted before
+# the file is written, and a model of the same database is the same file.
 set library $::env(DESIGN_NAME)_$::env(VIEW_MODE)_$corner
-write_timing_model -library_name $library $::env(VIEW_DIR)/$library.lib.part
-file rename -force $::env(VIEW_DIR)/$library.lib.part $::env(VIEW_DIR)/$library.lib
+set model $::env(VIEW_DIR)/$library.lib
+write_timing_model -library_name $library $model.written
+exec python3 $::env(PROJECT_DIR)/scripts/liberty_order.py $model.written $model.part
+file delete $model.written
+file rename -force $model.part $model

@@ -1,7 +1,7 @@
 # Hand-off views
 
 Written by `make views` (scripts in `flow/views/`) from the final databases of
-the eighth pass (`runs/eighth_pass.rst`). Sign-off's rebuilt check compares
+the tenth pass (`runs/tenth_pass.rst`). Sign-off's rebuilt check compares
 these files with the ones that `make views` builds into `build/views/`, so
 they change only with the layout.
 
@@ -10,5 +10,12 @@ they change only with the layout.
 | `NAME.lef` | abstract: outline, pins, obstructions, supply pins |
 | `NAME_MODE_CORNER.lib` | timing model per mode (F, E, shift) and corner (slow, typical, fast) |
 | `NAME_MODE.sdc` | stand-alone constraints per mode, in ps and fF |
+
+`write_timing_model` gives the arcs of a pin that several clocks reach in a
+different order from one session to the next, so `flow/views/timing_model.tcl`
+passes every model through `scripts/liberty_order.py`, which sorts each pin's
+timing groups by related pin, timing type and sense. Two builds of all views
+from the tenth pass's databases gave the same LEF, Liberty and SDC files
+(`runs/views_order.rst`).
 
 GDS, netlists and SPEF are built with them and never kept here.
