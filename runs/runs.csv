@@ -75,3 +75,6 @@ radio-release-10,2026-12-26 06:58,cca_radio,signoff run --release on the tenth p
 ci-18,2026-12-26 07:03,cca_radio,placement (.ci/run failed: the top's early run stopped on the SDC's no-corner error for sign-off's unbuilt stand-in view),937a9d1,,,,,,,,,,tenth_pass.rst
 top-sdc-7fa,2026-12-26 07:19,cca_top,tenth pass's layout with the SDCs of 7fa1494 (--only slack sdc constrained exceptions rebuilt: all pass; the same slacks),7fa1494,19.2,,2.8,,,,,,,tenth_pass.rst
 ci-19,2026-12-26 07:25,cca_radio,placement,7fa1494,,,,,,,,,,tenth_pass.rst
+views-order-a,2026-12-26 12:18,cca_top,hand-off views of the tenth pass's databases with sorted models (build A),860a720,,,,,,,,,,views_order.rst
+views-order-b,2026-12-26 12:24,cca_top,hand-off views of the tenth pass's databases with sorted models (build B: LEF Liberty SDC equal to build A),860a720,,,,,,,,,,views_order.rst
+views-rebuilt-19,2026-12-26 12:32,cca_top,signoff --only rebuilt on build B at both levels: 13 of 13 each,860a720,,,,,,,,,,views_order.rst
