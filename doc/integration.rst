@@ -35,7 +35,9 @@ sign-off compares the kept ones with those just built.
      - mode (F, E, shift) and corner (SS, TT, FF)
      - timing model written one mode and corner a session, from the mode's
        SDC without a driving cell, on the extracted parasitics; the top's is
-       built on the partition's model of the same mode and corner
+       built on the partition's model of the same mode and corner. Each
+       pin's timing groups are sorted by related pin, timing type and sense,
+       so two builds of one database give the same file.
    * - Verilog netlist
      - level
      - after scan stitching; the top's file holds the ``cca_radio`` module
