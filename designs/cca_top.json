@@ -88,18 +88,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
-      "+test=mode_e",
+      "+test=mode_e +then=round",
       "+test=energy",
-      "+test=switch",
-      "+test=clock_detect",
-      "+test=resets",
-      "+test=reset_sweep",
+      "+test=switch +then=overflow_reset",
+      "+test=clock_detect +then=slow_eco",
+      "+test=resets +then=join",
+      "+test=reset_sweep +then=deadline",
       "+test=r1",
-      "+test=counters",
-      "+test=power_start",
+      "+test=counters +then=hover",
+      "+test=power_start +then=decode",
       "+test=cfo",
       "+test=engine_release"
     ]

@@ -311,7 +311,7 @@ written them, 16 cycles after it started. The LTF transform (48 butterflies)
 takes about 410 cycles in the L-SIG guard interval and may hold back the
 first L-SIG samples a little, which the history absorbs.
 
-Measured by the unit testbench, ``res_decode_cycles`` is 321 to 323 in F
+Measured by the testbench, ``res_decode_cycles`` is 321 to 323 in F
 and 395 to 397 in E:
 
 .. list-table::

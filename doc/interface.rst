@@ -393,10 +393,11 @@ The address and data of a write can come in either order or together.
 ``s_axi_awready`` and ``s_axi_wready`` fall once their beat has been taken and
 rise again at the edge that completes the write response, and
 ``s_axi_arready`` likewise falls after an address and rises at the edge that
-completes the read data. The write
-response comes one cfg_clk cycle after both beats are in, except for
-``CLOCK_MODE`` (see the plan's clock control). Read data comes one cfg_clk
-cycle after the address. ``s_axi_rresp`` is always OKAY, and ``s_axi_bresp``
+completes the read data. ``s_axi_bvalid`` rises at the cfg_clk edge after
+the one that takes the last of the two beats, except for ``CLOCK_MODE`` (see
+the plan's clock control), and ``s_axi_rvalid`` rises at the edge after the
+one that takes the address. Each is therefore taken at the second edge after
+its request at the earliest. ``s_axi_rresp`` is always OKAY, and ``s_axi_bresp``
 is SLVERR only for a refused clock switch.
 
 A configuration write takes effect at the cfg_clk edge that raises

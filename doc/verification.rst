@@ -142,9 +142,10 @@ one for every beat sent. Injected faults show as follows.
 Test plan
 ---------
 
-Each run is one ``+test=`` of ``cca_tb``. The case folders are under
-``tests/cases/``; a run without a case drives streams that the testbench
-generates itself.
+Each run is one ``+test=`` of ``cca_tb``, and ``+then=`` can name further
+tests (separated by commas) that follow it in the same run, each after a fresh
+power-up. The case folders are under ``tests/cases/``; a run without a case
+drives streams that the testbench generates itself.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +222,72 @@ The ``cfo`` run also plays ``confirm``, ``mode_e`` plays ``cfo_pair`` and
 ``energy`` plays ``energy_stop``. The ``resets`` run also pulses ``rst_n``
 with each rx clock stopped and checks that no stale beat returns (R17).
 
+Seven more tests run at the top's decision limits. Each follows one of the
+shorter runs above, which keeps the bench at twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Follows
+     - Drives
+     - Checks
+   * - ``hover``
+     - ``counters``
+     - case ``engine_hover``: in E, a correlation held near ``PD_THRESHOLD``
+       245 with ``PD_DWELL`` 1, with P and D above 2^19
+     - the partition's counters exactly (its jobs are timed too near the
+       top's decisions to be compared)
+   * - ``decode``
+     - ``power_start``
+     - case ``engine_decode``: one weak-signal-field PPDU per radio in turn
+     - as ``workload``
+   * - ``round``
+     - ``mode_e``
+     - case ``engine_round``: PPDUs whose decode turns on the rounding of
+       single butterfly products, in E
+     - as ``workload``
+   * - ``join``
+     - ``resets``
+     - case ``engine_join``: subchannels 4 and 5 detected a few cycles apart
+       at ``GROUP_WINDOW`` 0, in four phases
+     - eight events, each holding both subchannels with primary 4, kind 1
+       where C is 0 and kind 3 at the 2 us ``JOB_DEADLINE``
+   * - ``slow_eco``
+     - ``clock_detect``
+     - clk_eco at the period of case ``slow_eco`` (200 MHz)
+     - clk_eco reported absent, the switch to E refused, then accepted at
+       560 MHz
+   * - ``overflow_reset``
+     - ``switch``
+     - ``rx_rst_n0`` at its minimum length in 28 successive core cycles
+       while radio 0's FIFO overflows in E
+     - every episode in ``OVERFLOW`` shows in ``LOST``, nothing counted after
+       the release, no repeat
+   * - ``deadline``
+     - ``reset_sweep``
+     - a DC level of I = 100 on radio 0 subchannel 8, detected once, at
+       ``JOB_DEADLINE`` 0 and 1 with ``GROUP_WINDOW`` 16 and at 3 with
+       ``GROUP_WINDOW`` 0
+     - one kind 3 event for that subchannel alone, 1.2 to 1.8 us after the
+       PD busy rise in the first two steps (aborted at the hand-over) and
+       1.7 to 3.2 us in the third, the engine free again
+
+The runs in ``designs/cca_top.json`` are therefore ``test=workload``,
+``test=mode_e,then=round``, ``test=energy``,
+``test=switch,then=overflow_reset``, ``test=clock_detect,then=slow_eco``,
+``test=resets,then=join``, ``test=reset_sweep,then=deadline``, ``test=r1``,
+``test=counters,then=hover``, ``test=power_start,then=decode``, ``test=cfo``
+and ``test=engine_release``. ``model/gen_engine_cases.py`` writes the
+``engine_*`` cases. ``engine_bad`` (``+test=hover``), ``engine_round_bad``
+(``+test=round``) and ``slow_eco_bad`` (``+test=slow_eco``) are bad inputs,
+given with ``+cases=``, on which the bench must fail.
+
+In every run the bus master checks that read data and every write response
+except that of ``CLOCK_MODE`` rise one cfg_clk cycle after the edge that took
+the address or the last write beat, and the ``resets`` run checks that a write
+presented at the release of ``cfg_rst_n`` is taken within 9 cfg_clk cycles.
+
 The partition has a testbench of its own, ``cca_radio_tb``, which is run
 beside ``cca_tb`` at the partition level (an extra bench in
 ``signoff/cca_radio.toml``). It drives ``cca_radio`` alone with a history model
@@ -232,15 +299,56 @@ runs are ``workload``, ``mode_e``, ``energy``, ``power_start``, ``rx_reset``,
 ``both_resets``, ``cfo``, ``r1``, ``sequence``, ``dwell`` and ``clock_stop``
 (a reset while rx_clk is stopped, and ``rx_rst_n`` while core_clk is stopped).
 
-The port-level bench ``cca_top_unit_tb`` (another extra bench in
-``signoff/cca_top.toml``) plays the ``engine_*`` cases and runs directed
-checks at the top's decision limits. Its ``deadline`` run sends a DC level of
-I = 100 on radio 0 subchannel 8, which is detected once and sets no energy
-detect, at ``JOB_DEADLINE`` 0 and 1 with ``GROUP_WINDOW`` 16 and at
-``JOB_DEADLINE`` 3 with ``GROUP_WINDOW`` 0. Each step must give one kind 3
-event for that subchannel alone, with the engine free afterwards. The event
-must come 1.2 to 1.8 us after the PD busy rise in the first two steps, where
-the job is aborted at the hand-over, and 1.7 to 3.2 us after it in the third.
+Sign-off figures
+----------------
+
+At a release only ``cca_tb`` binds, and its twelve runs are the whole bench
+of ``signoff/cca_top.toml``. Run ``bench-alone-3`` (``--only
+coverage,mutants``, 26 December 2026) gave these figures. In run
+``bench-final-3`` of the same day the twelve runs took 34.7 s of processor
+time. Run one after another on one processor each, beside the former twelve
+runs and the seven of the port-level bench that they replace, they took 31 to
+33 s against 32 to 35 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - lines
+     - 100% (1,976 of 1,976)
+     - 90%
+   * - branches
+     - 100% (801 of 801)
+     - 90%
+   * - mutants, all
+     - 83.3% (25 of 30)
+     - 85%
+   * - mutants, control
+     - 85% (17 of 20)
+     - 70%
+
+Mutants 2, 10, 11, 19 and 27 of the draw over all modules survive, and so do
+102, 106 and 109 of the control draw. For the first five no input that the
+specification allows is known to reach a port. 2 is a propagate bit of radio 1's
+normalizer that no operand value reaches. 10 is the history's last-grant
+flag, which at one engine only adds an idle RAM read. 11 leaves an
+energy-detector select out of reset, which the 64 ns minimum reset flushes.
+19 is bit 3 of a group's microsecond count, which is at most 2 at the
+hand-over. 27 differs only at correlator lag 1, while the lag is 0 or 10 to
+69.
+
+No test was found for the other three. 102 leaves the engine's decode count
+running through a reset, but ``DECODE_CYCLES`` takes only confirmed results,
+and every confirmed job restarts the count at its last L-SIG word. In a trial
+with a reset 150 ns before a result, the same PPDU played before and after it
+read 322 cycles both times, with and without the mutant. 106 and 109 let the
+job's stored C follow later detections after the dispatch. In two trials, a
+detection with C = 0 a cycle after a primary with C > 0 on the same radio,
+and one on another radio 0 to 7 rx_clk cycles after the dispatch, gave the
+same events with and without the mutants, so the engine appears to take C
+only at the hand-over. The trials are not part of the bench.
 
 Test cases
 ----------
@@ -281,6 +389,10 @@ the case sends, its seed and its margins.
      - 17
      - ``{radio[3:0], due_us[15:0], event[47:0]}``, one expected MAC event
        at ``NUM_ENGINES`` = K (1, 2, 3), with the event's time field zero
+   * - ``first_eK.hex``
+     - 8
+     - the line of ``radioN.hex`` whose beat gave the job's first detection,
+       for each line of ``events_eK.hex``
    * - ``busy_eK.hex``
      - 26
      - ``{radio[3:0], sub[3:0], may_start, must_start, must_end, may_end}``,
@@ -318,11 +430,30 @@ and the busy windows cover them. ``cca_tb`` checks the number of detections
 of each radio against ``DETECTIONS``; the subchannel, index, C and the
 energy-detect changes are compared on the partition's ``det_*`` ports.
 
-Events are compared in order within each radio, ignoring bits [47:38]. The
-event must be at ``mac_eventN`` by ``due_us``. ``events_eK.hex`` and
+Events are compared in order within each radio, all 48 bits. The time field
+must hold the microseconds from the end of ``rst_n`` to the first detection,
+modulo 1,024. The detection reaches the top within 64 core cycles and two
+rx_clk periods of its beat's line time, the timer starts up to four core
+cycles after ``rst_n`` rises, and each mode switch pauses core_clk for less
+than its write latency, so the count lags by that much. When a microsecond
+boundary falls inside that span, both values are accepted. For generated
+traffic the testbench times the first detection from the busy rise of its
+subchannel instead, which follows ``det_valid`` by 6 cycles to one sweep and
+8 cycles. The event must be at ``mac_eventN`` by ``due_us``, since the model
+only estimates when an engine ends. ``events_eK.hex``, ``first_eK.hex`` and
 ``busy_eK.hex`` are chosen by the ``NUM_ENGINES`` that ``ENGINE_STATUS``
 reads back. ``start_ns`` in ``lsig.hex`` is the line time of the PPDU's first
 beat on its lowest subchannel, from which the busy latency is measured.
+
+After each case ``DECODE_CYCLES`` must read 321 to 323 in F and 395 to 397 in
+E when the case confirmed a job (the engine's schedule and up to two cycles
+of history arbitration), and 0 otherwise. A few counters stay bounded where
+the specification leaves the cycle free: ``SAMPLES`` after a reset, because
+the beats of the first 16 rx_clk cycles may be dropped uncounted (32 samples
+more while a stopped rx clock restarts), ``OVERFLOW`` in an overflowing case,
+because the cycle in which a FIFO fills depends on the phase of rx_clkN
+against core_clk, and the loss of a refused switch with 12 subchannels, which
+depends on the length of the pause.
 
 Busy windows
 ~~~~~~~~~~~~
@@ -332,7 +463,9 @@ checked against windows. For every radio and subchannel, ``mac_busyN[sub]``
 must be 1 at every time inside some ``[must_start, must_end]`` of that
 subchannel, and must be 0 at every time outside every ``[may_start,
 may_end]``. A window with ``must_start`` after ``must_end`` only allows busy.
-The tolerances follow from the specification:
+The bounds are the timers' bounds in the plan, measured from the detecting
+beat's line time with the detection's latency L of 64 core cycles and two
+rx_clk periods (63 ns in F, 121 ns in E). A sweep S is 256 core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -340,24 +473,41 @@ The tolerances follow from the specification:
    * - Edge
      - may
      - must
+     - F, E
    * - rise on a detection
      - line time of the detecting beat
-     - 2.2 us later (2 us to follow a load, 0.2 us of pipeline)
+     - L + S + 8 cycles later
+     - 0.30, 0.59 us
    * - fall at the end of a PD hold
-     - ``PD_HOLD`` + 2.2 us after the detection
-     - ``PD_HOLD`` - 1.2 us after the detection (one tick of phase)
+     - ``PD_HOLD`` + L + 2 S + 8 cycles after the detection
+     - ``PD_HOLD`` - 1 us after the detection
+     - +0.53, +1.05 us
    * - fall at the end of a duration
-     - TXTIME + 4.2 us after the first detection
-     - TXTIME - 2.2 us after the first detection
-   * - energy detect
-     - 0.05 us before the block's last beat
-     - 0.3 us after it
+     - TXTIME + 1 us + L + 3 S + 8 cycles after the first detection
+     - TXTIME - 2 us after the first detection
+     - +1.76, +2.51 us
+   * - energy detect set
+     - line time of the block's last beat
+     - L + 3 cycles later
+     - 0.07, 0.13 us
+   * - energy detect cleared at the end of a block
+     - L + 3 cycles after the block's last beat
+     - line time of that beat
+     - 0.07, 0.13 us
    * - energy detect cleared by the activity rule
-     - 16,384 core cycles and 0.3 us after the subchannel's last beat
-     - 8,192 core cycles after it, less 0.05 us
+     - 16,384 cycles + L + 3 cycles after the subchannel's last beat
+     - 8,192 core cycles after it
+     -
    * - ``rst_n``
-     - 0.2 us after the assertion
+     - 6 core cycles after the assertion
      - no busy is required from before a reset
+     -
+
+A confirmation clears the PD holds and loads the durations in one timer
+visit, so the window of each subchannel of a confirmed job runs without a gap
+from its detection to the end of the duration. Only where no duration is left
+at the result does busy fall there, and then the window keeps 1.2 us before
+and 2.2 us after the model's estimate of the result.
 
 Case description
 ~~~~~~~~~~~~~~~~

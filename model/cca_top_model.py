@@ -12,6 +12,18 @@ DECISION_MARGIN_NS = 300.0
 # GROUP_WINDOW values above this many 0.1 us ticks act as this value
 GROUP_WINDOW_LIMIT = 16
 
+# Timer bounds in core cycles: a sweep visits every word in 256 cycles, and a
+# load or a count reaches mac_busyN up to 8 cycles after the sweep's visit.
+SWEEP_CYCLES = 256
+TIMER_CYCLES = 8
+
+# A detection reaches the top about 20 core cycles after its beat leaves the
+# FIFO. 64 cycles and two rx_clk periods bound that with the FIFO crossing.
+DETECT_CYCLES = 64
+
+# det_ed reaches mac_busyN two core cycles after it changes, one more for the port
+ED_CYCLES = 3
+
 
 @dataclass
 class TopConfig:
@@ -162,44 +174,59 @@ def allocate(detections, config, decoder, decode_ns):
         event = job.bitmap | job.primary << 16 | job.kind << 20
         if job.kind == 0:
             event |= job.outcome.rate << 22 | job.outcome.length << 26
-        result.events.append((job.radio, job.due_ns, event, job.end_ns))
+        result.events.append((job.radio, job.due_ns, event, job.end_ns, job.detection.line))
         bucket = result.confirmed if job.kind == 0 else result.unconfirmed
         bucket[job.radio] = bucket.get(job.radio, 0) + 1
     result.events.sort(key=lambda e: (e[0], e[3]))
     return result
 
 
-def busy_windows(detections, energy_intervals, result, config):
-    """Nominal busy intervals per radio and subchannel, widened by the
-    tolerances of doc/verification.rst into (may, must) windows."""
+def busy_windows(detections, energy_intervals, result, config, core_ns=0.893):
+    """Nominal busy intervals per radio and subchannel, widened by the timer
+    bounds of the plan into (may, must) windows."""
+    sweep = SWEEP_CYCLES * core_ns
+    timer = TIMER_CYCLES * core_ns
+    latency = DETECT_CYCLES * core_ns + 2 * RX_PERIOD_NS
+    rise = latency + sweep + timer
+    hold_ns = config.pd_hold_us * US
     segments = {}
 
-    def add(radio, sub, start, end, start_must, start_may, end_must, end_may):
-        segments.setdefault((radio, sub), []).append(
-            (start, end, start + start_may, start + start_must, end + end_must, end + end_may))
+    def add(radio, sub, start, end, may_start, must_start, must_end, may_end):
+        segments.setdefault((radio, sub), []).append((start, end, may_start, must_start, must_end, may_end))
 
-    clears = {}
+    confirmed = {}
     for job in result.jobs:
         if job.kind != 0:
             continue
-        end = job.first_ns + job.outcome.txtime_us * US
         for sub in range(16):
             if (job.bitmap >> sub) & 1:
-                clears.setdefault((job.radio, sub), []).append(job.confirm_ns)
-                add(job.radio, sub, job.confirm_ns, end, 2.2 * US, 0.0, -2.2 * US, 4.2 * US)
+                confirmed.setdefault((job.radio, sub), []).append(job)
 
     for detection in detections:
         start = detection_ns(detection)
-        end = start + config.pd_hold_us * US
-        for cleared in clears.get((detection.radio, detection.sub), []):
-            if start < cleared < end:
-                # the confirmation clears the hold and the duration runs on
-                end = cleared
-        add(detection.radio, detection.sub, start, end, 2.2 * US, 0.0, -1.2 * US, 2.2 * US)
+        end = start + hold_ns
+        key = (detection.radio, detection.sub)
+        jobs = [j for j in confirmed.get(key, []) if start < j.confirm_ns < end]
+        if not jobs:
+            add(*key, start, end, start, start + rise, end - 1 * US, end + latency + 2 * sweep + timer)
+            continue
+        job = jobs[0]
+        txtime_end = job.first_ns + job.outcome.txtime_us * US
+        if txtime_end > job.confirm_ns:
+            # The confirmation clears the hold and loads the duration in one
+            # visit, so busy runs on without a gap to the duration's end.
+            add(*key, start, txtime_end, start, start + rise, txtime_end - 2 * US,
+                txtime_end + latency + 1 * US + 3 * sweep + timer)
+        else:
+            # No duration is left, and the cleared hold falls at the result,
+            # whose time the engine model only estimates.
+            add(*key, start, job.confirm_ns, start, start + rise, job.confirm_ns - 1.2 * US,
+                job.confirm_ns + 2.2 * US)
 
     # An interval ended by the activity rule may end up to one period late.
+    ed_delay = latency + ED_CYCLES * core_ns
     for radio, sub, start, end, spread in energy_intervals:
-        add(radio, sub, start, end, 0.3 * US, -0.05 * US, -0.05 * US, spread + 0.3 * US)
+        add(radio, sub, start, end, start, start + ed_delay, end, end + spread + ed_delay)
 
     windows = []
     for (radio, sub), parts in sorted(segments.items()):

@@ -34,6 +34,10 @@ NOISE = ppdu.noise_rms_for(LEVEL, SNR_AT_THRESHOLD)
 UNCHECKED = 0xFFFFFFFF
 US = 1000.0
 
+# core cycles from the rst_n assertion to zero busy: two edges of the
+# synchronizer, the timers' and the port's registers, and two of slack
+RESET_CYCLES = 6
+
 
 def samples_at(us):
     return int(round(us * 40))
@@ -247,17 +251,20 @@ def top_results(case, detections, energy, line_maps, reset_ns):
         for job in result.jobs:
             if getattr(job, "decode_failed", False):
                 result.warnings.append("radio %d: the engine model fails a PPDU's L-SIG" % job.radio)
+        core_ns = 0.893 if case.mode else 1.786
         windows = busy_windows(live, [e for e in energy if reset_ns is None or e[2] > reset_ns],
-                               result, config)
+                               result, config, core_ns)
         if reset_ns is not None:
+            # rst_n takes effect at the second core_clk edge after it is asserted,
+            # and mac_busyN is zero from then on.
+            cleared_ns = reset_ns + RESET_CYCLES * core_ns
             early = [d for d in detections if d.pre_reset]
             for d in early:
                 start = detection_ns(d)
-                windows.append((d.radio, d.sub, start, reset_ns + 1 * US, start, reset_ns + 0.2 * US))
+                windows.append((d.radio, d.sub, start, reset_ns + 1 * US, start, cleared_ns))
             for r, sub, start, end, _ in energy:
                 if start < reset_ns:
-                    windows.append((r, sub, max(0.0, start - 50), reset_ns + 1 * US, start,
-                                    reset_ns + 0.2 * US))
+                    windows.append((r, sub, max(0.0, start - 50), reset_ns + 1 * US, start, cleared_ns))
         results[engines] = result
     return results
 
@@ -374,8 +381,10 @@ def write_case(case, data, seed, notes=()):
     meta[8] = len(lsig)
     for engines, result in results.items():
         events = [hexline(r << 64 | int(math.ceil(due / US)) << 48 | event, 17)
-                  for r, due, event, _ in result.events]
+                  for r, due, event, _, _ in result.events]
         write_lines(os.path.join(folder, "events_e%d.hex" % engines), events or ["0" * 17])
+        firsts = [hexline(line, 8) for _, _, _, _, line in result.events]
+        write_lines(os.path.join(folder, "first_e%d.hex" % engines), firsts or ["0" * 8])
         busy = [hexline(r << 100 | s << 96 | int(a) << 72 | int(math.ceil(b)) << 48
                         | max(0, int(c)) << 24 | int(math.ceil(min(d, (1 << 24) - 1))), 26)
                 for r, s, a, b, c, d in result.windows]
@@ -428,7 +437,7 @@ def write_case(case, data, seed, notes=()):
                     % (radio, len(streams[radio].lines), len(model.detections), model.samples,
                        model.lost, model.repeat, len(model.energy_changes)))
     for engines, result in results.items():
-        kinds = [(r, e >> 20 & 3) for r, _, e, _ in result.events]
+        kinds = [(r, e >> 20 & 3) for r, _, e, _, _ in result.events]
         text.append("NUM_ENGINES %d: events %s" % (engines, kinds))
     text += list(notes)
     with open(os.path.join(folder, "README"), "w") as out:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the cases of tb/cca_top_unit_tb.sv under tests/cases/engine_* (python3 model/gen_engine_cases.py)."""
+"""Writes the engine_* cases of tb/cca_tb.sv under tests/cases/ (python3 model/gen_engine_cases.py)."""
 
 import os
 import shutil
@@ -194,7 +194,7 @@ def write_join():
 
 def write_bad_copy():
     """engine_bad/engine_hover: the hover case with radio 0's DETECTIONS one higher in
-    meta.hex, which tb/cca_top_unit_tb.sv must fail (+cases=tests/cases/engine_bad)."""
+    meta.hex, which tb/cca_tb.sv must fail (+cases=tests/cases/engine_bad)."""
     source = os.path.join(gen_cases.CASES, "engine_hover")
     target = os.path.join(gen_cases.CASES, "engine_bad", "engine_hover")
     if os.path.isdir(os.path.dirname(target)):
@@ -206,13 +206,13 @@ def write_bad_copy():
     gen_cases.write_lines(path, meta)
     gen_cases.write_lines(os.path.join(gen_cases.CASES, "engine_bad", "README"), [
         GENERATED, "",
-        "A bad input for tb/cca_top_unit_tb.sv: engine_hover with radio 0's DETECTIONS one higher in its "
+        "A bad input for tb/cca_tb.sv: engine_hover with radio 0's DETECTIONS one higher in its "
         "meta.hex. Run +test=hover +cases=tests/cases/engine_bad, which must end in BENCH FAIL."])
 
 
 def write_round_bad():
     """engine_round_bad/engine_round: the round case with radio 1's LENGTH one higher in
-    every events_eK.hex, which tb/cca_top_unit_tb.sv must fail."""
+    every events_eK.hex, which tb/cca_tb.sv must fail."""
     source = os.path.join(gen_cases.CASES, "engine_round")
     target = os.path.join(gen_cases.CASES, "engine_round_bad", "engine_round")
     if os.path.isdir(os.path.dirname(target)):
@@ -229,7 +229,7 @@ def write_round_bad():
         gen_cases.write_lines(path, lines)
     gen_cases.write_lines(os.path.join(gen_cases.CASES, "engine_round_bad", "README"), [
         GENERATED, "",
-        "A bad input for tb/cca_top_unit_tb.sv: engine_round with radio 1's LENGTH one higher in its "
+        "A bad input for tb/cca_tb.sv: engine_round with radio 1's LENGTH one higher in its "
         "events_eK.hex. Run +test=round +cases=tests/cases/engine_round_bad, which must end in BENCH FAIL."])
 
 

@@ -257,14 +257,6 @@ sources.VSS = [
   ["M9", 198.080, 492.000], ["M9", 198.080, 496.000], ["M9", 198.080, 500.000], ["M9", 198.080, 504.000]
 ]
 
-# exact counters and events at the top's ports for model cases near their
-# decision limits
-[[extra_bench]]
-top = "cca_top_unit_tb"
-files = ["tb/cca_tb_clock.sv", "tb/cca_tb_axi.sv", "tb/cca_tb_stream.sv", "tb/cca_tb_mac.sv", "tb/cca_top_unit_tb.sv"]
-plusargs = ["+test=hover", "+test=decode", "+test=join", "+test=round", "+test=slow_eco", "+test=overflow_reset",
-            "+test=deadline"]
-
 # AXI4-Lite fields that the register map leaves fixed or unread
 [[allow]]
 what = "constant_output"

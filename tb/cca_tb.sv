@@ -10,7 +10,6 @@ module cca_tb;
   logic rx_clk1;
   logic rx_clk2;
   logic rx_clk3;
-  logic scan_clk;
 
   cca_tb_clock #(.PERIOD_NS(0.893), .PHASE_NS(0.05)) u_clk_fast (.clk(clk_fast));
   cca_tb_clock #(.PERIOD_NS(1.786), .PHASE_NS(0.31)) u_clk_eco (.clk(clk_eco));
@@ -19,7 +18,7 @@ module cca_tb;
   cca_tb_clock #(.PERIOD_NS(3.125), .PHASE_NS(1.74)) u_rx_clk2 (.clk(rx_clk2));
   cca_tb_clock #(.PERIOD_NS(3.125), .PHASE_NS(2.51)) u_rx_clk3 (.clk(rx_clk3));
 
-  // resets and scan controls
+  // resets
   logic por_n = 1'b0;
   logic rst_n = 1'b0;
   logic cfg_rst_n = 1'b0;
@@ -27,14 +26,7 @@ module cca_tb;
   logic rx_rst_n1 = 1'b0;
   logic rx_rst_n2 = 1'b0;
   logic rx_rst_n3 = 1'b0;
-  logic scan_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
-
-  initial begin
-    scan_clk = 1'b0;
-  end
 
   // design ports
   logic core_clk_out;
@@ -138,10 +130,10 @@ module cca_tb;
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
-    .scan_clk(scan_clk),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .scan_clk(1'b0),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in('0),
     .scan_out(scan_out)
   );
 
@@ -167,10 +159,10 @@ module cca_tb;
     .rready(s_axi_rready)
   );
 
-  cca_tb_stream #(.RADIO(0)) u_stream0 (.clk(rx_clk0), .valid(rx_valid0), .data(rx_data0));
-  cca_tb_stream #(.RADIO(1)) u_stream1 (.clk(rx_clk1), .valid(rx_valid1), .data(rx_data1));
-  cca_tb_stream #(.RADIO(2)) u_stream2 (.clk(rx_clk2), .valid(rx_valid2), .data(rx_data2));
-  cca_tb_stream #(.RADIO(3)) u_stream3 (.clk(rx_clk3), .valid(rx_valid3), .data(rx_data3));
+  cca_tb_stream #(.RADIO(0), .DEPTH(32768)) u_stream0 (.clk(rx_clk0), .valid(rx_valid0), .data(rx_data0));
+  cca_tb_stream #(.RADIO(1), .DEPTH(32768)) u_stream1 (.clk(rx_clk1), .valid(rx_valid1), .data(rx_data1));
+  cca_tb_stream #(.RADIO(2), .DEPTH(32768)) u_stream2 (.clk(rx_clk2), .valid(rx_valid2), .data(rx_data2));
+  cca_tb_stream #(.RADIO(3), .DEPTH(32768)) u_stream3 (.clk(rx_clk3), .valid(rx_valid3), .data(rx_data3));
 
   logic mac_in_reset;
   assign mac_in_reset = !rst_n || !por_n;
@@ -483,6 +475,18 @@ module cca_tb;
   // One write of CLOCK_MODE; an accepted switch must complete within 100 ns and show at core_clk_out
   real switch_latency_worst_ns = 0.0;
 
+  // The microsecond timer counts core cycles from the end of rst_n, so it lags
+  // by each switch's pause of core_clk, which the switch's write latency bounds.
+  real rst_end_ns = 0.0;
+  real switch_pause_ns = 0.0;
+  int switches_since_reset = 0;
+
+  always @(posedge rst_n) begin
+    rst_end_ns = $realtime;
+    switch_pause_ns = 0.0;
+    switches_since_reset = 0;
+  end
+
   task automatic switch_mode_body(input bit to_fast, input bit expect_ok);
     logic [1:0] response;
     logic [31:0] mode;
@@ -494,6 +498,10 @@ module cca_tb;
     read_register(REG_CLOCK_MODE, mode_before);
     u_axi.write(REG_CLOCK_MODE, {31'd0, to_fast}, response);
     latency_ns = u_axi.write_response_ns - u_axi.write_accept_ns;
+    if (mode_before[0] != to_fast) begin
+      switches_since_reset++;
+      switch_pause_ns += latency_ns;
+    end
     u_core_phase.measure(16, 200.0, period_ns);
     if (expect_ok) begin
       check(response == 2'b00, $sformatf("CLOCK_MODE write %0d answered %0d, expected OKAY", to_fast, response));
@@ -536,6 +544,7 @@ module cca_tb;
   logic [23:0] detect_lines [2048];
   logic [63:0] lsig_lines [64];
   logic [67:0] event_lines [256];
+  logic [31:0] first_lines [256];
   logic [103:0] busy_lines [4096];
   real stream_start_ns [NUM_RADIOS];
   real busy_latency_worst_ns = 0.0;
@@ -583,6 +592,7 @@ module cca_tb;
 
   // Compares one radio's busy changes against the windows of the case
   task automatic check_busy_windows(input string name, input int radio, input int lines, input real end_ns);
+    // Windows are whole nanoseconds and busy is sampled at core_clk edges.
     localparam real SLOP_NS = 5.0;
     for (int sub = 0; sub < NUM_SUB; sub++) begin
       real may_start [$];
@@ -664,6 +674,42 @@ module cca_tb;
     end
   endtask
 
+  // Time field of an event whose first detection reached the top between two
+  // times. The timer starts a few cycles after rst_n and each switch moves its
+  // count by a few cycles more, so a microsecond edge inside that span allows
+  // both values.
+  localparam real MICROSECOND_NS = 10 * 112 * 0.893;
+
+  function automatic bit time_field_ok(input logic [9:0] field, input real earliest_ns, input real latest_ns,
+                                       input real core_ns);
+    real from_ns;
+    real to_ns;
+    longint first;
+    longint last;
+    from_ns = earliest_ns - rst_end_ns - switch_pause_ns - 4 * core_ns - 10.0 * switches_since_reset;
+    to_ns = latest_ns - rst_end_ns + 10.0 * switches_since_reset;
+    first = longint'($floor(from_ns / MICROSECOND_NS));
+    last = longint'($floor(to_ns / MICROSECOND_NS));
+    for (longint value = first; value <= last; value++) begin
+      if (field == 10'(value)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A case gives the beat of the first detection, which reaches the top within
+  // 64 core cycles and two rx_clk periods of the beat's line time.
+  function automatic bit time_field_from_line(input logic [9:0] field, input real line_ns, input real core_ns);
+    return time_field_ok(field, line_ns, line_ns + 64 * core_ns + 2 * 3.125, core_ns);
+  endfunction
+
+  // Generated traffic gives the busy rise of the first detection, 6 cycles to
+  // one sweep and 8 cycles after det_valid.
+  function automatic bit time_field_from_rise(input logic [9:0] field, input real rise_ns, input real core_ns);
+    return time_field_ok(field, rise_ns - 264 * core_ns, rise_ns - 6 * core_ns, core_ns);
+  endfunction
+
   task automatic check_events(input string name, input int radio, input int lines);
     int expected;
     int taken;
@@ -676,11 +722,18 @@ module cca_tb;
         if (expected < taken) begin
           logic [47:0] seen;
           real due_ns;
+          real detected_ns;
           seen = mac_event(radio, expected);
           due_ns = stream_start_ns[radio] + 1000.0 * real'(entry[63:48]);
           check(seen[37:0] == entry[37:0],
-                $sformatf("case %s: radio %0d event %0d is 0x%012h, expected 0x%012h (bits 47:38 not compared)",
+                $sformatf("case %s: radio %0d event %0d is 0x%012h, expected 0x%012h in bits 37:0",
                           name, radio, expected, seen, entry[47:0]));
+          detected_ns = stream_line_time(radio, int'(first_lines[line]));
+          check(time_field_from_line(seen[47:38], detected_ns, meta[1] == 0 ? 1.786 : 0.893),
+                $sformatf("case %s: radio %0d event %0d time field %0d us, first detection on line %0d at %0.1f ns, %0.1f ns after rst_n",
+                          name, radio, expected, seen[47:38], first_lines[line], detected_ns - stream_start_ns[radio],
+                          detected_ns - rst_end_ns));
+          // The model only estimates when an engine ends, so an event is held to a deadline.
           check(mac_event_time(radio, expected) <= due_ns,
                 $sformatf("case %s: radio %0d event %0d taken %0.0f ns after the stream start, due by %0d us",
                           name, radio, expected, mac_event_time(radio, expected) - stream_start_ns[radio], entry[63:48]));
@@ -689,6 +742,20 @@ module cca_tb;
       end
     end
     check(taken == expected, $sformatf("case %s: radio %0d gave %0d events, expected %0d", name, radio, taken, expected));
+  endtask
+
+  // The engine's schedule takes 321 cycles in F and 395 in E from the write of
+  // the last L-SIG word to the result, and the history's arbitration up to two
+  // more. DECODE_CYCLES stays 0 until a job is confirmed after rst_n.
+  task automatic check_decode_cycles(input string what, input logic [31:0] cycles, input bit confirmed, input bit fast);
+    int least;
+    least = fast ? 321 : 395;
+    if (confirmed) begin
+      check(cycles >= least && cycles <= least + 2,
+            $sformatf("%s: DECODE_CYCLES %0d, expected %0d to %0d", what, cycles, least, least + 2));
+    end else begin
+      check(cycles == 0, $sformatf("%s: DECODE_CYCLES %0d with no confirmed job", what, cycles));
+    end
   endtask
 
   // Confirmed events against the L-SIG of the PPDUs sent, and busy latency from each preamble's start
@@ -757,7 +824,10 @@ module cca_tb;
   endtask
 
   // Counters at the end of a case against meta.hex
-  task automatic check_counters(input string name);
+  int confirmed_total = 0;
+
+  task automatic check_counters(input string name, input bit partition_only);
+    confirmed_total = 0;
     for (int radio = 0; radio < NUM_RADIOS; radio++) begin
       logic [31:0] values [9];
       int base;
@@ -771,6 +841,8 @@ module cca_tb;
           $sformatf("case %s: radio %0d LOST %0d, expected %0d", name, radio, values[1], meta[base + 3]));
       if (given(meta[base + 4])) check(values[2] == meta[base + 4],
           $sformatf("case %s: radio %0d REPEAT %0d, expected %0d", name, radio, values[2], meta[base + 4]));
+      // The cycle in which a FIFO fills depends on the free phase of rx_clkN
+      // against core_clk, so an overflowing case bounds OVERFLOW.
       if (given(meta[base + 5])) check(values[3] >= meta[base + 5],
           $sformatf("case %s: radio %0d OVERFLOW %0d, expected at least %0d", name, radio, values[3], meta[base + 5]));
       if (given(meta[base + 6])) check(values[3] <= meta[base + 6],
@@ -781,13 +853,14 @@ module cca_tb;
           $sformatf("case %s: radio %0d ED_COUNT %0d, expected %0d", name, radio, values[8], meta[base + 8]));
       if (given(meta[base + 9])) check(values[0] + values[1] == meta[base + 9],
           $sformatf("case %s: radio %0d SAMPLES + LOST %0d, expected %0d", name, radio, values[0] + values[1], meta[base + 9]));
-      if (engines >= 1 && engines <= 3) begin
+      if (!partition_only && engines >= 1 && engines <= 3) begin
         if (given(meta[base + 10 + engines - 1])) check(values[5] == meta[base + 10 + engines - 1],
             $sformatf("case %s: radio %0d CONFIRMED %0d, expected %0d", name, radio, values[5], meta[base + 10 + engines - 1]));
         if (given(meta[base + 13 + engines - 1])) check(values[6] == meta[base + 13 + engines - 1],
             $sformatf("case %s: radio %0d UNCONFIRMED %0d, expected %0d", name, radio, values[6], meta[base + 13 + engines - 1]));
       end
       check(values[7] == 0, $sformatf("case %s: radio %0d EVENTS_DROPPED %0d with mac_ready high", name, radio, values[7]));
+      confirmed_total += int'(values[5]);
       detections = 0;
       for (int line = 0; line < int'(meta[3]); line++) begin
         if (int'(detect_lines[line][21:20]) == radio) begin
@@ -802,8 +875,10 @@ module cca_tb;
     end
   endtask
 
-  // Plays one case: configuration, streams, an optional rst_n pulse, then every comparison
-  task automatic run_case_body(input string name, input bit measure_rate);
+  // Plays one case: configuration, streams, an optional rst_n pulse, then every comparison.
+  // A partition case's jobs are timed too near the top's decisions to be compared,
+  // so only its counters are.
+  task automatic run_case_body(input string name, input bit measure_rate, input bit partition_only);
     logic [31:0] status;
     logic [31:0] first_samples [NUM_RADIOS];
     real first_ns [NUM_RADIOS];
@@ -831,6 +906,7 @@ module cca_tb;
     check(engines >= 1 && engines <= 3, $sformatf("ENGINE_STATUS reads NUM_ENGINES %0d", engines));
     suffix = $sformatf("_e%0d.hex", engines);
     $readmemh(case_file(name, {"events", suffix}), event_lines);
+    $readmemh(case_file(name, {"first", suffix}), first_lines);
     $readmemh(case_file(name, {"busy", suffix}), busy_lines);
 
     // streams start together
@@ -856,6 +932,9 @@ module cca_tb;
     end
 
     run_ns = given(meta[6]) ? real'(meta[6]) : last_line * 3.125;
+    if (partition_only) begin
+      run_ns = last_line * 3.125 + 800.0;
+    end
     fork
       if (given(meta[4])) begin
         wait (u_stream0.index >= int'(meta[4]));
@@ -890,17 +969,18 @@ module cca_tb;
     #(200.0);
     end_ns = $realtime;
 
-    check_counters(name);
-    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+    check_counters(name, partition_only);
+    for (int radio = 0; radio < NUM_RADIOS && !partition_only; radio++) begin
       check_events(name, radio, engines >= 1 && engines <= 3 ? int'(meta[9 + engines - 1]) : 0);
       check_busy_windows(name, radio, engines >= 1 && engines <= 3 ? int'(meta[12 + engines - 1]) : 0, end_ns);
     end
     check_lsig(name, int'(meta[8]));
     check_confirmed(name, int'(meta[8]));
-    if (engines >= 1 && engines <= 3 && given(meta[15 + engines - 1])) begin
+    if (!partition_only && engines >= 1 && engines <= 3 && given(meta[15 + engines - 1])) begin
       expect_register(REG_NO_ENGINE_COUNT, 32'hFFFF_FFFF, meta[15 + engines - 1], $sformatf("case %s: NO_ENGINE_COUNT", name));
     end
     read_register(REG_DECODE_CYCLES, decode_cycles);
+    check_decode_cycles(name, decode_cycles, confirmed_total > 0, meta[1] != 0);
     $display("case %s done: %0d events, %0d busy changes and %0d busy windows compared, %0d errors so far", name,
              mac_event_count(0) + mac_event_count(1) + mac_event_count(2) + mac_event_count(3),
              mac_edge_count(0) + mac_edge_count(1) + mac_edge_count(2) + mac_edge_count(3),
@@ -1033,9 +1113,10 @@ module cca_tb;
     end
     fork
       begin
-        // an access in the first cycle after the release
+        // An access in the first cycle after the release. It is accepted within
+        // two cfg_clk cycles, before the FIFO can leave reset, so SAMPLES is 0.
         read_register(radio_reg(0, RREG_SAMPLES), samples);
-        check(samples <= 64, $sformatf("%s: SAMPLES0 %0d just after the release", what, samples));
+        check(samples == 0, $sformatf("%s: SAMPLES0 %0d just after the release", what, samples));
       end
       begin
         #(100.0);
@@ -1053,6 +1134,7 @@ module cca_tb;
       longint total;
       total = stream_beats(radio, 16'hFFFF);
       snap[radio] = '{default: 32'h0};
+      // Beats of the first 16 rx_clk cycles after a release may be dropped uncounted.
       check_delta(what, radio, 2 * (total - settled[radio]), 2 * (total - at_release[radio]), 0, 0, 1'b0);
     end
   endtask
@@ -1084,6 +1166,7 @@ module cca_tb;
       longint total;
       total = stream_beats(other, 16'hFFFF);
       if (other == radio) begin
+        // Beats of the first 16 rx_clk cycles after a release may be dropped uncounted.
         check_delta(what, other, 2 * (total - (settled - at_start)), 2 * (total - (dropped_to - dropped_from)), 0, 0, 1'b0);
       end else begin
         check_delta({what, " (other radio)"}, other, 2 * total, 2 * total, 0, 0, 1'b0);
@@ -1093,6 +1176,7 @@ module cca_tb;
 
   task automatic reset_cfg_alone(input string what, input real low_ns);
     real reset_end_ns;
+    real released_ns;
     snapshot();
     streams_noise(16, 200);
     #(200.0);
@@ -1107,8 +1191,12 @@ module cca_tb;
     end
     #(reset_end_ns - $realtime);
     cfg_rst_n = 1'b1;
-    // a write in the first cycle after the release
+    released_ns = $realtime;
+    // A write in the first cycle after the release. The readies rise within 8
+    // cfg_clk cycles, so the beats are taken by the ninth edge.
     u_axi.write_ok(REG_PD_HOLD, 32'h44);
+    check(u_axi.write_accept_ns - released_ns <= 9 * 1.786 + 0.5,
+          $sformatf("%s: write taken %0.1f ns after the release", what, u_axi.write_accept_ns - released_ns));
     expect_register(REG_PD_HOLD, 32'hFFFF_FFFF, 32'h44, {what, ": PD_HOLD written right after the release"});
     expect_register(REG_GROUP_WINDOW, 32'hFFFF_FFFF, 32'd8, {what, ": GROUP_WINDOW"});
     expect_register(REG_PD_THRESHOLD, 32'hFFFF_FFFF, 32'd128, {what, ": PD_THRESHOLD"});
@@ -1213,6 +1301,8 @@ module cca_tb;
     #(500.0);
     streams_stop();
     total = stream_beats(radio, 16'hFFFF);
+    // The stopped side holds the FIFO in reset for about eight cycles of its
+    // clock, and 16 rx_clk cycles after that may be dropped uncounted.
     check_delta(what, radio, 2 * (total - restart - 32), 2 * (total - restart), 0, 0, 1'b0);
   endtask
 
@@ -1325,6 +1415,7 @@ module cca_tb;
         longint total;
         total = stream_beats(radio, 16'hFFFF);
         if (radio == 0) begin
+          // Beats of the first 16 rx_clk cycles after a release may be dropped uncounted.
           check_delta(what, 0, 2 * (total - (settled - at_start)), 2 * (total - (dropped_to - dropped_from)), 0, 0, 1'b0);
         end else begin
           check_delta(what, radio, 2 * total, 2 * total, 0, 0, 1'b0);
@@ -1358,6 +1449,7 @@ module cca_tb;
         longint total;
         total = stream_beats(radio, 16'hFFFF);
         snap[radio] = '{default: 32'h0};
+        // Beats of the first 16 rx_clk cycles after a release may be dropped uncounted.
         check_delta(what, radio, 2 * (total - settled[radio]), 2 * (total - at_release[radio]), 0, 0, 1'b0);
       end
     end
@@ -1641,7 +1733,12 @@ module cca_tb;
     #(300.0);
     u_stream3.generate_tone(16, 600, 16'h0800, 100);
     poll_at_least(radio_reg(3, RREG_DETECTIONS), 32'hFFFF_FFFF, 32'd2, 3000.0, "second detection on radio 3");
-    expect_event(3, count, KIND_ABORTED, KIND_FAILED, 11, 7000.0, "job deadline");
+    // The L-SIG's last word lies at least 10 us after any detection, so a
+    // JOB_DEADLINE of 4 us aborts every job before its engine can end it.
+    expect_event(3, count, KIND_ABORTED, KIND_ABORTED, 11, 7000.0, "job deadline");
+    check(time_field_from_rise(mac_event(3, count)[47:38], u_mac3.first_rise_ns[11], 0.893),
+          $sformatf("job deadline: radio 3 event time field %0d us, busy rose %0.1f ns after rst_n",
+                    mac_event(3, count)[47:38], u_mac3.first_rise_ns[11] - rst_end_ns));
     poll_equal(REG_ENGINE_STATUS, 32'h7, 32'h0, 1000.0, "engine after the deadline");
     u_stream3.generate_noise(16, 200);
     #(500.0);
@@ -1681,27 +1778,33 @@ module cca_tb;
     @(posedge core_clk_out);
     @(posedge core_clk_out);
     #(0.893 - 0.02);
+    // time fields first, while the timer's base is still the power-up's
+    for (int number = count; number < mac_event_count(1); number++) begin
+      logic [47:0] seen;
+      seen = mac_event(1, number);
+      check(time_field_from_rise(seen[47:38], u_mac1.first_rise_ns[seen[19:16]], 0.893),
+            $sformatf("rst_n near an edge: radio 1 event time field %0d us, busy rose %0.1f ns after rst_n",
+                      seen[47:38], u_mac1.first_rise_ns[seen[19:16]] - rst_end_ns));
+    end
     rst_n = 1'b0;
     #(64.0);
     rst_n = 1'b1;
     #(200.0);
     begin
       int taken;
-      logic [15:0] primaries;
       taken = mac_event_count(1) - count;
-      primaries = '0;
       $display("rst_n near an edge: radio 1 gave %0d events from its queue", taken);
-      check(taken >= 1 && taken <= 4, $sformatf("rst_n near an edge: radio 1 gave %0d events from a full queue", taken));
-      for (int number = count; number < mac_event_count(1); number++) begin
+      // The monitor takes nothing while rst_n is low, so exactly the two queued
+      // events at the edges before the assertion, oldest first.
+      check(taken == 2, $sformatf("rst_n near an edge: radio 1 gave %0d events from a full queue, expected 2", taken));
+      for (int number = count; number < mac_event_count(1) && number < count + 2; number++) begin
         logic [47:0] seen;
         int primary;
         seen = mac_event(1, number);
-        primary = int'(seen[19:16]);
-        check(seen[15:0] == (16'h1 << primary) && (primary == 3 || primary == 5 || primary == 9 || primary == 10)
-              && seen[37:22] == 16'h0 && seen[21:20] != KIND_CONFIRMED,
-              $sformatf("rst_n near an edge: radio 1 took a stale or mixed event 0x%012h", seen));
-        check(!primaries[primary], $sformatf("rst_n near an edge: radio 1 took the event of subchannel %0d twice", primary));
-        primaries[primary] = 1'b1;
+        primary = number == count ? 3 : 5;
+        check(seen[37:0] == {16'h0, KIND_NO_ENGINE, 4'(primary), 16'h1 << primary},
+              $sformatf("rst_n near an edge: radio 1 took event 0x%012h, expected no engine on subchannel %0d", seen,
+                        primary));
       end
     end
     check(mac_valid1 == 1'b0, "rst_n near an edge: mac_valid1 high after the reset with no new job");
@@ -1755,6 +1858,16 @@ module cca_tb;
             && seen[15:0] == (16'h1 << order[number]) && seen[37:22] == 16'h0,
             $sformatf("queue wrap on radio %0d: event %0d is 0x%012h, expected no engine on subchannel %0d", radio,
                       number, seen, order[number]));
+      check(time_field_from_rise(seen[47:38], busy_rise_after(radio, order[number], 0.0), 0.893),
+            $sformatf("queue wrap on radio %0d: event %0d time field %0d us, busy rose %0.1f ns after rst_n", radio,
+                      number, seen[47:38], busy_rise_after(radio, order[number], 0.0) - rst_end_ns));
+    end
+    begin
+      logic [31:0] values [9];
+      read_counters(radio, values);
+      check(values[4] == 6 && values[5] == 0 && values[6] == 6 && values[7] == 0,
+            $sformatf("queue wrap on radio %0d: DETECTIONS %0d, CONFIRMED %0d, UNCONFIRMED %0d, EVENTS_DROPPED %0d, expected 6, 0, 6, 0",
+                      radio, values[4], values[5], values[6], values[7]));
     end
     streams_noise(16, 200);
   endtask
@@ -1883,7 +1996,7 @@ module cca_tb;
     detections_before = values[4];
     events_before = mac_event_count(2);
     u_stream2.generate_level(16, -2048, -2048, 16'h0100, 200);
-    expect_event(2, events_before, KIND_FAILED, KIND_ABORTED, 8, 9000.0, "full-scale DC level on radio 2 subchannel 8");
+    expect_event(2, events_before, KIND_ABORTED, KIND_ABORTED, 8, 9000.0, "full-scale DC level on radio 2 subchannel 8");
     check(mac_busy(2) == 16'h0100, $sformatf("full-scale DC level: mac_busy2 0x%04h, expected 0x0100", mac_busy(2)));
     read_counters(2, values);
     check(values[4] == detections_before + 1, $sformatf("full-scale DC level: radio 2 DETECTIONS rose by %0d, expected 1",
@@ -1900,6 +2013,222 @@ module cca_tb;
       power_up();
       run_case(second, 1'b0);
     end
+  endtask
+
+  // Model cases near the top's decision limits
+  task automatic test_engine_case(input string name, input bit partition_only);
+    power_up();
+    run_case(name, 1'b0, partition_only);
+  endtask
+
+  // Detections of subchannels 4 and 5 a few cycles apart, with GROUP_WINDOW 0 so
+  // that the second falls before, in or after the dispatch cycle of the first's
+  // group. Each of the eight jobs must hold both, with subchannel 4, whose beat
+  // comes first, as the primary. The detection where the level starts has C = 0
+  // (the delayed window is still silent), so its job ends at once as kind 1, and
+  // the one 47 samples later is aborted by the 2 us JOB_DEADLINE as kind 3.
+  task automatic test_join();
+    int lines;
+    power_up();
+    wait_running(1, 2000.0);
+    switch_mode(1'b1, 1'b1);
+    u_axi.write_ok(REG_GROUP_WINDOW, 32'd0);
+    u_axi.write_ok(REG_PD_DWELL, 32'd1);
+    u_axi.write_ok(REG_JOB_DEADLINE, 32'd2);
+    mac_clear_all();
+    u_stream0.load(case_file("engine_join", "radio0.hex"), lines);
+    u_stream0.play(0);
+    #(lines * 3.125 + 1000.0);
+    check(mac_event_count(0) == 8, $sformatf("join: radio 0 gave %0d events, expected 8", mac_event_count(0)));
+    for (int number = 0; number < mac_event_count(0); number++) begin
+      logic [47:0] seen;
+      seen = mac_event(0, number);
+      check(seen[37:0] == {16'h0, number % 2 == 0 ? KIND_FAILED : KIND_ABORTED, 4'd4, 16'h0030},
+            $sformatf("join: event %0d is 0x%012h, expected subchannels 4 and 5 with primary 4, kind %0d", number,
+                      seen, number % 2 == 0 ? 1 : 3));
+    end
+  endtask
+
+  // clk_eco at 200 MHz (case slow_eco) gives its detector about 2.9 toggles
+  // in a 64-cycle window of clk_fast, under the 4 that mark a running clock.
+  logic [31:0] slow_period_ps [1];
+
+  task automatic test_slow_eco();
+    logic [31:0] status;
+    logic [1:0] response;
+    power_up();
+    wait_running(1, 2000.0);
+    switch_mode(1'b1, 1'b1);
+    slow_period_ps[0] = 32'hFFFF_FFFF;
+    $readmemh(case_file("slow_eco", "clock.hex"), slow_period_ps);
+    check(given(slow_period_ps[0]), "case slow_eco: clock.hex not read");
+    u_clk_eco.set_period(real'(slow_period_ps[0]) / 1000.0);
+    #(300.0);
+    for (int poll = 0; poll < 8; poll++) begin
+      read_register(REG_CLOCK_STATUS, status);
+      check(status[2:0] == 3'b011, $sformatf("clk_eco at %0d ps: CLOCK_STATUS 0x%08h, expected clk_eco absent",
+                                             slow_period_ps[0], status));
+    end
+    u_axi.write(REG_CLOCK_MODE, 32'd0, response);
+    check(response == 2'd2, $sformatf("switch to the slow clk_eco answered %0d, expected SLVERR", response));
+    read_register(REG_CLOCK_STATUS, status);
+    check(status[4] && status[0], $sformatf("refused switch: CLOCK_STATUS 0x%08h", status));
+
+    u_clk_eco.set_period(1.786);
+    #(300.0);
+    read_register(REG_CLOCK_STATUS, status);
+    check(status[2:0] == 3'b111, $sformatf("clk_eco at 560 MHz again: CLOCK_STATUS 0x%08h", status));
+    u_axi.write(REG_CLOCK_MODE, 32'd0, response);
+    check(response == 2'd0, $sformatf("switch to clk_eco at 560 MHz answered %0d, expected OKAY", response));
+    read_register(REG_CLOCK_STATUS, status);
+    check(status[4] == 1'b0 && status[0] == 1'b0, $sformatf("switch to E: CLOCK_STATUS 0x%08h", status));
+  endtask
+
+  // Stream resets of radio 0 at the minimum length, in mode E with 16
+  // subchannels, so the FIFO overflows. Each step asserts the reset one core
+  // cycle later than the last, so one reset falls in every cycle around the
+  // first episodes. A beat that the reset drops takes its overflow mark with it,
+  // and every episode counted in OVERFLOW must show its dropped beats in LOST.
+  localparam int OVERFLOW_STEPS = 28;
+  localparam real OVERFLOW_LEAD_NS = 400.0;
+  localparam real ECO_PERIOD_NS = 1.786;
+
+  task automatic read_stream_counters(output logic [31:0] values [4]);
+    for (int number = 0; number < 4; number++) begin
+      read_register(radio_reg(0, RREG_SAMPLES + 6'(4 * number)), values[number]);
+    end
+  endtask
+
+  task automatic test_overflow_reset();
+    logic [31:0] previous [4];
+    logic [31:0] current [4];
+    power_up();
+    wait_running(1, 2000.0);
+    switch_mode(1'b0, 1'b1);
+    read_stream_counters(previous);
+    for (int step = 0; step < OVERFLOW_STEPS; step++) begin
+      string what;
+      longint settled;
+      longint sent;
+      longint samples;
+      longint lost;
+      longint again;
+      longint overflow;
+      logic [31:0] lost_at_release;
+      logic [31:0] overflow_at_release;
+      what = $sformatf("overflow_reset step %0d", step);
+      u_stream0.clear_counts();
+      @(posedge rx_clk0);
+      u_stream0.generate_noise(16, 200);
+      #(OVERFLOW_LEAD_NS + step * ECO_PERIOD_NS);
+      rx_rst_n0 = 1'b0;
+      #(64.0);
+      rx_rst_n0 = 1'b1;
+
+      // The front end starts a new sequence with its reset, at a rate that E takes.
+      u_stream0.sequence_next = 12'(193 * step + 7);
+      u_stream0.generate_noise(8, 200);
+
+      // an access in the first cycle after the release
+      fork
+        begin
+          read_register(radio_reg(0, RREG_LOST), lost_at_release);
+          read_register(radio_reg(0, RREG_OVERFLOW), overflow_at_release);
+        end
+        #(60.0);
+      join
+      settled = u_stream0.beats_sent;
+      #(200.0);
+      u_stream0.stop();
+      #(100.0);
+      sent = u_stream0.beats_sent;
+
+      read_stream_counters(current);
+      samples = longint'(current[0] - previous[0]);
+      lost = longint'(current[1] - previous[1]);
+      again = longint'(current[2] - previous[2]);
+      overflow = longint'(current[3] - previous[3]);
+      $display("%s: %0d beats sent, SAMPLES +%0d, LOST +%0d, REPEAT +%0d, OVERFLOW +%0d", what, sent, samples, lost,
+               again, overflow);
+      check(again == 0, $sformatf("%s: REPEAT rose by %0d", what, again));
+      check(current[1] == lost_at_release && current[3] == overflow_at_release,
+            $sformatf("%s: LOST +%0d and OVERFLOW +%0d after the release", what, current[1] - lost_at_release,
+                      current[3] - overflow_at_release));
+      check((overflow == 0) == (lost == 0) && lost >= 2 * overflow,
+            $sformatf("%s: OVERFLOW +%0d does not account for LOST +%0d", what, overflow, lost));
+      check(samples + lost <= 2 * sent,
+            $sformatf("%s: SAMPLES + LOST rose by %0d, more than the %0d samples sent", what, samples + lost, 2 * sent));
+      check(samples >= 2 * (sent - settled),
+            $sformatf("%s: SAMPLES rose by %0d, under the %0d sent after the FIFO left reset", what, samples,
+                      2 * (sent - settled)));
+      previous = current;
+    end
+  endtask
+
+  // A JOB_DEADLINE that has passed when the group is handed over, and one
+  // that passes while the job runs. A DC level of I = 100 on radio 0
+  // subchannel 8 is detected once (no energy detect at that level), and the
+  // job's kind 3 event is timed from the PD busy rise, which follows the
+  // detection by at most the timer sweep.
+  localparam int DEADLINE_STEPS = 3;
+  localparam int DEADLINE_WINDOW [DEADLINE_STEPS] = '{16, 16, 0};
+  localparam int DEADLINE_US [DEADLINE_STEPS] = '{0, 1, 3};
+  localparam real DEADLINE_EARLIEST_NS [DEADLINE_STEPS] = '{1200.0, 1200.0, 1700.0};
+  localparam real DEADLINE_LATEST_NS [DEADLINE_STEPS] = '{1800.0, 1800.0, 3200.0};
+
+  task automatic test_deadline();
+    logic [31:0] status;
+    logic [31:0] unconfirmed_before;
+    logic [31:0] unconfirmed;
+    logic [31:0] confirmed;
+    power_up();
+    wait_running(1, 2000.0);
+    switch_mode(1'b1, 1'b1);
+    u_axi.write_ok(REG_PD_HOLD, 32'd1);
+    for (int step = 0; step < DEADLINE_STEPS; step++) begin
+      string what;
+      real started;
+      real delay;
+      logic [47:0] seen;
+      what = $sformatf("deadline: GROUP_WINDOW %0d, JOB_DEADLINE %0d", DEADLINE_WINDOW[step], DEADLINE_US[step]);
+      u_stream0.generate_noise(16, 200);
+      u_axi.write_ok(REG_GROUP_WINDOW, 32'(DEADLINE_WINDOW[step]));
+      u_axi.write_ok(REG_JOB_DEADLINE, 32'(DEADLINE_US[step]));
+      #(3000.0);
+      read_register(radio_reg(0, RREG_UNCONFIRMED), unconfirmed_before);
+      mac_clear_all();
+      started = $realtime;
+      u_stream0.generate_level(16, 100, 0, 16'h0100, 200);
+      while (mac_event_count(0) == 0 && $realtime < started + 8000.0) begin
+        #(50.0);
+      end
+      check(mac_event_count(0) == 1, $sformatf("%s: radio 0 gave %0d events, expected 1", what, mac_event_count(0)));
+      if (mac_event_count(0) == 0) begin
+        continue;
+      end
+      seen = mac_event(0, 0);
+      check(seen[37:0] == {12'd0, 4'd0, KIND_ABORTED, 4'd8, 16'h0100},
+            $sformatf("%s: event 0x%012h, expected kind 3 on subchannel 8 alone", what, seen));
+      check(time_field_from_rise(seen[47:38], u_mac0.first_rise_ns[8], 0.893),
+            $sformatf("%s: event time field %0d us, busy rose %0.1f ns after rst_n", what, seen[47:38],
+                      u_mac0.first_rise_ns[8] - rst_end_ns));
+      delay = mac_event_time(0, 0) - u_mac0.first_rise_ns[8];
+      $display("%s: event 0x%012h %0.1f ns after the busy rise", what, seen, delay);
+      check(u_mac0.first_rise_ns[8] >= 0.0 && delay >= DEADLINE_EARLIEST_NS[step]
+            && delay <= DEADLINE_LATEST_NS[step],
+            $sformatf("%s: event %0.1f ns after the busy rise, expected %0.0f to %0.0f", what, delay,
+                      DEADLINE_EARLIEST_NS[step], DEADLINE_LATEST_NS[step]));
+      #(200.0);
+      read_register(REG_ENGINE_STATUS, status);
+      check(status[0] == 1'b0, $sformatf("%s: ENGINE_STATUS 0x%08h after the event", what, status));
+      read_register(radio_reg(0, RREG_UNCONFIRMED), unconfirmed);
+      check(unconfirmed == unconfirmed_before + 1,
+            $sformatf("%s: UNCONFIRMED rose by %0d, expected 1", what, unconfirmed - unconfirmed_before));
+    end
+    u_stream0.generate_noise(16, 200);
+    read_register(radio_reg(0, RREG_CONFIRMED), confirmed);
+    read_register(REG_NO_ENGINE_COUNT, status);
+    check(confirmed == 0 && status == 0, $sformatf("deadline: CONFIRMED %0d, NO_ENGINE_COUNT %0d", confirmed, status));
   endtask
 
 
@@ -2071,20 +2400,22 @@ module cca_tb;
   bit case_done = 1'b0;
   string case_name;
   bit case_measure;
+  bit case_partition;
 
   initial begin
     forever begin
       wait (case_go);
-      run_case_body(case_name, case_measure);
+      run_case_body(case_name, case_measure, case_partition);
       case_done = 1'b1;
       wait (!case_go);
       case_done = 1'b0;
     end
   end
 
-  task automatic run_case(input string name, input bit measure_rate);
+  task automatic run_case(input string name, input bit measure_rate, input bit partition_only = 1'b0);
     case_name = name;
     case_measure = measure_rate;
+    case_partition = partition_only;
     case_go = 1'b1;
     wait (case_done);
     case_go = 1'b0;
@@ -2116,53 +2447,94 @@ module cca_tb;
     finish_run();
   end
 
+  // Run time allowed for each test
+  function automatic real watchdog_for(input string name);
+    case (name)
+      "workload": return 45000.0;
+      "cfo": return 160000.0;
+      "energy": return 160000.0;
+      "engine_release": return 150000.0;
+      "resets": return 45000.0;
+      "reset_sweep", "clock_detect": return 30000.0;
+      "switch": return 40000.0;
+      "r1": return 120000.0;
+      "hover", "slow_eco": return 30000.0;
+      "join", "deadline", "overflow_reset": return 50000.0;
+      "round": return 100000.0;
+      "decode": return 130000.0;
+      default: return 80000.0;
+    endcase
+  endfunction
+
+  // A run plays +test and then, each after a fresh power-up, the tests that
+  // +then lists, separated by commas.
   initial begin
     real period;
+    string names [$];
+    string then_name;
     if ($value$plusargs("period_ns=%f", period)) begin
       u_clk_fast.set_period(period);
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
-    case (test_name)
-      "workload": watchdog_ns = 45000.0;
-      "cfo": watchdog_ns = 160000.0;
-      "energy": watchdog_ns = 160000.0;
-      "engine_release": watchdog_ns = 150000.0;
-      "resets": watchdog_ns = 45000.0;
-      "reset_sweep", "clock_detect": watchdog_ns = 30000.0;
-      "switch": watchdog_ns = 40000.0;
-      "r1": watchdog_ns = 120000.0;
-      default: watchdog_ns = 80000.0;
-    endcase
+    u_axi.check_latency = 1'b1;
+    names.push_back(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      int from;
+      from = 0;
+      for (int index = 0; index <= then_name.len(); index++) begin
+        if (index == then_name.len() || then_name[index] == ",") begin
+          names.push_back(then_name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (names[number]) begin
+      watchdog_ns += watchdog_for(names[number]);
+    end
     watchdog_armed = 1'b1;
-    case (test_name)
-      "workload": test_workload();
-      "mode_e": test_cases("mode_e", "cfo_pair");
-      "energy": begin
-        test_cases("energy", "silence");
-        test_cases("energy_stop", "");
-        test_cases("dc_level", "zero_corr");
-        test_energy_all();
-      end
-      "switch": test_switch();
-      "clock_detect": test_clock_detect();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "r1": begin
-        test_cases("r1", "");
-        test_cases("group_16", "group_255");
-      end
-      "counters": test_counters();
-      "power_start": test_cases("power_start", "");
-      "cfo": begin
-        test_cases("cfo_p40", "cfo_m40");
-        test_cases("confirm", "cfo_p80");
-      end
-      "engine_release": test_engine_release();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[number]) begin
+      test_name = names[number];
+      case (test_name)
+        "workload": test_workload();
+        "mode_e": test_cases("mode_e", "cfo_pair");
+        "energy": begin
+          test_cases("energy", "silence");
+          test_cases("energy_stop", "");
+          test_cases("dc_level", "zero_corr");
+          test_energy_all();
+        end
+        "switch": test_switch();
+        "clock_detect": test_clock_detect();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        "r1": begin
+          test_cases("r1", "");
+          test_cases("group_16", "group_255");
+        end
+        "counters": test_counters();
+        "power_start": test_cases("power_start", "");
+        "cfo": begin
+          test_cases("cfo_p40", "cfo_m40");
+          test_cases("confirm", "cfo_p80");
+        end
+        "engine_release": test_engine_release();
+        "hover": test_engine_case("engine_hover", 1'b1);
+        "decode": test_engine_case("engine_decode", 1'b0);
+        "round": test_engine_case("engine_round", 1'b0);
+        "join": test_join();
+        "slow_eco": test_slow_eco();
+        "overflow_reset": test_overflow_reset();
+        "deadline": test_deadline();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    test_name = names[0];
+    for (int number = 1; number < names.size(); number++) begin
+      test_name = {test_name, " then ", names[number]};
+    end
     finish_run();
   end
-
 
 endmodule

@@ -33,6 +33,13 @@ module cca_tb_axi (
   // Inputs change this long after an edge of cfg_clk_out
   localparam real DRIVE_NS = 0.1;
 
+  // With check_latency set, read data and write responses must rise one cycle
+  // after the edge that took the address or the last write beat, so they are
+  // taken at the second edge after it. A write to slow_address (CLOCK_MODE,
+  // answered when its switch ends) is exempt.
+  bit check_latency = 1'b0;
+  logic [11:0] slow_address = 12'h004;
+
   initial begin
     awaddr = '0;
     awvalid = 1'b0;
@@ -78,6 +85,7 @@ module cca_tb_axi (
     bit late;
     bit address_done;
     bit data_done;
+    int waited;
     response = 2'b11;
     deadline_ns = $realtime + timeout_ns;
     edge_until(deadline_ns, late);
@@ -121,6 +129,7 @@ module cca_tb_axi (
       end
     end
     // edges sample the values from before the edge, so bvalid here is a transfer
+    waited = 0;
     forever begin
       edge_until(deadline_ns, late);
       if (late) begin
@@ -128,9 +137,13 @@ module cca_tb_axi (
         bready = 1'b0;
         return;
       end
+      waited++;
       if (bvalid) begin
         break;
       end
+    end
+    if (check_latency && address != slow_address && waited != 2) begin
+      fail($sformatf("write 0x%03h: response taken %0d edges after both beats, expected 2", address, waited));
     end
     response = bresp;
     write_response_ns = $realtime;
@@ -181,6 +194,7 @@ module cca_tb_axi (
   task automatic read_server(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     real deadline_ns;
     bit late;
+    int waited;
     data = '0;
     response = 2'b11;
     deadline_ns = $realtime + timeout_ns;
@@ -209,6 +223,7 @@ module cca_tb_axi (
     read_address_ns = $realtime;
     #(DRIVE_NS);
     arvalid = 1'b0;
+    waited = 0;
     forever begin
       edge_until(deadline_ns, late);
       if (late) begin
@@ -216,9 +231,13 @@ module cca_tb_axi (
         rready = 1'b0;
         return;
       end
+      waited++;
       if (rvalid) begin
         break;
       end
+    end
+    if (check_latency && waited != 2) begin
+      fail($sformatf("read 0x%03h: data taken %0d edges after the address, expected 2", address, waited));
     end
     data = rdata;
     response = rresp;

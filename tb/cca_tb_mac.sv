@@ -10,8 +10,6 @@ module cca_tb_mac #(
   output logic        event_ready
 );
 
-  localparam real DRIVE_NS = 0.1;
-
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
@@ -101,8 +99,12 @@ module cca_tb_mac #(
     end
     busy_seen = busy_seen | busy;
     busy_last = busy;
+  end
 
-    #(DRIVE_NS);
+  // Ready changes on the falling edge, so a mode set just after a rising edge
+  // applies at the next one. A wait after the rising edge would cost a
+  // process switch in every cycle.
+  always @(negedge clk) begin
     case (ready_mode)
       READY_NEVER: event_ready = 1'b0;
       READY_RANDOM: begin

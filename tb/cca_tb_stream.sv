@@ -187,12 +187,15 @@ module cca_tb_stream #(
         send = 1'b0;
       end
     end
-    #(DRIVE_NS);
-    valid = send;
-    data = send ? beat : data;
-    if (send) begin
-      beats_sent++;
-      beats_by_sub[beat[51:48]]++;
+    // An idle cycle after an idle cycle drives nothing, so it skips the wait.
+    if (send || valid) begin
+      #(DRIVE_NS);
+      valid = send;
+      data = send ? beat : data;
+      if (send) begin
+        beats_sent++;
+        beats_by_sub[beat[51:48]]++;
+      end
     end
   end
 

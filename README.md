@@ -151,7 +151,7 @@ completion 31.2 ns, no sample lost or repeated).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb`, the port-level unit bench `cca_top_unit_tb`, the scan and four-state benches, the pending list |
+| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb`, the scan, four-state and mode-switch benches, the pending list |
 | `model/` | the Python reference model and the case generators |
 | `tests/cases/` | generated test inputs and expected results, and the bad inputs of the own checks |
 | `constraints/` | SDC per level and mode (F, E, shift), in ps |
