@@ -78,3 +78,7 @@ ci-19,2026-12-26 07:25,cca_radio,placement,7fa1494,,,,,,,,,,tenth_pass.rst
 views-order-a,2026-12-26 12:18,cca_top,hand-off views of the tenth pass's databases with sorted models (build A),860a720,,,,,,,,,,views_order.rst
 views-order-b,2026-12-26 12:24,cca_top,hand-off views of the tenth pass's databases with sorted models (build B: LEF Liberty SDC equal to build A),860a720,,,,,,,,,,views_order.rst
 views-rebuilt-19,2026-12-26 12:32,cca_top,signoff --only rebuilt on build B at both levels: 13 of 13 each,860a720,,,,,,,,,,views_order.rst
+bench-step1-19,2026-12-26 12:37,cca_top,RTL: cca_tb alone with the port-level cases (signoff --only coverage mutants: lines 100% branches 100% all 25 of 30 control 17 of 20),uncommitted,,,,,,,,,,
+bench-alone-3,2026-12-26 13:37,cca_top,RTL: cca_tb alone with exact checks (signoff --only coverage mutants: lines 100% branches 100% all 25 of 30 control 17 of 20),uncommitted,,,,,,,,,,
+top-bench-19,2026-12-26 13:51,cca_top,RTL: signoff --only lock design bench coverage mutants: all pass but mutants 25 of 30 (open) and control 17 of 20; runs 35.9 s,822534a,,,,,,,,,,
+gatesim-19,2026-12-26 14:01,cca_top,tenth pass's synthesized and final netlists with the bench of 822534a (signoff --only gatesim: 24 of 24 pass),822534a,,,,,,,,,,
