@@ -82,3 +82,4 @@ bench-step1-19,2026-12-26 12:37,cca_top,RTL: cca_tb alone with the port-level ca
 bench-alone-3,2026-12-26 13:37,cca_top,RTL: cca_tb alone with exact checks (signoff --only coverage mutants: lines 100% branches 100% all 25 of 30 control 17 of 20),uncommitted,,,,,,,,,,
 top-bench-19,2026-12-26 13:51,cca_top,RTL: signoff --only lock design bench coverage mutants: all pass but mutants 25 of 30 (open) and control 17 of 20; runs 35.9 s,822534a,,,,,,,,,,
 gatesim-19,2026-12-26 14:01,cca_top,tenth pass's synthesized and final netlists with the bench of 822534a (signoff --only gatesim: 24 of 24 pass),822534a,,,,,,,,,,
+ci-20,2026-12-26 14:05,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 17 min 41 s),94954a3,,,,,,,,,,
