@@ -83,3 +83,5 @@ bench-alone-3,2026-12-26 13:37,cca_top,RTL: cca_tb alone with exact checks (sign
 top-bench-19,2026-12-26 13:51,cca_top,RTL: signoff --only lock design bench coverage mutants: all pass but mutants 25 of 30 (open) and control 17 of 20; runs 35.9 s,822534a,,,,,,,,,,
 gatesim-19,2026-12-26 14:01,cca_top,tenth pass's synthesized and final netlists with the bench of 822534a (signoff --only gatesim: 24 of 24 pass),822534a,,,,,,,,,,
 ci-20,2026-12-26 14:05,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 17 min 41 s),94954a3,,,,,,,,,,
+radio-route-11,2026-12-26 13:51,cca_radio,make signoff in a clean clone; layout identical to the seventh to tenth passes (signoff PASS 29 checks),f94761e,103.3,0,6.7,0,0,9285,58810,59.3,,eleventh_pass.rst
+top-route-11,2026-12-26 16:18,cca_top,make signoff in a clean clone unattended; layout identical to the tenth pass (router 0; signoff OPEN on mutants with 30 checks passing and rebuilt 13 of 13; flat timing PASS),f94761e,19.2,0,2.8,0,0,,56496,,,eleventh_pass.rst

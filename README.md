@@ -13,35 +13,34 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
 
-**Status: not signed off.** The closing run is the tenth pass
-(`runs/tenth_pass.rst`): `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`
-in a clean clone of e907aa4, which stopped in the top's first ECO session
-(RSZ-3006 at a dont_touch buffer), and the same command again on that clone
-at 31813a1 from the top's tree stage on, the earlier stages being up to
-date and unread by the change. The partition is **SIGNOFF PASS** (28
-checks in the run, 29 under `--release` on its layout; it repeats the
-seventh to ninth passes' layout bit for bit). The top, closed with an early derate on the
-partition's late-only timing views, is **SIGNOFF OPEN** on its mutants
-alone (25 of 30 against 26; 29 checks pass) once the run's views were
-committed (b93607a). Timed again with the SDCs of 7fa1494, which change
-only their branch for a view library that names no corner, its slack and
-constraint checks pass with the same slacks (`--only`, run `top-sdc-7fa`).
-Flat timing passes in every mode and corner (hold at
-FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. The one
-miss stands in `tb/pending`.
+**Status: not signed off, and release 1.0 not yet made.** The last full
+run is the eleventh pass (`runs/eleventh_pass.rst`): one unattended `make
+signoff NUM_CORES=12` in a clean clone of f94761e. It repeats the tenth
+pass's layout byte for byte at both levels. The partition is **SIGNOFF
+PASS** (29 checks). The top is **SIGNOFF OPEN** on its mutants alone (25 of
+30 against 26; 30 checks pass), and its rebuilt check now passes in a clean
+build, since the hand-off timing models are written in a fixed arc order
+(`runs/views_order.rst`). Flat timing passes in every mode and corner (hold
+at FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. Since
+that run, `cca_tb` has taken the port-level cases and exact checks
+(822534a): alone it catches 25 of 30 mutants and 17 of 20 in control
+(`top-bench-19`), where it caught 13 and 15, and it passes its gate-level
+runs on the same netlists (`gatesim-19`). The one miss stands in
+`tb/pending`.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
-freeze on. No RTL changed in the seventh to tenth passes.
+freeze on. No RTL changed in the seventh to eleventh passes.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
 commit, and `runs/second_pass.rst` to `runs/tenth_pass.rst` describe the
 passes. The bench figures are from `signoff run signoff/cca_top.toml --only
-lock,design,bench` on the frozen RTL, and the tenth pass's sign-offs gave
-the same.
+lock,design,bench,coverage,mutants` on the frozen RTL (`top-bench-19`), and
+the tenth and eleventh passes' sign-offs gave the same. The layout figures
+of the tenth pass were repeated exactly by the eleventh.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -67,7 +66,7 @@ the same.
 | Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-10` |
 | Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-10b` |
 | Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-10`, `top-route-10b` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20 | `radio-route-10`, `top-route-10b` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-10`, `top-bench-19` |
 | Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass |
 
 ## Tools
@@ -89,8 +88,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 16 min 48 s on a clean clone of 7fa1494 with an empty HOME (run
-`ci-19`); later commits change only the README and run records.
+It took 17 min 41 s on a clean clone of 94954a3 with an empty HOME (run
+`ci-20`); later commits change only the README and run records.
 
 ## Sign-off
 
@@ -164,43 +163,40 @@ completion 31.2 ns, no sample lost or repeated).
 
 ## Release 1.0
 
-The candidate for release 1.0 is the tenth pass (`runs/tenth_pass.rst`).
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in a clean clone of
-e907aa4 stopped in the top's first ECO session after 1 h 05 min, on a
-dont_touch buffer in front of which the resizer could not buffer the
-scan_clk net. The clone was fast-forwarded to 31813a1, which changes only
-the top's tree hook, the top's outputs from the tree stage on were deleted,
-and the same command ran again (2 h 52 min), finding every earlier stage up
-to date. Its top sign-off failed on the rebuilt views alone, since `views/`
-still held the ninth pass's, so the run's views were committed (b93607a)
-and the top's sign-off was run again on the same layout.
+Release 1.0 has not been made. Its run is one unattended `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of the release commit
+with an empty build folder, followed by `signoff run --release` at both
+levels on that run's layouts. The release commit must hold `cca_tb` as of
+822534a, which no full run has used yet. The tenth pass was resumed once
+from the top's tree stage, and the eleventh ran before that bench, so
+neither is the release run. Their verdicts:
 
-| Level | Verdict | Open |
-|---|---|---|
-| `cca_radio` | SIGNOFF PASS (28 checks) in the run; SIGNOFF PASS under `signoff run --release` (29 checks) on the run's layout (`radio-release-10`) | none |
-| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views | mutants 25 of 30 against 26 |
-| own checks | all PASS, flat timing included | none |
+| Level | Tenth pass | Eleventh pass (f94761e) | Open |
+|---|---|---|---|
+| `cca_radio` | SIGNOFF PASS (28 checks); SIGNOFF PASS under `--release` (29 checks, `radio-release-10`) | SIGNOFF PASS (29 checks) | none |
+| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views committed | SIGNOFF OPEN (30 checks pass) | mutants 25 of 30 against 26 |
+| own checks | all PASS, flat timing included | all PASS, flat timing included | none |
 
-`signoff run --release` was not run on the top, since a row stays open.
-With a row in `tb/pending` the block is **not signed off**.
+`signoff run --release` has not been run on the top, where the open row
+is expected to fail it. With a row in `tb/pending` the block is **not
+signed off**.
 
 ## Open items
 
 The open item stands in `tb/pending` with its figure. In short:
 
-- The top's mutants are at 25 of 30 against 26. Each survivor was checked
-  against what software can write and which resets the specification
-  allows, and none changes a port (two attempts with better tests). The
-  prover that would set them aside cannot model the clock control's
-  cross-coupled asynchronous holds. At a release only the design's own bench
-  counts, and `cca_tb` alone catches 43.3% of the top's mutants.
+- The top's mutants are at 25 of 30 against 26, by `cca_tb` alone, which
+  is what counts at a release. The limit is five mutants that no input
+  that the specification allows is known to reach: each survivor was
+  checked against what software can write and which resets the
+  specification allows, and three attempts with better tests (the
+  `overflow_reset` case, which caught a sixth, the `deadline` case and the
+  exact scoreboard of 822534a) caught none of these five. The prover that would set them aside
+  cannot model the clock control's cross-coupled asynchronous holds, which
+  make a loop in its model.
 
 Known weaknesses that no check fails:
 
-- The hand-off Liberty of the seventh pass and of the eighth pass's run
-  counted 10 fF twice in every output arc (partition `hist_wdata[10]` at
-  FF: 186.3 against 172.8 ps). The committed views are written again
-  without it.
 - The hand-off Liberty of both levels has one table per arc, written from
   the late path, and no axis for the clock pin's edge (written with an ideal
   edge). Hold against it reads clock-to-output late: at the partition's
@@ -218,6 +214,17 @@ Known weaknesses that no check fails:
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
+- The reference model leaves out the rule that a detection within 4 us of
+  a running job's first detection joins that job's bitmap (the plan's
+  allocation), so `cca_tb` does not check it. No case is known to reach
+  it: every case's events match the model in all 48 bits.
+- With the port-level cases `cca_tb`'s twelve runs take about 35 s of
+  simulation on a loaded machine (35.9 s in `top-bench-19`), near the 40 s
+  that the sign-off command asks for.
+- Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
+  trials with a reset just before a decode result and with a later
+  detection of C = 0 gave the same events with and without them
+  (`doc/verification.rst`).
 - The mode-switch check with SDF delays has not run to the end: Icarus
   needs over an hour to place the delays and folds each wire's delay into
   the cell that it feeds (`doc/verification.rst`).
