@@ -65,8 +65,25 @@ Every own check passed: check-layout, early-ratio, four-state, phase RTL and
 routed, scan shift, flat timing and switch-netlist (21 switches, worst
 completion 31.2 ns, on the RTL and both routed netlists).
 
-Not covered by this run: ``cca_tb`` with the port-level cases and exact
-checks. On the same netlists (the tenth pass's), that bench passes its
-gate-level runs (``gatesim-19``) and catches 25 of 30 and 17 of 20 alone on
-the RTL (``top-bench-19``). ``signoff run --release`` was not run on this
-layout.
+Not covered by the run itself: ``cca_tb`` with the port-level cases and
+exact checks, which the release commit needs. On the same netlists (the
+tenth pass's), that bench passes its gate-level runs (``gatesim-19``) and
+catches 25 of 30 and 17 of 20 alone on the RTL (``top-bench-19``).
+
+The release bars
+----------------
+
+``signoff run --release`` then ran at both levels on this pass's layouts from
+a clone of 9eb11c1, whose ``cca_tb`` is the new one (runs
+``radio-release-11`` and ``top-release-11``, 31 min)::
+
+    SIGNOFF PASS cca_radio: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    FAIL  mutants      1 of 2 items passed, 1020 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL cca_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, faults
+
+At the release bars the pending row does not apply, so the top fails on its
+mutants alone. Its bench (20 items), coverage, gate-level runs (24 items),
+power and rebuilt checks pass with the new ``cca_tb`` and no extra bench.
+These are not the release run, which must build the release commit from a
+clean clone in one unattended run.

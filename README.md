@@ -173,13 +173,13 @@ neither is the release run. Their verdicts:
 
 | Level | Tenth pass | Eleventh pass (f94761e) | Open |
 |---|---|---|---|
-| `cca_radio` | SIGNOFF PASS (28 checks); SIGNOFF PASS under `--release` (29 checks, `radio-release-10`) | SIGNOFF PASS (29 checks) | none |
-| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views committed | SIGNOFF OPEN (30 checks pass) | mutants 25 of 30 against 26 |
+| `cca_radio` | SIGNOFF PASS (28 checks); SIGNOFF PASS under `--release` (29 checks, `radio-release-10`) | SIGNOFF PASS (29 checks); SIGNOFF PASS under `--release` with the bench of 9eb11c1 (`radio-release-11`) | none |
+| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views committed | SIGNOFF OPEN (30 checks pass); under `--release` with `cca_tb` of 9eb11c1, SIGNOFF FAIL on mutants alone (30 checks pass, `top-release-11`) | mutants 25 of 30 against 26 |
 | own checks | all PASS, flat timing included | all PASS, flat timing included | none |
 
-`signoff run --release` has not been run on the top, where the open row
-is expected to fail it. With a row in `tb/pending` the block is **not
-signed off**.
+At the release bars the pending row does not apply, so the top's
+`--release` fails on that row's mutants, as `top-release-11` shows. With a
+row in `tb/pending` the block is **not signed off**.
 
 ## Open items
 
