@@ -87,3 +87,4 @@ radio-route-11,2026-12-26 13:51,cca_radio,make signoff in a clean clone; layout 
 top-route-11,2026-12-26 16:18,cca_top,make signoff in a clean clone unattended; layout identical to the tenth pass (router 0; signoff OPEN on mutants with 30 checks passing and rebuilt 13 of 13; flat timing PASS),f94761e,19.2,0,2.8,0,0,,56496,,,eleventh_pass.rst
 radio-release-11,2026-12-26 17:06,cca_radio,signoff --release on the eleventh pass's layout from a clone of 9eb11c1: SIGNOFF PASS 29 checks,9eb11c1,103.3,0,6.7,0,0,9285,58810,59.3,,eleventh_pass.rst
 top-release-11,2026-12-26 17:17,cca_top,signoff --release on the eleventh pass's layout with cca_tb of 9eb11c1: SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass),9eb11c1,19.2,0,2.8,0,0,,56496,,,eleventh_pass.rst
+ci-21,2026-12-26 17:19,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 18 min 46 s),3cb0909,,,,,,,,,,

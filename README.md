@@ -88,8 +88,8 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 17 min 41 s on a clean clone of 94954a3 with an empty HOME (run
-`ci-20`); later commits change only the README and run records.
+It took 18 min 46 s on a clean clone of 3cb0909 with an empty HOME (run
+`ci-21`); later commits change only the README and run records.
 
 ## Sign-off
 
