@@ -395,11 +395,13 @@ SRAMs' power in the IR run is the assumed figure in the table above, not a
 model's. The kit has no SRAM layout, so the block's GDS holds empty cells
 for them, and the chip's own SRAM layout must match their LEF.
 
-The block is not signed off, and release 1.0 has not been made (see the
+Release 1.0 is commit 540299f, and the block is not signed off (see the
 README's release section): the top's mutant score is under its bar, 25 of 30
-against 26 with the testbench that binds at a release. In the eleventh pass,
-a clean build that repeats the tenth pass's layout, every other check of
-both levels passes, the views that it built equal those in ``views/``, and
+against 26 with the testbench that binds at a release, so the top's
+``signoff run --release`` fails on that check alone. In the release run, a
+clean unattended build of that commit that repeats the tenth pass's layout,
+every other check of both levels passes. The partition is SIGNOFF PASS under
+``--release``, the views that the run built equal those in ``views/``, and
 flat timing of both levels together passes (hold at FF +2.9 ps, core_clk
 skew 85.8 ps).
 

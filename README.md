@@ -13,34 +13,35 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
 
-**Status: not signed off, and release 1.0 not yet made.** The last full
-run is the eleventh pass (`runs/eleventh_pass.rst`): one unattended `make
-signoff NUM_CORES=12` in a clean clone of f94761e. It repeats the tenth
-pass's layout byte for byte at both levels. The partition is **SIGNOFF
-PASS** (29 checks). The top is **SIGNOFF OPEN** on its mutants alone (25 of
-30 against 26; 30 checks pass), and its rebuilt check now passes in a clean
-build, since the hand-off timing models are written in a fixed arc order
-(`runs/views_order.rst`). Flat timing passes in every mode and corner (hold
-at FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes. Since
-that run, `cca_tb` has taken the port-level cases and exact checks
-(822534a): alone it catches 25 of 30 mutants and 17 of 20 in control
-(`top-bench-19`), where it caught 13 and 15, and it passes its gate-level
-runs on the same netlists (`gatesim-19`). The one miss stands in
-`tb/pending`.
+**Status: release 1.0 made at 540299f, and not signed off.** The release
+run (`runs/release_1_0.rst`) is one unattended `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` in a clean clone of 540299f: 3 h 28 min, exit 0. Its
+final netlists and DEF at both levels are the eleventh pass's (and so the
+tenth's) byte for byte, and the LEF, Liberty and SDC that it built equal
+those in `views/`. The partition is **SIGNOFF PASS**, both in the run (28
+checks) and under `signoff run --release` (29 checks, `radio-release-12`).
+The top is **SIGNOFF OPEN** on its mutants alone in the run (29 checks
+pass; the record check writes figures in such a run and does not count). Under `--release` it is
+**SIGNOFF FAIL** on the same mutants (25 of 30 against 26, by `cca_tb`
+alone), with the other 30 checks passing (`top-release-12`). Flat timing
+passes in every mode and corner (hold at FF +2.9 ps, core_clk skew
+85.8 ps), and every own check passes. The one miss stands in `tb/pending`,
+so the block is not signed off.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
-freeze on. No RTL changed in the seventh to eleventh passes.
+freeze on. No RTL changed from the seventh pass to the release run.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit, and `runs/second_pass.rst` to `runs/tenth_pass.rst` describe the
-passes. The bench figures are from `signoff run signoff/cca_top.toml --only
+commit, and `runs/second_pass.rst` to `runs/eleventh_pass.rst` and
+`runs/release_1_0.rst` describe the passes. The bench figures are from `signoff run signoff/cca_top.toml --only
 lock,design,bench,coverage,mutants` on the frozen RTL (`top-bench-19`), and
-the tenth and eleventh passes' sign-offs gave the same. The layout figures
-of the tenth pass were repeated exactly by the eleventh.
+the release run's sign-off gave the same (`top-release-12`). The layout
+figures of the tenth pass were repeated exactly by the eleventh pass and by
+the release run (`radio-route-12`, `top-route-12`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -48,7 +49,7 @@ of the tenth pass were repeated exactly by the eleventh.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh to tenth passes |
+| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass to the release run |
 | cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-10` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-9`, `radio-route-10` (same layout) |
 | cca_top setup at SS in F | slack >= 0 | +19.2 ps (+6.6 ps before the threshold ECO) | `top-route-10b` |
@@ -58,16 +59,16 @@ of the tenth pass were repeated exactly by the eleventh.
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
 | DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 33 iterations) | `radio-route-10`, `top-route-10` |
 | Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-10`, `top-route-10b` |
-| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass |
-| cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass |
-| Forwarded clocks against their port registers | 30 ps | -20.4 ps core_clk_out, -25.5 ps cfg_clk_out (flat timing, SS) | tenth pass |
-| Flat timing, every mode and corner | slack >= 0 | setup +19.2 ps, hold at FF +2.9 ps (shift) / +8.6 ps (F, E), hold at SS +27.1 ps | tenth pass |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass, release run |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass, release run |
+| Forwarded clocks against their port registers | 30 ps | -20.4 ps core_clk_out, -25.5 ps cfg_clk_out (flat timing, SS) | tenth pass, release run |
+| Flat timing, every mode and corner | slack >= 0 | setup +19.2 ps, hold at FF +2.9 ps (shift) / +8.6 ps (F, E), hold at SS +27.1 ps | tenth pass, release run |
 | Partition utilization | 58% to 60% | 59.3% routed | `radio-route-10` |
 | Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-10` |
 | Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-10b` |
 | Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-10`, `top-route-10b` |
 | Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-10`, `top-bench-19` |
-| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass, release run |
 
 ## Tools
 
@@ -88,8 +89,9 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 18 min 46 s on a clean clone of 3cb0909 with an empty HOME (run
-`ci-21`); later commits change only the README and run records.
+It took 19 min 50 s on a clean clone of the release commit 540299f with an
+empty HOME (run `ci-22`); later commits change only the README, the docs
+and the run records.
 
 ## Sign-off
 
@@ -134,7 +136,8 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon. In the tenth pass every own check passed: check-layout
+without a colon. In the release run every own check passed, with the tenth
+pass's figures: check-layout
 (utilization 59.3%, SLVT 0.58% partition, 1.63% top, 0.81% block), scan
 shift through all 20 chains of the block (3,180 shifts), four-state on the
 RTL and the final netlists, the phase check on the RTL and on the routed
@@ -163,23 +166,26 @@ completion 31.2 ns, no sample lost or repeated).
 
 ## Release 1.0
 
-Release 1.0 has not been made. Its run is one unattended `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of the release commit
-with an empty build folder, followed by `signoff run --release` at both
-levels on that run's layouts. The release commit must hold `cca_tb` as of
-822534a, which no full run has used yet. The tenth pass was resumed once
-from the top's tree stage, and the eleventh ran before that bench, so
-neither is the release run. Their verdicts:
+Release 1.0 is commit 540299f. Its release run (`runs/release_1_0.rst`) was
+one unattended `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean
+clone with an empty build folder, from 18:00 to 21:28 on 26 December 2026,
+not stopped or resumed, exit 0, peak 27.7 GB. `signoff run --release`
+then ran at both levels on that run's layouts. The final netlists and DEF
+are those of the tenth and eleventh passes, byte for byte, the LEF, Liberty
+and SDC that it built equal `views/`, and the record that the run wrote
+equals `runs/signoff.csv`. Commits after 540299f
+change only the README, the docs and the run records.
 
-| Level | Tenth pass | Eleventh pass (f94761e) | Open |
+| Level | In the release run | Under `--release` | Open |
 |---|---|---|---|
-| `cca_radio` | SIGNOFF PASS (28 checks); SIGNOFF PASS under `--release` (29 checks, `radio-release-10`) | SIGNOFF PASS (29 checks); SIGNOFF PASS under `--release` with the bench of 9eb11c1 (`radio-release-11`) | none |
-| `cca_top` | SIGNOFF FAIL in the run (rebuilt views); SIGNOFF OPEN (29 checks pass) with the run's views committed | SIGNOFF OPEN (30 checks pass); under `--release` with `cca_tb` of 9eb11c1, SIGNOFF FAIL on mutants alone (30 checks pass, `top-release-11`) | mutants 25 of 30 against 26 |
-| own checks | all PASS, flat timing included | all PASS, flat timing included | none |
+| `cca_radio` | SIGNOFF PASS (28 checks; record written, not compared; `radio-route-12`) | SIGNOFF PASS (29 checks, `radio-release-12`) | none |
+| `cca_top` | SIGNOFF OPEN (29 checks pass; record written, not compared; open: mutants; `top-route-12`) | SIGNOFF FAIL (30 checks pass; failed: mutants, 25 of 30 against 26; `top-release-12`) | mutants 25 of 30 against 26 |
+| own checks | all PASS, flat timing included | not part of `--release` | none |
 
-At the release bars the pending row does not apply, so the top's
-`--release` fails on that row's mutants, as `top-release-11` shows. With a
-row in `tb/pending` the block is **not signed off**.
+At the release bars the pending row does not count, so the top's
+`--release` fails on that row's mutants. With a row in `tb/pending` the
+block is **not signed off**: release 1.0 is handed over as an unsigned
+block with that row open.
 
 ## Open items
 

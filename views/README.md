@@ -16,6 +16,8 @@ different order from one session to the next, so `flow/views/timing_model.tcl`
 passes every model through `scripts/liberty_order.py`, which sorts each pin's
 timing groups by related pin, timing type and sense. Two builds of all views
 from the tenth pass's databases gave the same LEF, Liberty and SDC files
-(`runs/views_order.rst`).
+(`runs/views_order.rst`). The release run of 540299f, a clean build of the
+release commit, built all 26 of these files again from its own databases,
+and they equal the ones here byte for byte (`runs/release_1_0.rst`).
 
 GDS, netlists and SPEF are built with them and never kept here.
