@@ -14,7 +14,8 @@ status 0. Its peak was 27.7 GB (maximum resident set), in the top's
 detailed routing. That stage took 1 h 13 min 36 s and ended at 0
 violations. ``.ci/run`` on a clean clone of the same commit with an empty
 HOME ran beside the run's first stages and passed in 19 min 50 s
-(``ci-22``).
+(``ci-22``). It passed again in 16 min 44 s on 93ec969, which records this
+run and changes only the README, the docs and the run records (``ci-23``).
 
 Results
 -------
@@ -137,4 +138,5 @@ What failed or went unchecked
   - The crossings it lists with a reason were not verified.
   - The SRAM paths, power and IR drop are estimates, since the kit's SRAM
     views are typical only.
-- The mode-switch check with SDF delays was not run (README, open items).
+- The mode-switch check with SDF delays is not part of the run. It has
+  never run to the end (README, known weaknesses).

@@ -93,3 +93,4 @@ radio-route-12,2026-12-26 18:47,cca_radio,release run: make signoff --record in 
 top-route-12,2026-12-26 21:00,cca_top,release run: make signoff --record in a clean clone unattended (3 h 28 min; exit 0); layout identical to the tenth and eleventh passes (router 0; signoff OPEN on mutants with 29 checks passing and rebuilt 13 of 13; flat timing and every own check PASS),540299f,19.2,0,2.8,0,0,,56496,,,release_1_0.rst
 radio-release-12,2026-12-26 21:22,cca_radio,signoff --release on the release run's layout: SIGNOFF PASS 29 checks,540299f,103.3,0,6.7,0,0,9285,58810,59.3,,release_1_0.rst
 top-release-12,2026-12-26 21:34,cca_top,signoff --release on the release run's layout: SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass),540299f,19.2,0,2.8,0,0,,56496,,,release_1_0.rst
+ci-23,2026-12-26 22:00,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 16 min 44 s),93ec969,,,,,,,,,,release_1_0.rst
