@@ -250,9 +250,9 @@ shorter runs above, which keeps the bench at twelve runs:
    * - ``join``
      - ``resets``
      - case ``engine_join``: subchannels 4 and 5 detected a few cycles apart
-       at ``GROUP_WINDOW`` 0, in four phases
-     - eight events, each holding both subchannels with primary 4, kind 1
-       where C is 0 and kind 3 at the 2 us ``JOB_DEADLINE``
+       at ``GROUP_WINDOW`` 0, in four phases; case ``engine_join_window``:
+       detections 1.6 us and 4.6 us after a job's first
+     - as ``workload``
    * - ``slow_eco``
      - ``clock_detect``
      - clk_eco at the period of case ``slow_eco`` (200 MHz)
@@ -654,6 +654,11 @@ Where the specification leaves a choice, the model reads it as below.
        energy-detect bit falls between 8,192 and 16,384 core cycles after
        its subchannel's last sample. No case resumes a subchannel's beats
        within that time while its bit is set.
+   * - joins
+     - a detection of a radio while one of its jobs runs on an engine, less
+       than 4 us after the job's first detection, joins that job's bitmap,
+       whether the job holds its subchannel or not. The limit falls between
+       3.9 and 4 us, since it counts 0.1 us ticks.
    * - a detection after a kind 2 job
      - a kind 2 job ends when it is reported, so a later detection on one of
        its subchannels, outside the grouping window, starts a new job (and at
@@ -665,19 +670,25 @@ Where the specification leaves a choice, the model reads it as below.
        ``JOB_DEADLINE``
    * - timing decisions
      - a case is generated only when no detection lies within 0.3 us of a
-       grouping window's end and no engine becomes free within 0.8 us of a
-       dispatch (1.3 us in E), so that the expected events do not depend on the cycle
-       that the specification leaves open
+       grouping window's end, of the end of a running job's 4 us or of the
+       end of a job that it would join, and no engine becomes free within
+       0.8 us of a dispatch (1.3 us in E), so that the expected events do not
+       depend on the cycle that the specification leaves open. With
+       ``GROUP_WINDOW`` 0 a detection near the window's end is allowed when
+       the job takes it either way, and a job whose C has no angle ends
+       8 core cycles after its window closes, to within 2 cycles.
 
 Behaviour that the cases avoid
 ------------------------------
 
 The 16 copies of a 320 MHz PPDU at threshold can be detected over more than
-the grouping window, which splits the PPDU into two jobs at a cycle that the
-specification leaves open. Over 100 PPDUs per point the first detections
-spread over more than 0.7 us in 79% of PPDUs at 5 dB, in 9% at 6 dB and in
-none at 7, 8 and 10 dB. The generator refuses such seeds by the timing rule
-above, and the wide PPDUs of the cases group cleanly.
+the grouping window. The later copies then join the running job, and when no
+engine is free they start a job of their own, so a copy near the window's end
+falls on either side at a cycle that the specification leaves open. Over 100
+PPDUs per point the first detections spread over more than 0.7 us in 79% of
+PPDUs at 5 dB, in 9% at 6 dB and in none at 7, 8 and 10 dB. The generator
+refuses such seeds by the timing rule above, and the wide PPDUs of the cases
+group cleanly.
 
 Model
 -----

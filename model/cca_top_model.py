@@ -12,6 +12,10 @@ DECISION_MARGIN_NS = 300.0
 # GROUP_WINDOW values above this many 0.1 us ticks act as this value
 GROUP_WINDOW_LIMIT = 16
 
+# A running job takes every detection of its radio for 40 ticks of 0.1 us from
+# its first detection, so its bitmap closes between 3.9 and 4 us.
+JOIN_NS = 4000.0
+
 # Timer bounds in core cycles: a sweep visits every word in 256 cycles, and a
 # load or a count reaches mac_busyN up to 8 cycles after the sweep's visit.
 SWEEP_CYCLES = 256
@@ -51,6 +55,9 @@ class Job:
     confirm_ns: float = None
     outcome: object = None
     detection: object = None
+    end_from_ns: float = 0.0
+    end_margin_ns: float = DECISION_MARGIN_NS
+    edges: list = field(default_factory=list)
 
 
 @dataclass
@@ -79,16 +86,20 @@ def owning_transmission(detection, transmissions):
 @dataclass
 class Outcome:
     """What an engine makes of a job: kind 0 or 1 at end_ns, or None when
-    its samples never arrive (the deadline then aborts it)."""
+    its samples never arrive (the deadline then aborts it). due_ns bounds the
+    event when it is not 1.5 us after the end, and margin_ns is the doubt in
+    end_ns when it is smaller than DECISION_MARGIN_NS."""
     kind: int
     end_ns: float
     rate: int = 0
     length: int = 0
     txtime_us: int = 0
+    due_ns: float = None
+    margin_ns: float = None
 
 
 class Allocator:
-    """Grouping window, engines and job ends, as an event-ordered walk.
+    """Grouping window, engines, joins and job ends, as an event-ordered walk.
     decoder(job) gives the job's Outcome or None."""
 
     def __init__(self, config, decoder, decode_ns):
@@ -96,9 +107,15 @@ class Allocator:
         self.decoder = decoder
         self.decode_ns = decode_ns
 
+    def takes(self, job, now):
+        """Whether a dispatched job surely runs and is young at now."""
+        return (job.engine >= 0 and now < job.end_from_ns - job.end_margin_ns
+                and now - job.first_ns < JOIN_NS - DECISION_MARGIN_NS)
+
     def run(self, detections, result):
         config = self.config
         engines_free = [0.0] * config.num_engines
+        engines_margin = [DECISION_MARGIN_NS + self.decode_ns] * config.num_engines
         forming = {}
         running = []
         order = sorted(detections, key=lambda d: (detection_ns(d), d.radio))
@@ -106,7 +123,7 @@ class Allocator:
         def close(job):
             dispatch = job.first_ns + config.window_ns
             for engine in range(config.num_engines):
-                if abs(engines_free[engine] - dispatch) < DECISION_MARGIN_NS + self.decode_ns:
+                if abs(engines_free[engine] - dispatch) < engines_margin[engine]:
                     result.warnings.append(
                         f"radio {job.radio}: engine {engine} frees near a dispatch at {dispatch:.0f} ns")
             free = [e for e in range(config.num_engines) if engines_free[e] <= dispatch]
@@ -116,26 +133,49 @@ class Allocator:
                 job.end_ns = dispatch
                 job.due_ns = dispatch + 1 * US
                 result.no_engine += 1
-                return
-            job.engine = free[0]
-            deadline = job.first_ns + config.job_deadline_us * US
-            outcome = self.decoder(job)
-            if job.transmission is None:
-                result.warnings.append(f"radio {job.radio}: job without a PPDU at {job.first_ns:.0f} ns")
-            if outcome is not None and outcome.end_ns < deadline - DECISION_MARGIN_NS:
-                job.kind = outcome.kind
-                job.outcome = outcome
-                job.confirm_ns = outcome.end_ns
-                job.end_ns = outcome.end_ns
-                job.due_ns = outcome.end_ns + 1.5 * US
             else:
-                # A deadline that has passed by the hand-over aborts the job in
-                # the cycle after it, so the engine frees at the dispatch.
-                job.kind = 3
-                job.end_ns = max(deadline, dispatch)
-                job.due_ns = job.end_ns + 1 * US
-            engines_free[job.engine] = job.end_ns
-            running.append(job)
+                job.engine = free[0]
+                deadline = job.first_ns + config.job_deadline_us * US
+                outcome = self.decoder(job)
+                if job.transmission is None:
+                    result.warnings.append(f"radio {job.radio}: job without a PPDU at {job.first_ns:.0f} ns")
+                if outcome is not None and outcome.end_ns < deadline - DECISION_MARGIN_NS:
+                    job.kind = outcome.kind
+                    job.outcome = outcome
+                    job.confirm_ns = outcome.end_ns
+                    job.end_ns = outcome.end_ns
+                    job.end_from_ns = outcome.end_ns
+                    job.due_ns = outcome.end_ns + 1.5 * US if outcome.due_ns is None else outcome.due_ns
+                    if outcome.margin_ns is not None:
+                        job.end_margin_ns = outcome.margin_ns
+                else:
+                    # A deadline that has passed by the hand-over aborts the job in
+                    # the cycle after it, so the engine frees at the dispatch.
+                    # The microsecond tick's phase is free, so the abort comes up
+                    # to 1 us before the deadline.
+                    job.kind = 3
+                    job.end_ns = max(deadline, dispatch)
+                    job.end_from_ns = max(deadline - 1 * US, dispatch)
+                    job.due_ns = job.end_ns + 1 * US
+                engines_free[job.engine] = job.end_ns
+                engines_margin[job.engine] = (DECISION_MARGIN_NS + self.decode_ns if job.outcome is None
+                                              or job.outcome.margin_ns is None else job.outcome.margin_ns)
+                running.append(job)
+            # A detection near the window end lands in the group, in the hand-over
+            # or in the young job, which only matters when the job does not take it.
+            for now in job.edges:
+                if not self.takes(job, now):
+                    result.warnings.append(f"radio {job.radio}: detection near the window end at {now:.0f} ns")
+
+        def near_window_end(job, now, radio):
+            # With a window, a detection near its end still refuses the seed, so
+            # that the cases keep theirs. With GROUP_WINDOW 0 the group closes in
+            # the cycle after its first detection, and the next lines of the radio
+            # meet the hand-over.
+            if config.window_ns == 0 and job.radio == radio:
+                job.edges.append(now)
+            else:
+                result.warnings.append(f"radio {job.radio}: detection near the window end at {now:.0f} ns")
 
         for detection in order:
             now = detection_ns(detection)
@@ -143,20 +183,36 @@ class Allocator:
             for job in list(forming.values()):
                 if now >= job.first_ns + config.window_ns:
                     if now - job.first_ns - config.window_ns < DECISION_MARGIN_NS:
-                        result.warnings.append(f"radio {job.radio}: detection near the window end at {now:.0f} ns")
+                        near_window_end(job, now, radio)
                     close(job)
                     del forming[job.radio]
             if radio in forming:
                 job = forming[radio]
                 if config.window_ns - (now - job.first_ns) < DECISION_MARGIN_NS:
-                    result.warnings.append(f"radio {radio}: detection near the window end at {now:.0f} ns")
+                    near_window_end(job, now, radio)
                 job.bitmap |= 1 << detection.sub
                 continue
+
             held = [j for j in running if j.radio == radio and j.end_ns > now and (j.bitmap >> detection.sub) & 1]
+            for j in held:
+                if j.end_ns - now < DECISION_MARGIN_NS:
+                    result.warnings.append(f"radio {radio}: detection near a job end at {now:.0f} ns")
+
+            # A running job takes every detection of its radio within 4 us of its
+            # first, held or not.
+            young = [j for j in running if j.radio == radio and j.engine >= 0 and j.end_ns + j.end_margin_ns > now
+                     and now - j.first_ns < JOIN_NS + DECISION_MARGIN_NS and not (j.bitmap >> detection.sub) & 1]
+            for j in young:
+                if abs(now - j.first_ns - JOIN_NS) < DECISION_MARGIN_NS:
+                    result.warnings.append(f"radio {radio}: detection near the end of a job's 4 us at {now:.0f} ns")
+                elif now > j.end_from_ns - j.end_margin_ns:
+                    result.warnings.append(f"radio {radio}: detection near a job end at {now:.0f} ns")
+            taken = [j for j in running if j.radio == radio and j.engine >= 0 and now < j.end_ns
+                     and now - j.first_ns < JOIN_NS]
+            if taken:
+                taken[0].bitmap |= 1 << detection.sub
+                continue
             if held:
-                for j in held:
-                    if j.end_ns - now < DECISION_MARGIN_NS:
-                        result.warnings.append(f"radio {radio}: detection near a job end at {now:.0f} ns")
                 continue
             job = Job(radio, now, detection.sub, 1 << detection.sub)
             job.transmission = detection.transmission

@@ -34,6 +34,10 @@ NOISE = ppdu.noise_rms_for(LEVEL, SNR_AT_THRESHOLD)
 UNCHECKED = 0xFFFFFFFF
 US = 1000.0
 
+# core cycles from the close of a group's window to the end of its job when C
+# has no angle: 3 to the hand-over and 5 in the engine
+SILENT_CYCLES = 8
+
 # core cycles from the rst_n assertion to zero busy: two edges of the
 # synchronizer, the timers' and the port's registers, and two of slack
 RESET_CYCLES = 6
@@ -220,8 +224,12 @@ def engine_decoder(case, line_maps):
 
         result = engine_model.decode(history, detection.index & 0xFFFF, detection.corr_re, detection.corr_im)
         if result.lag < 0:
-            # C without an angle: the engine ends the job as soon as it takes it
-            return Outcome(1, job.first_ns + window_ns + 1 * US)
+            # C without an angle: the job ends a few cycles after the window
+            # closes. Detections of one radio keep their spacing to 2 cycles, and
+            # a window of one tick or more closes within a tick.
+            close = job.first_ns + window_ns
+            return Outcome(1, close + SILENT_CYCLES * period_ns, due_ns=close + 2.5 * US,
+                           margin_ns=2 * period_ns + (100.0 if window_ns else 0.0))
         last = 4 * engine_model.last_word(detection.index & 0xFFFF, result.lag) + 3
         if last >= len(context.samples):
             return None

@@ -94,3 +94,5 @@ top-route-12,2026-12-26 21:00,cca_top,release run: make signoff --record in a cl
 radio-release-12,2026-12-26 21:22,cca_radio,signoff --release on the release run's layout: SIGNOFF PASS 29 checks,540299f,103.3,0,6.7,0,0,9285,58810,59.3,,release_1_0.rst
 top-release-12,2026-12-26 21:34,cca_top,signoff --release on the release run's layout: SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass),540299f,19.2,0,2.8,0,0,,56496,,,release_1_0.rst
 ci-23,2026-12-26 22:00,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 16 min 44 s),93ec969,,,,,,,,,,release_1_0.rst
+top-bench-23-base,2026-12-27 02:32,cca_top,RTL: signoff --only lock design bench of 6c0203f on a machine busy with other runs: pass; simulation 44.4 s and 41.4 s in two runs (01:51 and 02:32),6c0203f,,,,,,,,,,
+top-bench-23,2026-12-27 02:31,cca_top,RTL: signoff --only lock design bench coverage mutants with the join rule in the model and both join cases compared: bench pass (39.7 s simulation; 46.4 s in the mutants run at 02:19 on a busy machine); lines and branches 100%; mutants 25 of 30 (open) and control 17 of 20 unchanged,uncommitted,,,,,,,,,,

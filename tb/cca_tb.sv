@@ -1272,6 +1272,7 @@ module cca_tb;
     reset_cfg_alone("cfg_rst_n alone", 64.0);
     reset_por_alone("por_n alone", 100.0);
     reset_rx_strong("rx_rst_n in a strong signal");
+    streams_stop();
   endtask
 
   task automatic rx_clock_run(input int radio, input bit run);
@@ -2021,34 +2022,6 @@ module cca_tb;
     run_case(name, 1'b0, partition_only);
   endtask
 
-  // Detections of subchannels 4 and 5 a few cycles apart, with GROUP_WINDOW 0 so
-  // that the second falls before, in or after the dispatch cycle of the first's
-  // group. Each of the eight jobs must hold both, with subchannel 4, whose beat
-  // comes first, as the primary. The detection where the level starts has C = 0
-  // (the delayed window is still silent), so its job ends at once as kind 1, and
-  // the one 47 samples later is aborted by the 2 us JOB_DEADLINE as kind 3.
-  task automatic test_join();
-    int lines;
-    power_up();
-    wait_running(1, 2000.0);
-    switch_mode(1'b1, 1'b1);
-    u_axi.write_ok(REG_GROUP_WINDOW, 32'd0);
-    u_axi.write_ok(REG_PD_DWELL, 32'd1);
-    u_axi.write_ok(REG_JOB_DEADLINE, 32'd2);
-    mac_clear_all();
-    u_stream0.load(case_file("engine_join", "radio0.hex"), lines);
-    u_stream0.play(0);
-    #(lines * 3.125 + 1000.0);
-    check(mac_event_count(0) == 8, $sformatf("join: radio 0 gave %0d events, expected 8", mac_event_count(0)));
-    for (int number = 0; number < mac_event_count(0); number++) begin
-      logic [47:0] seen;
-      seen = mac_event(0, number);
-      check(seen[37:0] == {16'h0, number % 2 == 0 ? KIND_FAILED : KIND_ABORTED, 4'd4, 16'h0030},
-            $sformatf("join: event %0d is 0x%012h, expected subchannels 4 and 5 with primary 4, kind %0d", number,
-                      seen, number % 2 == 0 ? 1 : 3));
-    end
-  endtask
-
   // clk_eco at 200 MHz (case slow_eco) gives its detector about 2.9 toggles
   // in a 64-cycle window of clk_fast, under the 4 that mark a running clock.
   logic [31:0] slow_period_ps [1];
@@ -2523,7 +2496,10 @@ module cca_tb;
         "hover": test_engine_case("engine_hover", 1'b1);
         "decode": test_engine_case("engine_decode", 1'b0);
         "round": test_engine_case("engine_round", 1'b0);
-        "join": test_join();
+        "join": begin
+          test_engine_case("engine_join", 1'b0);
+          test_engine_case("engine_join_window", 1'b0);
+        end
         "slow_eco": test_slow_eco();
         "overflow_reset": test_overflow_reset();
         "deadline": test_deadline();

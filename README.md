@@ -220,13 +220,12 @@ Known weaknesses that no check fails:
 - The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
   cfg_clk is divided inside the block, and no model carries the OCV derate
   (`doc/integration.rst`).
-- The reference model leaves out the rule that a detection within 4 us of
-  a running job's first detection joins that job's bitmap (the plan's
-  allocation), so `cca_tb` does not check it. No case is known to reach
-  it: every case's events match the model in all 48 bits.
-- With the port-level cases `cca_tb`'s twelve runs take about 35 s of
-  simulation on a loaded machine (35.9 s in `top-bench-19`), near the 40 s
-  that the sign-off command asks for.
+- `cca_tb`'s twelve runs took 29.6 s of simulation in the release run of
+  1.0 (`top-release-12`), near the 40 s that the sign-off command asks for.
+  With the join cases compared against the model they took 39.7 s on a
+  machine busy with other runs (`top-bench-23`), where the bench of 6c0203f
+  took 41.4 to 44.4 s (`top-bench-23-base`), so a loaded machine can take the
+  bench past 40 s.
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
