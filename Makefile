@@ -243,15 +243,16 @@ stage-report:
 # them failed. The partition's sign-off runs beside the top's build. The own
 # checks that read the flow's databases and netlists, and the one that reads
 # the partition's sign-off, run beside the views and the top's sign-off
-# (OWN_CHECKS_BESIDE); the two that read the top's sign-off layout follow it,
-# side by side (OWN_CHECKS_AFTER). Each writes its output to
+# (OWN_CHECKS_BESIDE); the two that read the top's sign-off layout, and the
+# check of the hand-off models against their layouts, follow it, side by side
+# (OWN_CHECKS_AFTER). Each writes its output to
 # build/flow/own-TARGET.log, printed when all have ended. The ECO
 # stages and the final views are files, so that a second make signoff goes on
 # from the stage that stopped.
 RADIO_FINAL := $(WORK_HOME)/results/asap7/cca_radio/eco
 TOP_FINAL := $(WORK_HOME)/results/asap7/cca_top/eco
 OWN_CHECKS_BESIDE = check-layout scan-shift four-state phase-rtl phase-routed early-ratio
-OWN_CHECKS_AFTER = flat-timing switch-netlist
+OWN_CHECKS_AFTER = flat-timing switch-netlist model-check
 OWN_CHECKS = $(OWN_CHECKS_BESIDE) $(OWN_CHECKS_AFTER)
 
 # one own check, its output kept and its exit status in a file
@@ -297,6 +298,12 @@ flat-timing:
 # partition's signed-off layout (build/signoff/cca_radio)
 early-ratio:
 	FLOW_HOME=$(FLOW_HOME) scripts/early_ratio.sh
+
+# each level's Liberty models against its netlist and SPEF in the chip's
+# context (build/views, constraints/context)
+.PHONY: model-check
+model-check:
+	FLOW_HOME=$(FLOW_HOME) scripts/model_check.sh
 
 flat-timing-develop:
 	scripts/flat_timing.sh --develop
@@ -441,10 +448,11 @@ clean-flow:
 # (flow/views/timing_model.tcl), the top's built on the partition's model of
 # the same mode and corner. Each mode's SDC is written back from the final
 # database at the slow corner and read again alone in sta on the final
-# netlist, where it must give the same slacks. Two sessions run at a time
-# (VIEW_JOBS), with two threads each (VIEW_CORES).
+# netlist, where it must give the same slacks. Four sessions run at a time
+# (VIEW_JOBS), with two threads each (VIEW_CORES): a top model session
+# reads its SPEF 16 times to measure its tables and takes about 11 minutes.
 VIEWS_HOME ?= $(dir $(WORK_HOME))views
-VIEW_JOBS ?= 2
+VIEW_JOBS ?= 4
 VIEW_CORES ?= 2
 VIEW_MODES = F E shift
 VIEW_CORNERS = slow typical fast
@@ -466,7 +474,8 @@ TOP_FINAL_DONE = $(TOP_FINAL)/vt_eco.done
 
 level_view_files = $(VIEWS_HOME)/$(1)/$(1).gds $(VIEWS_HOME)/$(1)/$(1).v $(VIEWS_HOME)/$(1)/$(1).lef \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_HOME)/$(1)/$(1)_$(mode).sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_HOME)/$(1)/$(1)_$(mode)_$(corner).lib))
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_HOME)/$(1)/$(1)_$(mode)_$(corner).lib \
+  $(VIEWS_HOME)/$(1)/$(1)_$(mode)_$(corner)_early.lib))
 RADIO_VIEW_FILES = $(call level_view_files,cca_radio) $(foreach mode,$(VIEW_MODES),$(RADIO_HANDOFF_REPORTS)/handoff_$(mode).checked)
 VIEW_FILES = $(RADIO_VIEW_FILES) $(call level_view_files,cca_top) \
   $(foreach mode,$(VIEW_MODES),$(TOP_HANDOFF_REPORTS)/handoff_$(mode).checked)
@@ -517,17 +526,27 @@ $(TOP_HANDOFF)/cca_top.lef: $(TOP_FINAL_DONE)
 	$(TOP_VIEW_RUN) VIEW_CORNERS='$(VIEW_CORNERS)' RUN_SCRIPT=$(CURDIR)/flow/views/layout.tcl \
 	  RUN_LOG_NAME_STEM=handoff_layout run
 
-# timing models, one mode and corner a session (cca_radio_F_slow.lib)
-$(RADIO_HANDOFF)/cca_radio_%.lib: $(RADIO_HANDOFF)/cca_radio.lef
-	$(RADIO_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	  VIEW_SDC=$(CURDIR)/constraints/cca_radio_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_radio_$(call view_corner,$*).spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
+# timing models, one mode and corner a session (cca_radio_F_slow.lib), each
+# session writing the early model beside the late one
+$(RADIO_HANDOFF)/cca_radio_%_early.lib: $(RADIO_HANDOFF)/cca_radio_%.lib
+	test -f $@
 
-$(TOP_HANDOFF)/cca_top_%.lib: $(TOP_HANDOFF)/cca_top.lef $(RADIO_HANDOFF)/cca_radio_%.lib
-	$(TOP_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-	  VIEW_SDC=$(CURDIR)/constraints/cca_top_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_top_$(call view_corner,$*).spef \
-	  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER.lib' \
-	  RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
+$(TOP_HANDOFF)/cca_top_%_early.lib: $(TOP_HANDOFF)/cca_top_%.lib
+	test -f $@
+
+RADIO_MODEL_RUN = $(RADIO_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+  VIEW_SDC=$(CURDIR)/constraints/cca_radio_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_radio_$(call view_corner,$*).spef
+
+$(RADIO_HANDOFF)/cca_radio_%.lib: $(RADIO_HANDOFF)/cca_radio.lef
+	$(RADIO_MODEL_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
+
+TOP_MODEL_RUN = $(TOP_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+  VIEW_SDC=$(CURDIR)/constraints/cca_top_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_top_$(call view_corner,$*).spef \
+  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER.lib' \
+  VIEW_MACRO_EARLY_LIBS='$(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER_early.lib'
+
+$(TOP_HANDOFF)/cca_top_%.lib: $(TOP_HANDOFF)/cca_top.lef $(RADIO_HANDOFF)/cca_radio_%.lib $(RADIO_HANDOFF)/cca_radio_%_early.lib
+	$(TOP_MODEL_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
 
 # constraints of each mode, with the database's slacks at the slow corner
 $(RADIO_HANDOFF)/cca_radio_%.sdc: $(RADIO_HANDOFF)/cca_radio.lef

@@ -33,11 +33,12 @@ sign-off compares the kept ones with those just built.
        M8 straps, and the M9 straps as the VDD and VSS pins
    * - Liberty
      - mode (F, E, shift) and corner (SS, TT, FF)
-     - timing model written one mode and corner a session, from the mode's
-       SDC without a driving cell, on the extracted parasitics; the top's is
-       built on the partition's model of the same mode and corner. Each
-       pin's timing groups are sorted by related pin, timing type and sense,
-       so two builds of one database give the same file.
+     - late and early timing models, each pair written in a session of its
+       own from the mode's SDC without drivers, loads or port budgets, on the
+       extracted parasitics (see `Timing models`_); the top's are built on
+       the partition's pair of the same mode and corner. Each pin's timing
+       groups are sorted by related pin, timing type and sense, so two
+       builds of one database give the same file.
    * - Verilog netlist
      - level
      - after scan stitching; the top's file holds the ``cca_radio`` module
@@ -54,34 +55,246 @@ sign-off compares the kept ones with those just built.
        sourced helper; each one, read alone in sta on the final netlist,
        gives the database's slacks at SS
 
-The Liberty models have known gaps. OpenSTA writes arcs only against clocks
-defined at ports, and cfg_clk is divided inside the block, so the top's F and
-E models have no arcs for the AXI4-Lite ports (the shift model has them, on
-scan_clk). The forwarded clocks appear as arcs from the PLL clock. The models
-carry no on-chip variation derate, and at SS and FF they rest on the SRAMs'
-typical-only views, so their figures are estimates. The hand-off SDCs carry
-the 5% derate and the SRAMs' 10%. The models are written without the SDC's
-output loads, which their tables carry. Before a4c9f4c every arc counted
-10 fF twice. Each arc has one table, which ``write_timing_model`` writes
-from the late path, and the tables have no axis for the clock pin's edge:
-they are written with an ideal edge. A hold analysis against a model
-therefore reads clock-to-output late, by up to 7.1% of the arc at FF and
-8.2% at SS at the partition's outputs (ninth pass), and a slow edge at the
-clock pin slows the block's own root buffers beyond what the model gives
-(the eighth pass's 200 ps edge at two partition pins read 13 ps). Drive
-the clock pins with a sharp edge, and give hold at paths from the block's
-outputs a margin or an early derate for the model. The top does so for the
-partition's models: its SDCs give them an early cell-delay derate of 0.88 at
-FF and 0.87 at TT and SS in place of the global 0.95, taken from the least
-early to late ratio at the partition's outputs (run radio-early-9), and
-``scripts/early_ratio.sh`` checks those values against the signed-off
-partition. The hand-off SDCs keep that line, written at SS against the
-partition's model of the mode (``cca_radio_MODE_slow``). For the block's
-own models, flat timing of the ninth pass's layout in mode F without derates
-(run top-early-9) gives an early to late ratio from the clock port at the
-block's outputs of at worst 0.945 at FF and 0.940 at SS on the MAC and
-AXI4-Lite ports (``mac_valid0``, ``mac_valid1``; medians 0.971 and 0.956),
-and 0.882 at FF and 0.920 at SS on the scan outputs (``scan_out[7]``).
+Timing models
+-------------
+
+Each mode and corner has a late model (``NAME_MODE_CORNER.lib``) and an
+early one (``NAME_MODE_CORNER_early.lib``) with the same pins and arcs. Read
+the late model alone, or both with ``read_liberty -max`` and
+``read_liberty -min`` in one corner, so that hold takes the early
+clock-to-output. ``write_timing_model`` writes every arc from the late path,
+so the same session measures the early and the late arrival of each
+clock-to-output arc without derates, and the early model takes each table
+moved by the difference. At the partition's outputs the early arcs are at
+worst 0.923 of the late ones at SS and 0.930 at FF (``scan_out[3]``), and at
+the top's 0.927 and 0.933. Setup and hold checks are the same in both files,
+each from its own side of the paths.
+
+OpenSTA writes arcs only against clocks defined at ports, and cfg_clk is
+core_clk divided by 2 inside the block. In F and E the top's models
+therefore time the AXI4-Lite ports and ``cfg_rst_n`` against the rising edge
+of the PLL clock that runs the mode (``clk_fast`` in F, ``clk_eco`` in E):
+the cfg_clk registers are clocked on every other one of those edges, and an
+arc from the PLL pin carries the divider's own delay. A generated clock in
+the model is not read by OpenSTA, and an internal pin would leave the chip
+to define cfg_clk on it. ``cfg_rst_n`` gets recovery and removal arcs at its
+synchronizer. In shift the cfg_clk tree carries scan_clk itself, and those
+ports have arcs on scan_clk.
+
+Inside the block the top's implementation and sign-off still read the
+partition's late views, with an early cell-delay derate of 0.88 at FF and
+0.87 at TT and SS in place of the global 0.95 (run radio-early-9), which
+``scripts/early_ratio.sh`` checks against the signed-off partition. The
+hand-off SDCs keep that line.
+
+The models are written without derates and for a 20 ps edge at every input
+pin. Their tables have no axis for the edge at a clock pin, so drive the
+clock pins with an edge of about 20 ps. At SS and FF they rest on the SRAMs'
+typical-only views, so their figures at those corners are estimates.
+
+Chip constraints with the models
+--------------------------------
+
+With a model in place of the block, chip STA takes these lines beside its
+own (F shown, with ``u_cca`` for the block's instance; in E ``clk_eco``
+replaces ``clk_fast``, and in shift ``scan_clk`` drives both forwarded
+clocks, ``-divide_by 1``, with no multicycle).
+
+.. code-block:: tcl
+
+   create_clock -name clk_fast -period 893 [get_ports clk_fast]
+   create_clock -name clk_eco -period 1786 [get_ports clk_eco]
+   create_generated_clock -name core_clk_out -source [get_pins u_cca/clk_fast] \
+     -master_clock clk_fast -divide_by 1 [get_pins u_cca/core_clk_out]
+   create_generated_clock -name cfg_clk_out -source [get_pins u_cca/clk_fast] \
+     -master_clock clk_fast -divide_by 2 [get_pins u_cca/cfg_clk_out]
+   set axi_inputs [get_pins {u_cca/s_axi_* u_cca/cfg_rst_n} -filter "direction==input"]
+   set axi_outputs [get_pins u_cca/s_axi_* -filter "direction==output"]
+   set_multicycle_path -setup 2 -end -from [get_clocks cfg_clk_out] -to $axi_inputs
+   set_multicycle_path -hold 1 -end -from [get_clocks cfg_clk_out] -to $axi_inputs
+   set_multicycle_path -setup 2 -start -from [get_clocks clk_fast] -through $axi_outputs -to [get_clocks cfg_clk_out]
+   set_multicycle_path -hold 1 -start -from [get_clocks clk_fast] -through $axi_outputs -to [get_clocks cfg_clk_out]
+   set_false_path -hold -from [get_pins {u_cca/rst_n u_cca/cfg_rst_n u_cca/rx_rst_n*}]
+
+The forwarded clocks are traced from the PLL pin through the model's arcs,
+so their latency at the block's pins is the block's own. The model gives
+``core_clk_out`` a rise from the PLL clock's rising edge and a fall from its
+falling edge, and ``cfg_clk_out`` both edges from the rising edge, through
+the divider.
+
+The multicycles hold the AXI4-Lite paths to one cfg_clk period for setup and
+to the same edge for hold. A cfg_clk register launches and captures only at
+the PLL edges that the divider turns into cfg_clk edges, and the chip's
+interconnect runs on ``cfg_clk_out``, which carries those same edges. So a
+path from the interconnect into the block is captured two PLL periods after
+the edge that launched it, and a path out of the block is launched two PLL
+periods before the edge that captures it, whichever phase a reset or a mode
+switch leaves the divider in. STA takes its own phase for ``cfg_clk_out``,
+but it counts both ends of every such path from the same divided edges, so
+the relation does not depend on it. The inputs are named at the block's pins,
+so that no other path on the PLL clock is relaxed.
+
+Every reset reaches the block's synchronizers only, and a release that
+misses removal at the first stage is resolved by the second, so the resets
+get no hold check, as in the block's own constraints. The model check below
+times their recovery with each reset driven on its domain's clock
+(``rst_n`` on ``core_clk_out``, ``cfg_rst_n`` on ``cfg_clk_out``,
+``rx_rst_nN`` on ``rx_clkN``) with half the period outside the block.
+``por_n`` is left untimed.
+
+The pins that no model times are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Models
+     - Reason
+   * - ``VDD``, ``VSS``
+     - all
+     - supply
+   * - ``scan_mode``
+     - all
+     - constant in every mode
+   * - ``scan_clk``
+     - top, F and E
+     - held low in F and E
+   * - ``clk_fast``, ``clk_eco``, ``rx_clk0`` to ``rx_clk3``, ``scan_en``
+     - top, shift
+     - held in shift (``scan_en`` at 1)
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - top, F and E
+     - chain 19 runs on cfg_clk and shifts only with ``scan_en`` at 1, which
+       the chip holds at 0 in F and E
+   * - ``rx_dataN[2:0]``, ``[14:12]``, ``[26:24]``, ``[38:36]`` (top),
+       ``rx_data`` at the same bits (partition)
+     - all
+     - unread: the three least significant bits of each 12-bit I and Q
+       component
+   * - ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``
+     - top, all
+     - unread: every register is a word
+   * - ``s_axi_wdata[31:23]``
+     - top, all
+     - unread: no register field above bit 22
+   * - ``s_axi_bresp[0]``, ``s_axi_rresp[1:0]``
+     - top, all
+     - tied: the responses are OKAY or SLVERR only
+   * - ``stat_samples[0]``
+     - partition, all
+     - tied: a beat carries two samples, so the count is even
+   * - ``rx_clk``, ``scan_en``
+     - partition, shift
+     - held in shift (``scan_en`` at 1); scan_clk arrives on ``core_clk``
+
+Model check
+-----------
+
+``make model-check`` times every model in sta in the chip's context and the
+same level's final netlist and SPEF in the same context, with the partition's
+netlist and SPEF under each ``u_radioN`` at the top. The context is in
+``constraints/context``: the clocks at the block's pins with a 20 ps edge,
+the budgets outside the block of the table above, 10 fF at every output, and
+the lines above for the model, or the block's own clock definitions and case
+analysis for the netlist. Every mode runs at SS and FF, one corner a session.
+For every port and check the slack by the model and by the netlist are
+compared, and the check fails where a model reads more than 5 ps better than
+the netlist, where the netlist times a port that the model does not, or where
+a session can't read, link or report.
+
+On release 1.0's layouts (run model-check-23) the partition's models read
+within 1.4 ps of its netlist in every mode and corner. The top's F and E
+models are within 5 ps but for two hold checks at FF, and its shift models
+read the scan inputs into the partitions up to 51.3 ps optimistic. Those
+paths enter a partition, whose checks the top's models take from the
+partition's own model, and its scalar checks, written for a 20 ps edge, do
+not follow the slower edges that the scan chains arrive with there. The
+check therefore fails, and the miss stands in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corner
+     - Checks
+     - Over 5 ps
+     - Worst optimism (model better)
+     - Worst pessimism
+   * - ``cca_radio``
+     - F, E
+     - SS
+     - 737
+     - 0
+     - +0.1 ps
+     - -0.1 ps
+   * - ``cca_radio``
+     - F, E
+     - FF
+     - 737
+     - 0
+     - +0.1 ps
+     - -0.1 ps
+   * - ``cca_radio``
+     - shift
+     - SS
+     - 753
+     - 0
+     - +0.4 ps (``scan_out[2]``)
+     - -1.4 ps (``scan_in[3]`` hold)
+   * - ``cca_radio``
+     - shift
+     - FF
+     - 753
+     - 0
+     - +0.2 ps (``scan_out[2]``)
+     - -0.9 ps (``rx_data[30]`` hold)
+   * - ``cca_top``
+     - F
+     - SS
+     - 1,138
+     - 0
+     - +4.3 ps (``rx_data2[29]`` hold)
+     - -9.5 ps (``mac_event1[27]``)
+   * - ``cca_top``
+     - F
+     - FF
+     - 1,138
+     - 2
+     - +5.1 ps (``rx_data2[30]`` hold)
+     - -4.9 ps (``s_axi_rdata[26]``)
+   * - ``cca_top``
+     - E
+     - SS
+     - 1,138
+     - 0
+     - +4.3 ps (``rx_data2[29]`` hold)
+     - -11.1 ps (``mac_event1[27]``)
+   * - ``cca_top``
+     - E
+     - FF
+     - 1,138
+     - 2
+     - +5.1 ps (``rx_data2[30]`` hold)
+     - -5.8 ps (``mac_event1[25]``)
+   * - ``cca_top``
+     - shift
+     - SS
+     - 1,218
+     - 16
+     - +51.3 ps (``scan_in[15]`` setup)
+     - -46.7 ps (``scan_in[4]`` hold)
+   * - ``cca_top``
+     - shift
+     - FF
+     - 1,218
+     - 15
+     - +37.2 ps (``scan_in[15]`` setup)
+     - -25.8 ps (``scan_in[4]`` hold)
+
+Until the top's models are written on the partitions' netlists, add the
+difference to the shift budgets of ``scan_in[4]`` to ``scan_in[15]`` and
+``scan_out[6]`` to ``scan_out[10]``, or time shift with the block's netlist.
 
 Outline, pins and keep-out
 --------------------------

@@ -96,3 +96,8 @@ top-release-12,2026-12-26 21:34,cca_top,signoff --release on the release run's l
 ci-23,2026-12-26 22:00,cca_radio,placement (.ci/run on a clean clone with an empty HOME: pass in 16 min 44 s),93ec969,,,,,,,,,,release_1_0.rst
 top-bench-23-base,2026-12-27 02:32,cca_top,RTL: signoff --only lock design bench of 6c0203f on a machine busy with other runs: pass; simulation 44.4 s and 41.4 s in two runs (01:51 and 02:32),6c0203f,,,,,,,,,,
 top-bench-23,2026-12-27 02:31,cca_top,RTL: signoff --only lock design bench coverage mutants with the join rule in the model and both join cases compared: bench pass (39.7 s simulation; 46.4 s in the mutants run at 02:19 on a busy machine); lines and branches 100%; mutants 25 of 30 (open) and control 17 of 20 unchanged,uncommitted,,,,,,,,,,
+model-check-23a,2026-12-27 03:30,both,hand-off models (write_timing_model tables; early tables moved by the measured early-late difference) against netlist and SPEF in the chip context: FAIL; partition within 3.9 ps in F and E and 27.4 ps in shift; top F and E 10.6 ps (mac_busy3[3] at FF); top shift 96.6 ps (scan_out[9]),uncommitted,,,,,,,,,,
+model-check-23b,2026-12-27 04:19,both,hand-off models with every clock-to-output table measured over a set_load sweep: FAIL and worse (partition 29.6 ps; top F 26.5 ps; top shift 109.6 ps); OpenSTA kept each port net's reduced parasitics through set_load,uncommitted,,,,,,,,,,
+views-23,2026-12-27 05:11,both,make views VIEW_JOBS=4 on release 1.0's databases with the SPEF read again at each load of the sweep: 36 models (late and early); 45 min,uncommitted,,,,,,,,,,
+model-check-23,2026-12-27 05:21,both,make model-check on views-23: FAIL on the top only; partition within 1.4 ps everywhere; top F and E within 5 ps but 2 hold checks at FF (+5.1 ps rx_data2[29] and [30]); top shift 16 checks at SS up to +51.3 ps (scan_in[15] setup) and 15 at FF (+37.2 ps); 24 sta sessions in 14 min,uncommitted,,,,,,,,,,
+model-check-cut-23,2026-12-27 05:25,cca_radio,tests/cases/model_check_cut_arc/cut_arc.sh on views-23 (det_valid tables of cca_radio_F_slow.lib cut by 10%): MODEL_CHECK FAIL with det_valid late +36.1 ps as the only optimistic check,uncommitted,,,,,,,,,,

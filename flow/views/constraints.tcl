@@ -25,9 +25,33 @@ write_sdc -no_timestamp -digits 4 $sdc.raw
 set file [open $sdc.raw]
 set text [read $file]
 close $file
+
+# write_sdc gives the derates of the library cells in an order that changes
+# from one session to the next (two builds of the same database differed in
+# cca_top_shift.sdc), so they are sorted by cell. Each line sets its own
+# cell, so the order does not change the constraints.
+set lines {}
+set cell_derates {}
+foreach line [split [string trimright $text "\n"] "\n"] {
+  if {[regexp {^set_timing_derate .*\[get_lib_cells \{([^\}]*)\}\]$} $line -> cell]} {
+    lappend cell_derates [list $cell $line]
+    continue
+  }
+  if {[llength $cell_derates]} {
+    foreach derate [lsort -index 0 [lsort -index 1 $cell_derates]] {
+      lappend lines [lindex $derate 1]
+    }
+    set cell_derates {}
+  }
+  lappend lines $line
+}
+foreach derate [lsort -index 0 [lsort -index 1 $cell_derates]] {
+  lappend lines [lindex $derate 1]
+}
+
 set file [open $sdc.part w]
 puts $file "set_units -time [sta::unit_scale_abbreviation time]s -capacitance [sta::unit_scale_abbreviation capacitance]F"
-puts -nonewline $file $text
+puts $file [join $lines "\n"]
 close $file
 file delete $sdc.raw
 file rename -force $sdc.part $sdc

@@ -2216,15 +2216,15 @@ set_case_analysis 0 [get_ports {scan_mode}]
 set_case_analysis 0 [get_pins {u_clock_ctrl/u_clock_mux/u_icg_fast/ENA}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.8700 [get_lib_cells {cca_radio_E_slow/cca_radio}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_128x64/fakeram7_128x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_64x28/fakeram7_64x28}]
+set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
 set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeregfile_64x64/fakeregfile_64x64}]
-set_timing_derate -cell_delay -early 0.8700 [get_lib_cells {cca_radio_E_slow/cca_radio}]
 ###############################################################################
 # Design Rules
 ###############################################################################

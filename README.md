@@ -28,6 +28,11 @@ passes in every mode and corner (hold at FF +2.9 ps, core_clk skew
 85.8 ps), and every own check passes. The one miss stands in `tb/pending`,
 so the block is not signed off.
 
+**Release 1.1 is in preparation** (below): new hand-off models with early
+twins and cfg_clk arcs, `make model-check`, and the join rule in the
+reference model. Its release run has not been made yet, and the model
+check still fails on the top's shift models (`tb/pending`).
+
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
@@ -58,6 +63,7 @@ the release run (`radio-route-12`, `top-route-12`).
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-10`, `top-route-10b` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
 | DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 33 iterations) | `radio-route-10`, `top-route-10` |
+| Hand-off models against the netlist and SPEF, every port and check | within 5 ps optimism | partition +1.4 ps worst; top F, E +5.1 ps (2 hold checks at FF); top shift +51.3 ps (open) | `model-check-23` |
 | Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-10`, `top-route-10b` |
 | core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass, release run |
 | cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass, release run |
@@ -173,8 +179,9 @@ not stopped or resumed, exit 0, peak 27.7 GB. `signoff run --release`
 then ran at both levels on that run's layouts. The final netlists and DEF
 are those of the tenth and eleventh passes, byte for byte, the LEF, Liberty
 and SDC that it built equal `views/`, and the record that the run wrote
-equals `runs/signoff.csv`. Commits after 540299f
-change only the README, the docs and the run records.
+equals `runs/signoff.csv`. Commits after 540299f change the hand-off
+models, their scripts and checks, the reference model and its join cases
+(release 1.1, below), and leave the RTL and the layout scripts as they are.
 
 | Level | In the release run | Under `--release` | Open |
 |---|---|---|---|
@@ -186,6 +193,36 @@ At the release bars the pending row does not count, so the top's
 `--release` fails on that row's mutants. With a row in `tb/pending` the
 block is **not signed off**: release 1.0 is handed over as an unsigned
 block with that row open.
+
+## Release 1.1
+
+Release 1.1 hands over timing models that time every port, early and late,
+and checks them against the layout. It is being prepared, and its release
+run has not been made yet. The models are built by `make views` from the
+layouts of release 1.0, which nothing in this work changes.
+
+- The top's F and E models time the AXI4-Lite ports and `cfg_rst_n`
+  against the PLL clock's rising edge, with the multicycles that chip
+  integration adds given in `doc/integration.rst`.
+- Every model has an early twin (`NAME_MODE_CORNER_early.lib`, for
+  `read_liberty -min`), and both take their clock-to-output tables from
+  arrivals measured on the final netlist and SPEF.
+- `make model-check` (an own check, run by `make signoff`) times every model
+  and its level's netlist and SPEF in the chip's context
+  (`constraints/context/`) and compares every port.
+- The reference model follows the allocation's 4 us join rule, and the
+  `join` run compares both join cases with it.
+
+On release 1.0's layouts `make model-check` (run `model-check-23`) finds
+every partition model within 1.4 ps of the netlist in all modes and
+corners, and the top's F and E models within 5 ps but for two hold checks at
+FF (+5.1 ps, `rx_data2[29]` and `rx_data2[30]`). The top's shift models read
+the scan inputs into the partitions up to 51.3 ps optimistic (`scan_in[15]`
+setup at SS), since they take those checks from the partition's model, so
+the check fails and stands in `tb/pending` (`model_check`), with the
+construction that would remove it. The check was seen to fail on a model
+with one arc cut by 10% (`tests/cases/model_check_cut_arc`, +36.1 ps at
+`det_valid`).
 
 ## Open items
 
@@ -203,22 +240,16 @@ The open item stands in `tb/pending` with its figure. In short:
 
 Known weaknesses that no check fails:
 
-- The hand-off Liberty of both levels has one table per arc, written from
-  the late path, and no axis for the clock pin's edge (written with an ideal
-  edge). Hold against it reads clock-to-output late: at the partition's
-  outputs the early path is at worst 0.9185 of the late one (SS, run
-  `radio-early-9`). Inside the block the top's SDCs derate the partition's
-  models early per corner, `make early-ratio` checks the values, and flat
-  timing passes. For the top's own model flat timing of the ninth pass's
-  layout read at worst 0.945 (FF) on the functional outputs and 0.882 (FF)
-  on `scan_out[7]` (run `top-early-9`); no check holds those figures, and
-  `doc/integration.rst` tells chip integration.
+- The top's hand-off models are written on the partition's models, so the
+  top's shift models carry the partition's scalar checks, written for a
+  20 ps edge, into paths where the scan chains arrive slower (`tb/pending`
+  `model_check`, `doc/integration.rst`).
 - The top's router needed 33 iterations in the tenth pass (nine in the
   ninth): the added hold buffers crowd the 12 um channel between
   `u_radio1` and the history bank's pin edge, where its fifth iteration
   found 1,002 of 1,030 violations. No change was tried.
-- The top's hand-off Liberty has no AXI4-Lite arcs in F and E, since
-  cfg_clk is divided inside the block, and no model carries the OCV derate
+- No model carries the OCV derate, and their tables have no axis for the
+  edge at a clock pin; they are written for a 20 ps edge at every input
   (`doc/integration.rst`).
 - `cca_tb`'s twelve runs took 29.6 s of simulation in the release run of
   1.0 (`top-release-12`), near the 40 s that the sign-off command asks for.

@@ -1,23 +1,34 @@
 # Hand-off views
 
 Written by `make views` (scripts in `flow/views/`) from the final databases of
-the tenth pass (`runs/tenth_pass.rst`). Sign-off's rebuilt check compares
-these files with the ones that `make views` builds into `build/views/`, so
-they change only with the layout.
+both levels. Sign-off's rebuilt check compares the LEF, Liberty and SDC files
+here with the ones that `make views` builds into `build/views/`, so they
+change only with the layout or with the scripts that write them.
 
-| File | View |
-|---|---|
-| `NAME.lef` | abstract: outline, pins, obstructions, supply pins |
-| `NAME_MODE_CORNER.lib` | timing model per mode (F, E, shift) and corner (slow, typical, fast) |
-| `NAME_MODE.sdc` | stand-alone constraints per mode, in ps and fF |
+| File | View | Read by |
+|---|---|---|
+| `NAME.lef` | abstract: outline, pins, obstructions, supply pins | chip floorplan, placement and routing |
+| `NAME_MODE_CORNER.lib` | late timing model per mode (F, E, shift) and corner (slow, typical, fast) | chip STA (`read_liberty`, or `read_liberty -max` beside the early model); `make model-check` |
+| `NAME_MODE_CORNER_early.lib` | early timing model, the same arcs with early clock-to-output tables | chip STA for hold (`read_liberty -min`); the top's own view sessions read the partition's; `make model-check` |
+| `NAME_MODE.sdc` | stand-alone constraints per mode, in ps and fF | chip STA of the block as a netlist; `make views` times each alone on the final netlist; `make flat-timing` reads the top's |
 
-`write_timing_model` gives the arcs of a pin that several clocks reach in a
-different order from one session to the next, so `flow/views/timing_model.tcl`
-passes every model through `scripts/liberty_order.py`, which sorts each pin's
-timing groups by related pin, timing type and sense. Two builds of all views
-from the tenth pass's databases gave the same LEF, Liberty and SDC files
-(`runs/views_order.rst`). The release run of 540299f, a clean build of the
-release commit, built all 26 of these files again from its own databases,
-and they equal the ones here byte for byte (`runs/release_1_0.rst`).
+The files per level are these:
+
+| Level | LEF | Liberty | SDC |
+|---|---|---|---|
+| `cca_top` | `cca_top.lef` | `cca_top_{F,E,shift}_{slow,typical,fast}.lib` and `..._early.lib` (18) | `cca_top_{F,E,shift}.sdc` |
+| `cca_radio` | `cca_radio.lef` | `cca_radio_{F,E,shift}_{slow,typical,fast}.lib` and `..._early.lib` (18) | `cca_radio_{F,E,shift}.sdc` |
+
+Each model session writes the late model with `write_timing_model` and then
+measures, in the same state, the early and late arrival of every
+clock-to-output arc (`flow/views/timing_model.tcl`).
+`scripts/liberty_model.py` moves each late table by the difference for the
+early model, adds the top's cfg_clk arcs against the PLL clock in F and E,
+and sorts each pin's timing groups, since `write_timing_model` gives the arcs
+of a pin that several clocks reach in a different order from one session to
+the next. `flow/views/constraints.tcl` sorts the derates of the library cells
+that `write_sdc` writes, for the same reason. The chip-side lines that go
+with the models, and the pins that have no timing group, are in
+`doc/integration.rst`.
 
 GDS, netlists and SPEF are built with them and never kept here.
