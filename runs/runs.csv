@@ -101,3 +101,6 @@ model-check-23b,2026-12-27 04:19,both,hand-off models with every clock-to-output
 views-23,2026-12-27 05:11,both,make views VIEW_JOBS=4 on release 1.0's databases with the SPEF read again at each load of the sweep: 36 models (late and early); 45 min,uncommitted,,,,,,,,,,
 model-check-23,2026-12-27 05:21,both,make model-check on views-23: FAIL on the top only; partition within 1.4 ps everywhere; top F and E within 5 ps but 2 hold checks at FF (+5.1 ps rx_data2[29] and [30]); top shift 16 checks at SS up to +51.3 ps (scan_in[15] setup) and 15 at FF (+37.2 ps); 24 sta sessions in 14 min,uncommitted,,,,,,,,,,
 model-check-cut-23,2026-12-27 05:25,cca_radio,tests/cases/model_check_cut_arc/cut_arc.sh on views-23 (det_valid tables of cca_radio_F_slow.lib cut by 10%): MODEL_CHECK FAIL with det_valid late +36.1 ps as the only optimistic check,uncommitted,,,,,,,,,,
+rb-radio-23,2026-12-27 05:28,cca_radio,signoff --only rebuilt on views-23 and the committed views (early models included): PASS 22 of 22,4f7929d,,,,,,,,,,
+rb-top-23,2026-12-27 05:28,cca_top,signoff --only rebuilt on views-23 and the committed views (early models included): PASS 22 of 22,4f7929d,,,,,,,,,,
+ci-24,2026-12-27 05:51,both,.ci/run on a clean clone of 4f7929d with an empty HOME and a views build beside it: pass in 22 min 44 s; top bench 50.0 s of simulation,4f7929d,,,,,,,,,,

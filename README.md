@@ -255,8 +255,9 @@ Known weaknesses that no check fails:
   1.0 (`top-release-12`), near the 40 s that the sign-off command asks for.
   With the join cases compared against the model they took 39.7 s on a
   machine busy with other runs (`top-bench-23`), where the bench of 6c0203f
-  took 41.4 to 44.4 s (`top-bench-23-base`), so a loaded machine can take the
-  bench past 40 s.
+  took 41.4 to 44.4 s (`top-bench-23-base`), and in CI on 4f7929d, with a
+  views build beside it, 50.0 s (`ci-24`), so a loaded machine takes the
+  bench past 40 s. The bench check itself passed in every one of these runs.
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
