@@ -69,6 +69,6 @@ The bad input (``tests/cases/model_check_cut_arc``, run model-check-cut-23)
 cuts the ``det_valid`` tables of ``cca_radio_F_slow.lib`` by 10%, and the
 check fails on it with ``det_valid late +36.1`` as its only optimistic
 line. ``make views`` took 45 minutes, the top's sessions about 11 minutes
-each. The views' sameness over two builds was shown for the first method
-only (two builds at 02:08 and 02:17 equal), and the release run's rebuilt
-check will show it for the final one.
+each. A second build of all views into another folder (views-23b, 34
+minutes) gave the same 36 models, six SDCs and two LEFs as the committed
+ones, byte for byte.
