@@ -139,10 +139,13 @@ The own checks are:
 | `phase-rtl`, `phase-routed` | `scripts/phase_check.sh` | no core_clk phase under 446 ps over mode switches and resets, and no read snapshot load on a cfg_clk rising edge, on the RTL and the routed netlists (zero delays) |
 | `early-ratio` | `scripts/early_ratio.sh` | the early derate that the top's SDCs give the partition's timing views at FF, TT and SS, against 0.95 times the least ratio of early to late arrival from core_clk at the partition's outputs, timed alone on its signed-off layout |
 | `switch-netlist` | `scripts/switch_netlist.sh` | mode switches over AXI4-Lite under traffic and resets on the RTL and both routed netlists (zero delays): phases, completion within 100 ns, no lost or repeated sample |
+| `model-check` | `scripts/model_check.sh` | every hand-off model, late and early, against its level's netlist and SPEF in the chip's context (`constraints/context`), in F, E and shift at SS and FF: the slack of every port and check, failing where a model reads more than 5 ps better or a port that the netlist times is untimed |
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon. In the release run every own check passed, with the tenth
+without a colon, as `model_check` does now (release 1.1, below). In the
+release run of 1.0, before the model check existed, every own check passed,
+with the tenth
 pass's figures: check-layout
 (utilization 59.3%, SLVT 0.58% partition, 1.63% top, 0.81% block), scan
 shift through all 20 chains of the block (3,180 shifts), four-state on the
