@@ -105,3 +105,4 @@ rb-radio-23,2026-12-27 05:28,cca_radio,signoff --only rebuilt on views-23 and th
 rb-top-23,2026-12-27 05:28,cca_top,signoff --only rebuilt on views-23 and the committed views (early models included): PASS 22 of 22,4f7929d,,,,,,,,,,
 ci-24,2026-12-27 05:51,both,.ci/run on a clean clone of 4f7929d with an empty HOME and a views build beside it: pass in 22 min 44 s; top bench 50.0 s of simulation,4f7929d,,,,,,,,,,
 views-23b,2026-12-27 06:06,both,make views VIEW_JOBS=4 into a second folder on release 1.0's databases (beside CI ci-24): all 44 LEF/Liberty/SDC files equal the committed views byte for byte; 33 min 52 s,d19c502,,,,,,,,,,
+ci-25,2026-12-27 06:31,both,.ci/run on a clean clone of 982a87f with an empty HOME: pass in 24 min 10 s; bench checks 52 s (partition) and 57 s (top; 55.6 s of simulation) against 33 s and 36 s in ci-22,982a87f,,,,,,,,,,

@@ -260,7 +260,11 @@ Known weaknesses that no check fails:
   machine busy with other runs (`top-bench-23`), where the bench of 6c0203f
   took 41.4 to 44.4 s (`top-bench-23-base`), and in CI on 4f7929d, with a
   views build beside it, 50.0 s (`ci-24`), so a loaded machine takes the
-  bench past 40 s. The bench check itself passed in every one of these runs.
+  bench past 40 s. In CI on 982a87f the top's bench check took 57 s against
+  36 s in `ci-22`, and the partition's, which this work did not touch, 52 s
+  against 33 s, the same factor, so this machine ran slower than in the
+  release run of 1.0 (`ci-25`). The bench check itself passed in every one
+  of these runs.
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
