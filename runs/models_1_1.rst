@@ -63,7 +63,9 @@ paths enter or leave a partition, and the top's model session takes the
 partition from its own model, whose checks are scalars written for a 20 ps
 edge. The miss stands in ``tb/pending`` (``model_check``). Writing the top's
 models on the partitions' netlists and SPEF was not tried: each top session
-would read five SPEF files at each of its 16 loads.
+would read five SPEF files at each of its 16 loads, and one such read takes
+75 s at SS in sta (19 s for the top's file, 57 s for the four partitions'),
+about 20 minutes more for each of the nine top sessions.
 
 The bad input (``tests/cases/model_check_cut_arc``, run model-check-cut-23)
 cuts the ``det_valid`` tables of ``cca_radio_F_slow.lib`` by 10%, and the
