@@ -445,12 +445,14 @@ clean-flow:
 # hand-off views of both levels, from their final databases
 # GDS, netlist and SPEF are built for chip integration, and LEF, Liberty and
 # SDC are the views that it keeps. Each timing model has a session of its own
-# (flow/views/timing_model.tcl), the top's built on the partition's model of
-# the same mode and corner. Each mode's SDC is written back from the final
-# database at the slow corner and read again alone in sta on the final
-# netlist, where it must give the same slacks. Four sessions run at a time
-# (VIEW_JOBS), with two threads each (VIEW_CORES): a top model session
-# reads its SPEF 16 times to measure its tables and takes about 11 minutes.
+# (flow/views/timing_model.tcl), the top's in sta on the hand-off netlist with
+# the partition's SPEF under each instance. Each mode's SDC is written back
+# from the final database at the slow corner and read again alone in sta on
+# the final netlist, where it must give the same slacks. Four sessions run at
+# a time (VIEW_JOBS), with two threads each (VIEW_CORES). A top model session
+# reads its five SPEF files 9 times in shift and 17 times in F and E, to
+# measure its tables, and took about 20 and 40 minutes on one thread
+# (views-26a).
 VIEWS_HOME ?= $(dir $(WORK_HOME))views
 VIEW_JOBS ?= 4
 VIEW_CORES ?= 2
@@ -540,12 +542,14 @@ RADIO_MODEL_RUN = $(RADIO_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$
 $(RADIO_HANDOFF)/cca_radio_%.lib: $(RADIO_HANDOFF)/cca_radio.lef
 	$(RADIO_MODEL_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
 
-TOP_MODEL_RUN = $(TOP_VIEW_RUN) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+# The top's models are written in sta on the hand-off netlist, with the
+# partition's SPEF under each of its instances.
+TOP_MODEL_RUN = $(TOP_VIEW_RUN) OPENROAD_EXE=$(STA_EXE) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
   VIEW_SDC=$(CURDIR)/constraints/cca_top_$(call view_mode,$*).sdc VIEW_SPEF=$(@D)/cca_top_$(call view_corner,$*).spef \
-  VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS) $(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER.lib' \
-  VIEW_MACRO_EARLY_LIBS='$(RADIO_HANDOFF)/cca_radio_$(call view_mode,$*)_CORNER_early.lib'
+  VIEW_NETLIST=$(@D)/cca_top.v VIEW_PARTITIONS='u_radio0 u_radio1 u_radio2 u_radio3' \
+  VIEW_PARTITION_SPEF=$(RADIO_HANDOFF)/cca_radio_$(call view_corner,$*).spef VIEW_MACRO_LIBS='$(VIEW_SRAM_LIBS)'
 
-$(TOP_HANDOFF)/cca_top_%.lib: $(TOP_HANDOFF)/cca_top.lef $(RADIO_HANDOFF)/cca_radio_%.lib $(RADIO_HANDOFF)/cca_radio_%_early.lib
+$(TOP_HANDOFF)/cca_top_%.lib: $(TOP_HANDOFF)/cca_top.lef $(TOP_HANDOFF)/cca_top.v $(RADIO_HANDOFF)/cca_radio.lef
 	$(TOP_MODEL_RUN) RUN_SCRIPT=$(CURDIR)/flow/views/timing_model.tcl RUN_LOG_NAME_STEM=handoff_$* run
 
 # constraints of each mode, with the database's slacks at the slow corner

@@ -106,3 +106,7 @@ rb-top-23,2026-12-27 05:28,cca_top,signoff --only rebuilt on views-23 and the co
 ci-24,2026-12-27 05:51,both,.ci/run on a clean clone of 4f7929d with an empty HOME and a views build beside it: pass in 22 min 44 s; top bench 50.0 s of simulation,4f7929d,,,,,,,,,,
 views-23b,2026-12-27 06:06,both,make views VIEW_JOBS=4 into a second folder on release 1.0's databases (beside CI ci-24): all 44 LEF/Liberty/SDC files equal the committed views byte for byte; 33 min 52 s,d19c502,,,,,,,,,,
 ci-25,2026-12-27 06:31,both,.ci/run on a clean clone of 982a87f with an empty HOME: pass in 24 min 10 s; bench checks 52 s (partition) and 57 s (top; 55.6 s of simulation) against 33 s and 36 s in ci-22,982a87f,,,,,,,,,,
+spef-reread-26,2026-12-27 07:05,cca_top,sta on the hand-off netlist at SS with the top's SPEF and the partition's under each u_radioN (90 s): 6236 unannotated drivers (outputs that drive nothing and tie cells) and 0 partly annotated; the top's SPEF read again alone (20 s) left 1518 drivers partly annotated,4332c2c,,,,,,,,,,
+views-26a,2026-12-27 09:16,cca_top,make views VIEW_JOBS=4 VIEW_CORES=1 on release 1.0's databases with the top's models written in sta on the hand-off netlist and the partition's SPEF under each instance (all five files read again at each load): 18 top models in 1 h 29 min beside a release run; the partition's rebuilt E fast models equal the committed ones byte for byte,uncommitted,,,,,,,,,,
+model-check-26,2026-12-27 09:46,both,make model-check on views-26a: PASS; top within +0.3 ps optimism in shift and +0.0 ps in F and E (worst pessimism -11.1 ps mac_event1[27] E SS); partition within 1.4 ps; 24 sta sessions in 17 min 33 s beside a release run,uncommitted,,,,,,,,,,
+rb-top-26,2026-12-27 09:50,cca_top,signoff --only rebuilt on views-26a and the views committed from it: PASS 22 of 22,uncommitted,,,,,,,,,,

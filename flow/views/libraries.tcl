@@ -3,18 +3,12 @@
 # fast corner's late paths the slow delays.
 # The kit's cells are read first, so that the session works in their
 # picoseconds and femtofarads, the units of the constraints. VIEW_MACRO_LIBS
-# names the SRAM and partition models, with CORNER for the corner's name, and
-# VIEW_MACRO_EARLY_LIBS the partition's early models for the early paths.
+# names the SRAM and partition models, with CORNER for the corner's name.
 proc read_view_libraries {corner} {
   set kit [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
   set macros [string map [list CORNER $corner] $::env(VIEW_MACRO_LIBS)]
   foreach file [concat $::env($kit) $macros] {
     read_liberty $file
-  }
-  if {[info exists ::env(VIEW_MACRO_EARLY_LIBS)]} {
-    foreach file [string map [list CORNER $corner] $::env(VIEW_MACRO_EARLY_LIBS)] {
-      read_liberty -min $file
-    }
   }
 }
 

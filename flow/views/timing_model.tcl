@@ -1,12 +1,48 @@
 # Late and early timing models of one mode and corner
 # Each corner has a session of its own, because with several corners loaded
 # the fast model gets the slow delays.
-source $::env(PLATFORM_TCL)
+#
+# The partition's session (OpenROAD) reads its final database and SPEF. The
+# top's (sta) reads the hand-off netlist, which holds the top and the
+# partition's module (VIEW_NETLIST), with the top's SPEF on the top and the
+# partition's (VIEW_PARTITION_SPEF) under each of its instances
+# (VIEW_PARTITIONS), as flat timing does. On the partition's models, the
+# top's models took each partition's input checks as the scalars of a 20 ps
+# edge at its pins, and its clock-to-output as lumped loads, where the scan
+# chains reach the partitions over long resistive wires: the shift models
+# then read scan_in[15]'s setup 51.3 ps better than the netlist at SS, and
+# scan_out[6] to scan_out[10] up to 17.2 ps early (run model-check-23).
 source $::env(PROJECT_DIR)/flow/views/libraries.tcl
 set corner $::env(VIEW_CORNER)
-read_view_libraries $corner
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(VIEW_SPEF)
+set parasitics [list {} $::env(VIEW_SPEF)]
+if {[info exists ::env(VIEW_NETLIST)]} {
+  suppress_msg 1212
+  read_view_libraries $corner
+  read_verilog $::env(VIEW_NETLIST)
+  link_design $::env(DESIGN_NAME)
+  foreach instance $::env(VIEW_PARTITIONS) {
+    lappend parasitics $instance $::env(VIEW_PARTITION_SPEF)
+  }
+} else {
+  source $::env(PLATFORM_TCL)
+  read_view_libraries $corner
+  read_db $::env(RESULTS_DIR)/6_final.odb
+}
+
+# Reading the top's SPEF again leaves the nets into the partitions without
+# their inner part (1,518 drivers partly annotated at SS, run
+# spef-reread-26), so every file is read again each time.
+proc read_parasitics {} {
+  global parasitics
+  foreach {instance spef} $parasitics {
+    if {$instance eq ""} {
+      read_spef $spef
+    } else {
+      read_spef -path $instance $spef
+    }
+  }
+}
+read_parasitics
 
 # The model is written without port drivers, port loads or port budgets.
 # write_timing_model would count the driving cell into every arc, and the
@@ -90,7 +126,7 @@ proc measure_outputs {outputs loads} {
     # 11.52 fF; with the SPEF read again it gives 349 ps at 5 fF and 364 ps
     # at 10 fF, as sta on the netlist does).
     set_load $load [get_ports [dict keys $outputs]]
-    read_spef $::env(VIEW_SPEF)
+    read_parasitics
     sta::find_timing_cmd 1
     dict for {port arcs} $outputs {
       set vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] end]
