@@ -35,8 +35,9 @@ sign-off compares the kept ones with those just built.
      - mode (F, E, shift) and corner (SS, TT, FF)
      - late and early timing models, each pair written in a session of its
        own from the mode's SDC without drivers, loads or port budgets, on the
-       extracted parasitics (see `Timing models`_); the top's are built on
-       the partition's pair of the same mode and corner. Each pin's timing
+       extracted parasitics (see `Timing models`_); the top's are built in
+       sta on the hand-off netlist, with the partition's SPEF under each
+       instance, as flat timing reads them. Each pin's timing
        groups are sorted by related pin, timing type and sense, so two
        builds of one database give the same file.
    * - Verilog netlist
@@ -63,12 +64,15 @@ early one (``NAME_MODE_CORNER_early.lib``) with the same pins and arcs. Read
 the late model alone, or both with ``read_liberty -max`` and
 ``read_liberty -min`` in one corner, so that hold takes the early
 clock-to-output. ``write_timing_model`` writes every arc from the late path,
-so the same session measures the early and the late arrival of each
-clock-to-output arc without derates, and the early model takes each table
-moved by the difference. At the partition's outputs the early arcs are at
-worst 0.923 of the late ones at SS and 0.930 at FF (``scan_out[3]``), and at
-the top's 0.927 and 0.933. Setup and hold checks are the same in both files,
-each from its own side of the paths.
+so both models take every clock-to-output table from arrivals that the same
+session measures without derates, at each of eight loads added at the pin
+(0 and the model's axis), each indexed by the pin's capacitance plus that
+load: the latest arrival for the late model and the earliest for the early
+one. At the partition's outputs the early arcs are at worst 0.916 of the
+late ones at SS and 0.926 at FF (``scan_out[3]``), and at the top's 0.923
+and 0.933 (``scan_out[3]`` in F and E; run ratio-26, by
+``scripts/model_ratio.py``). Setup and hold checks are the same in both
+files, each from its own side of the paths.
 
 OpenSTA writes arcs only against clocks defined at ports, and cfg_clk is
 core_clk divided by 2 inside the block. In F and E the top's models
@@ -202,14 +206,20 @@ compared, and the check fails where a model reads more than 5 ps better than
 the netlist, where the netlist times a port that the model does not, or where
 a session can't read, link or report.
 
-On release 1.0's layouts (run model-check-23) the partition's models read
-within 1.4 ps of its netlist in every mode and corner. The top's F and E
-models are within 5 ps but for two hold checks at FF, and its shift models
-read the scan inputs into the partitions up to 51.3 ps optimistic. Those
-paths enter a partition, whose checks the top's models take from the
-partition's own model, and its scalar checks, written for a 20 ps edge, do
-not follow the slower edges that the scan chains arrive with there. The
-check therefore fails, and the miss stands in ``tb/pending``.
+On release 1.0's layouts (run model-check-26) every model reads within
+5 ps of its netlist on the optimistic side, and the check passes: the
+partition's within 1.4 ps either way, the top's within +0.3 ps optimism,
+with the model up to 11.1 ps pessimistic at the MAC outputs in F and E.
+
+The top's models of release 1.1 (4332c2c) were written on the partition's
+models. Those took each partition's input checks as scalars for a 20 ps
+edge, where the scan chains reach the partitions over long, resistive
+wires, and the top's shift models read ``scan_in[15]``'s setup up to
+51.3 ps better than the netlist at SS, and ``scan_out[6]`` to
+``scan_out[10]`` up to 17.2 ps early; two hold checks at ``rx_data2`` in F
+and E were 5.1 ps better at FF (model-check-23). Since 5ffec79 the top's
+models are written on the partition's netlist and SPEF, and the table
+below is for those.
 
 .. list-table::
    :header-rows: 1
@@ -254,47 +264,43 @@ check therefore fails, and the miss stands in ``tb/pending``.
      - SS
      - 1,138
      - 0
-     - +4.3 ps (``rx_data2[29]`` hold)
+     - +0.0 ps
      - -9.5 ps (``mac_event1[27]``)
    * - ``cca_top``
      - F
      - FF
      - 1,138
-     - 2
-     - +5.1 ps (``rx_data2[30]`` hold)
+     - 0
+     - +0.0 ps
      - -4.9 ps (``s_axi_rdata[26]``)
    * - ``cca_top``
      - E
      - SS
      - 1,138
      - 0
-     - +4.3 ps (``rx_data2[29]`` hold)
+     - +0.0 ps
      - -11.1 ps (``mac_event1[27]``)
    * - ``cca_top``
      - E
      - FF
      - 1,138
-     - 2
-     - +5.1 ps (``rx_data2[30]`` hold)
+     - 0
+     - +0.0 ps
      - -5.8 ps (``mac_event1[25]``)
    * - ``cca_top``
      - shift
      - SS
      - 1,218
-     - 16
-     - +51.3 ps (``scan_in[15]`` setup)
-     - -46.7 ps (``scan_in[4]`` hold)
+     - 0
+     - +0.3 ps (``mac_event1[8]`` early)
+     - -0.4 ps (``mac_event1[29]``)
    * - ``cca_top``
      - shift
      - FF
      - 1,218
-     - 15
-     - +37.2 ps (``scan_in[15]`` setup)
-     - -25.8 ps (``scan_in[4]`` hold)
-
-Until the top's models are written on the partitions' netlists, add the
-difference to the shift budgets of ``scan_in[4]`` to ``scan_in[15]`` and
-``scan_out[6]`` to ``scan_out[10]``, or time shift with the block's netlist.
+     - 0
+     - +0.1 ps (``s_axi_rdata[9]``)
+     - -0.2 ps (``mac_event1[34]`` early)
 
 Outline, pins and keep-out
 --------------------------

@@ -110,3 +110,6 @@ spef-reread-26,2026-12-27 07:05,cca_top,sta on the hand-off netlist at SS with t
 views-26a,2026-12-27 09:16,cca_top,make views VIEW_JOBS=4 VIEW_CORES=1 on release 1.0's databases with the top's models written in sta on the hand-off netlist and the partition's SPEF under each instance (all five files read again at each load): 18 top models in 1 h 29 min beside a release run; the partition's rebuilt E fast models equal the committed ones byte for byte,uncommitted,,,,,,,,,,
 model-check-26,2026-12-27 09:46,both,make model-check on views-26a: PASS; top within +0.3 ps optimism in shift and +0.0 ps in F and E (worst pessimism -11.1 ps mac_event1[27] E SS); partition within 1.4 ps; 24 sta sessions in 17 min 33 s beside a release run,uncommitted,,,,,,,,,,
 rb-top-26,2026-12-27 09:50,cca_top,signoff --only rebuilt on views-26a and the views committed from it: PASS 22 of 22,uncommitted,,,,,,,,,,
+model-check-noread-26,2026-12-27 07:29,cca_top,trial: the top's shift SS model written in sta on the hand-off netlist with the partition's SPEF but the SPEF not read again at each load; make model-check on it (shift SS): FAIL with 224 optimistic outputs up to +38.7 ps (mac_busy3[12]) while every scan input equals the netlist (scan_in[15] setup 5166.6 ps both),uncommitted,,,,,,,,,,
+views-onepass-26,2026-12-27 07:44,cca_top,trial: the top's F FF model on the hand-off netlist with the AXI4-Lite outputs measured in one pass with the others and the cfg_clk model clock defined: cfg_clk_out fall arrival 1447.6 ps against 554.6 ps in two passes; every other arrival the same,uncommitted,,,,,,,,,,
+ratio-26,2026-12-27 09:50,both,scripts/model_ratio.py on views/: least early/late clock-to-output ratio partition 0.916 SS and 0.926 FF and top 0.923 SS and 0.933 FF (scan_out[3]); release 1.1's top models 0.924 and 0.933,uncommitted,,,,,,,,,,
