@@ -113,3 +113,8 @@ rb-top-26,2026-12-27 09:50,cca_top,signoff --only rebuilt on views-26a and the v
 model-check-noread-26,2026-12-27 07:29,cca_top,trial: the top's shift SS model written in sta on the hand-off netlist with the partition's SPEF but the SPEF not read again at each load; make model-check on it (shift SS): FAIL with 224 optimistic outputs up to +38.7 ps (mac_busy3[12]) while every scan input equals the netlist (scan_in[15] setup 5166.6 ps both),uncommitted,,,,,,,,,,
 views-onepass-26,2026-12-27 07:44,cca_top,trial: the top's F FF model on the hand-off netlist with the AXI4-Lite outputs measured in one pass with the others and the cfg_clk model clock defined: cfg_clk_out fall arrival 1447.6 ps against 554.6 ps in two passes; every other arrival the same,uncommitted,,,,,,,,,,
 ratio-26,2026-12-27 09:50,both,scripts/model_ratio.py on views/: least early/late clock-to-output ratio partition 0.916 SS and 0.926 FF and top 0.923 SS and 0.933 FF (scan_out[3]); release 1.1's top models 0.924 and 0.933,uncommitted,,,,,,,,,,
+radio-route-13,2026-12-27 07:48,cca_radio,release run of 1.1 (4332c2c): make signoff --record in a clean clone unattended; netlist and DEF equal release 1.0's byte for byte (signoff PASS 28 checks; record written and equal),4332c2c,103.3,0,6.7,0,0,9285,58810,59.3,,release_1_1.rst
+top-route-13,2026-12-27 12:30,cca_top,release run of 1.1 (4332c2c): netlist and DEF equal release 1.0's byte for byte (detailed route 1 h 44 min to 0 violations; signoff OPEN on mutants with 29 checks passing and rebuilt 22 of 22; 44 built views equal views/; flat timing PASS; model-check FAIL as listed at 4332c2c),4332c2c,19.2,0,2.8,0,0,,56496,,,release_1_1.rst
+radio-release-13,2026-12-27 11:42,cca_radio,signoff --release on release 1.1's run layout: SIGNOFF PASS 29 checks (24 min 22 s),4332c2c,103.3,0,6.7,0,0,9285,58810,59.3,,release_1_1.rst
+top-release-13,2026-12-27 12:44,cca_top,signoff --release on release 1.1's run layout: SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass; 57 min 8 s),4332c2c,19.2,0,2.8,0,0,,56496,,,release_1_1.rst
+ci-26,2026-12-27 12:50,both,.ci/run on a clean clone of f63b58f with an empty HOME beside release 1.1's release bars: pass in 43 min 52 s; bench runs 48 s (partition) and 57 s (top),f63b58f,,,,,,,,,,

@@ -13,25 +13,22 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
 
-**Status: release 1.0 made at 540299f, and not signed off.** The release
-run (`runs/release_1_0.rst`) is one unattended `make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record` in a clean clone of 540299f: 3 h 28 min, exit 0. Its
-final netlists and DEF at both levels are the eleventh pass's (and so the
-tenth's) byte for byte, and the LEF, Liberty and SDC that it built equal
-those in `views/`. The partition is **SIGNOFF PASS**, both in the run (28
-checks) and under `signoff run --release` (29 checks, `radio-release-12`).
-The top is **SIGNOFF OPEN** on its mutants alone in the run (29 checks
-pass; the record check writes figures in such a run and does not count). Under `--release` it is
-**SIGNOFF FAIL** on the same mutants (25 of 30 against 26, by `cca_tb`
-alone), with the other 30 checks passing (`top-release-12`). Flat timing
-passes in every mode and corner (hold at FF +2.9 ps, core_clk skew
-85.8 ps), and every own check passes. The one miss stands in `tb/pending`,
-so the block is not signed off.
+**Status: release 1.1 made at 4332c2c, and not signed off.** Its release
+run (`runs/release_1_1.rst`) is one unattended `make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record` in a clean clone of 4332c2c: 6 h 0 min 33 s, exit 2.
+Its final netlists and DEF at both levels are release 1.0's byte for byte,
+and the 44 LEF, Liberty and SDC files that it built equal 4332c2c's
+`views/`. The partition is **SIGNOFF PASS**, both in the run (28 checks)
+and under `signoff run --release` (29 checks, `radio-release-13`). The top
+is **SIGNOFF OPEN** on its mutants alone (29 checks pass; the record check writes figures in such a run and does not count) in the run, and under `--release` **SIGNOFF FAIL** on the same mutants (25 of 30 against 26, by `cca_tb` alone), with the other 30 checks passing
+(`top-release-13`). Flat timing passes in every mode and corner (hold at FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes but `make model-check`, whose miss on the top's models of this release was listed in `tb/pending` (`model_check`) and is why make exits non-zero. The mutants row stays in `tb/pending`, so the
+block is not signed off.
 
-**Release 1.1 is in preparation** (below): new hand-off models with early
-twins and cfg_clk arcs, `make model-check`, and the join rule in the
-reference model. Its release run has not been made yet, and the model
-check still fails on the top's shift models (`tb/pending`).
+**After release 1.1** (5ffec79): the top's hand-off models are written on
+the partition's netlist and SPEF instead of its models, and `make
+model-check` passes on them (`model-check-26`, top within +0.3 ps), so the
+`model_check` row has left `tb/pending`. The models in `views/` are these;
+no release run has been made of them yet (below).
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -42,11 +39,12 @@ freeze on. No RTL changed from the seventh pass to the release run.
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
 commit, and `runs/second_pass.rst` to `runs/eleventh_pass.rst` and
-`runs/release_1_0.rst` describe the passes. The bench figures are from `signoff run signoff/cca_top.toml --only
+`runs/release_1_0.rst` and `runs/release_1_1.rst` describe the passes. The bench figures are from `signoff run signoff/cca_top.toml --only
 lock,design,bench,coverage,mutants` on the frozen RTL (`top-bench-19`), and
-the release run's sign-off gave the same (`top-release-12`). The layout
-figures of the tenth pass were repeated exactly by the eleventh pass and by
-the release run (`radio-route-12`, `top-route-12`).
+the release runs' sign-offs gave the same (`top-release-12`,
+`top-release-13`). The layout figures of the tenth pass were repeated
+exactly by the eleventh pass and by the release runs of 1.0 and 1.1
+(`radio-route-12`, `top-route-12`, `radio-route-13`, `top-route-13`).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -63,7 +61,7 @@ the release run (`radio-route-12`, `top-route-12`).
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-10`, `top-route-10b` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
 | DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 33 iterations) | `radio-route-10`, `top-route-10` |
-| Hand-off models against the netlist and SPEF, every port and check | within 5 ps optimism | partition +1.4 ps worst; top F, E +5.1 ps (2 hold checks at FF); top shift +51.3 ps (open) | `model-check-23` |
+| Hand-off models against the netlist and SPEF, every port and check | within 5 ps optimism | partition +0.4 ps; top +0.3 ps (shift), +0.0 ps (F, E), on release 1.0's layouts; release 1.1's top models: +5.1 ps (F, E), +51.3 ps (shift) | `model-check-26`; `model-check-23` |
 | Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-10`, `top-route-10b` |
 | core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass, release run |
 | cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass, release run |
@@ -95,9 +93,10 @@ lock,design,bench,coverage,mutants` at both levels, synthesizes both levels,
 takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
-It took 19 min 50 s on a clean clone of the release commit 540299f with an
-empty HOME (run `ci-22`); later commits change only the README, the docs
-and the run records.
+It took 19 min 50 s on a clean clone of release 1.0's commit 540299f with
+an empty HOME (run `ci-22`), and 43 min 52 s on f63b58f (the top's new
+models), beside the release bars of release 1.1 on the same machine
+(`ci-26`); later commits change only the README and the run records.
 
 ## Sign-off
 
@@ -143,7 +142,7 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon, as `model_check` does now (release 1.1, below). In the
+without a colon, as `model_check` did in release 1.1 (below). In the
 release run of 1.0, before the model check existed, every own check passed,
 with the tenth
 pass's figures: check-layout
@@ -199,10 +198,9 @@ block with that row open.
 
 ## Release 1.1
 
-Release 1.1 hands over timing models that time every port, early and late,
-and checks them against the layout. It is being prepared, and its release
-run has not been made yet. The models are built by `make views` from the
-layouts of release 1.0, which nothing in this work changes.
+Release 1.1 is commit 4332c2c. It hands over timing models that time every
+port, early and late, and checks them against the layout, on release 1.0's
+RTL and layout scripts.
 
 - The top's F and E models time the AXI4-Lite ports and `cfg_rst_n`
   against the PLL clock's rising edge, with the multicycles that chip
@@ -212,20 +210,45 @@ layouts of release 1.0, which nothing in this work changes.
   arrivals measured on the final netlist and SPEF.
 - `make model-check` (an own check, run by `make signoff`) times every model
   and its level's netlist and SPEF in the chip's context
-  (`constraints/context/`) and compares every port.
+  (`constraints/context/`) and compares every port. It was seen to fail on a
+  model with one arc cut by 10% (`tests/cases/model_check_cut_arc`,
+  +36.1 ps at `det_valid`).
 - The reference model follows the allocation's 4 us join rule, and the
   `join` run compares both join cases with it.
 
-On release 1.0's layouts `make model-check` (run `model-check-23`) finds
-every partition model within 1.4 ps of the netlist in all modes and
-corners, and the top's F and E models within 5 ps but for two hold checks at
-FF (+5.1 ps, `rx_data2[29]` and `rx_data2[30]`). The top's shift models read
-the scan inputs into the partitions up to 51.3 ps optimistic (`scan_in[15]`
-setup at SS), since they take those checks from the partition's model, so
-the check fails and stands in `tb/pending` (`model_check`), with the
-construction that would remove it. The check was seen to fail on a model
-with one arc cut by 10% (`tests/cases/model_check_cut_arc`, +36.1 ps at
-`det_valid`).
+Its release run (`runs/release_1_1.rst`) ran from 07:02 to 13:03:18 on
+27 December 2026, not stopped or resumed, exit 2 on `make model-check` alone, peak 28.0 GB. The final
+netlists and DEF are release 1.0's byte for byte, and the 44 LEF, Liberty
+and SDC files that it built equal `views/` at 4332c2c.
+
+| Level | In the release run | Under `--release` | Open |
+|---|---|---|---|
+| `cca_radio` | SIGNOFF PASS (28 checks; record written, not compared; `radio-route-13`) | SIGNOFF PASS (29 checks, `radio-release-13`) | none |
+| `cca_top` | SIGNOFF OPEN (29 checks pass; record written, not compared; open: mutants; `top-route-13`) | SIGNOFF FAIL (30 checks pass; failed: mutants, 25 of 30 against 26; `top-release-13`) | mutants 25 of 30 against 26 |
+| own checks | all PASS but model-check (FAIL, the listed `model_check` miss: top shift +51.3 ps, F and E +5.1 ps) | not part of `--release` | model-check on this release's top models (closed after it, below) |
+
+In release 1.1 the top's models were written on the partition's models, and
+`make model-check` failed on them (`model-check-23`, and in the release
+run): the shift models read `scan_in[15]`'s setup up to 51.3 ps better than
+the netlist at SS, since they took the partition's input checks as scalars
+for a 20 ps edge where the scan chains arrive over long wires, and two hold
+checks at `rx_data2` in F and E were 5.1 ps better at FF. That miss stood in
+`tb/pending` as `model_check`.
+
+### After release 1.1
+
+5ffec79 writes the top's models in sta on the hand-off netlist, with the
+partition's SPEF under each `u_radioN`, as flat timing reads them; the
+partition's models are unchanged. On release 1.0's layouts (`views-26a`)
+`make model-check` then passes: the top's models are within +0.3 ps of the
+netlist in shift and +0.0 ps in F and E, at worst 11.1 ps pessimistic
+(`model-check-26`), and `signoff --only rebuilt` passes 22 of 22 with them
+(`rb-top-26`). `views/` holds these models, and the `model_check` row has
+left `tb/pending`. A top model session now reads all five SPEF files at
+each load of its sweep and takes about 20 minutes in shift and 40 in F and
+E on one thread, so `make views` takes about an hour longer. No release run
+and no second build of these models has been made yet
+(`runs/models_1_1.rst`).
 
 ## Open items
 
@@ -243,10 +266,6 @@ The open item stands in `tb/pending` with its figure. In short:
 
 Known weaknesses that no check fails:
 
-- The top's hand-off models are written on the partition's models, so the
-  top's shift models carry the partition's scalar checks, written for a
-  20 ps edge, into paths where the scan chains arrive slower (`tb/pending`
-  `model_check`, `doc/integration.rst`).
 - The top's router needed 33 iterations in the tenth pass (nine in the
   ninth): the added hold buffers crowd the 12 um channel between
   `u_radio1` and the history bank's pin edge, where its fifth iteration
@@ -263,8 +282,9 @@ Known weaknesses that no check fails:
   bench past 40 s. In CI on 982a87f the top's bench check took 57 s against
   36 s in `ci-22`, and the partition's, which this work did not touch, 52 s
   against 33 s, the same factor, so this machine ran slower than in the
-  release run of 1.0 (`ci-25`). The bench check itself passed in every one
-  of these runs.
+  release run of 1.0 (`ci-25`). In release 1.1's run the top's bench took
+  51 s (`top-route-13`), and in `ci-26` 57 s at the top and 48 s in the
+  partition. The bench check itself passed in every one of these runs.
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
