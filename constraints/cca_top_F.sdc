@@ -48,6 +48,7 @@ foreach radio {0 1 2 3} {
 
 # uncertainty, 3% of each period for setup, rounded up to 0.1 ps
 foreach {clock period} [list clk_fast $fast_period clk_eco $eco_period core_clk $core_period cfg_clk $cfg_period \
+                          core_clk_out $core_period cfg_clk_out $cfg_period \
                           rx_clk0 $rx_period rx_clk1 $rx_period rx_clk2 $rx_period rx_clk3 $rx_period] {
   set_clock_uncertainty -setup [expr {ceil(0.3 * $period) / 10.0}] [get_clocks $clock]
   set_clock_uncertainty -hold 10 [get_clocks $clock]
@@ -124,7 +125,9 @@ set_output_delay {*}$cfg_clock -max [expr {0.5 * $cfg_period}] $axi_outputs
 set_output_delay {*}$cfg_clock -min 0 $axi_outputs
 
 # scan ports
-# Chain 3 of each partition is on its rx_clk, every other chain on core_clk.
+# Chain 3 of each partition is on its rx_clk, chain 19 on cfg_clk and every
+# other chain on core_clk. Chain 19 is timed against core_clk too, since every
+# cfg_clk edge is a core_clk edge and the core period is the tighter budget.
 # Nothing outside samples the chains in this mode, so the outside gets only a
 # tenth of the period. Half of it left too little for the wire from the south
 # edge to the northern partitions, and only the shift mode needs their real

@@ -7,12 +7,16 @@ source /opt/signoff/sdc.tcl
 set scan_period 10000.0
 
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
-set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10.0}] [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # forwarded clocks, which carry scan_clk in shift
 create_generated_clock -name core_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports core_clk_out]
 create_generated_clock -name cfg_clk_out -source [get_ports scan_clk] -master_clock scan_clk -divide_by 1 [get_ports cfg_clk_out]
+
+# uncertainty, 3% of the period for setup
+foreach clock {scan_clk core_clk_out cfg_clk_out} {
+  set_clock_uncertainty -setup [expr {ceil(0.3 * $scan_period) / 10.0}] [get_clocks $clock]
+  set_clock_uncertainty -hold 10 [get_clocks $clock]
+}
 
 # mode
 # Shift: scan_mode selects scan_clk at every scan mux and scan_en puts every

@@ -92,6 +92,7 @@ class Context:
         assert 0 <= self.power < 1 << POWER_BITS and 0 <= self.delayed < 1 << POWER_BITS
 
         passed = (n >= 2 * LAG - 1 and self.power >= config.pd_min_power
+                  and self.delayed >= config.pd_min_power
                   and 256 * (self.corr_re ** 2 + self.corr_im ** 2)
                   >= config.pd_threshold * self.power * self.delayed)
         # reported once, on the step from dwell - 1 to dwell, so a saturated run stays quiet
@@ -227,7 +228,7 @@ def detections_vector(i12, q12, config):
     n = np.arange(len(power))
     magnitude = corr_re.astype(object) ** 2 + corr_im.astype(object) ** 2
     bound = power.astype(object) * delayed.astype(object)
-    passed = ((n >= 2 * LAG - 1) & (power >= config.pd_min_power)
+    passed = ((n >= 2 * LAG - 1) & (power >= config.pd_min_power) & (delayed >= config.pd_min_power)
               & (256 * magnitude >= config.pd_threshold * bound).astype(bool))
     dwell = max(config.pd_dwell, 1)
     found = []

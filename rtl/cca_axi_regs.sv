@@ -35,7 +35,7 @@ module cca_axi_regs #(
   input  logic             s_axi_rready,
 
   // clock control
-  output logic             mode_write,
+  output logic             mode_request,
   output logic             mode_write_fast,
   input  logic             mode_done,
   input  logic             mode_error,
@@ -115,17 +115,14 @@ module cca_axi_regs #(
       write_wait <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
-      mode_write <= 1'b0;
     end else begin
       aw_have <= !b_take && (aw_have || aw_take);
       w_have <= !b_take && (w_have || w_take);
       s_axi_awready <= b_take || !(aw_have || aw_take);
       s_axi_wready <= b_take || !(w_have || w_take);
-      mode_write <= 1'b0;
       if (write_go) begin
         write_busy <= 1'b1;
         if (write_full && (write_addr[11:2] == cca_pkg::REG_CLOCK_MODE[11:2])) begin
-          mode_write <= 1'b1;
           write_wait <= 1'b1;
         end else begin
           s_axi_bvalid <= 1'b1;
@@ -152,6 +149,9 @@ module cca_axi_regs #(
     end
   end
 
+  // The request is held until the switch logic answers, so that it survives
+  // a por_n that resets the switch logic in mid-switch or before it is taken.
+  assign mode_request = write_wait;
   assign mode_write_fast = write_data[0];
 
   // configuration registers

@@ -21,7 +21,7 @@ module cca_clock_ctrl (
   output logic cfg_rst_sync_n,
 
   // clock-mode register, cfg_clk
-  input  logic mode_write,
+  input  logic mode_request,
   input  logic mode_write_fast,
   output logic mode_done,
   output logic mode_error,
@@ -60,26 +60,22 @@ module cca_clock_ctrl (
   logic fast_reclaim_sync;
   logic eco_reclaim_sync;
   logic [4:0] start_count;
-  logic divider_start_n;
   logic start_n;
   logic fast_seen;
   logic switch_start_n;
   logic switch_rst_n;
 
   // power-on start, clk_eco
-  // Flops on core_clk and cfg_clk get no clock while por_n is low, so their
-  // resets are held until those clocks have run: the divider's for 8 clk_eco
-  // cycles, and the switch logic's and the clk_fast side's for 24, which
-  // gives the switch logic at least four cfg_clk edges in reset. The clk_fast
+  // The switch logic and the clk_fast side stay in reset for 24 clk_eco
+  // cycles after por_n, which gives the switch logic at least four cfg_clk
+  // edges in reset with the mux-state synchronizers flushed. The clk_fast
   // side also stays in reset until its detector has seen clk_fast, so that it
   // has been cleared on its own edges even if clk_fast was down during por_n.
-  localparam logic [4:0] DIVIDER_START = 5'd7;
   localparam logic [4:0] SWITCH_START = 5'd23;
 
   always_ff @(posedge clk_eco or negedge por_n) begin
     if (!por_n) begin
       start_count <= '0;
-      divider_start_n <= 1'b0;
       start_n <= 1'b0;
       fast_seen <= 1'b0;
     end else begin
@@ -88,9 +84,6 @@ module cca_clock_ctrl (
       end
       if (start_count != SWITCH_START) begin
         start_count <= start_count + 1'b1;
-      end
-      if (start_count == DIVIDER_START) begin
-        divider_start_n <= 1'b1;
       end
       if (start_count == SWITCH_START) begin
         start_n <= 1'b1;
@@ -146,12 +139,13 @@ module cca_clock_ctrl (
   );
 
   // cfg_clk divider
-  // The divider is cleared through a synchronizer on core_clk and never
-  // asynchronously, so cfg_clk only changes on core_clk rising edges and no
-  // phase can be cut short when por_n falls.
+  // The divider flop is reset synchronously and never asynchronously, so
+  // cfg_clk only changes on core_clk rising edges. Its synchronizer is
+  // cleared by por_n while core_clk is stopped, so cfg_clk starts four
+  // core_clk cycles after core_clk.
   cca_reset_sync u_divider_rst_sync (
     .clk(core_clk),
-    .rst_in_n(divider_start_n),
+    .rst_in_n(por_n),
     .rst_out_n(divider_rst_n)
   );
 
@@ -262,7 +256,7 @@ module cca_clock_ctrl (
   cca_clock_ctrl_switch u_switch (
     .cfg_clk(cfg_clk),
     .por_n(switch_rst_n),
-    .mode_write(mode_write),
+    .mode_request(mode_request),
     .mode_write_fast(mode_write_fast),
     .fast_on(fast_on),
     .eco_on(eco_on),

@@ -1,14 +1,17 @@
-// Clock-mode register and switch sequence in cfg_clk. A write for the source
-// in use answers at once, a write for a clock that is not running is refused
-// with an error, and any other write moves the select and answers only when
-// the mux reports the new source and the old side has seen the handover. If
-// the old side reclaims the clock instead, the select is moved back and the
-// write is refused once the old side has seen that. The flops are reset by
-// por_n alone, so rst_n and cfg_rst_n never change the source.
+// Clock-mode register and switch sequence in cfg_clk. A request for the source
+// in use answers at once, one for a clock that is not running is refused with
+// an error, and any other request moves the select and answers only when the
+// mux reports the new source and the old side has seen the handover. If the
+// old side reclaims the clock instead, the select is moved back and the
+// request is refused once the old side has seen that. The request is a level
+// that the slave holds until it sees mode_done, so a request is taken again
+// after por_n has cut its switch, and not in the cycle of its own answer. The
+// flops are reset by por_n alone, so rst_n and cfg_rst_n never change the
+// source.
 module cca_clock_ctrl_switch (
   input  logic cfg_clk,
   input  logic por_n,
-  input  logic mode_write,
+  input  logic mode_request,
   input  logic mode_write_fast,
   input  logic fast_on,
   input  logic eco_on,
@@ -67,7 +70,7 @@ module cca_clock_ctrl_switch (
           refused <= 1'b0;
           mode_done <= 1'b1;
         end
-      end else if (mode_write) begin
+      end else if (mode_request && !mode_done) begin
         if (mode_write_fast == fast_on) begin
           mode_done <= 1'b1;
         end else if (!target_running) begin

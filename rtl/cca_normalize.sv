@@ -84,8 +84,9 @@ module cca_normalize
     end
   end
 
-  // The window is full and holds enough power.
-  assign ready = (sum_fill >= 7'(LAG + WINDOW - 1)) & (power_sum >= min_power);
+  // Both windows are full and hold enough power. A delayed window of silence
+  // gives D = 0 and C = 0, which would pass the compare for every threshold.
+  assign ready = (sum_fill >= 7'(LAG + WINDOW - 1)) & (power_sum >= min_power) & (delayed_sum >= min_power);
 
   always_ff @(posedge clk) begin
     carried[0] <= {sum_sub, sum_index, sum_re, sum_im, ready};

@@ -75,7 +75,7 @@ module cca_top #(
   logic cfg_rst_sync_n;
 
   // clock control
-  logic mode_write;
+  logic mode_request;
   logic mode_write_fast;
   logic mode_done;
   logic mode_error;
@@ -101,7 +101,7 @@ module cca_top #(
     .cfg_clk_out(cfg_clk_out),
     .core_rst_n(core_rst_n),
     .cfg_rst_sync_n(cfg_rst_sync_n),
-    .mode_write(mode_write),
+    .mode_request(mode_request),
     .mode_write_fast(mode_write_fast),
     .mode_done(mode_done),
     .mode_error(mode_error),
@@ -760,7 +760,7 @@ module cca_top #(
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
-    .mode_write(mode_write),
+    .mode_request(mode_request),
     .mode_write_fast(mode_write_fast),
     .mode_done(mode_done),
     .mode_error(mode_error),

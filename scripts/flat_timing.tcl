@@ -321,27 +321,25 @@ proc mean {arrivals} { expr {[tcl::mathop::+ {*}[lmap one $arrivals { middle $on
 
 # clock checks
 # The limits are at SS in F and E, and the fast corner's figures are reported
-# beside them. Insertion counts every register clock pin, SRAM clock pins
-# included. Skew leaves the SRAM clock pins out, and their arrivals are
-# reported apart.
+# beside them. Insertion and skew count every register clock pin, SRAM clock
+# pins included, and the SRAM pins' arrivals are also reported apart.
 proc insertion {name arrivals source_late limit} {
   set value [expr {[latest $arrivals] - $source_late}]
   if {$::corner eq "slow"} { figure ${name}_insertion $value $limit most } else { record ${name}_insertion $value }
 }
 
 proc skew {name arrivals limit} {
-  set registers [lsearch -all -inline -index 3 $arrivals 0]
-  if {![llength $registers]} {
-    missing "registers for $name skew"
+  if {![llength $arrivals]} {
+    missing "clock pins for $name skew"
     return
   }
-  set value [expr {[latest $registers] - [earliest $registers]}]
+  set value [expr {[latest $arrivals] - [earliest $arrivals]}]
   if {$::corner eq "slow"} { figure ${name}_skew $value $limit most } else { record ${name}_skew $value }
 }
 
 if {$mode in {F E}} {
   puts "NOTE insertion: the latest late arrival at a register clock pin, SRAM clock pins included, minus the late arrival at the source pin"
-  puts "NOTE skew: the latest minus the earliest late arrival among the register clock pins, SRAM clock pins left out"
+  puts "NOTE skew: the latest minus the earliest late arrival among the register clock pins, SRAM clock pins included"
 
   # The glitch-free mux output is the last cell in u_clock_mux ahead of the
   # core_clk scan mux. Repair can put buffers between them (the fourth pass's

@@ -60,6 +60,43 @@ modes = ["E"]
 period_ns = 3.572
 uncertainty_ns = [0.010, 0.1072]
 
+# forwarded clocks, the references of the MAC and AXI4-Lite port budgets
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["F"]
+period_ns = 0.893
+uncertainty_ns = [0.010, 0.0268]
+
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["E"]
+period_ns = 1.786
+uncertainty_ns = [0.010, 0.0536]
+
+[[timing.clock]]
+name = "cfg_clk_out"
+modes = ["F"]
+period_ns = 1.786
+uncertainty_ns = [0.010, 0.0536]
+
+[[timing.clock]]
+name = "cfg_clk_out"
+modes = ["E"]
+period_ns = 3.572
+uncertainty_ns = [0.010, 0.1072]
+
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.clock]]
+name = "cfg_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 # front-end sample clocks
 [[timing.clock]]
 name = "rx_clk*"

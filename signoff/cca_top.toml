@@ -90,14 +90,14 @@ from = ["u_clock_ctrl.u_fast_activity.divide_count", "u_clock_ctrl.u_eco_activit
         "u_clock_ctrl.u_fast_activity.running", "u_clock_ctrl.u_eco_activity.running"]
 reason = "activity detectors: each PLL clock divided by 8 into the other clock, and the verdicts into cfg_clk"
 
-# The start sequence on clk_eco releases the divider and the switch logic
-# through reset synchronizers of their own clocks.
+# The start sequence on clk_eco releases the switch logic through a reset
+# synchronizer of its own clock.
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_ctrl.divider_start_n", "u_clock_ctrl.start_n"]
-to = ["u_clock_ctrl.u_divider_rst_sync.*", "u_clock_ctrl.u_switch_rst_sync.*"]
+from = ["u_clock_ctrl.start_n"]
+to = ["u_clock_ctrl.u_switch_rst_sync.*"]
 modes = ["F", "E"]
-reason = "divider_start_n is released through a cca_reset_sync on core_clk, and start_n through one on cfg_clk"
+reason = "start_n is released through a cca_reset_sync on cfg_clk"
 
 # Each mux side is held in asynchronous reset by the other side's reclaim and,
 # on clk_fast, by the start sequence until clk_fast has been seen.
