@@ -143,7 +143,7 @@ ROUND_PLAN = [(0, 3, 300, 12.0, 20.0, 18, 554, 0.15, 44877),
 
 # Detections at the hand-over: subchannels 4 and 5 of radio 0 in alternate beats,
 # silent and then a DC level from the same sample on, so that both detect a few
-# cycles apart where the level starts and again 47 samples later.
+# cycles apart 47 samples after the level starts.
 JOIN_SUBS = (4, 5)
 JOIN_TRIALS = 4
 JOIN_LEAD, JOIN_BODY, JOIN_TAIL, JOIN_GAP = 40, 100, 40, 1000
@@ -172,11 +172,11 @@ def case_join(seed):
     return CaseSpec("engine_join", "Mode F, GROUP_WINDOW 0, PD_DWELL 1, JOB_DEADLINE 2, radio 0 alone. "
                     "Subchannels 4 and 5 share each beat pair, silent for %d beats and then at a DC level of "
                     "1,024 LSB for %d beats, %d times with %d idle lines and one more each time. Both "
-                    "subchannels detect where the level starts and again 47 samples later, one line apart, so "
-                    "that the second detection reaches the top in or just after the cycle in which the first's "
-                    "group is handed over, and joins the job there or as a detection within 4 us of its first. "
-                    "C is 0 where the level starts, so that job ends at once as kind 1, and the next is aborted "
-                    "by the deadline as kind 3."
+                    "subchannels detect 47 samples after the level starts, one line apart, so that the second "
+                    "detection reaches the top in or just after the cycle in which the first's group is handed "
+                    "over, and joins the job there or as a detection within 4 us of its first. Where the level "
+                    "starts the delayed window is still silent and under PD_MIN_POWER, so no sample passes "
+                    "there. The deadline aborts each job as kind 3."
                     % (JOIN_LEAD, JOIN_BODY, JOIN_TRIALS, JOIN_GAP),
                     1, radios, writes, config=Config(pd_dwell=1), top=dict(group_window=0, job_deadline_us=2),
                     unowned_jobs=True)
