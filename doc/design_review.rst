@@ -214,9 +214,9 @@ the specification leaves an outcome open or an estimate is off.
        can clear one edge before ``mac_validN``, and the MAC takes a stale
        event. Neither RTL simulation nor timing shows it.
      - medium
-     - Fixed in ``cca_reset_sync`` and the plan. Two ordinary flops follow the
-       asynchronous stages, and logic is reset from the last one. The
-       minimum reset lengths include their two cycles.
+     - Fixed in the RTL and the plan. Each core_clk unit takes the reset
+       through a local register and resets all of its logic from it, so the
+       event queue's pointers and ``mac_validN`` enter reset on one edge.
      - Bench: ``rst_n`` asserted at each phase of core_clk with valid and
        ready high, and the clock-crossing check on the netlist.
      - fixed in the RTL; ``engine_release`` passes

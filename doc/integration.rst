@@ -525,19 +525,22 @@ At power-up the block expects its resets in this order.
    100 ns.
 2. Release ``por_n``. The clock control starts clk_eco on core_clk, and
    core_clk, cfg_clk and the forwarded clocks start.
-3. Release ``rst_n`` and ``cfg_rst_n`` at least 200 ns after ``por_n``, so
-   that core_clk and cfg_clk have run through their synchronizers.
+3. Release ``rst_n`` and ``cfg_rst_n`` at least 200 ns after ``por_n``,
+   after the start sequence of the clock control has ended.
 4. Release each ``rx_rst_nN`` once its front end's rx_clkN runs. A radio
    whose clock starts later stays in reset on its own until rx_clkN has run
-   for a few cycles.
+   for up to 13 cycles.
 
 Every reset is asserted asynchronously and released through synchronizers
-inside the block. Each one can also be used alone later, for at least 64 ns
-with its clocks running. While the logic behind a port is in reset, the port
-takes no transfer: ``mac_validN`` is low and ``mac_busyN`` zero under
-``rst_n``, every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and
-radio N's beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 16
-rx_clkN cycles after both have ended, without being counted. The first beat
+inside the block, which hold each domain in reset for four edges of its clock
+after the reset ends. A reset that ends while a clock is stopped holds that
+domain for four edges once the clock starts. Each reset can also be used
+alone later, for at least 64 ns with its clocks running. While the logic
+behind a port is in reset, the port takes no transfer, from the clock edges
+that the plan's reset table gives: ``mac_validN`` is low and ``mac_busyN`` zero under ``rst_n``,
+every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and radio N's
+beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 13 rx_clkN
+cycles after both have ended, without being counted. The first beat
 that is taken starts a new sequence, whatever its number. Apart from writes to
 ``CLOCK_MODE``, only ``por_n`` changes the clock source, and it returns the
 block to clk_eco.

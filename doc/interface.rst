@@ -194,8 +194,8 @@ Beats of a subchannel that ``SUB_MASK`` disables are dropped after the
 sequence check. The front end may send the subchannels in any order. It must
 remove any DC level first, because a constant input passes the preamble
 compare (its job then ends unconfirmed). Beats that arrive in the first
-16 rx_clkN cycles after ``rst_n`` or ``rx_rst_nN`` ends may be dropped without
-being counted (see the plan's reset rules).
+13 rx_clkN cycles after the later of ``rst_n`` and ``rx_rst_nN`` ends may be
+dropped without being counted (see the plan's reset rules).
 
 Preamble events
 ---------------
@@ -287,7 +287,7 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``PD_MIN_POWER``
      - RW
      - 256
-     - [20:0] least window power P for a passing sample
+     - [20:0] least power of each window, P and D, for a passing sample
    * - 0x01C
      - ``ED_THRESHOLD``
      - RW
@@ -309,7 +309,8 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - RW
      - 8
      - [7:0] window for grouping detections into one job, in 0.1 us;
-       values above 16 act as 16
+       values above 16 act as 16, and 0 closes the window in the cycle after
+       the first detection
    * - 0x02C
      - ``ENGINE_STATUS``
      - RO
@@ -362,7 +363,8 @@ reset by ``rst_n`` and read through cfg_clk as synchronous paths.
      - ``DETECTIONS``
      - RO
      - 0 (rst_n)
-     - preamble detections of the partition
+     - preamble detections that the partition reports, so none while
+       ``CTRL`` bit 0 is 0
    * - 0x11C + 0x40 N
      - ``CONFIRMED``
      - RO
@@ -439,6 +441,13 @@ Where requests meet
      - SLVERR, the source is kept, ``CLOCK_STATUS`` bit 4 is set.
    * - A write to ``CLOCK_MODE`` for the source in use
      - OKAY with no switch.
+   * - A write to ``CLOCK_MODE`` whose request ``por_n`` cuts, or that
+       arrives while the switch logic is held in reset after ``por_n`` (see
+       the plan's clock control)
+     - Taken when that reset ends and answered as any other. The source is
+       then clk_eco and clk_fast reads as absent, so a write of 0 answers
+       OKAY, and a write of 1 answers SLVERR and sets ``CLOCK_STATUS``
+       bit 4.
    * - A counter read while it increments
      - The read returns the value in the core_clk cycle that starts at the
        cfg_clk edge that accepted the address. Every bit is from that cycle.
@@ -477,7 +486,7 @@ Where requests meet
      - The group is reported at once as kind 3 and reaches no engine.
    * - A detection on a subchannel that a running job of the radio holds
      - It restarts that subchannel's PD hold and counts in ``DETECTIONS``.
-       It starts no job.
+       It starts no job and joins no group of the radio that is still open.
    * - A detection and a confirmation reach one timer word in one visit
      - The duration is loaded and the PD hold is loaded too.
 
@@ -485,7 +494,7 @@ Partition ports
 ---------------
 
 Every output of ``cca_radio`` comes from a register and every input goes to a
-register, except the clocks, ``rx_rst_n`` and the scan controls. The top drives
+register, except the clocks, the two resets and the scan controls. The top drives
 the ``cfg_*`` inputs from core_clk registers.
 
 .. list-table::
@@ -510,7 +519,8 @@ the ``cfg_*`` inputs from core_clk registers.
      - in
      - 1
      - west
-     - core reset, synchronous to core_clk (from the top's synchronizer)
+     - core reset from the top's synchronizer, asserted asynchronously and
+       released on a core_clk edge
    * - ``rx_rst_n``
      - in
      - 1

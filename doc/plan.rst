@@ -31,6 +31,9 @@ subchannel, and a repeated beat is processed again.
 The read side takes a beat of an enabled subchannel in two core cycles, one
 per sample, and a beat of a disabled subchannel in one. A partition therefore
 takes up to 560 Mbeat/s in F and 280 Mbeat/s in E, whatever the tag order.
+A beat that finds the FIFO empty leaves it at the third or fourth core_clk
+edge after the rx_clkN edge that writes it, which is the edge after the one
+that samples it at the port.
 
 Requantization
 ~~~~~~~~~~~~~~
@@ -71,12 +74,12 @@ history the last 32 terms are all that remain.
 Threshold and dwell
 ~~~~~~~~~~~~~~~~~~~
 
-A sample passes when the context is full, the window holds power and the
-normalized correlation is above the threshold T (``PD_THRESHOLD``):
+A sample passes when the context is full, both windows hold power and the
+normalized correlation reaches the threshold T (``PD_THRESHOLD``):
 
 .. code-block:: text
 
-   pass[n] = (n >= 63) and (P[n] >= PD_MIN_POWER)
+   pass[n] = (n >= 63) and (P[n] >= PD_MIN_POWER) and (D[n] >= PD_MIN_POWER)
              and (256 (C.re^2 + C.im^2) >= T P[n] D[n])
 
 The correlation is normalized by the power of both windows that it joins.
@@ -84,7 +87,9 @@ Normalizing by P alone would pass at the end of a strong burst, when the
 newest window holds only noise but C still holds the strong delayed samples.
 By the Cauchy-Schwarz inequality the ratio is at most 1. The power floor
 keeps a silent subchannel (C = P = D = 0) from passing, since 0 >= 0 holds
-for every T.
+for every T. It applies to D as well, because a delayed window of silence
+gives D = 0 and C = 0, which would pass for any T however strong the newest
+window is.
 
 The run length counts consecutive passing samples and saturates at 255; a
 failing sample clears it. A detection is reported once, for the sample whose
@@ -92,9 +97,12 @@ pass takes the run from ``PD_DWELL`` - 1 to ``PD_DWELL`` (0 acts as 1), with the
 subchannel, the 16-bit sample index and C. The sample index counts from 0
 after the last clear of the context and wraps at 65,536. While ``CTRL`` bit 0
 is 0 the sums and the run keep going but no detection is reported, and a
-detection that fell in that time is not reported later. A partition reports
-at most one detection a cycle, about 20 core cycles after the detecting
-sample's beat left the FIFO.
+detection that fell in that time is not reported later. The bit is applied in
+the partition, which drops a detection when its copy of the bit is 0 in the
+cycle before that detection's ``det_valid``. That copy takes a written value
+two core_clk cycles after the cfg_clk edge at which the write takes effect.
+A partition reports at most one detection a cycle, about 20 core cycles after
+the detecting sample's beat left the FIFO.
 
 At ``PD_DWELL`` = 16 a preamble at threshold is detected about 2 us into its
 L-STF. Each further sample of dwell adds 25 ns, so a ``PD_DWELL`` above about
@@ -161,11 +169,12 @@ so one radio's detections that arrive within ``GROUP_WINDOW`` of the first
 form one job. The job keeps a 16-bit bitmap; its primary subchannel is the
 first one detected, and the job carries that detection's index and C. The
 window is counted in 0.1 us ticks from the first detection, so it closes
-between ``GROUP_WINDOW`` - 1 and ``GROUP_WINDOW`` ticks after it. The engine
-decodes a job that it gets up to 23 history words (2.3 us) after the primary
-detection, ends one that comes 24 to 31 words after it unconfirmed, and
-cannot place a later one, so ``GROUP_WINDOW`` values above 16 (1.6 us) act
-as 16.
+between ``GROUP_WINDOW`` - 1 and ``GROUP_WINDOW`` ticks after it, and a
+``GROUP_WINDOW`` of 0 closes it in the cycle after the first detection,
+without a tick. The engine decodes a job that it gets up to 23 history words
+(2.3 us) after the primary detection, ends one that comes 24 to 31 words
+after it unconfirmed, and cannot place a later one, so ``GROUP_WINDOW``
+values above 16 (1.6 us) act as 16.
 
 When the window closes, the job goes to the free engine with the lowest index.
 Jobs are handed over one at a time, and the next waits until the engine has
@@ -416,9 +425,15 @@ the handshake then starts clk_eco, because the system PLL always runs and the
 baseband PLL may be down. Each enable waits three cycles of its own clock
 after ``por_n`` so that its synchronizers have been flushed, and core_clk
 starts within six clk_eco cycles after ``por_n`` rises. The cfg_clk divider
-is cleared through a ``cca_reset_sync`` from ``por_n`` on core_clk, never
-asynchronously, so cfg_clk starts four core cycles after core_clk and no
-cfg_clk phase is cut short when ``por_n`` falls.
+flop is reset synchronously from a ``cca_reset_sync`` on core_clk that
+``por_n`` clears. cfg_clk therefore changes only on core_clk rising edges,
+no phase of it is cut short when ``por_n`` falls, and its first rising edge
+is the fifth core_clk rising edge, four core cycles after core_clk starts. A
+start count on clk_eco holds the switch logic and the clk_fast side in reset
+for 24 clk_eco cycles after ``por_n`` rises, so that the cfg_clk
+synchronizers of the mux state are flushed first. The switch logic leaves
+reset at the fourth cfg_clk edge after that, and the clk_fast side once its
+detector has also seen clk_fast running.
 
 Each PLL clock has an activity detector in the other clock's domain. The
 detector of clk_fast counts toggles of clk_fast divided by 8 (after a
@@ -454,14 +469,26 @@ when its clock returns), the old clock's gate opens again, and the write
 answers SLVERR with status bit 4 set. The reset is released through the new
 clock's own synchronizer once a later switch is accepted. Bit 4 is cleared
 when a later switch completes. Such a refused switch from E pauses core_clk
-for about 60 ns, and a radio with more than 8 subchannels enabled can then
-overflow its FIFO. The loss is counted in ``OVERFLOW`` and ``LOST``.
+for about 60 ns. Its SLVERR comes 54 clk_eco cycles (96 ns) after the cfg_clk
+edge that accepted the write, or up to 58 (104 ns) when the clk_eco side's
+synchronizer catches the select one edge late on its way out or back. A
+radio with more than 8 subchannels enabled can overflow its FIFO in the
+pause. The loss is counted in ``OVERFLOW`` and ``LOST``.
 
 The switch logic is reset by ``por_n`` and the AXI4-Lite slave by
-``cfg_rst_n``, so a ``cfg_rst_n`` pulse in mid-switch drops the pending
-response while the switch runs on. A ``CLOCK_MODE`` write that arrives while a
-switch is still running is not a new request. Its value is ignored, and it
-gets the running switch's response when that switch completes.
+``cfg_rst_n``. The slave holds a ``CLOCK_MODE`` request until the switch
+logic answers it, and the switch logic takes a request when it is idle and
+not in the cycle of its own answer. A ``cfg_rst_n`` pulse in mid-switch drops
+the pending response while the switch runs on. A ``CLOCK_MODE`` write that
+arrives while a switch is still running is not a new request. Its value is
+ignored, and it gets the running switch's response when that switch
+completes. A request that ``por_n`` alone cuts, or one that arrives while the
+switch logic is held in reset after ``por_n``, is taken when that reset ends
+and answered as any other. The source is then clk_eco and the clk_fast
+detector still reads "not running", so a request for clk_eco answers OKAY and
+one for clk_fast answers SLVERR and sets bit 4. Apart from a response that
+``cfg_rst_n`` drops, every accepted ``CLOCK_MODE`` write gets exactly one
+response.
 
 cfg_clk is core_clk divided by 2: a divider flop on core_clk and a clock
 buffer after it. Every cfg_clk edge is a core_clk edge.
@@ -470,13 +497,20 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a
-``cca_reset_sync`` in every domain that it resets. The synchronizer's two
-asynchronous stages are followed by two ordinary flops, and logic is reset
-synchronously from the last of them, so that every flop of a domain enters and
-leaves reset on one edge. A reset therefore takes effect at the second edge of
-the domain's clock after it is asserted (the fourth core_clk edge for a
-partition's logic under ``rst_n``, whose FIFO synchronizers follow the top's),
-and the ports in the table below behave as stated from then on. An AXI4-Lite
+``cca_reset_sync`` in every domain that it resets. The reset input clears all
+four stages of the synchronizer, so its output falls as soon as the input
+falls, whether the clock runs or not, and rises at the fourth edge of the
+domain's clock after the input rises. A reset that ends while the clock is
+stopped therefore holds the domain for four edges once the clock starts.
+
+Logic is reset synchronously from the synchronizer's output. Each unit of
+the top takes it through a local register, and the partition's
+logic is reset from a register on the read side of its FIFO. A falling reset
+can meet a clock edge, so a register can take it at that edge or at the next
+one. The table gives the edge after the fall from which each port shows its
+reset value in every case, and a port can show it one edge earlier. Under
+``rst_n`` or ``rx_rst_nN`` the partition's logic, like the top's units under
+``rst_n``, holds its reset values from the third core_clk edge. An AXI4-Lite
 transaction that is in flight when ``cfg_rst_n`` takes effect gets no
 response, so the interconnect is reset with the slave.
 
@@ -495,15 +529,16 @@ response, so the interconnect is reset with the slave.
      - every core_clk register, the four stream FIFOs and contexts, the
        counters, timers, engines and event queues
      - 64 ns with core_clk running
-     - ``mac_validN`` low, ``mac_busyN`` zero, beats dropped
+     - ``mac_validN`` low and ``mac_busyN`` zero from the third core_clk
+       edge, beats dropped from the second rx_clkN edge
    * - ``cfg_rst_n``
      - the AXI4-Lite slave and the configuration registers
      - 64 ns with cfg_clk running
-     - every AXI4-Lite ready and valid low
+     - every AXI4-Lite ready and valid low from the third cfg_clk edge
    * - ``rx_rst_nN``
      - radio N's FIFO as one unit and its contexts
      - 64 ns with rx_clkN and core_clk running
-     - radio N's beats dropped
+     - radio N's beats dropped from the second rx_clkN edge
 
 A radio's FIFO is reset as one unit. ``rx_rst_nN`` and the core reset are each
 synchronized into both FIFO domains; while either is low the write side drops
@@ -513,16 +548,22 @@ included) are cleared and ``det_clear`` pulses. Resetting one side alone would
 jump a Gray pointer by several bits and replay stale entries.
 
 A reset pulse can end while one FIFO clock is stopped (a front end that starts
-its clock late, for example). The stopped side's synchronizer has caught the
-reset asynchronously, so that side resets when its clock starts. To keep the
-other side from reading the stale pointer meanwhile, each side leaves reset
-only after it has seen the other side in reset through a ``cca_sync``, and the
-write side takes beats only once it sees the read side out of reset. A side
-whose clock is stopped therefore holds the whole FIFO in reset until that
-clock has run for about eight cycles.
+its clock late, for example). The reset has cleared the stopped side's
+synchronizers, so that side resets when its clock starts. To keep the other
+side from using a stale pointer meanwhile, neither side leaves reset as soon
+as its reset inputs end. The read side waits until it has seen, through a
+``cca_sync``, that the write side has cleared its pointer, and the write side
+until it has seen the read side in reset. The write side takes beats only
+once it sees the read side out of reset. The write side's flag that
+reports the cleared pointer is cleared asynchronously while that side's reset
+inputs are low, and each side's record of the other side's state is cleared
+while its own reset inputs are low, so that no value from before the reset or
+from power-up can release a side early. A side whose clock is stopped
+therefore holds the whole FIFO in reset until that clock runs, and the bound
+below then counts from the start of that clock.
 
-With both clocks running, the FIFO leaves reset within 16 rx_clkN cycles
-(50 ns) of the later of ``rst_n`` and ``rx_rst_nN`` rising. Beats that arrive
+With both clocks running, the FIFO takes beats again by the 13th rx_clkN edge
+(41 ns) after the later of ``rst_n`` and ``rx_rst_nN`` rises. Beats that arrive
 before then are dropped without being counted, and the first beat taken after
 that starts the new sequence. The partition's logic leaves reset with the
 FIFO's read side, and ``det_clear`` is high for the one core cycle after its
@@ -536,8 +577,8 @@ values, which are zero apart from the ``NUM_ENGINES`` field. Writes to the
 configuration registers are taken as usual, since those are cfg_clk
 registers.
 
-``rst_n`` and ``cfg_rst_n`` are released at least 200 ns after ``por_n``, so
-that core_clk runs through their synchronizers.
+``rst_n`` and ``cfg_rst_n`` are released at least 200 ns after ``por_n``,
+after the start sequence of the clock control has ended.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -72,12 +72,19 @@ module cca_axi_regs #(
   input  logic [3:0][15:0] mac_busy
 );
 
-  // Local reset stage. The core reset reaches several thousand flops, so each
-  // unit takes it through a register of its own and the tree spans two cycles.
+  // Local reset stages. The synchronizers assert at once, so each reset
+  // passes a register here and every flop of the unit enters reset on one
+  // edge. The core reset also reaches several thousand flops, and a register
+  // in each unit lets its tree span two cycles.
   logic core_unit_rst_n;
+  logic cfg_unit_rst_n;
 
   always_ff @(posedge core_clk) begin
     core_unit_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_unit_rst_n <= cfg_rst_n;
   end
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -106,7 +113,7 @@ module cca_axi_regs #(
   // An address or data beat is held until the response has been taken, so
   // the next write can only start after it.
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_unit_rst_n) begin
       aw_have <= 1'b0;
       w_have <= 1'b0;
       s_axi_awready <= 1'b0;
@@ -166,7 +173,7 @@ module cca_axi_regs #(
   assign write_radio_index = write_addr[7:6];
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_unit_rst_n) begin
       cfg_enable <= 1'b1;
       cfg_pd_threshold <= 8'd128;
       cfg_pd_dwell <= 8'd16;
@@ -329,7 +336,7 @@ module cca_axi_regs #(
   assign r_take = s_axi_rvalid && s_axi_rready;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_unit_rst_n) begin
       ar_have <= 1'b0;
       read_load <= 1'b0;
       s_axi_arready <= 1'b0;

@@ -3,7 +3,7 @@
 // Everything that decides the clock source is reset by por_n alone. After
 // por_n both enables are off and a start sequence on clk_eco, the one clock
 // that always runs, opens the clk_eco gate and keeps the clk_fast side in
-// reset until the cfg_clk divider and the switch logic have been cleared.
+// reset until the switch logic has been cleared.
 module cca_clock_ctrl (
   input  logic clk_fast,
   input  logic clk_eco,
