@@ -61,8 +61,9 @@ set_output_delay {*}$rx_clock -max [expr {0.5 * $rx_period}] [get_ports {scan_ou
 set_output_delay {*}$rx_clock -min 0 [get_ports {scan_out[3]}]
 
 # stream reset
-# rx_rst_n is raw and asynchronous to both clocks. It only reaches reset
-# synchronizers, so it is bounded to one core period with no hold check.
+# rx_rst_n is raw and asynchronous to both clocks. It only reaches the
+# asynchronous clears of the reset synchronizers and of the FIFO's handshake
+# flags, so it is bounded to one core period with no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 

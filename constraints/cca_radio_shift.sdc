@@ -45,7 +45,8 @@ set_output_delay {*}$scan_clock -min 0 $data_outputs
 set_input_delay {*}$scan_clock -min -40 [get_ports {rx_valid rx_data*}]
 
 # stream reset
-# rx_rst_n is raw and asynchronous and only reaches reset synchronizers, so
-# it is bounded to one shift period with no hold check.
+# rx_rst_n is raw and asynchronous and only reaches the asynchronous clears
+# of the reset synchronizers and of the FIFO's handshake flags, so it is
+# bounded to one shift period with no hold check.
 set_max_delay $scan_period -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]

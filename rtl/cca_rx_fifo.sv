@@ -1,11 +1,13 @@
 // Stream FIFO from rx_clk into core_clk, with the sequence check on its read side.
 // Sixteen beats with their overflow flags sit in flops, and the pointers cross as
-// Gray codes. Both resets reach both sides, so the FIFO is reset as one unit. After
-// its reset inputs end, the read side waits until the write side has cleared its
-// pointer, and the write side until it has seen the read side in reset, which holds
-// even when a reset ends while one clock is stopped. The write side takes no beat
-// until it sees the read side out of reset. The core logic of the partition is reset
-// from the read side.
+// Gray codes. Both resets reach both sides, so the FIFO is reset as one unit. Each
+// side leaves reset only once it has seen the other side in reset, which holds even
+// when a reset ends while one clock is stopped, and the write side takes no beat until
+// it sees the read side out of reset. The core logic of the partition is reset from
+// the read side. The flags of this handshake are also cleared by rx_rst_n itself,
+// which is low from power-up, because a clock that has not run since then leaves
+// its side's flags at their power-up values, and a stale 1 would release the other
+// side against a pointer that was never cleared.
 module cca_rx_fifo
   import cca_pkg::*;
 (
@@ -58,7 +60,14 @@ module cca_rx_fifo
 
   always_ff @(posedge rx_clk) begin
     write_reset_n <= write_inputs_n & (write_reset_n | write_saw_read);
-    write_saw_read <= write_inputs_n & ~write_reset_n & (write_saw_read | ~read_ready_sync);
+  end
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_saw_read <= 1'b0;
+    end else begin
+      write_saw_read <= ~write_reset_n & (write_saw_read | ~read_ready_sync);
+    end
   end
 
   // resets into the read side
@@ -88,18 +97,22 @@ module cca_rx_fifo
 
   always_ff @(posedge core_clk) begin
     read_reset_n <= read_inputs_n & (read_reset_n | read_saw_write);
-    read_saw_write <= read_inputs_n & ~read_reset_n & (read_saw_write | write_held_sync);
   end
 
-  // The write side's reset, seen by the read side. It rises on the edge that
-  // clears the write pointer, so the pointer's synchronizer is no later. Its
-  // flop is cleared asynchronously while the write side's reset inputs are
-  // low, because rx_clk may not have run since power-up and a stale 1 would
-  // let the read side leave reset against a pointer that was never cleared.
+  always_ff @(posedge core_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      read_saw_write <= 1'b0;
+    end else begin
+      read_saw_write <= ~read_reset_n & (read_saw_write | write_held_sync);
+    end
+  end
+
+  // The write side's reset, seen by the read side. It changes on the edge that
+  // clears the write pointer, so the pointer's synchronizer is no later.
   logic write_held;
 
-  always_ff @(posedge rx_clk or negedge write_inputs_n) begin
-    if (!write_inputs_n) begin
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       write_held <= 1'b0;
     end else begin
       write_held <= ~write_reset_n;
