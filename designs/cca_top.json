@@ -93,10 +93,10 @@
       "+test=workload",
       "+test=mode_e +then=round",
       "+test=energy",
-      "+test=switch +then=overflow_reset",
-      "+test=clock_detect +then=slow_eco",
+      "+test=switch +then=overflow_reset,clock_mode_por",
+      "+test=rx_clock_late +then=clock_detect,slow_eco,cfg_clock_start +verilator+rand+reset+2",
       "+test=resets +then=join",
-      "+test=reset_sweep +then=deadline",
+      "+test=reset_sweep +then=deadline,silence_preamble",
       "+test=r1",
       "+test=counters +then=hover",
       "+test=power_start +then=decode",

@@ -529,7 +529,7 @@ At power-up the block expects its resets in this order.
    after the start sequence of the clock control has ended.
 4. Release each ``rx_rst_nN`` once its front end's rx_clkN runs. A radio
    whose clock starts later stays in reset on its own until rx_clkN has run
-   for up to 13 cycles.
+   for about eight cycles.
 
 Every reset is asserted asynchronously and released through synchronizers
 inside the block, which hold each domain in reset for four edges of its clock
@@ -539,7 +539,7 @@ alone later, for at least 64 ns with its clocks running. While the logic
 behind a port is in reset, the port takes no transfer, from the clock edges
 that the plan's reset table gives: ``mac_validN`` is low and ``mac_busyN`` zero under ``rst_n``,
 every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and radio N's
-beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 13 rx_clkN
+beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 16 rx_clkN
 cycles after both have ended, without being counted. The first beat
 that is taken starts a new sequence, whatever its number. Apart from writes to
 ``CLOCK_MODE``, only ``por_n`` changes the clock source, and it returns the

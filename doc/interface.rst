@@ -194,7 +194,7 @@ Beats of a subchannel that ``SUB_MASK`` disables are dropped after the
 sequence check. The front end may send the subchannels in any order. It must
 remove any DC level first, because a constant input passes the preamble
 compare (its job then ends unconfirmed). Beats that arrive in the first
-13 rx_clkN cycles after the later of ``rst_n`` and ``rx_rst_nN`` ends may be
+16 rx_clkN cycles after the later of ``rst_n`` and ``rx_rst_nN`` ends may be
 dropped without being counted (see the plan's reset rules).
 
 Preamble events

@@ -550,20 +550,18 @@ jump a Gray pointer by several bits and replay stale entries.
 A reset pulse can end while one FIFO clock is stopped (a front end that starts
 its clock late, for example). The reset has cleared the stopped side's
 synchronizers, so that side resets when its clock starts. To keep the other
-side from using a stale pointer meanwhile, neither side leaves reset as soon
-as its reset inputs end. The read side waits until it has seen, through a
-``cca_sync``, that the write side has cleared its pointer, and the write side
-until it has seen the read side in reset. The write side takes beats only
-once it sees the read side out of reset. The write side's flag that
-reports the cleared pointer is cleared asynchronously while that side's reset
-inputs are low, and each side's record of the other side's state is cleared
-while its own reset inputs are low, so that no value from before the reset or
-from power-up can release a side early. A side whose clock is stopped
-therefore holds the whole FIFO in reset until that clock runs, and the bound
-below then counts from the start of that clock.
+side from reading the stale pointer meanwhile, each side leaves reset only
+after it has seen the other side in reset through a ``cca_sync``, and the
+write side takes beats only once it sees the read side out of reset. The
+three flags of this handshake (the write side's report of its cleared pointer
+and each side's record of the other side in reset) are also cleared by
+``rx_rst_nN`` itself, which is low from power-up, so that a side whose clock
+has not run since power-up cannot release the other side with a stale flag. A
+side whose clock is stopped therefore holds the whole FIFO in reset until that
+clock has run for about eight cycles.
 
-With both clocks running, the FIFO takes beats again by the 13th rx_clkN edge
-(41 ns) after the later of ``rst_n`` and ``rx_rst_nN`` rises. Beats that arrive
+With both clocks running, the FIFO leaves reset within 16 rx_clkN cycles
+(50 ns) of the later of ``rst_n`` and ``rx_rst_nN`` rising. Beats that arrive
 before then are dropped without being counted, and the first beat taken after
 that starts the new sequence. The partition's logic leaves reset with the
 FIFO's read side, and ``det_clear`` is high for the one core cycle after its

@@ -222,8 +222,9 @@ The ``cfo`` run also plays ``confirm``, ``mode_e`` plays ``cfo_pair`` and
 ``energy`` plays ``energy_stop``. The ``resets`` run also pulses ``rst_n``
 with each rx clock stopped and checks that no stale beat returns (R17).
 
-Seven more tests run at the top's decision limits. Each follows one of the
-shorter runs above, which keeps the bench at twelve runs:
+Eleven more tests run at the top's decision limits, at the edges of the
+resets and clocks, and after digital silence. Each follows one of the shorter
+runs above, or leads one, which keeps the bench at twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +265,25 @@ shorter runs above, which keeps the bench at twelve runs:
        while radio 0's FIFO overflows in E
      - every episode in ``OVERFLOW`` shows in ``LOST``, nothing counted after
        the release, no repeat
+   * - ``clock_mode_por``
+     - ``overflow_reset``
+     - a ``CLOCK_MODE`` write for the other source with ``por_n`` falling
+       0.05 to 6 ns after the edge that takes its last beat (12 steps), and a
+       write presented as a ``por_n`` of 100 to 150 ns ends (6 steps)
+     - exactly one response to each write, OKAY for 0 and SLVERR with
+       status bit 4 for 1, ``CLOCK_MODE`` reads 0, a later write is taken
+   * - ``rx_clock_late``
+     - leads ``clock_detect``
+     - power-up from a random start state (``+verilator+rand+reset+2``) with
+       every rx clock held low, started 0.3 to 1 us after the resets end,
+       beats of 16 subchannels 300 to 600 ns later for 2 us
+     - every counter 0 and no busy bit or event before a beat is sent, then
+       every sample counted exactly (1,280 a radio) and nothing repeated
+   * - ``cfg_clock_start``
+     - ``slow_eco``
+     - six ``por_n`` pulses of 100 to 150 ns in E and F at several phases of
+       clk_eco
+     - cfg_clk_out starts again and a register reads back after each
    * - ``deadline``
      - ``reset_sweep``
      - a DC level of I = 100 on radio 0 subchannel 8, detected once, at
@@ -272,11 +292,25 @@ shorter runs above, which keeps the bench at twelve runs:
      - one kind 3 event for that subchannel alone, 1.2 to 1.8 us after the
        PD busy rise in the first two steps (aborted at the hand-over) and
        1.7 to 3.2 us in the third, the engine free again
+   * - ``silence_preamble``
+     - ``deadline``
+     - case ``silence_preamble``: in F with every other register at its
+       reset value, radio 3 subchannel 11 at zero after requantization for
+       3 us and then a noise-free legacy PPDU at 500 LSB per component
+     - one event, kind 0, with the PPDU's RATE and LENGTH, its duration on
+       the busy bits, ``UNCONFIRMED`` 0
+
+In every run a monitor checks that after each rise of ``por_n`` the first
+rise of cfg_clk_out comes with the fifth rise of core_clk_out, and that
+cfg_clk_out stops within 10 ns of ``por_n`` falling. The bench drives every
+reset high at time zero and low at once, so that a random start state meets
+the asynchronous clears on an edge, as a two-state simulator needs.
 
 The runs in ``designs/cca_top.json`` are therefore ``test=workload``,
 ``test=mode_e,then=round``, ``test=energy``,
-``test=switch,then=overflow_reset``, ``test=clock_detect,then=slow_eco``,
-``test=resets,then=join``, ``test=reset_sweep,then=deadline``, ``test=r1``,
+``test=switch,then=overflow_reset,clock_mode_por``,
+``test=rx_clock_late,then=clock_detect,slow_eco,cfg_clock_start``,
+``test=resets,then=join``, ``test=reset_sweep,then=deadline,silence_preamble``, ``test=r1``,
 ``test=counters,then=hover``, ``test=power_start,then=decode``, ``test=cfo``
 and ``test=engine_release``. ``model/gen_engine_cases.py`` writes the
 ``engine_*`` cases. ``engine_bad`` (``+test=hover``), ``engine_round_bad``
@@ -298,6 +332,7 @@ every ``det_ed`` change and the sums of the ``stat_*`` outputs exactly. Its
 runs are ``workload``, ``mode_e``, ``energy``, ``power_start``, ``rx_reset``,
 ``both_resets``, ``cfo``, ``r1``, ``sequence``, ``dwell`` and ``clock_stop``
 (a reset while rx_clk is stopped, and ``rx_rst_n`` while core_clk is stopped).
+Its ``energy`` run also plays ``silence_preamble``.
 
 Sign-off figures
 ----------------

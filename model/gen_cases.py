@@ -853,10 +853,32 @@ def case_cfo_wide(seed):
                     "C turns by 127 degrees and its real part is negative.", 1, radios, clock_writes(1))
 
 
+def case_silence_preamble(seed):
+    length = 30.0
+    n = samples_at(length) + 2
+    sub = 11
+    rng = np.random.default_rng(seed)
+    # 500 LSB rms per component, +80 kHz at 5.5 GHz
+    level_db = 20 * math.log10(500 * math.sqrt(2) / LEVEL)
+    tx = transmission([sub], 3.0, SNR_AT_THRESHOLD + level_db, seed, 24, 1500, 80e3 / ppdu.CARRIER_HZ * 1e6,
+                      until_us=length)
+    i, q = rng.integers(-8, 8, n), rng.integers(-8, 8, n)
+    i[tx.start:], q[tx.start:] = ppdu.quantize(tx.waveform(sub)[:n - tx.start])
+    radios = [RadioSpec(), RadioSpec(), RadioSpec(),
+              RadioSpec(list(range(16)), length, custom={sub: (i, q)}, transmissions=[tx])]
+    return CaseSpec("silence_preamble", "Mode F, 30 us at 640 Msps on radio 3, every other register at its reset "
+                    "value. Subchannel 11 sends samples in -8 to 7 (zero after requantization) for 3 us, then a "
+                    "noise-free legacy PPDU at 500 LSB per component with a carrier offset of +80 kHz (rate 24, "
+                    "LENGTH 1,500, TXTIME 524 us). The other subchannels carry noise alone. The preamble is "
+                    "detected once, when both windows hold power, and confirmed, and the duration keeps the "
+                    "subchannel busy past the PD hold.", 1, radios, clock_writes(1), show_duration=True)
+
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
             case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold,
-            case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide]
+            case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide,
+            case_silence_preamble]
 
 
 def main(names):

@@ -634,7 +634,7 @@ module cca_radio_tb;
     case (test_name)
       "workload": plan = '{"workload"};
       "mode_e": plan = '{"mode_e", "overflow"};
-      "energy": plan = '{"energy", "silence", "energy_stop"};
+      "energy": plan = '{"energy", "silence", "energy_stop", "silence_preamble"};
       "power_start": plan = '{"power_start"};
       "rx_reset": begin
         reset_kind = "rx";

@@ -18,15 +18,27 @@ module cca_tb;
   cca_tb_clock #(.PERIOD_NS(3.125), .PHASE_NS(1.74)) u_rx_clk2 (.clk(rx_clk2));
   cca_tb_clock #(.PERIOD_NS(3.125), .PHASE_NS(2.51)) u_rx_clk3 (.clk(rx_clk3));
 
-  // resets
-  logic por_n = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
-  logic rx_rst_n0 = 1'b0;
-  logic rx_rst_n1 = 1'b0;
-  logic rx_rst_n2 = 1'b0;
-  logic rx_rst_n3 = 1'b0;
+  // Resets. Each one starts high and falls at time zero, because from a random
+  // start state a two-state simulator clears a flop asynchronously only on an
+  // edge of its reset.
+  logic por_n = 1'b1;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic rx_rst_n0 = 1'b1;
+  logic rx_rst_n1 = 1'b1;
+  logic rx_rst_n2 = 1'b1;
+  logic rx_rst_n3 = 1'b1;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  initial begin
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    rx_rst_n0 = 1'b0;
+    rx_rst_n1 = 1'b0;
+    rx_rst_n2 = 1'b0;
+    rx_rst_n3 = 1'b0;
+  end
 
   // design ports
   logic core_clk_out;
@@ -418,6 +430,43 @@ module cca_tb;
     end
     return -1.0;
   endfunction
+
+  // cfg_clk start after por_n. The first rise of cfg_clk_out must come with
+  // the fifth rise of core_clk_out after por_n ends, four cycles after the
+  // first, and none while por_n is low once core_clk has stopped.
+  localparam int CFG_START_RISE = 5;
+
+  real por_fall_ns = 0.0;
+  int core_rises_since_por = 0;
+  bit cfg_start_due = 1'b0;
+  int cfg_starts = 0;
+
+  always @(negedge por_n) begin
+    por_fall_ns = $realtime;
+    cfg_start_due = 1'b0;
+  end
+
+  always @(posedge por_n) begin
+    core_rises_since_por = 0;
+    cfg_start_due = 1'b1;
+  end
+
+  always @(posedge core_clk_out) begin
+    core_rises_since_por++;
+  end
+
+  always @(posedge cfg_clk_out) begin
+    if (!por_n && $realtime > por_fall_ns + 10.0) begin
+      fail($sformatf("cfg_clk_out rose %0.1f ns after por_n fell", $realtime - por_fall_ns));
+    end
+    if (por_n && cfg_start_due) begin
+      cfg_start_due = 1'b0;
+      cfg_starts++;
+      check(core_rises_since_por == CFG_START_RISE,
+            $sformatf("cfg_clk_out first rose with core_clk_out rise %0d after por_n, expected %0d",
+                      core_rises_since_por, CFG_START_RISE));
+    end
+  end
 
   // Registers
   task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
@@ -2204,6 +2253,200 @@ module cca_tb;
     check(confirmed == 0 && status == 0, $sformatf("deadline: CONFIRMED %0d, NO_ENGINE_COUNT %0d", confirmed, status));
   endtask
 
+  // Front ends that start their rx clocks only after the resets have ended.
+  // Each clock starts 0.3 to 1 us after the release, and its beats follow 300
+  // to 600 ns later, 16 subchannels at the full rate for 2 us.
+  localparam real LATE_CLOCK_NS [NUM_RADIOS] = '{300.0, 530.0, 760.0, 990.0};
+  localparam real LATE_BEATS_NS [NUM_RADIOS] = '{600.0, 300.0, 450.0, 380.0};
+  localparam real LATE_TRAFFIC_NS = 2000.0;
+
+  task automatic late_front_end(input int radio);
+    #(rst_end_ns + LATE_CLOCK_NS[radio] - $realtime);
+    rx_clock_run(radio, 1'b1);
+    #(LATE_BEATS_NS[radio]);
+    `CCA_TB_STREAM(radio, clear_counts())
+    `CCA_TB_STREAM(radio, generate_noise(16, 200))
+    #(LATE_TRAFFIC_NS);
+    `CCA_TB_STREAM(radio, stop())
+  endtask
+
+  task automatic test_rx_clock_late();
+    real end_ns;
+    fork
+      u_rx_clk0.stop();
+      u_rx_clk1.stop();
+      u_rx_clk2.stop();
+      u_rx_clk3.stop();
+    join
+    power_up();
+    wait_running(1, 2000.0);
+    switch_mode(1'b1, 1'b1);
+    fork
+      late_front_end(0);
+      late_front_end(1);
+      late_front_end(2);
+      late_front_end(3);
+    join_none
+
+    // nothing counted or reported before a beat is sent
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      logic [31:0] values [9];
+      string what;
+      what = $sformatf("rx_clk%0d started %0.0f ns after the resets", radio, LATE_CLOCK_NS[radio]);
+      if ($realtime < rst_end_ns + LATE_CLOCK_NS[radio] - 20.0) begin
+        #(rst_end_ns + LATE_CLOCK_NS[radio] - 20.0 - $realtime);
+      end
+      read_counters(radio, values);
+      for (int number = 0; number < 9; number++) begin
+        check(values[number] == 0, $sformatf("%s: counter at 0x%02h reads %0d before any beat was sent", what,
+                                             8 + 4 * number, values[number]));
+      end
+      check(mac_busy(radio) == 16'h0 && mac_valid(radio) == 1'b0 && mac_event_count(radio) == 0,
+            $sformatf("%s: mac_busy%0d 0x%04h, mac_valid%0d %0d and %0d events before any beat was sent", what, radio,
+                      mac_busy(radio), radio, mac_valid(radio), mac_event_count(radio)));
+    end
+
+    // every beat taken
+    end_ns = rst_end_ns + LATE_CLOCK_NS[NUM_RADIOS - 1] + LATE_BEATS_NS[NUM_RADIOS - 1] + LATE_TRAFFIC_NS + 300.0;
+    #(end_ns - $realtime);
+    snap = '{default: '{default: 32'h0}};
+    check_exact("rx clocks started after the resets", 16'hFFFF);
+    for (int radio = 0; radio < NUM_RADIOS; radio++) begin
+      check(mac_event_count(radio) == 0, $sformatf("rx clocks started after the resets: radio %0d gave %0d events", radio,
+                                                   mac_event_count(radio)));
+    end
+  endtask
+
+  // por_n pulses from E and from F, at the minimum length and longer and at
+  // several phases of clk_eco. The monitor of the first cfg_clk_out rise
+  // judges each restart.
+  task automatic test_cfg_clock_start();
+    power_up();
+    for (int step = 0; step < 6; step++) begin
+      string what;
+      int starts;
+      logic [31:0] data;
+      what = $sformatf("por_n pulse %0d", step);
+      if (step % 2 == 1) begin
+        wait_running(1, 2000.0);
+        switch_mode(1'b1, 1'b1);
+      end
+      @(posedge clk_eco);
+      #(0.3 * step);
+      starts = cfg_starts;
+      por_n = 1'b0;
+      #(100.0 + 10.0 * step);
+      por_n = 1'b1;
+      cfg_cycles(4);
+      check(cfg_starts == starts + 1, $sformatf("%s: cfg_clk_out did not start again", what));
+      read_register(REG_ID, data);
+      check(data == ID_VALUE, $sformatf("%s: ID reads 0x%08h after the restart", what, data));
+    end
+  endtask
+
+  // A CLOCK_MODE write that por_n meets is taken once the switch logic leaves
+  // reset, on clk_eco and with clk_fast not yet seen running. A write of 0
+  // answers OKAY and one of 1 SLVERR, once, and the bus is free afterwards.
+  task automatic check_mode_answer(input string what, input bit to_fast, input logic [1:0] response,
+                                   input logic [31:0] hold);
+    logic [31:0] mode;
+    logic [31:0] status;
+    read_register(REG_CLOCK_MODE, mode);
+    read_register(REG_CLOCK_STATUS, status);
+    check(response == (to_fast ? 2'b10 : 2'b00) && mode[0] == 1'b0,
+          $sformatf("%s: answered %0d with CLOCK_MODE %0d, expected %s with 0", what, response, mode[0],
+                    to_fast ? "SLVERR" : "OKAY"));
+    check(status[4] == to_fast && status[3] == 1'b0,
+          $sformatf("%s: CLOCK_STATUS 0x%08h after the answer", what, status));
+    check(!s_axi_bvalid, $sformatf("%s: a second write response", what));
+    $display("%s: answered %0d, CLOCK_MODE reads %0d", what, response, mode[0]);
+    u_axi.write_ok(REG_PD_HOLD, hold);
+    expect_register(REG_PD_HOLD, 32'hFFFF_FFFF, hold, {what, ": PD_HOLD written after the answer"});
+  endtask
+
+  // Switches only when the source differs. An OKAY without a switch keeps
+  // CLOCK_STATUS bit 4 from an earlier refusal, which switch_mode takes as an error.
+  task automatic use_source(input bit fast);
+    logic [31:0] mode;
+    wait_running(1, 2000.0);
+    read_register(REG_CLOCK_MODE, mode);
+    if (mode[0] != fast) begin
+      switch_mode(fast, 1'b1);
+    end
+  endtask
+
+  task automatic wait_write_taken();
+    bit address_taken;
+    bit data_taken;
+    address_taken = 1'b0;
+    data_taken = 1'b0;
+    while (!(address_taken && data_taken)) begin
+      @(posedge cfg_clk_out);
+      address_taken = address_taken || (s_axi_awvalid && s_axi_awready);
+      data_taken = data_taken || (s_axi_wvalid && s_axi_wready);
+    end
+  endtask
+
+  task automatic test_clock_mode_por();
+    power_up();
+
+    // por_n falls 0 to 6 ns after the edge that takes the write's last beat
+    u_axi.timeout_ns = 5000.0;
+    for (int step = 0; step < 12; step++) begin
+      string what;
+      bit to_fast;
+      real delay_ns;
+      real low_ns;
+      logic [1:0] response;
+      to_fast = step % 2 == 0;
+      delay_ns = 0.05 + 1.19 * (step / 2);
+      low_ns = 100.0 + 10.0 * (step / 2);
+      what = $sformatf("CLOCK_MODE write of %0d, por_n %0.2f ns after its last beat", to_fast, delay_ns);
+      use_source(!to_fast);
+      fork
+        u_axi.write(REG_CLOCK_MODE, {31'd0, to_fast}, response);
+        begin
+          wait_write_taken();
+          #(delay_ns);
+          por_n = 1'b0;
+          #(low_ns);
+          por_n = 1'b1;
+        end
+      join
+      // unanswered, so the bus stays blocked until cfg_rst_n
+      if (response == 2'b11) begin
+        break;
+      end
+      check_mode_answer(what, to_fast, response, 32'(40 + step));
+    end
+    u_axi.timeout_ns = 2000.0;
+
+    // a write presented as por_n rises, taken at the first cfg_clk edges
+    power_up();
+    for (int step = 0; step < 6; step++) begin
+      string what;
+      bit to_fast;
+      real low_ns;
+      logic [1:0] response;
+      to_fast = step % 2 == 1;
+      low_ns = 100.0 + 25.0 * (step / 2);
+      what = $sformatf("CLOCK_MODE write of %0d presented as a por_n of %0.0f ns ends", to_fast, low_ns);
+      if (step >= 2) begin
+        use_source(step >= 4);
+      end
+      por_n = 1'b0;
+      #(low_ns);
+      u_axi.present_now = 1'b1;
+      por_n = 1'b1;
+      u_axi.write(REG_CLOCK_MODE, {31'd0, to_fast}, response);
+      u_axi.present_now = 1'b0;
+      if (response == 2'b11) begin
+        break;
+      end
+      check_mode_answer(what, to_fast, response, 32'(60 + step));
+    end
+  endtask
+
 
   // Helper servers. Verilator copies a task into every place that calls it, so
   // the long helpers run in processes of their own and callers post requests.
@@ -2435,6 +2678,9 @@ module cca_tb;
       "join", "deadline", "overflow_reset": return 50000.0;
       "round": return 100000.0;
       "decode": return 130000.0;
+      "rx_clock_late", "cfg_clock_start": return 20000.0;
+      "clock_mode_por": return 40000.0;
+      "silence_preamble": return 45000.0;
       default: return 80000.0;
     endcase
   endfunction
@@ -2503,6 +2749,13 @@ module cca_tb;
         "slow_eco": test_slow_eco();
         "overflow_reset": test_overflow_reset();
         "deadline": test_deadline();
+        "rx_clock_late": test_rx_clock_late();
+        "cfg_clock_start": test_cfg_clock_start();
+        "clock_mode_por": test_clock_mode_por();
+        "silence_preamble": begin
+          streams_stop();
+          test_cases("silence_preamble", "");
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end

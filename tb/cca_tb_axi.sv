@@ -40,6 +40,10 @@ module cca_tb_axi (
   bit check_latency = 1'b0;
   logic [11:0] slow_address = 12'h004;
 
+  // With present_now set, a write is driven at once and not after the next
+  // edge, so that it can wait at the ports while cfg_clk_out is stopped.
+  bit present_now = 1'b0;
+
   initial begin
     awaddr = '0;
     awvalid = 1'b0;
@@ -88,12 +92,14 @@ module cca_tb_axi (
     int waited;
     response = 2'b11;
     deadline_ns = $realtime + timeout_ns;
-    edge_until(deadline_ns, late);
-    if (late) begin
-      fail($sformatf("write 0x%03h: cfg_clk_out does not run", address));
-      return;
+    if (!present_now) begin
+      edge_until(deadline_ns, late);
+      if (late) begin
+        fail($sformatf("write 0x%03h: cfg_clk_out does not run", address));
+        return;
+      end
+      #(DRIVE_NS);
     end
-    #(DRIVE_NS);
     awaddr = address;
     awvalid = 1'b1;
     wdata = data;
