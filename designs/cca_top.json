@@ -95,10 +95,10 @@
       "+test=energy",
       "+test=switch +then=overflow_reset,clock_mode_por",
       "+test=rx_clock_late +then=clock_detect,slow_eco,cfg_clock_start +verilator+rand+reset+2",
-      "+test=resets +then=join",
+      "+test=resets +then=join,dispatch",
       "+test=reset_sweep +then=deadline,silence_preamble",
       "+test=r1",
-      "+test=counters +then=hover",
+      "+test=counters +then=hover,floor",
       "+test=power_start +then=decode",
       "+test=cfo",
       "+test=engine_release"

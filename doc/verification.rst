@@ -222,7 +222,7 @@ The ``cfo`` run also plays ``confirm``, ``mode_e`` plays ``cfo_pair`` and
 ``energy`` plays ``energy_stop``. The ``resets`` run also pulses ``rst_n``
 with each rx clock stopped and checks that no stale beat returns (R17).
 
-Eleven more tests run at the top's decision limits, at the edges of the
+Thirteen more tests run at the top's decision limits, at the edges of the
 resets and clocks, and after digital silence. Each follows one of the shorter
 runs above, or leads one, which keeps the bench at twelve runs:
 
@@ -253,6 +253,18 @@ runs above, or leads one, which keeps the bench at twelve runs:
      - case ``engine_join``: subchannels 4 and 5 detected a few cycles apart
        at ``GROUP_WINDOW`` 0, in four phases; case ``engine_join_window``:
        detections 1.6 us and 4.6 us after a job's first
+     - as ``workload``
+   * - ``dispatch``
+     - ``join``
+     - case ``engine_join_dispatch``: subchannels 3 and 6 detected 2 to 4
+       core cycles apart at ``GROUP_WINDOW`` 0, twice at the same phase of
+       the core clock, so that the second detection of one trial comes in
+       the cycle of the hand-over
+     - as ``workload``, both subchannels in each job's bitmap
+   * - ``floor``
+     - ``hover``
+     - case ``power_floor``: ``PD_MIN_POWER`` 2^18 and a preamble on radio 2
+       whose P and D lie between 2^18 and 2^19 through the L-STF
      - as ``workload``
    * - ``slow_eco``
      - ``clock_detect``
@@ -310,8 +322,9 @@ The runs in ``designs/cca_top.json`` are therefore ``test=workload``,
 ``test=mode_e,then=round``, ``test=energy``,
 ``test=switch,then=overflow_reset,clock_mode_por``,
 ``test=rx_clock_late,then=clock_detect,slow_eco,cfg_clock_start``,
-``test=resets,then=join``, ``test=reset_sweep,then=deadline,silence_preamble``, ``test=r1``,
-``test=counters,then=hover``, ``test=power_start,then=decode``, ``test=cfo``
+``test=resets,then=join,dispatch``,
+``test=reset_sweep,then=deadline,silence_preamble``, ``test=r1``,
+``test=counters,then=hover,floor``, ``test=power_start,then=decode``, ``test=cfo``
 and ``test=engine_release``. ``model/gen_engine_cases.py`` writes the
 ``engine_*`` cases. ``engine_bad`` (``+test=hover``), ``engine_round_bad``
 (``+test=round``) and ``slow_eco_bad`` (``+test=slow_eco``) are bad inputs,
@@ -338,12 +351,10 @@ Sign-off figures
 ----------------
 
 At a release only ``cca_tb`` binds, and its twelve runs are the whole bench
-of ``signoff/cca_top.toml``. Run ``bench-alone-3`` (``--only
-coverage,mutants``, 26 December 2026) gave these figures. In run
-``bench-final-3`` of the same day the twelve runs took 34.7 s of processor
-time. Run one after another on one processor each, beside the former twelve
-runs and the seven of the port-level bench that they replace, they took 31 to
-33 s against 32 to 35 s.
+of ``signoff/cca_top.toml``. Run ``top-bench-30`` (``--only
+lock,design,bench,coverage,mutants`` on the RTL of e010db3 with these
+tests, 27 December 2026) gave these figures, and its twelve runs took 59 s of
+processor time on a machine shared with a layout run.
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +363,10 @@ runs and the seven of the port-level bench that they replace, they took 31 to
      - Result
      - Bar
    * - lines
-     - 100% (1,976 of 1,976)
+     - 100% (1,983 of 1,983)
      - 90%
    * - branches
-     - 100% (801 of 801)
+     - 100% (805 of 805)
      - 90%
    * - mutants, all
      - 83.3% (25 of 30)
@@ -364,15 +375,17 @@ runs and the seven of the port-level bench that they replace, they took 31 to
      - 85% (17 of 20)
      - 70%
 
-Mutants 2, 10, 11, 19 and 27 of the draw over all modules survive, and so do
+Mutants 2, 9, 10, 19 and 26 of the draw over all modules survive, and so do
 102, 106 and 109 of the control draw. For the first five no input that the
-specification allows is known to reach a port. 2 is a propagate bit of radio 1's
-normalizer that no operand value reaches. 10 is the history's last-grant
-flag, which at one engine only adds an idle RAM read. 11 leaves an
+specification allows is known to reach a port. 2 is a propagate bit of a
+prefix adder in radio 1's normalizer. 9 is the history's last-grant flag,
+which at one engine only adds an idle RAM read. 10 leaves an
 energy-detector select out of reset, which the 64 ns minimum reset flushes.
 19 is bit 3 of a group's microsecond count, which is at most 2 at the
-hand-over. 27 differs only at correlator lag 1, while the lag is 0 or 10 to
-69.
+hand-over. 26 differs only at correlator lag 1, while the lag is 0 or 10 to
+69. The ``floor`` and ``dispatch`` tests catch 17 and 24 of this draw, the
+delayed window's power floor in radio 2 and the subchannel bit of a
+detection that joins a job in its dispatch cycle.
 
 No test was found for the other three. 102 leaves the engine's decode count
 running through a reset, but ``DECODE_CYCLES`` takes only confirmed results,

@@ -874,11 +874,27 @@ def case_silence_preamble(seed):
                     "subchannel busy past the PD hold.", 1, radios, clock_writes(1), show_duration=True)
 
 
+def case_power_floor(seed):
+    length = 8.0
+    floor = 1 << 18
+    # 1,600 LSB puts P and D at 300,000 to 360,000 through the L-STF
+    strong = transmission([13], 1.0, SNR_AT_THRESHOLD + 20 * math.log10(1600 / LEVEL), seed, 6, 100,
+                          until_us=length)
+    radios = [RadioSpec(), RadioSpec(), RadioSpec(list(range(16)), length, transmissions=[strong]), RadioSpec()]
+    config = Config(pd_min_power=floor)
+    writes = clock_writes(1) + [(0x018, floor), (0x024, 4)]
+    return CaseSpec("power_floor", "Mode F, PD_MIN_POWER 0x40000 (2^18) and JOB_DEADLINE 4, 8 us at 640 Msps on "
+                    "radio 2. A 20 MHz preamble at 1,600 LSB on subchannel 13 at 1 us holds P and D between "
+                    "2^18 and 2^19 through the L-STF, less than 2^18 over the floor, and is detected. The "
+                    "other subchannels carry noise alone. The stream ends inside the L-STF, so the deadline "
+                    "aborts the job as kind 3.", 1, radios, writes, config=config, top=dict(job_deadline_us=4))
+
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
             case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold,
             case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide,
-            case_silence_preamble]
+            case_silence_preamble, case_power_floor]
 
 
 def main(names):

@@ -182,6 +182,49 @@ def case_join(seed):
                     unowned_jobs=True)
 
 
+# Detections in the dispatch cycle. Subchannel 6 follows subchannel 3 by one
+# line, and its level starts on the same sample as 3's in the first trial and
+# a sample earlier in the second, so its detection comes 3 or 4 core cycles
+# after 3's in the first trial and a cycle sooner in the second. The phase of
+# rx_clk0 against core_clk repeats every 893 lines (3,125 core cycles), and the
+# trials start two such periods apart, so one of them gives the three cycles
+# from a first detection to its dispatch at GROUP_WINDOW 0.
+DISPATCH_SUBS = (3, 6)
+DISPATCH_SPACING = 1786
+DISPATCH_IDLE = 320
+
+
+def case_join_dispatch(seed):
+    beats = JOIN_LEAD + JOIN_BODY + JOIN_TAIL
+    second = DISPATCH_SUBS[1]
+    custom = {}
+    for sub in DISPATCH_SUBS:
+        levels = []
+        for trial in range(2):
+            start = 2 * JOIN_LEAD - (trial if sub == second else 0)
+            level = np.zeros(2 * beats, dtype=np.int64)
+            level[start:start + 2 * JOIN_BODY] = 1024
+            levels.append(level)
+        i = np.concatenate(levels)
+        custom[sub] = (i, np.zeros_like(i))
+
+    lines = len(DISPATCH_SUBS) * beats
+    faults = {0: ("gap", DISPATCH_IDLE), lines: ("gap", DISPATCH_SPACING - lines)}
+    radios = [RadioSpec(list(DISPATCH_SUBS), len(i) / 40.0, custom=custom, faults=faults),
+              RadioSpec(), RadioSpec(), RadioSpec()]
+    writes = clock_writes(1) + [(0x028, 0), (0x014, 1), (0x024, 2)]
+    return CaseSpec("engine_join_dispatch", "Mode F, GROUP_WINDOW 0, PD_DWELL 1, JOB_DEADLINE 2, radio 0 alone. "
+                    "Subchannels 3 and 6 share each beat pair, silent for %d beats and then at a DC level of "
+                    "1,024 LSB for %d beats, twice, from 1 us and 1,786 lines later. Subchannel 3 is detected "
+                    "first and subchannel 6 one line later, its level starting on the same sample as subchannel "
+                    "3's in the first trial and one sample earlier in the second. Both trials meet the core clock at the same phase, so in one "
+                    "of them the second detection reaches the top in the cycle in which the first's group is "
+                    "handed over, and joins the job there. Each job holds both subchannels and the deadline "
+                    "aborts it as kind 3." % (JOIN_LEAD, JOIN_BODY),
+                    1, radios, writes, config=Config(pd_dwell=1), top=dict(group_window=0, job_deadline_us=2),
+                    unowned_jobs=True)
+
+
 def case_join_window(seed):
     length = 12.0
     subs = [2, 9, 12]
@@ -218,6 +261,7 @@ BUILDERS = [
                  "decodes radio 0 rate 18 LENGTH 554, radio 1 rate 48 LENGTH 1,321 and radio 2 rate 12 "
                  "LENGTH 3,921.", mode=0), range(1, 40)),
     (case_join, [1]),
+    (case_join_dispatch, [1]),
     (case_join_window, range(1, 40)),
 ]
 

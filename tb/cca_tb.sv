@@ -2674,7 +2674,7 @@ module cca_tb;
       "reset_sweep", "clock_detect": return 30000.0;
       "switch": return 40000.0;
       "r1": return 120000.0;
-      "hover", "slow_eco": return 30000.0;
+      "hover", "slow_eco", "dispatch", "floor": return 30000.0;
       "join", "deadline", "overflow_reset": return 50000.0;
       "round": return 100000.0;
       "decode": return 130000.0;
@@ -2746,6 +2746,8 @@ module cca_tb;
           test_engine_case("engine_join", 1'b0);
           test_engine_case("engine_join_window", 1'b0);
         end
+        "dispatch": test_engine_case("engine_join_dispatch", 1'b0);
+        "floor": test_cases("power_floor", "");
         "slow_eco": test_slow_eco();
         "overflow_reset": test_overflow_reset();
         "deadline": test_deadline();
