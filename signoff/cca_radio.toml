@@ -68,6 +68,15 @@ from = ["u_fifo.entries"]
 reason = "a FIFO word is read only after its write pointer has come through the synchronizer"
 
 # resets
+# rx_rst_n also clears the FIFO's three handshake flags at once, so that a
+# clock that has not run since power-up leaves no stale flag.
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n"]
+to = ["u_fifo.write_held", "u_fifo.write_saw_read", "u_fifo.read_saw_write"]
+modes = ["F", "E"]
+reason = "a flag can go metastable at the release of rx_rst_n, but the reset synchronizers hold write_reset_n and read_reset_n low for at least three more edges of their clocks, so write_saw_read and read_saw_write are not used until they have settled, and write_held reaches the read side only through u_write_held_sync"
+
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n", "core_rst_n"]
@@ -97,6 +106,11 @@ plusargs = ["+test=workload", "+test=mode_e", "+test=energy", "+test=power_start
 what = "constant_output"
 names = ["stat_samples[0]"]
 reason = "a beat gives 0 or 2 samples, so the count is always even"
+
+[[allow]]
+what = "constant_output"
+names = ["stat_lost[12]"]
+reason = "a beat's lost count is twice a sequence distance under 2,048, since a larger distance counts as a repeat, so bit 12 is always 0"
 
 [[allow]]
 what = "unread_input"
