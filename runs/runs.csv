@@ -118,3 +118,6 @@ top-route-13,2026-12-27 12:30,cca_top,release run of 1.1 (4332c2c): netlist and 
 radio-release-13,2026-12-27 11:42,cca_radio,signoff --release on release 1.1's run layout: SIGNOFF PASS 29 checks (24 min 22 s),4332c2c,103.3,0,6.7,0,0,9285,58810,59.3,,release_1_1.rst
 top-release-13,2026-12-27 12:44,cca_top,signoff --release on release 1.1's run layout: SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass; 57 min 8 s),4332c2c,19.2,0,2.8,0,0,,56496,,,release_1_1.rst
 ci-26,2026-12-27 12:50,both,.ci/run on a clean clone of f63b58f with an empty HOME beside release 1.1's release bars: pass in 43 min 52 s; bench runs 48 s (partition) and 57 s (top),f63b58f,,,,,,,,,,
+top-bench-30,2026-12-27 22:40,cca_top,signoff --only lock design bench coverage mutants on the mended RTL with the floor and dispatch tests: coverage 100%; mutants 25 of 30 (open) and 17 of 20 control,e010db3,,,,,,,,,,twelfth_pass.rst
+ci-30,2026-12-27 23:18,both,.ci/run on a clean clone of b67d3ce with an empty HOME beside the twelfth pass's layout: pass in 35 min 20 s,b67d3ce,,,,,,,,,,
+radio-route-30,2026-12-28 00:21,cca_radio,twelfth pass: the mended RTL laid out (detailed route 34 min to 0 in 7 iterations); signoff --record PASS 28 checks (record written),e010db3,91.6,0,3.7,0,0,9302,,59.4,,twelfth_pass.rst

@@ -3,19 +3,19 @@ cca_radio,bench_busy_latency_ns,2008
 cca_radio,bench_decode_cycles,323
 cca_radio,bench_lost_samples,0
 cca_radio,bench_sample_rate_msps,640
-cca_radio,cell_area_um2,9284.66
+cca_radio,cell_area_um2,9302.46
 cca_radio,core_area_um2,15762.1
 cca_radio,die_area_um2,16310
-cca_radio,excepted_endpoints,296
+cca_radio,excepted_endpoints,346
 cca_radio,exceptions,20
-cca_radio,hold_slack_ns,0.0067
+cca_radio,hold_slack_ns,0.003706
 cca_radio,max_delays_ns,12.679
 cca_radio,period_ns,0.893
-cca_radio,power_mw,32.4257
-cca_radio,setup_slack_ns,0.103252
-cca_radio,synth_cells,58810
-cca_radio,timed_endpoints,57960
-cca_radio,wire_length_um,216852
+cca_radio,power_mw,32.4602
+cca_radio,setup_slack_ns,0.091575
+cca_radio,synth_cells,58966
+cca_radio,timed_endpoints,57954
+cca_radio,wire_length_um,216798
 cca_top,bench_busy_latency_ns,2008
 cca_top,bench_decode_cycles,323
 cca_top,bench_lost_samples,0

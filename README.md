@@ -13,38 +13,50 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 
 <img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
 
-**Status: release 1.1 made at 4332c2c, and not signed off.** Its release
-run (`runs/release_1_1.rst`) is one unattended `make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record` in a clean clone of 4332c2c: 6 h 0 min 33 s, exit 2.
-Its final netlists and DEF at both levels are release 1.0's byte for byte,
-and the 44 LEF, Liberty and SDC files that it built equal 4332c2c's
-`views/`. The partition is **SIGNOFF PASS**, both in the run (28 checks)
-and under `signoff run --release` (29 checks, `radio-release-13`). The top
-is **SIGNOFF OPEN** on its mutants alone (29 checks pass; the record check writes figures in such a run and does not count) in the run, and under `--release` **SIGNOFF FAIL** on the same mutants (25 of 30 against 26, by `cca_tb` alone), with the other 30 checks passing
-(`top-release-13`). Flat timing passes in every mode and corner (hold at FF +2.9 ps, core_clk skew 85.8 ps), and every own check passes but `make model-check`, whose miss on the top's models of this release was listed in `tb/pending` (`model_check`) and is why make exits non-zero. The mutants row stays in `tb/pending`, so the
-block is not signed off.
+**Status: not signed off, and the RTL has changed since release 1.1.**
+Commits 1710ec4 to e010db3 mend four faults that releases 1.0 and 1.1 carry,
+each with a test in `cca_tb` that fails on release 1.1's RTL and passes now:
 
-**After release 1.1** (5ffec79): the top's hand-off models are written on
-the partition's netlist and SPEF instead of its models, and `make
-model-check` passes on them (`model-check-26`, top within +0.3 ps), so the
-`model_check` row has left `tb/pending`. The models in `views/` are these;
-no release run has been made of them yet (below).
+- A preamble after digital silence was detected with C = 0 and ended as an
+  unconfirmed job, because the power floor held only for the newest window.
+  It now holds for the delayed window too (`silence_preamble`, `floor`).
+- A radio whose rx_clk started after its reset ended could count stale
+  beats and then take none. The reset synchronizers now clear all four
+  stages, and `rx_rst_nN` clears the FIFO's handshake flags
+  (`rx_clock_late`, from a random start state).
+- A `CLOCK_MODE` write cut by `por_n` got no response. The slave now holds
+  the request until the switch logic answers it (`clock_mode_por`).
+- cfg_clk started before its divider was cleared after `por_n`. It now
+  starts at the fifth core_clk edge (`cfg_clock_start` and a monitor in
+  every run).
+
+The top's SDCs also give `core_clk_out` and `cfg_clk_out` the uncertainty
+of their periods, and flat timing counts the SRAM clock pins in the core_clk
+skew. The twelfth pass (`runs/twelfth_pass.rst`) lays out both levels again
+from these sources. The partition is **SIGNOFF PASS** on its new layout
+(28 checks, `radio-route-30`). The top's layout is in progress, so the top's
+rows of the table below still give release 1.1's figures, which rest on the
+earlier RTL. The top's mutants row stays in `tb/pending` (25 of 30 against
+26, `top-bench-30`).
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
 a review or a failing test, named in the commit. Coverage runs in CI from the
-freeze on. No RTL changed from the seventh pass to the release run.
+freeze on. No RTL changed from the seventh pass to release 1.1; the four
+mends above are the changes since.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/runs.csv` lists every run with its
-commit, and `runs/second_pass.rst` to `runs/eleventh_pass.rst` and
-`runs/release_1_0.rst` and `runs/release_1_1.rst` describe the passes. The bench figures are from `signoff run signoff/cca_top.toml --only
-lock,design,bench,coverage,mutants` on the frozen RTL (`top-bench-19`), and
-the release runs' sign-offs gave the same (`top-release-12`,
-`top-release-13`). The layout figures of the tenth pass were repeated
-exactly by the eleventh pass and by the release runs of 1.0 and 1.1
-(`radio-route-12`, `top-route-12`, `radio-route-13`, `top-route-13`).
+commit, and `runs/second_pass.rst` to `runs/twelfth_pass.rst` and
+`runs/release_1_0.rst` and `runs/release_1_1.rst` describe the passes. The
+bench figures are from the partition's sign-off of the twelfth pass
+(`radio-route-30`) and from `signoff run signoff/cca_top.toml --only
+lock,design,bench,coverage,mutants` on the mended RTL (`top-bench-30`).
+Rows that name a run of the tenth pass or the release runs give the layout
+of release 1.1, which rests on the earlier RTL; the tenth pass's figures
+were repeated exactly by the eleventh pass and by the release runs of 1.0
+and 1.1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -53,8 +65,8 @@ exactly by the eleventh pass and by the release runs of 1.0 and 1.1
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
 | Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass to the release run |
-| cca_radio setup at SS in F | slack >= 0 | +103.3 ps | `radio-route-10` |
-| cca_radio hold at FF, F and E / shift | slack >= 0 | +9.4 ps / +6.7 ps | `radio-route-9`, `radio-route-10` (same layout) |
+| cca_radio setup at SS in F | slack >= 0 | +91.6 ps (recovery; setup +171.0 ps) | `radio-route-30` |
+| cca_radio hold at FF, F and E / shift | slack >= 0 | +6.3 ps / +4.4 ps (+3.7 ps in shift at SS) | `radio-route-30` |
 | cca_top setup at SS in F | slack >= 0 | +19.2 ps (+6.6 ps before the threshold ECO) | `top-route-10b` |
 | cca_top hold at FF / TT / SS, every mode | slack >= 0 | +2.8 ps (shift), +4.9 ps (F, E) / +13.7 ps / +32.2 ps, the partition views derated early | `top-route-10b` |
 | cca_top clock slew | 60 ps | 34.0 ps | `top-route-10b` |
@@ -67,11 +79,11 @@ exactly by the eleventh pass and by the release runs of 1.0 and 1.1
 | cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass, release run |
 | Forwarded clocks against their port registers | 30 ps | -20.4 ps core_clk_out, -25.5 ps cfg_clk_out (flat timing, SS) | tenth pass, release run |
 | Flat timing, every mode and corner | slack >= 0 | setup +19.2 ps, hold at FF +2.9 ps (shift) / +8.6 ps (F, E), hold at SS +27.1 ps | tenth pass, release run |
-| Partition utilization | 58% to 60% | 59.3% routed | `radio-route-10` |
+| Partition utilization | 58% to 60% | 59.4% routed | `radio-route-30` |
 | Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-10` |
 | Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-10b` |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-10`, `top-route-10b` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 17 of 20; cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-10`, `top-bench-19` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-30`, `top-bench-30` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 18 of 20; cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-30`, `top-bench-30` |
 | Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass, release run |
 
 ## Tools
