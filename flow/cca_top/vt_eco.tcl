@@ -123,8 +123,8 @@ proc swap {inst to step} {
   return 1
 }
 
-# Pins over the slew limit, from the checks' report
-proc slew_violators {} {
+# Nets of the pins and ports over the slew limit, from the checks' report
+proc slew_violator_nets {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
@@ -132,10 +132,15 @@ proc slew_violators {} {
   foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} { fail "slew report names $name, which is no cell pin" }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} { fail "slew report names $name, which is no cell pin" }
-    lappend found $iterm
+    if {[llength $pin] == 1} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} { fail "slew report names $name, which is no cell pin" }
+      lappend found [$iterm getNet]
+      continue
+    }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { fail "slew report names $name, which is no cell pin or port" }
+    lappend found [$bterm getNet]
   }
   return $found
 }
@@ -205,9 +210,8 @@ switch $step {
     set total 0
     for {set round 1} {$round <= $::env(VT_ECO_ROUNDS)} {incr round} {
       set candidates [failing_cells max $margin]
-      # drivers of pins over the slew limit
-      foreach pin [slew_violators] {
-        set net [$pin getNet]
+      # drivers of pins and ports over the slew limit
+      foreach net [slew_violator_nets] {
         if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
           if {[$iterm isOutputSignal]} {
