@@ -106,9 +106,10 @@ takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
 It took 19 min 50 s on a clean clone of release 1.0's commit 540299f with
-an empty HOME (run `ci-22`), and 43 min 52 s on f63b58f (the top's new
-models), beside the release bars of release 1.1 on the same machine
-(`ci-26`); later commits change only the README and the run records.
+an empty HOME (run `ci-22`), and 35 min 20 s on b67d3ce, the mended RTL
+with its tests, beside the twelfth pass's layout run on the same machine
+(`ci-30`). Later commits change the partition's sign-off configuration,
+`views/`, the README and the run records.
 
 ## Sign-off
 
@@ -144,7 +145,7 @@ The own checks are:
 | Target | Script | What it measures |
 |---|---|---|
 | `check-layout` | `scripts/check_layout.tcl` | SLVT share, partition utilization, channels between partitions, the keep-out free of cells and of routing below M8 |
-| `flat-timing` | `scripts/flat_timing.sh` | setup and hold of the whole hierarchy in sta with both levels' netlists and SPEF against the top's hand-off SDCs, in F, E and shift at SS and FF; core_clk insertion and skew, cfg_clk and rx_clk insertion, forwarded clocks against the mean port-register arrival, MAC and AXI4-Lite port timing, the ACS loop |
+| `flat-timing` | `scripts/flat_timing.sh` | setup and hold of the whole hierarchy in sta with both levels' netlists and SPEF against the top's hand-off SDCs, in F, E and shift at SS and FF; core_clk insertion and skew, cfg_clk and rx_clk insertion, forwarded clocks against the mean port-register arrival, MAC and AXI4-Lite port timing, the ACS loop; the skew counts every core_clk pin, SRAM macros included |
 | `scan-shift` | `scripts/scan_shift.sh` | every chain of both final netlists traced and shifted |
 | `four-state` | `scripts/four_state.sh` | no control output unknown after reset, on the RTL and the final netlist (Icarus) |
 | `phase-rtl`, `phase-routed` | `scripts/phase_check.sh` | no core_clk phase under 446 ps over mode switches and resets, and no read snapshot load on a cfg_clk rising edge, on the RTL and the routed netlists (zero delays) |
