@@ -121,3 +121,4 @@ ci-26,2026-12-27 12:50,both,.ci/run on a clean clone of f63b58f with an empty HO
 top-bench-30,2026-12-27 22:40,cca_top,signoff --only lock design bench coverage mutants on the mended RTL with the floor and dispatch tests: coverage 100%; mutants 25 of 30 (open) and 17 of 20 control,e010db3,,,,,,,,,,twelfth_pass.rst
 ci-30,2026-12-27 23:18,both,.ci/run on a clean clone of b67d3ce with an empty HOME beside the twelfth pass's layout: pass in 35 min 20 s,b67d3ce,,,,,,,,,,
 radio-route-30,2026-12-28 00:21,cca_radio,twelfth pass: the mended RTL laid out (detailed route 34 min to 0 in 7 iterations); signoff --record PASS 28 checks (record written),e010db3,91.6,0,3.7,0,0,9302,,59.4,,twelfth_pass.rst
+top-route-30,2026-12-28 03:35,cca_top,twelfth pass: the mended RTL laid out (detailed route 1 h 44 min to 0 in 13 iterations; threshold ECO after the port-slew fix); signoff --record: every check that ended passed but rebuilt (views not built) and crossings (stat_lost[12]; 12 of 12 after listing it); mutants open 25 of 30; DRC and RTL checks unfinished,bcfee54,12.7,0,2.9,0,,,,,,twelfth_pass.rst

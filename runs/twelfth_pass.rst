@@ -125,5 +125,68 @@ recovery path within its one-period bound.
 Top
 ---
 
-The top's layout was still being built when this record was written.
+``make top-eco`` started at 22:58 beside the partition's hand-off views.
+The tree stage inserted 6,161 hold buffers (6,165 in the tenth pass). The
+ECO at global route started from -22.5 ps of setup at SS (-17.8 ps) and
+inserted 5,402 hold buffers at SS in F (5,372), 539 at SS in shift (636),
+1,207 at FF in F (1,183), 8 at FF in E (15) and 172 at FF in shift (199).
+The detailed router took 1 h 44 min and ended at 0 violations after 13
+iterations, against 33 in the tenth pass, at a peak of 28.3 GB::
+
+    22628 3901 2914 594 327 251 122 47 9 9 1 1 0
+
+The threshold ECO then stopped in its setup step::
+
+    vt_eco: slew report names scan_out[17], which is no cell pin
+
+The slew report at its 310 ps limit named two ports, which the script took
+only as cell pins. It now takes a port's net as it takes a pin's (bcfee54),
+and its second run made 275 cells faster at SS in F (setup +14.6 ps in its
+own timing), 6 capturing flops and 7 cells slower at FF in F and 32 flops
+and 34 cells in shift. Its setup step still reported four pins over its
+own 310 ps limit, the worst ``u_radio3/scan_in[3]`` at 460.7 ps in F at SS.
+Sign-off's electrical check, at the SDCs' and the kit's limits, passed.
+
+The first sign-off of the top was killed for lack of memory beside six
+model sessions of ``make views``. The views were stopped, and the second
+run, ``signoff run signoff/cca_top.toml --record`` (``top-route-30``),
+passed every check that had ended when this record was written: lock,
+placement, size, design, structure, bench, equiv, coverage, grid,
+parasitics, electrical, slack, corners, power, gatesim, macros, ir, routing,
+lvs, clocks, constrained, exceptions and sdc. Its rebuilt check failed,
+since the top's views were not built, and its crossings check failed on
+four crossings from ``u_radioN.stat_lost[12]``, now a constant output of
+the partition's view. With those pins listed as static,
+``--only crossings`` passed 12 of 12. The mutants stay open at 25 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, after the threshold ECO)
+     - Release 1.1 (tenth pass layout)
+     - Twelfth pass
+   * - setup at SS in F
+     - +19.2 ps
+     - +12.7 ps
+   * - hold at FF, worst mode
+     - +2.8 ps
+     - +2.9 ps
+   * - hold at SS, worst mode
+     - +32.2 ps
+     - +17.3 ps (shift)
+   * - router iterations, time
+     - 33, 1 h 22 min
+     - 13, 1 h 44 min
+
+Own checks on the new layouts: ``check-layout`` passed (utilization 59.4%,
+SLVT 0.86% of the block, channels 6.19 to 6.24 um, keep-out clean),
+``scan-shift`` passed on all 20 chains, ``four-state`` passed on the RTL and
+the final netlists, ``early-ratio`` passed (partition above) and
+``phase-rtl`` passed (5,739 core_clk edges, shortest phase 446 ps).
+
+Not done in this pass: the top's hand-off views and so ``make
+model-check`` and the top's rebuilt check; ``flat-timing``,
+``phase-routed`` and ``switch-netlist`` were still running when the session
+ended their runs, so the core_clk skew with the SRAM clock pins counted has
+no figure yet. The sign-off's DRC and RTL checks had not ended either.
 

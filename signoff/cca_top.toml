@@ -133,8 +133,8 @@ reason = "each partition takes rx_rst_nN and the core reset into both FIFO domai
 # partition outputs
 [[crossing]]
 scheme = "static"
-from = ["u_radio*.stat_samples[0]"]
-reason = "bit 0 of the partition's sample count is always 0, since a beat carries two samples, so its view gives the pin no clock"
+from = ["u_radio*.stat_samples[0]", "u_radio*.stat_lost[12]"]
+reason = "bit 0 of the partition's sample count is always 0, since a beat carries two samples, and bit 12 of its lost count is always 0, since a lost count is twice a sequence distance under 2,048, so its view gives these pins no clock"
 
 # Scan flops replace the plain flops after the floorplan, and the top's four
 # chains are stitched to their ports after global placement.

@@ -34,10 +34,19 @@ The top's SDCs also give `core_clk_out` and `cfg_clk_out` the uncertainty
 of their periods, and flat timing counts the SRAM clock pins in the core_clk
 skew. The twelfth pass (`runs/twelfth_pass.rst`) lays out both levels again
 from these sources. The partition is **SIGNOFF PASS** on its new layout
-(28 checks, `radio-route-30`). The top's layout is in progress, so the top's
-rows of the table below still give release 1.1's figures, which rest on the
-earlier RTL. The top's mutants row stays in `tb/pending` (25 of 30 against
-26, `top-bench-30`).
+(28 checks, record written, `radio-route-30`). The top's new layout routed
+to 0 violations and passed, in its sign-off run (`top-route-30`), every
+check that had ended when this was written: lock, placement, size, design,
+structure, bench, equivalence, coverage, grid, parasitics, electrical,
+slack (setup +12.7 ps at SS in F, hold +2.9 ps at FF), corners, power,
+gate-level simulation, macros, IR drop, routing, LVS, clocks, the SDC
+checks and crossings (the last in a second run with `stat_lost[12]` listed
+as static). Its mutants stay open at 25 of 30 against 26. Not done in this
+pass: the top's hand-off views (`make views` was stopped to free memory
+after the first sign-off was killed for lack of it), so the top's rebuilt
+check fails and `views/cca_top` still holds the models of release 1.0's layout, and the
+model check, flat timing and the mode-switch check on the new layout did
+not end. The block is not signed off.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -67,8 +76,8 @@ and 1.1.
 | Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass to the release run |
 | cca_radio setup at SS in F | slack >= 0 | +91.6 ps (recovery; setup +171.0 ps) | `radio-route-30` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +6.3 ps / +4.4 ps (+3.7 ps in shift at SS) | `radio-route-30` |
-| cca_top setup at SS in F | slack >= 0 | +19.2 ps (+6.6 ps before the threshold ECO) | `top-route-10b` |
-| cca_top hold at FF / TT / SS, every mode | slack >= 0 | +2.8 ps (shift), +4.9 ps (F, E) / +13.7 ps / +32.2 ps, the partition views derated early | `top-route-10b` |
+| cca_top setup at SS in F | slack >= 0 | +12.7 ps (after the threshold ECO) | `top-route-30` |
+| cca_top hold at FF / SS, every mode | slack >= 0 | +2.9 ps / +17.3 ps (shift), the partition views derated early | `top-route-30` |
 | cca_top clock slew | 60 ps | 34.0 ps | `top-route-10b` |
 | Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-10`, `top-route-10b` |
 | Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
