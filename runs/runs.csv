@@ -122,3 +122,11 @@ top-bench-30,2026-12-27 22:40,cca_top,signoff --only lock design bench coverage 
 ci-30,2026-12-27 23:18,both,.ci/run on a clean clone of b67d3ce with an empty HOME beside the twelfth pass's layout: pass in 35 min 20 s,b67d3ce,,,,,,,,,,
 radio-route-30,2026-12-28 00:21,cca_radio,twelfth pass: the mended RTL laid out (detailed route 34 min to 0 in 7 iterations); signoff --record PASS 28 checks (record written),e010db3,91.6,0,3.7,0,0,9302,,59.4,,twelfth_pass.rst
 top-route-30,2026-12-28 03:35,cca_top,twelfth pass: the mended RTL laid out (detailed route 1 h 44 min to 0 in 13 iterations; threshold ECO after the port-slew fix); signoff --record: every check that ended passed but rebuilt (views not built) and crossings (stat_lost[12]; 12 of 12 after listing it); mutants open 25 of 30; DRC and RTL checks unfinished,bcfee54,12.7,0,2.9,0,,,,,,twelfth_pass.rst
+radio-release-31,2026-12-28 05:20,cca_radio,signoff --release on the twelfth pass's partition layout beside the top's views: SIGNOFF PASS 29 checks (record within 2%; mutants 26 of 30 and 18 of 20 in this draw),122e021,91.6,0,3.7,0,0,9302,58966,59.4,,twelfth_pass.rst
+phase-routed-31,2026-12-28 05:00,both,make phase-routed on the twelfth pass's final netlists: PASS (5741 core_clk edges; shortest phase 446 ps),122e021,,,,,,,,,,twelfth_pass.rst
+ci-31,2026-12-28 06:13,both,.ci/run on a clean clone of 122e021 with an empty HOME beside the views and sign-off runs: pass in 37 min 55 s,122e021,,,,,,,,,,twelfth_pass.rst
+views-31,2026-12-28 06:15,cca_top,make views VIEW_JOBS=4 on the twelfth pass's top: 21 Liberty and SDC files written again (LEF unchanged); each SDC checked in sta against the database's slacks,122e021,,,,,,,,,,twelfth_pass.rst
+flat-31,2026-12-28 05:55,both,scripts/flat_timing.sh on the twelfth pass's layouts as sign-off exported them with the new hand-off SDCs: PASS (setup +12.7 ps; hold FF +4.8 ps shift / +9.0 ps F and E; core_clk skew 89.6 ps with the SRAM clock pins; insertion 575.5 ps),122e021,12.7,0,4.8,,,,,,,twelfth_pass.rst
+switch-31,2026-12-28 06:10,both,make switch-netlist (zero delays and RTL) on the twelfth pass's layouts: PASS (21 switches; worst completion 31.2 ns; no sample lost or repeated),122e021,,,,,,,,,,twelfth_pass.rst
+model-check-31,2026-12-28 06:42,both,make model-check on views-31 and the partition's views: PASS; top within +0.3 ps optimism (shift) and +0.1 ps (F and E); partition within +0.4 ps; 24 sta sessions in 25 min,122e021,,,,,,,,,,twelfth_pass.rst
+top-route-31,2026-12-28 07:35,cca_top,signoff --record on the twelfth pass's top with views-31 in the checkout: SIGNOFF OPEN on mutants alone (29 checks pass; rebuilt 22 of 22; DRC clean; record written),122e021,12.7,0,2.9,0,0,9058,56446,,,twelfth_pass.rst

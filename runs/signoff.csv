@@ -20,17 +20,17 @@ cca_top,bench_busy_latency_ns,2008
 cca_top,bench_decode_cycles,323
 cca_top,bench_lost_samples,0
 cca_top,bench_sample_rate_msps,640
-cca_top,cell_area_um2,9067.37
+cca_top,cell_area_um2,9057.88
 cca_top,core_area_um2,100772
 cca_top,die_area_um2,102297
-cca_top,excepted_endpoints,596
+cca_top,excepted_endpoints,640
 cca_top,exceptions,25
-cca_top,hold_slack_ns,0.002825
+cca_top,hold_slack_ns,0.002865
 cca_top,max_delays_ns,12.679
 cca_top,multicycles,1
 cca_top,period_ns,0.893
-cca_top,power_mw,214.617
-cca_top,setup_slack_ns,0.01922
-cca_top,synth_cells,56496
-cca_top,timed_endpoints,56979
-cca_top,wire_length_um,496125
+cca_top,power_mw,214.787
+cca_top,setup_slack_ns,0.012671
+cca_top,synth_cells,56446
+cca_top,timed_endpoints,56975
+cca_top,wire_length_um,499329
