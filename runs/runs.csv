@@ -130,3 +130,4 @@ flat-31,2026-12-28 05:55,both,scripts/flat_timing.sh on the twelfth pass's layou
 switch-31,2026-12-28 06:10,both,make switch-netlist (zero delays and RTL) on the twelfth pass's layouts: PASS (21 switches; worst completion 31.2 ns; no sample lost or repeated),122e021,,,,,,,,,,twelfth_pass.rst
 model-check-31,2026-12-28 06:42,both,make model-check on views-31 and the partition's views: PASS; top within +0.3 ps optimism (shift) and +0.1 ps (F and E); partition within +0.4 ps; 24 sta sessions in 25 min,122e021,,,,,,,,,,twelfth_pass.rst
 top-route-31,2026-12-28 07:35,cca_top,signoff --record on the twelfth pass's top with views-31 in the checkout: SIGNOFF OPEN on mutants alone (29 checks pass; rebuilt 22 of 22; DRC clean; record written),122e021,12.7,0,2.9,0,0,9058,56446,,,twelfth_pass.rst
+top-release-31,2026-12-28 07:46,cca_top,"signoff --release on the twelfth pass's top beside top-route-31, from 06:58: no verdict; the machine shut down while its DRC check ran (36 of 215 windows), and the build was lost with it",122e021,,,,,,,,,,twelfth_pass.rst

@@ -150,14 +150,16 @@ Sign-off's electrical check, at the SDCs' and the kit's limits, passed.
 The first sign-off of the top was killed for lack of memory beside six
 model sessions of ``make views``. The views were stopped, and the second
 run, ``signoff run signoff/cca_top.toml --record`` (``top-route-30``),
-passed every check that had ended when this record was written: lock,
+passed every check that had ended when the session stopped it: lock,
 placement, size, design, structure, bench, equiv, coverage, grid,
 parasitics, electrical, slack, corners, power, gatesim, macros, ir, routing,
 lvs, clocks, constrained, exceptions and sdc. Its rebuilt check failed,
 since the top's views were not built, and its crossings check failed on
 four crossings from ``u_radioN.stat_lost[12]``, now a constant output of
 the partition's view. With those pins listed as static,
-``--only crossings`` passed 12 of 12. The mutants stay open at 25 of 30.
+``--only crossings`` passed 12 of 12. Its DRC and RTL checks had not ended,
+and it wrote no record. ``top-route-31`` (below) repeated these figures
+with every check run:
 
 .. list-table::
    :header-rows: 1
@@ -174,19 +176,110 @@ the partition's view. With those pins listed as static,
    * - hold at SS, worst mode
      - +32.2 ps
      - +17.3 ps (shift)
+   * - clock slew
+     - 34.0 ps
+     - 45.2 ps
+   * - static IR drop
+     - 1.80%
+     - 1.80%
    * - router iterations, time
      - 33, 1 h 22 min
      - 13, 1 h 44 min
 
-Own checks on the new layouts: ``check-layout`` passed (utilization 59.4%,
-SLVT 0.86% of the block, channels 6.19 to 6.24 um, keep-out clean),
-``scan-shift`` passed on all 20 chains, ``four-state`` passed on the RTL and
-the final netlists, ``early-ratio`` passed (partition above) and
-``phase-rtl`` passed (5,739 core_clk edges, shortest phase 446 ps).
+Own checks on the new layouts in that session: ``check-layout`` passed
+(utilization 59.4%, SLVT 0.86% of the block, channels 6.19 to 6.24 um,
+keep-out clean), ``scan-shift`` passed on all 20 chains, ``four-state``
+passed on the RTL and the final netlists, ``early-ratio`` passed (partition
+above) and ``phase-rtl`` passed (5,739 core_clk edges, shortest phase
+446 ps).
 
-Not done in this pass: the top's hand-off views and so ``make
-model-check`` and the top's rebuilt check; ``flat-timing``,
-``phase-routed`` and ``switch-netlist`` were still running when the session
-ended their runs, so the core_clk skew with the SRAM clock pins counted has
-no figure yet. The sign-off's DRC and RTL checks had not ended either.
 
+Hand-off views and sign-off (28 December)
+-----------------------------------------
+
+All of this ran on the same build (``/work/lay30``, its checkout moved to
+122e021, whose changes since e010db3 are the sign-off configurations, the
+threshold ECO's port fix, ``views/cca_radio`` and the records). No layout
+stage ran again.
+
+``make views VIEW_JOBS=4 VIEW_CORES=2`` wrote the top's hand-off views from
+04:16 to 06:15, beside the runs below: the three SDCs, each read again alone
+in sta on the final netlist with the database's slacks, and the nine timing
+models with their early twins. The F and E models took 50 to 70 minutes a
+session on this loaded machine. The LEF equals the committed one byte for
+byte; the 21 Liberty and SDC files changed with the layout and are
+committed in 891f67e. The hand-off SDCs carry the uncertainty of
+``core_clk_out`` (26.8 ps setup, 10 ps hold in F) and ``cfg_clk_out``
+(53.6 ps, 10 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - ``radio-release-31``
+     - ``signoff run signoff/cca_radio.toml --release`` (04:20 to 05:20,
+       beside the views)
+     - SIGNOFF PASS, 29 checks; record check within 2% of
+       ``runs/signoff.csv``; mutants 26 of 30 and 18 of 20 in this draw;
+       DRC clean; the partition's rebuilt 22 of 22
+   * - ``phase-routed-31``
+     - ``make phase-routed`` on both final netlists
+     - PASS: 5,741 core_clk edges, shortest phase 446 ps; 2,869 cfg_clk
+       edges, shortest 893 ps
+   * - ``flat-31``
+     - ``scripts/flat_timing.sh`` on the top's layout and SPEF as sign-off
+       exported them (``--only`` run, out of the way of the full run, read
+       through ``FLAT_TOP_NETLIST`` and ``FLAT_TOP_PARASITICS``) and the
+       partition's of ``radio-release-31``, with the new hand-off SDCs
+     - PASS in F, E and shift at SS and FF: setup +12.7 ps; hold at FF
+       +4.8 ps (shift), +9.0 ps (F, E); hold at SS +18.7 ps (shift);
+       core_clk insertion 575.5 ps, skew 89.6 ps over every core_clk pin
+       with the 12 SRAM macros' (SRAM pins from 546.7 to 575.5 ps after the
+       mux, registers from 485.9 to 566.0 ps), within a partition 21.1 ps;
+       cfg_clk 340.2 ps, rx_clk 168.1 to 168.8 ps; core_clk_out -7.1 ps and
+       cfg_clk_out -24.0 ps against their port registers; MAC hold at FF
+       +3.1 ps with the new uncertainty
+   * - ``switch-31``
+     - ``make switch-netlist`` (zero delays and RTL) on the same layouts
+     - PASS on both: 21 switches, worst completion 31.2 ns, no sample lost
+       or repeated, shortest core_clk phase 446 ps
+   * - ``model-check-31``
+     - ``make model-check`` on the new views of both levels (24 sta
+       sessions, 25 min)
+     - PASS: top worst optimism +0.3 ps (shift), +0.1 ps (F, E), worst
+       pessimism 10.8 ps (``mac_event1[4]``, E at SS); partition +0.4 ps
+   * - ``ci-31``
+     - ``.ci/run`` on a clean clone of 122e021 with an empty HOME, beside
+       the runs above
+     - pass in 37 min 55 s
+   * - ``top-route-31``
+     - ``signoff run signoff/cca_top.toml --record`` on the twelfth pass's
+       top with the new views in the checkout (06:16 to 07:35)
+     - SIGNOFF OPEN, 29 checks passed, open: mutants (25 of 30, 17 of 20
+       in control); rebuilt 22 of 22; DRC clean (4,598 s); RTL 7 of 7;
+       setup +12.7 ps at SS in F, hold +2.9 ps at FF, +17.3 ps at SS
+       (shift); clock slew 45.2 ps; IR drop 1.80%; record written
+   * - ``top-release-31``
+     - ``signoff run signoff/cca_top.toml --release`` on the same layout,
+       from 06:58
+     - no verdict: the machine shut down while its DRC check ran (36 of
+       215 windows done at 07:46); the build and its reports were lost
+       with the machine
+
+Against ``top-route-13`` (release 1.1's layout) the record moves setup
+from +19.2 to +12.7 ps, hold from +2.8 to +2.9 ps, the top's cells from
+56,496 to 56,446 after synthesis, its wires from 496,125 to 499,329 um and
+the excepted endpoints from 596 to 640 (the new asynchronous clears). The
+clock slew rose from 34.0 to 45.2 ps, within the 60 ps limit. The bench
+runs took 71 s of simulation in ``top-route-31`` and 53 s in
+``radio-release-31``, on a machine running the views and other checks;
+sign-off notes that over 40 s slows gatesim and mutants, and both checks
+passed or stayed open on their own figures.
+
+The partition's release draw of mutants left four survivors (6 and 28: a stuck or inverted bit of a prefix
+adder in the normalizer's ``g_resolve[5]``; 12: bit 17 of the
+autocorrelator's ``staged_double`` write data stuck at 0; 13: an address bit
+of ``u_sum_im.context_sum`` inverted), and two control survivors (91, 97).
+26 of 30 passes the 85% bar. No test was written for them in this pass.

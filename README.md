@@ -11,7 +11,7 @@ events to the MAC, with AXI4-Lite registers. core_clk runs at 1,120 MHz
 (mode F) or 560 MHz (mode E) from a glitch-free mux. The specification is in
 [doc/](doc/index.rst).
 
-<img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, tenth pass">
+<img src="runs/cca_top_routed.png" width="400" alt="cca_top routed, twelfth pass">
 
 **Status: not signed off, and the RTL has changed since release 1.1.**
 Commits 1710ec4 to e010db3 mend four faults that releases 1.0 and 1.1 carry,
@@ -30,23 +30,23 @@ each with a test in `cca_tb` that fails on release 1.1's RTL and passes now:
   starts at the fifth core_clk edge (`cfg_clock_start` and a monitor in
   every run).
 
-The top's SDCs also give `core_clk_out` and `cfg_clk_out` the uncertainty
-of their periods, and flat timing counts the SRAM clock pins in the core_clk
-skew. The twelfth pass (`runs/twelfth_pass.rst`) lays out both levels again
-from these sources. The partition is **SIGNOFF PASS** on its new layout
-(28 checks, record written, `radio-route-30`). The top's new layout routed
-to 0 violations and passed, in its sign-off run (`top-route-30`), every
-check that had ended when this was written: lock, placement, size, design,
-structure, bench, equivalence, coverage, grid, parasitics, electrical,
-slack (setup +12.7 ps at SS in F, hold +2.9 ps at FF), corners, power,
-gate-level simulation, macros, IR drop, routing, LVS, clocks, the SDC
-checks and crossings (the last in a second run with `stat_lost[12]` listed
-as static). Its mutants stay open at 25 of 30 against 26. Not done in this
-pass: the top's hand-off views (`make views` was stopped to free memory
-after the first sign-off was killed for lack of it), so the top's rebuilt
-check fails and `views/cca_top` still holds the models of release 1.0's layout, and the
-model check, flat timing and the mode-switch check on the new layout did
-not end. The block is not signed off.
+The top's SDCs and hand-off SDCs also give `core_clk_out` and `cfg_clk_out`
+the uncertainty of their periods, and flat timing counts the SRAM clock
+pins in the core_clk skew. The twelfth pass (`runs/twelfth_pass.rst`) laid
+out both levels again from these sources and wrote both levels' hand-off
+views. The partition is **SIGNOFF PASS** on its new layout, under the
+release bars too (29 checks, `radio-release-31`). The top is **SIGNOFF
+OPEN** on its new layout and views, with the mutants alone open: 29 checks
+passed, the committed views matched the built ones in 22 of 22 files
+and DRC was clean
+(`top-route-31`, record written). Its run under the release bars
+(`top-release-31`) was cut off in its DRC check when the machine shut
+down, and gave no verdict.
+Every own check passed on the new layouts, flat timing included (core_clk
+skew 89.6 ps over every core_clk pin with the SRAM macros', against
+100 ps; `flat-31`), and so did the model check (`model-check-31`). The
+top's mutants stay open at 25 of 30 against 26, so the block is not signed
+off.
 
 **RTL freeze:** the RTL was frozen at commit 30533b9 (the `GROUP_WINDOW`
 clamp of review finding R29). Later RTL changes need a reason from a report,
@@ -62,10 +62,7 @@ commit, and `runs/second_pass.rst` to `runs/twelfth_pass.rst` and
 bench figures are from the partition's sign-off of the twelfth pass
 (`radio-route-30`) and from `signoff run signoff/cca_top.toml --only
 lock,design,bench,coverage,mutants` on the mended RTL (`top-bench-30`).
-Rows that name a run of the tenth pass or the release runs give the layout
-of release 1.1, which rests on the earlier RTL; the tenth pass's figures
-were repeated exactly by the eleventh pass and by the release runs of 1.0
-and 1.1.
+Every layout figure is of the twelfth pass's layouts, on the mended RTL.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -73,27 +70,27 @@ and 1.1.
 | Busy after a preamble at threshold | within 4 us | 2,008 ns worst | bench `test=workload` |
 | Lost samples under the workload | 0 | 0 | bench `test=workload` |
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
-| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `make switch-netlist`, seventh pass to the release run |
+| Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `switch-31` |
 | cca_radio setup at SS in F | slack >= 0 | +91.6 ps (recovery; setup +171.0 ps) | `radio-route-30` |
 | cca_radio hold at FF, F and E / shift | slack >= 0 | +6.3 ps / +4.4 ps (+3.7 ps in shift at SS) | `radio-route-30` |
-| cca_top setup at SS in F | slack >= 0 | +12.7 ps (after the threshold ECO) | `top-route-30` |
-| cca_top hold at FF / SS, every mode | slack >= 0 | +2.9 ps / +17.3 ps (shift), the partition views derated early | `top-route-30` |
-| cca_top clock slew | 60 ps | 34.0 ps | `top-route-10b` |
-| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-route-10`, `top-route-10b` |
-| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-route-10`, `top-route-10b` |
-| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 33 iterations) | `radio-route-10`, `top-route-10` |
-| Hand-off models against the netlist and SPEF, every port and check | within 5 ps optimism | partition +0.4 ps; top +0.3 ps (shift), +0.0 ps (F, E), on release 1.0's layouts; release 1.1's top models: +5.1 ps (F, E), +51.3 ps (shift) | `model-check-26`; `model-check-23` |
-| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-route-10`, `top-route-10b` |
-| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 579.1 / 85.8 / 21.0 ps (flat timing, F at SS) | tenth pass, release run |
-| cfg_clk / rx_clk insertion | 420 / 350 ps | 341.0 / 167.4 ps (flat timing, F at SS) | tenth pass, release run |
-| Forwarded clocks against their port registers | 30 ps | -20.4 ps core_clk_out, -25.5 ps cfg_clk_out (flat timing, SS) | tenth pass, release run |
-| Flat timing, every mode and corner | slack >= 0 | setup +19.2 ps, hold at FF +2.9 ps (shift) / +8.6 ps (F, E), hold at SS +27.1 ps | tenth pass, release run |
+| cca_top setup at SS in F | slack >= 0 | +12.7 ps (after the threshold ECO) | `top-route-31` |
+| cca_top hold at FF / SS, every mode | slack >= 0 | +2.9 ps / +17.3 ps (shift), the partition views derated early | `top-route-31` |
+| cca_top clock slew | 60 ps | 45.2 ps | `top-route-31` |
+| Slew, capacitance and fanout | the kit's and 0.32 ns | pass at both levels | `radio-release-31`, `top-route-31` |
+| Static IR drop, partition / top | 1% / 2% | 0.35% / 1.80% | `radio-release-31`, `top-route-31` |
+| DRC, LVS, router violations | clean | clean at both levels (the top's router ended at 0 in 13 iterations) | `radio-release-31`, `top-route-31` |
+| Hand-off models against the netlist and SPEF, every port and check | within 5 ps optimism | partition +0.4 ps; top +0.3 ps (shift), +0.1 ps (F, E) | `model-check-31` |
+| Die area, partition / top | at most 16,350 / 102,400 um2 | 16,310 / 102,297 um2, frozen outline | `radio-release-31`, `top-route-31` |
+| core_clk insertion from the mux / skew across / within a partition | 600 / 100 / 80 ps | 575.5 / 89.6 / 21.1 ps (flat timing, F at SS; the skew over every core_clk pin, the 12 SRAM macros' included) | `flat-31` |
+| cfg_clk / rx_clk insertion | 420 / 350 ps | 340.2 / 168.8 ps (flat timing, F at SS) | `flat-31` |
+| Forwarded clocks against their port registers | 30 ps | -7.1 ps core_clk_out, -24.0 ps cfg_clk_out (flat timing, SS) | `flat-31` |
+| Flat timing, every mode and corner | slack >= 0 | setup +12.7 ps, hold at FF +4.8 ps (shift) / +9.0 ps (F, E), hold at SS +18.7 ps | `flat-31` |
 | Partition utilization | 58% to 60% | 59.4% routed | `radio-route-30` |
-| Cells, partition | 48,000 x 1.5 | 50,638 without buffers and ties | `radio-route-10` |
-| Cells, top without partitions | 52,000 x 1.5 | 51,915 without buffers and ties | `top-route-10b` |
+| Cells, partition | 48,000 x 1.5 | 50,765 without buffers and ties | `radio-release-31` |
+| Cells, top without partitions | 52,000 x 1.5 | 51,862 without buffers and ties | `top-route-31` |
 | Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-30`, `top-bench-30` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 18 of 20; cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-30`, `top-bench-30` |
-| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.2 um, clean routed | `scripts/check_layout.tcl`, tenth pass, release run |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 18 of 20 (26 of 30 and 18 of 20 in the release draw); cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-30`, `radio-release-31`, `top-bench-30`, `top-route-31` |
+| Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.19 to 6.24 um, clean routed | `scripts/check_layout.tcl`, twelfth pass |
 
 ## Tools
 
@@ -115,10 +112,10 @@ takes `cca_radio` through placement with its timing report, runs `signoff
 --early` on both levels, and holds the placed partition and the flow's
 settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
 It took 19 min 50 s on a clean clone of release 1.0's commit 540299f with
-an empty HOME (run `ci-22`), and 35 min 20 s on b67d3ce, the mended RTL
-with its tests, beside the twelfth pass's layout run on the same machine
-(`ci-30`). Later commits change the partition's sign-off configuration,
-`views/`, the README and the run records.
+an empty HOME (run `ci-22`), and 37 min 55 s on 122e021, the mended RTL
+with its tests and both sign-off configurations, beside the twelfth pass's
+views and sign-off runs on the same machine (`ci-31`). Later commits change
+`views/cca_top`, `runs/` and the README, which `make ci` does not read.
 
 ## Sign-off
 
@@ -164,10 +161,18 @@ The own checks are:
 
 Each script has been seen to fail on a bad input kept in `tests/cases/`.
 Where one of them misses, its figure stands in `tb/pending` under a key
-without a colon, as `model_check` did in release 1.1 (below). In the
-release run of 1.0, before the model check existed, every own check passed,
-with the tenth
-pass's figures: check-layout
+without a colon, as `model_check` did in release 1.1 (below). On the twelfth
+pass's layouts every own check passed (`runs/twelfth_pass.rst`):
+check-layout (utilization 59.4%, SLVT 0.86% of the block, channels 6.19 to
+6.24 um), scan shift through all 20 chains, four-state, the phase check on
+the RTL and on the routed netlists (5,741 core_clk edges, shortest phase
+446 ps; `phase-routed-31`), the early derate (least ratio 0.9301 at FF,
+0.9291 at TT, 0.9189 at SS), flat timing (`flat-31`: setup +12.7 ps, hold
++4.8 ps at FF in shift, core_clk skew 89.6 ps with the SRAM clock pins),
+the mode-switch check (`switch-31`) and the model check
+(`model-check-31`). They ran one by one on the build of that pass, not as
+one `make signoff`. In the release run of 1.0, before the model check
+existed, every own check passed, with the tenth pass's figures: check-layout
 (utilization 59.3%, SLVT 0.58% partition, 1.63% top, 0.81% block), scan
 shift through all 20 chains of the block (3,180 shifts), four-state on the
 RTL and the final netlists, the phase check on the RTL and on the routed
@@ -289,9 +294,14 @@ The open item stands in `tb/pending` with its figure. In short:
 Known weaknesses that no check fails:
 
 - The top's router needed 33 iterations in the tenth pass (nine in the
-  ninth): the added hold buffers crowd the 12 um channel between
-  `u_radio1` and the history bank's pin edge, where its fifth iteration
-  found 1,002 of 1,030 violations. No change was tried.
+  ninth, 13 in the twelfth): the added hold buffers crowd the 12 um channel
+  between `u_radio1` and the history bank's pin edge, where the tenth
+  pass's fifth iteration found 1,002 of 1,030 violations. No change was
+  tried.
+- The threshold ECO's setup step reports four scan pins over its own
+  310 ps slew limit on the twelfth pass's top, the worst
+  `u_radio3/scan_in[3]` at 460.7 ps in F at SS, and leaves them. Sign-off's
+  electrical check, at the SDCs' and the kit's limits, passes.
 - No model carries the OCV derate, and their tables have no axis for the
   edge at a clock pin; they are written for a 20 ps edge at every input
   (`doc/integration.rst`).
@@ -306,7 +316,16 @@ Known weaknesses that no check fails:
   against 33 s, the same factor, so this machine ran slower than in the
   release run of 1.0 (`ci-25`). In release 1.1's run the top's bench took
   51 s (`top-route-13`), and in `ci-26` 57 s at the top and 48 s in the
-  partition. The bench check itself passed in every one of these runs.
+  partition. On the twelfth pass's layouts, with the views and other
+  checks running beside them, the runs took 71 s at the top
+  (`top-route-31`) and 53 s in the partition (`radio-release-31`). The
+  bench check itself passed in every one of these runs.
+- The partition's release draw (`radio-release-31`) left mutants 6, 12,
+  13 and 28 and control mutants 91 and 97 alive: a stuck and an inverted
+  bit of a prefix adder in the normalizer, a write-data bit of the
+  autocorrelator's staged double-lag words stuck at 0, and an inverted
+  address bit of a running-sum memory. 26 of 30 and 18 of 20 pass the
+  bars; no test was written for these survivors yet.
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
