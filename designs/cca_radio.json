@@ -70,7 +70,7 @@
       "+test=clock_detect",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=r1",
+      "+test=r1 +then=puncture",
       "+test=counters",
       "+test=power_start",
       "+test=cfo",

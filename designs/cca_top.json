@@ -97,7 +97,7 @@
       "+test=rx_clock_late +then=clock_detect,slow_eco,cfg_clock_start +verilator+rand+reset+2",
       "+test=resets +then=join,dispatch",
       "+test=reset_sweep +then=deadline,silence_preamble",
-      "+test=r1",
+      "+test=r1 +then=puncture",
       "+test=counters +then=hover,floor",
       "+test=power_start +then=decode",
       "+test=cfo",

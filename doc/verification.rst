@@ -222,9 +222,10 @@ The ``cfo`` run also plays ``confirm``, ``mode_e`` plays ``cfo_pair`` and
 ``energy`` plays ``energy_stop``. The ``resets`` run also pulses ``rst_n``
 with each rx clock stopped and checks that no stale beat returns (R17).
 
-Thirteen more tests run at the top's decision limits, at the edges of the
-resets and clocks, and after digital silence. Each follows one of the shorter
-runs above, or leads one, which keeps the bench at twelve runs:
+Fourteen more tests run at the top's decision limits, at the edges of the
+resets and clocks, after digital silence and beside a disabled subchannel.
+Each follows one of the shorter runs above, or leads one, which keeps the
+bench at twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +312,14 @@ runs above, or leads one, which keeps the bench at twelve runs:
        3 us and then a noise-free legacy PPDU at 500 LSB per component
      - one event, kind 0, with the PPDU's RATE and LENGTH, its duration on
        the busy bits, ``UNCONFIRMED`` 0
+   * - ``puncture``
+     - ``r1``
+     - case ``puncture``: radio 2 with ``SUB_MASK`` 0xFBFF, as for a
+       punctured subchannel 10, and noise on all 16 subchannels in tag order,
+       so that every beat of subchannel 11 follows a dropped beat, with a
+       40 MHz preamble on subchannels 11 and 12 at 4 us
+     - both detections and C exactly, one event, kind 0, with the PPDU's
+       RATE and LENGTH, and ``SAMPLES`` of the 15 enabled subchannels
 
 In every run a monitor checks that after each rise of ``por_n`` the first
 rise of cfg_clk_out comes with the fifth rise of core_clk_out, and that
@@ -323,12 +332,15 @@ The runs in ``designs/cca_top.json`` are therefore ``test=workload``,
 ``test=switch,then=overflow_reset,clock_mode_por``,
 ``test=rx_clock_late,then=clock_detect,slow_eco,cfg_clock_start``,
 ``test=resets,then=join,dispatch``,
-``test=reset_sweep,then=deadline,silence_preamble``, ``test=r1``,
+``test=reset_sweep,then=deadline,silence_preamble``, ``test=r1,then=puncture``,
 ``test=counters,then=hover,floor``, ``test=power_start,then=decode``, ``test=cfo``
-and ``test=engine_release``. ``model/gen_engine_cases.py`` writes the
-``engine_*`` cases. ``engine_bad`` (``+test=hover``), ``engine_round_bad``
-(``+test=round``) and ``slow_eco_bad`` (``+test=slow_eco``) are bad inputs,
-given with ``+cases=``, on which the bench must fail.
+and ``test=engine_release``. The partition's ``designs/cca_radio.json`` runs
+``cca_tb`` too, with the twelve runs of the test plan alone and
+``test=r1,then=puncture`` in place of ``test=r1``.
+``model/gen_engine_cases.py`` writes the ``engine_*`` cases. ``engine_bad``
+(``+test=hover``), ``engine_round_bad`` (``+test=round``) and
+``slow_eco_bad`` (``+test=slow_eco``) are bad inputs, given with
+``+cases=``, on which the bench must fail.
 
 In every run the bus master checks that read data and every write response
 except that of ``CLOCK_MODE`` rise one cfg_clk cycle after the edge that took
@@ -351,10 +363,11 @@ Sign-off figures
 ----------------
 
 At a release only ``cca_tb`` binds, and its twelve runs are the whole bench
-of ``signoff/cca_top.toml``. Run ``top-bench-30`` (``--only
+of ``signoff/cca_top.toml``. Run ``top-bench-33`` (``--only
 lock,design,bench,coverage,mutants`` on the RTL of e010db3 with these
-tests, 27 December 2026) gave these figures, and its twelve runs took 59 s of
-processor time on a machine shared with a layout run.
+tests, 28 December 2026) gave these figures, the same as ``top-bench-30``
+before the ``puncture`` case, and its twelve runs took 64.1 s of
+simulation on a machine shared with a CI run.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +410,14 @@ detection with C = 0 a cycle after a primary with C > 0 on the same radio,
 and one on another radio 0 to 7 rx_clk cycles after the dispatch, gave the
 same events with and without the mutants, so the engine appears to take C
 only at the hand-over. The trials are not part of the bench.
+
+In the partition's draw (``radio-bench-33``), ``cca_tb`` alone catches 26
+of 30 and 19 of 20, and ``cca_radio_tb`` brings the first to 28. The
+``puncture`` case catches control mutant 97, which lets subchannel 11's
+mature flag follow the beat looked up before it. Mutants 6 and 28 touch the
+lowest bits of abs(C)^2 through the normalizer's product of the low halves of
+C's imaginary part, and no test was written for them. 91 leaves the energy
+detector's activity period out of reset, and the period's phase is free.
 
 Test cases
 ----------
@@ -451,7 +472,7 @@ the case sends, its seed and its margins.
 
 A radio with no traffic has a ``radioN.hex`` of one zero line and 0 lines in
 ``meta.hex``. An empty expected file holds one zero line. The whole of
-``tests/cases/`` is about 6.7 MB.
+``tests/cases/`` is about 9 MB.
 
 ``group_16`` and ``group_255`` carry a 40 MHz preamble at those
 ``GROUP_WINDOW`` values. ``dc_level`` carries a DC level of I = 100 on one
@@ -854,7 +875,7 @@ these changes, each forced by what Icarus 13 accepts:
        a port (``Could not find intermodpath!``, 240 wires, the partitions'
        core_clk entries among them), and finds each end of an
        ``INTERCONNECT`` by a search of its scope, about 100 wires a second
-   * - every wire's delay is added to the paths of the cell input that it
+     - every wire's delay is added to the paths of the cell input that it
        feeds
    * - reads timing checks but cannot use the models' delayed nets
      - timing checks are left out: a violation shows as a wrong value, not

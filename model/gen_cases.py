@@ -890,11 +890,26 @@ def case_power_floor(seed):
                     "aborts the job as kind 3.", 1, radios, writes, config=config, top=dict(job_deadline_us=4))
 
 
+def case_puncture(seed):
+    length = 26.0
+    # The front end still sends the punctured subchannel's beats, and SUB_MASK drops them.
+    mask = 0xFFFF & ~(1 << 10)
+    pair = transmission([11, 12], 4.0, SNR_AT_THRESHOLD, seed, 24, 100, until_us=length)
+    radios = [RadioSpec(), RadioSpec(), RadioSpec(list(range(16)), length, transmissions=[pair], sub_mask=mask),
+              RadioSpec()]
+    writes = clock_writes(1) + [sub_mask_write(2, mask)]
+    return CaseSpec("puncture", "Mode F, 26 us at 640 Msps on radio 2 with SUB_MASK 0xFBFF, as for a punctured "
+                    "subchannel 10. All 16 subchannels carry noise and are sent in tag order, so every beat of "
+                    "subchannel 11 follows a dropped beat of subchannel 10. A 40 MHz preamble at threshold on "
+                    "subchannels 11 and 12 at 4 us (rate 24, LENGTH 100) is detected on both, grouped into one "
+                    "job and confirmed.", 1, radios, writes)
+
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
             case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold,
             case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide,
-            case_silence_preamble, case_power_floor]
+            case_silence_preamble, case_power_floor, case_puncture]
 
 
 def main(names):

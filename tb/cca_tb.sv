@@ -2680,7 +2680,7 @@ module cca_tb;
       "decode": return 130000.0;
       "rx_clock_late", "cfg_clock_start": return 20000.0;
       "clock_mode_por": return 40000.0;
-      "silence_preamble": return 45000.0;
+      "silence_preamble", "puncture": return 45000.0;
       default: return 80000.0;
     endcase
   endfunction
@@ -2757,6 +2757,10 @@ module cca_tb;
         "silence_preamble": begin
           streams_stop();
           test_cases("silence_preamble", "");
+        end
+        "puncture": begin
+          streams_stop();
+          test_cases("puncture", "");
         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
