@@ -131,3 +131,7 @@ switch-31,2026-12-28 06:10,both,make switch-netlist (zero delays and RTL) on the
 model-check-31,2026-12-28 06:42,both,make model-check on views-31 and the partition's views: PASS; top within +0.3 ps optimism (shift) and +0.1 ps (F and E); partition within +0.4 ps; 24 sta sessions in 25 min,122e021,,,,,,,,,,twelfth_pass.rst
 top-route-31,2026-12-28 07:35,cca_top,signoff --record on the twelfth pass's top with views-31 in the checkout: SIGNOFF OPEN on mutants alone (29 checks pass; rebuilt 22 of 22; DRC clean; record written),122e021,12.7,0,2.9,0,0,9058,56446,,,twelfth_pass.rst
 top-release-31,2026-12-28 07:46,cca_top,"signoff --release on the twelfth pass's top beside top-route-31, from 06:58: no verdict; the machine shut down while its DRC check ran (36 of 215 windows), and the build was lost with it",122e021,,,,,,,,,,twelfth_pass.rst
+radio-mut-33,2026-12-28 08:11,cca_radio,"signoff --only lock,design,bench,coverage,mutants on 052d0ec on a new machine: PASS; mutants 28 of 30 and 18 of 20, 26 of 30 and 18 of 20 by cca_tb alone; survivors 6, 28, 91, 97",052d0ec,,,,,,,,,,twelfth_pass.rst
+ci-33,2026-12-28 08:29,both,.ci/run on a clean clone of 052d0ec with an empty HOME: pass in 22 min 42 s,052d0ec,,,,,,,,,,twelfth_pass.rst
+radio-bench-33,2026-12-28 08:33,cca_radio,"signoff --only lock,design,bench,coverage,mutants with the puncture case: PASS; mutants 28 of 30 and 19 of 20, 26 of 30 and 19 of 20 by cca_tb alone (97 caught); coverage 100%",517567a,,,,,,,,,,twelfth_pass.rst
+top-bench-33,2026-12-28 08:45,cca_top,"signoff --only lock,design,bench,coverage,mutants with the puncture case: mutants open at 25 of 30 and 17 of 20, the same survivors; coverage 100%; bench 64.1 s",517567a,,,,,,,,,,twelfth_pass.rst

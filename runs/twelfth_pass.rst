@@ -222,7 +222,8 @@ committed in 891f67e. The hand-off SDCs carry the uncertainty of
      - ``signoff run signoff/cca_radio.toml --release`` (04:20 to 05:20,
        beside the views)
      - SIGNOFF PASS, 29 checks; record check within 2% of
-       ``runs/signoff.csv``; mutants 26 of 30 and 18 of 20 in this draw;
+       ``runs/signoff.csv``; mutants 26 of 30 and 18 of 20 by ``cca_tb``
+       alone, which binds at a release;
        DRC clean; the partition's rebuilt 22 of 22
    * - ``phase-routed-31``
      - ``make phase-routed`` on both final netlists
@@ -278,8 +279,78 @@ runs took 71 s of simulation in ``top-route-31`` and 53 s in
 sign-off notes that over 40 s slows gatesim and mutants, and both checks
 passed or stayed open on their own figures.
 
-The partition's release draw of mutants left four survivors (6 and 28: a stuck or inverted bit of a prefix
-adder in the normalizer's ``g_resolve[5]``; 12: bit 17 of the
-autocorrelator's ``staged_double`` write data stuck at 0; 13: an address bit
-of ``u_sum_im.context_sum`` inverted), and two control survivors (91, 97).
-26 of 30 passes the 85% bar. No test was written for them in this pass.
+Under the release bars only ``cca_tb`` counts, so the partition's draw,
+which ``cca_radio_tb`` brings to 28 of 30 and 18 of 20, stood at 26 of 30
+and 18 of 20 in ``radio-release-31``. The survivors are below.
+
+A test for the partition's survivors (28 December, next session)
+-----------------------------------------------------------------
+
+The machine of the session above shut down during ``top-release-31``, and
+its build was lost with it. The next session began on a new machine with an
+empty build folder, so it made no layout and judged the committed RTL and
+benches alone. ``signoff --only lock,design,bench,coverage,mutants`` on the
+partition (``radio-mut-33``, commit 052d0ec) named the survivors of its
+draw. ``cca_radio_tb``'s ``r1`` run catches 12 and 13, which ``cca_tb``
+misses. The others survive both benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Test
+   * - 6, 28
+     - a bit of the prefix adder that resolves the normalizer's product of
+       the low halves of C's imaginary part (``g_resolve[5]``) stuck at 1
+       or inverted, which moves the lowest bits of abs(C)^2 only
+     - none written; the ``puncture`` case leaves both alive
+   * - 12
+     - bit 17 of the autocorrelator's ``staged_double`` write data stuck at 0
+     - caught by ``cca_radio_tb``'s ``r1`` run only
+   * - 13
+     - an address bit of ``u_sum_im.context_sum`` inverted
+     - caught by ``cca_radio_tb``'s ``r1`` run only
+   * - 91 (control)
+     - the energy detector's activity period left out of reset
+     - none: the specification leaves the phase of the 8,192-cycle period
+       free, so no allowed input shows it
+   * - 97 (control)
+     - subchannel 11's ``mature`` flag taken on every cycle, so it follows
+       the flag of the beat looked up before subchannel 11's
+     - the new ``puncture`` case catches it
+
+The ``puncture`` case (``model/gen_cases.py``, in ``cca_tb`` after the
+``r1`` run at both levels) sends all 16 subchannels of radio 2 in tag order
+with ``SUB_MASK`` 0xFBFF, as for a punctured subchannel 10, and a 40 MHz
+preamble on subchannels 11 and 12. It passes on the RTL and fails under
+mutant 97, where the bench printed::
+
+    BENCH FAIL case puncture: radio 2 DETECTIONS 4, expected 2 at 28233.684 ns
+    BENCH FAIL 2 errors in test puncture
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What ran
+     - Result
+   * - ``radio-mut-33``
+     - ``signoff run signoff/cca_radio.toml --only
+       lock,design,bench,coverage,mutants`` on 052d0ec
+     - PASS; 28 of 30 and 18 of 20, 26 of 30 and 18 of 20 by ``cca_tb``
+       alone; survivors 6, 28, 91, 97
+   * - ``ci-33``
+     - ``.ci/run`` on a clean clone of 052d0ec with an empty HOME
+     - pass in 22 min 42 s
+   * - ``radio-bench-33``
+     - as ``radio-mut-33``, with the ``puncture`` case (517567a)
+     - PASS; 28 of 30 and 19 of 20, 26 of 30 and 19 of 20 by ``cca_tb``
+       alone; survivors 6, 28, 91; coverage 100%; ``cca_tb``'s runs
+       38.8 s of simulation
+   * - ``top-bench-33``
+     - ``signoff run signoff/cca_top.toml --only
+       lock,design,bench,coverage,mutants`` on 517567a
+     - OPEN on mutants alone: 25 of 30 and 17 of 20, the same survivors
+       (2, 9, 10, 19, 26; 102, 106, 109); coverage 100%; the runs 64.1 s
+       of simulation

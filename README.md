@@ -88,8 +88,8 @@ Every layout figure is of the twelfth pass's layouts, on the mended RTL.
 | Partition utilization | 58% to 60% | 59.4% routed | `radio-route-30` |
 | Cells, partition | 48,000 x 1.5 | 50,765 without buffers and ties | `radio-release-31` |
 | Cells, top without partitions | 52,000 x 1.5 | 51,862 without buffers and ties | `top-route-31` |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-route-30`, `top-bench-30` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 18 of 20 (26 of 30 and 18 of 20 in the release draw); cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-route-30`, `radio-release-31`, `top-bench-30`, `top-route-31` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-bench-33`, `top-bench-33` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 19 of 20 (26 of 30 and 19 of 20 by `cca_tb` alone, which binds at a release); cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-bench-33`, `top-bench-33` |
 | Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.19 to 6.24 um, clean routed | `scripts/check_layout.tcl`, twelfth pass |
 
 ## Tools
@@ -318,14 +318,20 @@ Known weaknesses that no check fails:
   51 s (`top-route-13`), and in `ci-26` 57 s at the top and 48 s in the
   partition. On the twelfth pass's layouts, with the views and other
   checks running beside them, the runs took 71 s at the top
-  (`top-route-31`) and 53 s in the partition (`radio-release-31`). The
+  (`top-route-31`) and 53 s in the partition (`radio-release-31`). With
+  the `puncture` case, beside CI, they took 64.1 s at the top
+  (`top-bench-33`) and 38.8 s in the partition (`radio-bench-33`). The
   bench check itself passed in every one of these runs.
-- The partition's release draw (`radio-release-31`) left mutants 6, 12,
-  13 and 28 and control mutants 91 and 97 alive: a stuck and an inverted
-  bit of a prefix adder in the normalizer, a write-data bit of the
-  autocorrelator's staged double-lag words stuck at 0, and an inverted
-  address bit of a running-sum memory. 26 of 30 and 18 of 20 pass the
-  bars; no test was written for these survivors yet.
+- In the partition's draw, `cca_tb` alone misses mutants 6, 12, 13 and 28
+  and control mutant 91 (`radio-bench-33`). `cca_radio_tb`'s `r1` run
+  catches 12 and 13. 6 and 28 are a stuck and an inverted bit of the
+  prefix adder that resolves the normalizer's product of the low halves of
+  C's imaginary part, which moves only the lowest bits of abs(C)^2, and no
+  test was written for them. 91 leaves the energy detector's activity
+  period out of reset, and the specification leaves that period's phase
+  free. Control mutant 97, which survived `radio-release-31`, is caught by
+  the `puncture` case (a punctured subchannel 10 beside a preamble on 11
+  and 12).
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
