@@ -301,7 +301,7 @@ early-ratio:
 
 # each level's Liberty models against its netlist and SPEF in the chip's
 # context (build/views, constraints/context)
-.PHONY: model-check
+.PHONY: model-check square-carry
 model-check:
 	FLOW_HOME=$(FLOW_HOME) scripts/model_check.sh
 
@@ -318,6 +318,18 @@ scan-shift:
 
 four-state:
 	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_RADIO_NETLIST=$(RADIO_NETLIST) FOUR_STATE_TOP_NETLIST=$(TOP_NETLIST) scripts/four_state.sh
+
+# top mutant 2 against every square of re_high; level 2 is the bad input
+SQUARE_SOURCES = tb/square_carry_tb.sv rtl/cca_radio_multiply.sv rtl/cca_radio_prefix_add.sv \
+	rtl/cca_radio_csa.sv rtl/cca_radio_compress.sv
+square-carry:
+	mkdir -p build/square_carry
+	iverilog -g2012 -s square_carry_tb -o build/square_carry/level3.vvp $(SQUARE_SOURCES)
+	iverilog -g2012 -s square_carry_tb -P square_carry_tb.LEVEL=2 -o build/square_carry/level2.vvp $(SQUARE_SOURCES)
+	vvp -n build/square_carry/level3.vvp | tee build/square_carry/level3.log
+	vvp -n build/square_carry/level2.vvp | tee build/square_carry/level2.log
+	grep -qx "BENCH PASS" build/square_carry/level3.log
+	grep -qx "BENCH FAIL" build/square_carry/level2.log
 
 phase-rtl:
 	scripts/phase_check.sh

@@ -357,7 +357,8 @@ every ``det_ed`` change and the sums of the ``stat_*`` outputs exactly. Its
 runs are ``workload``, ``mode_e``, ``energy``, ``power_start``, ``rx_reset``,
 ``both_resets``, ``cfo``, ``r1``, ``sequence``, ``dwell`` and ``clock_stop``
 (a reset while rx_clk is stopped, and ``rx_rst_n`` while core_clk is stopped).
-Its ``energy`` run also plays ``silence_preamble``.
+Its ``energy`` run also plays ``silence_preamble``, and its ``dwell`` run
+``low_levels``.
 
 Sign-off figures
 ----------------
@@ -390,8 +391,12 @@ simulation on a machine shared with a CI run.
 
 Mutants 2, 9, 10, 19 and 26 of the draw over all modules survive, and so do
 102, 106 and 109 of the control draw. For the first five no input that the
-specification allows is known to reach a port. 2 is a propagate bit of a
-prefix adder in radio 1's normalizer. 9 is the history's last-grant flag,
+specification allows is known to reach a port. 2 holds a propagate bit at 1
+in the prefix adder that resolves radio 1's square of re_high (level 3, bit
+11, since Yosys flattens the array with level 0 in its top bits). ``make
+square-carry`` runs the multiplier and this adder over all 2,048 values of
+re_high with that bit held, and no square differs. With the bit at level 2
+instead, 22 squares differ, which is the bench's bad input. 9 is the history's last-grant flag,
 which at one engine only adds an idle RAM read. 10 leaves an
 energy-detector select out of reset, which the 64 ns minimum reset flushes.
 19 is bit 3 of a group's microsecond count, which is at most 2 at the
@@ -411,12 +416,16 @@ and one on another radio 0 to 7 rx_clk cycles after the dispatch, gave the
 same events with and without the mutants, so the engine appears to take C
 only at the hand-over. The trials are not part of the bench.
 
-In the partition's draw (``radio-bench-33``), ``cca_tb`` alone catches 26
-of 30 and 19 of 20, and ``cca_radio_tb`` brings the first to 28. The
+In the partition's draw, ``cca_tb`` alone catches 26 of 30 and 19 of 20
+(``radio-low-33``), and with ``cca_radio_tb`` 30 of 30 and 19 of 20. The
 ``puncture`` case catches control mutant 97, which lets subchannel 11's
-mature flag follow the beat looked up before it. Mutants 6 and 28 touch the
-lowest bits of abs(C)^2 through the normalizer's product of the low halves of
-C's imaginary part, and no test was written for them. 91 leaves the energy
+mature flag follow the beat looked up before it. The ``low_levels`` case of
+``cca_radio_tb`` catches 6 and 28, which move the lowest bits of abs(C)^2
+through the normalizer's product of the low halves of C's imaginary part,
+since its weak preambles start their runs a sample earlier or later under
+them. ``cca_tb`` sees no detection sample at its ports. Its cases keep
+detections 0.3 us from the top's timing decisions, and it compares busy
+edges within windows. 91 leaves the energy
 detector's activity period out of reset, and the period's phase is free.
 
 Test cases
@@ -686,13 +695,15 @@ Cases
        1 us, a 20 MHz preamble on radio 1 at 4 us
      - 20, 1
 
-Five further cases serve the mutant runs. ``confirm`` has confirmed decodes
+Six further cases serve the mutant runs. ``confirm`` has confirmed decodes
 on radios 2, 3 and 0 at 54, 48 and 18 Mb/s with LENGTH 100, 4,000 and 1,024,
 and a second preamble on radio 3 9 us later. ``cfo_pair`` has two preambles
 0.3 us apart at +40 and -20 ppm, grouped into one job. ``energy_stop`` has
 activity clears on radios 2 and 3. ``dwell`` (``PD_DWELL`` 255 with saturating
-runs) and ``threshold`` (near-threshold settings on all four radios) are for
-the partition testbench only.
+runs), ``threshold`` (near-threshold settings on all four radios) and
+``low_levels`` (preambles from 40 to 400 LSB, whose small C lets the lowest
+bits of abs(C)^2 move the sample at which a run starts) are for the
+partition testbench only.
 
 A subchannel can detect one preamble more than once when a failing sample
 breaks the run inside the L-STF, as on radio 3 of ``workload``, three

@@ -905,11 +905,26 @@ def case_puncture(seed):
                     "job and confirmed.", 1, radios, writes)
 
 
+def case_low_levels(seed):
+    length = 8.0
+    # 40 to 400 LSB in equal steps of dB, the noise 30 dB under the weakest
+    levels = [40.0 * 10 ** (k / 15) for k in range(16)]
+    ppdus = [transmission([sub], 1.0, SNR_AT_THRESHOLD + 20 * math.log10(levels[sub] / LEVEL), seed + sub, 6, 100,
+                          until_us=length) for sub in range(16)]
+    radios = [RadioSpec(list(range(16)), length, transmissions=ppdus, noise=levels[0] / 10 ** (30 / 20)),
+              RadioSpec(), RadioSpec(), RadioSpec()]
+    return CaseSpec("low_levels", "Mode F, 8 us at 640 Msps on radio 0, for the partition testbench. Every "
+                    "subchannel carries a 20 MHz preamble at 1 us, from 40 LSB on subchannel 0 to 400 LSB on "
+                    "subchannel 15 in equal steps of dB, with the noise 30 dB under the weakest. The weak "
+                    "preambles keep C small, so that the lowest bits of abs(C)^2 can decide the sample at "
+                    "which a run starts.", 1, radios, clock_writes(1),
+                    partition_only=True)
+
 BUILDERS = [case_workload, case_mode_e, case_energy, case_silence, case_reset, case_cfo(40.0, "cfo_p40"),
             case_cfo(-40.0, "cfo_m40"), case_sequence,
             case_overflow, case_wide, case_confirm, case_cfo_pair, case_energy_stop, case_dwell, case_threshold,
             case_group(16, "group_16"), case_group(255, "group_255"), case_dc, case_zero_corr, case_cfo_wide,
-            case_silence_preamble, case_power_floor, case_puncture]
+            case_silence_preamble, case_power_floor, case_puncture, case_low_levels]
 
 
 def main(names):

@@ -652,7 +652,7 @@ module cca_radio_tb;
         play_with_stop(3, 1'b0);
       end
       "sequence": plan = '{"sequence"};
-      "dwell": plan = '{"dwell", "threshold"};
+      "dwell": plan = '{"dwell", "threshold", "low_levels"};
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     foreach (plan[number]) begin
