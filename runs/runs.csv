@@ -135,3 +135,6 @@ radio-mut-33,2026-12-28 08:11,cca_radio,"signoff --only lock,design,bench,covera
 ci-33,2026-12-28 08:29,both,.ci/run on a clean clone of 052d0ec with an empty HOME: pass in 22 min 42 s,052d0ec,,,,,,,,,,twelfth_pass.rst
 radio-bench-33,2026-12-28 08:33,cca_radio,"signoff --only lock,design,bench,coverage,mutants with the puncture case: PASS; mutants 28 of 30 and 19 of 20, 26 of 30 and 19 of 20 by cca_tb alone (97 caught); coverage 100%",517567a,,,,,,,,,,twelfth_pass.rst
 top-bench-33,2026-12-28 08:45,cca_top,"signoff --only lock,design,bench,coverage,mutants with the puncture case: mutants open at 25 of 30 and 17 of 20, the same survivors; coverage 100%; bench 64.1 s",517567a,,,,,,,,,,twelfth_pass.rst
+ci-33b,2026-12-28 09:18,both,.ci/run on a clean clone of a3a7004 with an empty HOME: pass in 26 min 5 s,a3a7004,,,,,,,,,,twelfth_pass.rst
+radio-low-33,2026-12-28 09:26,cca_radio,"signoff --only lock,design,bench,coverage,mutants with the low_levels case: PASS; mutants 30 of 30 and 19 of 20, 26 of 30 and 19 of 20 by cca_tb alone (6 and 28 caught by cca_radio_tb); coverage 100%",b3c5ec5,,,,,,,,,,twelfth_pass.rst
+square-carry-33,2026-12-28 09:33,cca_top,make square-carry: PASS; top mutant 2 (level 3 bit 11) changes none of the 2048 squares of re_high; the level-2 bad input changes 22,b3c5ec5,,,,,,,,,,twelfth_pass.rst

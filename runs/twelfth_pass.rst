@@ -304,7 +304,7 @@ misses. The others survive both benches.
      - a bit of the prefix adder that resolves the normalizer's product of
        the low halves of C's imaginary part (``g_resolve[5]``) stuck at 1
        or inverted, which moves the lowest bits of abs(C)^2 only
-     - none written; the ``puncture`` case leaves both alive
+     - the new ``low_levels`` case of ``cca_radio_tb`` catches both
    * - 12
      - bit 17 of the autocorrelator's ``staged_double`` write data stuck at 0
      - caught by ``cca_radio_tb``'s ``r1`` run only
@@ -319,6 +319,27 @@ misses. The others survive both benches.
      - subchannel 11's ``mature`` flag taken on every cycle, so it follows
        the flag of the beat looked up before subchannel 11's
      - the new ``puncture`` case catches it
+
+The ``low_levels`` case (``cca_radio_tb``'s ``dwell`` run) sends a 20 MHz
+preamble on every subchannel of radio 0, from 40 to 400 LSB, 30 dB over the
+noise. With C that small, a change in the lowest bits of abs(C)^2 moves the
+sample at which a weak preamble's run starts, which ``cca_radio_tb``
+compares exactly. A model of the two mutants in Python over the same samples
+showed this before the case was written. In ``radio-low-33`` the bench
+printed, under mutant 6::
+
+    BENCH FAIL at 244363.7 ns: low_levels radio 0: detection on subchannel 3 at index 102, model 3 at 103
+    BENCH FAIL at 244363.7 ns: low_levels radio 0: C of subchannel 3 at index 102 differs from the model (516, 2)
+
+``cca_tb`` cannot show it, since it sees no detection sample at its ports.
+
+Top mutant 2 holds at 1 the propagate bit at level 3, bit 11 of the adder
+that resolves radio 1's square of re_high (Yosys flattens the array with
+level 0 in its top bits, so its bit 61 is there). ``make square-carry`` runs
+the multiplier and that adder in Icarus over all 2,048 values of re_high:
+no square differs. With the bit at level 2, its bad input, 22 differ. The
+mutant therefore changes no output, which the sign-off prover could not
+show because of the clock control's loop.
 
 The ``puncture`` case (``model/gen_cases.py``, in ``cca_tb`` after the
 ``r1`` run at both levels) sends all 16 subchannels of radio 2 in tag order
@@ -354,3 +375,14 @@ mutant 97, where the bench printed::
      - OPEN on mutants alone: 25 of 30 and 17 of 20, the same survivors
        (2, 9, 10, 19, 26; 102, 106, 109); coverage 100%; the runs 64.1 s
        of simulation
+   * - ``ci-33b``
+     - ``.ci/run`` on a clean clone of a3a7004 with an empty HOME
+     - pass in 26 min 5 s
+   * - ``radio-low-33``
+     - as ``radio-mut-33``, with the ``low_levels`` case (b3c5ec5)
+     - PASS; 30 of 30 and 19 of 20, 26 of 30 and 19 of 20 by ``cca_tb``
+       alone; survivor 91 alone; ``cca_tb``'s runs 36.2 s of simulation
+   * - ``square-carry-33``
+     - ``make square-carry`` on b3c5ec5
+     - pass: level 3, bit 11 changes none of 2,048 squares; level 2 changes
+       22

@@ -88,8 +88,8 @@ Every layout figure is of the twelfth pass's layouts, on the mended RTL.
 | Partition utilization | 58% to 60% | 59.4% routed | `radio-route-30` |
 | Cells, partition | 48,000 x 1.5 | 50,765 without buffers and ties | `radio-release-31` |
 | Cells, top without partitions | 52,000 x 1.5 | 51,862 without buffers and ties | `top-route-31` |
-| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-bench-33`, `top-bench-33` |
-| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 28 of 30 and 19 of 20 (26 of 30 and 19 of 20 by `cca_tb` alone, which binds at a release); cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-bench-33`, `top-bench-33` |
+| Coverage | 90% of lines and branches | 100% at both levels (three written exclusions at the top) | `radio-low-33`, `top-bench-33` |
+| Mutants caught | 85% of 30, 70% of 20 in control | cca_radio 30 of 30 and 19 of 20 (26 of 30 and 19 of 20 by `cca_tb` alone, which binds at a release); cca_top 25 of 30 (open) and 17 of 20, by `cca_tb` alone | `radio-low-33`, `top-bench-33` |
 | Outline, channels, keep-out | 2.5:1, at most 12 um, clean | 202.3 x 505.7 um, 6.19 to 6.24 um, clean routed | `scripts/check_layout.tcl`, twelfth pass |
 
 ## Tools
@@ -188,7 +188,7 @@ completion 31.2 ns, no sample lost or repeated).
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` simulation models of the SRAM macros |
-| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb`, the scan, four-state and mode-switch benches, the pending list |
+| `tb/` | the self-checking testbench `cca_tb` (12 runs), the partition testbench `cca_radio_tb`, the scan, four-state and mode-switch benches, the square-carry bench of top mutant 2, the pending list |
 | `model/` | the Python reference model and the case generators |
 | `tests/cases/` | generated test inputs and expected results, and the bad inputs of the own checks |
 | `constraints/` | SDC per level and mode (F, E, shift), in ps |
@@ -287,9 +287,12 @@ The open item stands in `tb/pending` with its figure. In short:
   checked against what software can write and which resets the
   specification allows, and three attempts with better tests (the
   `overflow_reset` case, which caught a sixth, the `deadline` case and the
-  exact scoreboard of 822534a) caught none of these five. The prover that would set them aside
-  cannot model the clock control's cross-coupled asynchronous holds, which
-  make a loop in its model.
+  exact scoreboard of 822534a) caught none of these five. The prover that
+  would set them aside cannot model the clock control's cross-coupled
+  asynchronous holds, which make a loop in its model. For survivor 2 an
+  own bench stands in: `make square-carry` runs the multiplier and adder
+  of radio 1's square of re_high over all 2,048 values with the mutant's
+  bit held, and no square differs (`square-carry-33`).
 
 Known weaknesses that no check fails:
 
@@ -320,18 +323,18 @@ Known weaknesses that no check fails:
   checks running beside them, the runs took 71 s at the top
   (`top-route-31`) and 53 s in the partition (`radio-release-31`). With
   the `puncture` case, beside CI, they took 64.1 s at the top
-  (`top-bench-33`) and 38.8 s in the partition (`radio-bench-33`). The
+  (`top-bench-33`) and 36.2 s in the partition (`radio-low-33`). The
   bench check itself passed in every one of these runs.
 - In the partition's draw, `cca_tb` alone misses mutants 6, 12, 13 and 28
-  and control mutant 91 (`radio-bench-33`). `cca_radio_tb`'s `r1` run
-  catches 12 and 13. 6 and 28 are a stuck and an inverted bit of the
-  prefix adder that resolves the normalizer's product of the low halves of
-  C's imaginary part, which moves only the lowest bits of abs(C)^2, and no
-  test was written for them. 91 leaves the energy detector's activity
-  period out of reset, and the specification leaves that period's phase
-  free. Control mutant 97, which survived `radio-release-31`, is caught by
-  the `puncture` case (a punctured subchannel 10 beside a preamble on 11
-  and 12).
+  and control mutant 91 (`radio-low-33`), which is what counts at a
+  release. `cca_radio_tb` catches the first four: 12 and 13 in its `r1`
+  run, and 6 and 28, which move only the lowest bits of abs(C)^2, in the
+  `low_levels` case of weak preambles. `cca_tb` sees no detection sample at
+  its ports, so it cannot show them. 91 leaves the energy detector's
+  activity period out of reset, and the specification leaves that period's
+  phase free. Control mutant 97, which survived `radio-release-31`, is
+  caught by the `puncture` case of `cca_tb` (a punctured subchannel 10
+  beside a preamble on 11 and 12).
 - Control mutants 102, 106 and 109 survive as well (17 of 20 against 14):
   trials with a reset just before a decode result and with a later
   detection of C = 0 gave the same events with and without them
