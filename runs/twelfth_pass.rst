@@ -386,3 +386,6 @@ mutant 97, where the bench printed::
      - ``make square-carry`` on b3c5ec5
      - pass: level 3, bit 11 changes none of 2,048 squares; level 2 changes
        22
+   * - ``ci-33c``
+     - ``.ci/run`` on a clean clone of f66056d with an empty HOME
+     - pass in 22 min 44 s

@@ -114,8 +114,8 @@ settings to the floorplan and scan targets (`scripts/check_floorplan.tcl`).
 It took 19 min 50 s on a clean clone of release 1.0's commit 540299f with
 an empty HOME (run `ci-22`), and 37 min 55 s on 122e021, the mended RTL
 with its tests and both sign-off configurations, beside the twelfth pass's
-views and sign-off runs on the same machine (`ci-31`). Later commits change
-`views/cca_top`, `runs/` and the README, which `make ci` does not read.
+views and sign-off runs on the same machine (`ci-31`). On f66056d, with the
+`puncture` and `low_levels` cases, it took 22 min 44 s (`ci-33c`).
 
 ## Sign-off
 
