@@ -603,8 +603,8 @@ domain and one level.
 
 The scan flops have an inverting output, so a chain inverts a bit once for
 every flop that it passes. The flops of the clock control that run on
-clk_fast or clk_eco, and those with an asynchronous reset, are not on any
-chain. The clock-mode state therefore keeps its value through shift, and
+clk_fast or clk_eco, and every flop with an asynchronous reset, are not on
+any chain. The clock-mode state therefore keeps its value through shift, and
 ``por_n`` brings the block back to a known clock after a test.
 
 Estimates and open items

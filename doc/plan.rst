@@ -283,11 +283,13 @@ and 0.46 us in E:
      - TXTIME + 1 us + three sweeps and 8 cycles after it
 
 The 0.1 us tick divides core_clk by 112 when the mux reports clk_fast and by
-56 when it reports clk_eco, and every tenth one is the microsecond tick, so
-a mode switch does not stretch a timer. The source comes from the clk_fast
-enable through a ``cca_sync`` into core_clk, so in the few cycles after a
-switch the tick still counts at the old divisor. Both ticks start from zero
-when ``rst_n`` ends.
+56 when it reports clk_eco, and every tenth one is the microsecond tick.
+The source comes from the clk_fast enable through a ``cca_sync`` into
+core_clk, so in the few cycles after a switch the tick still counts at the
+old divisor. A switch counts the tick in progress at the new divisor, so each
+switch moves the later ticks by up to 50 ns, later after a switch to clk_fast
+and earlier after one to clk_eco. Both ticks start from zero when ``rst_n``
+ends.
 
 Engine interface
 ~~~~~~~~~~~~~~~~
@@ -654,8 +656,9 @@ its own domain and level. Three kinds of flop stay off the chains. The flops
 that run on clk_fast or clk_eco (the enable handshakes and the activity
 detectors of the clock control) cannot shift, because scan_clk does not reach
 them, and a tester need not run the PLL clocks. The flops with an
-asynchronous set or reset (the clock-mode switch logic and the first two
-stages of each ``cca_reset_sync``) have no scan version in the kit, and
+asynchronous set or reset (the clock-mode switch logic, the four stages of
+each ``cca_reset_sync`` and the three handshake flags of each stream FIFO)
+have no scan version in the kit, and
 leaving the switch logic alone also keeps the clock state through shift. The
 first stage of each ``cca_sync`` is kept plain, so that no chain passes
 through a synchronizer's first flop.
