@@ -138,9 +138,13 @@ but it counts both ends of every such path from the same divided edges, so
 the relation does not depend on it. The inputs are named at the block's pins,
 so that no other path on the PLL clock is relaxed.
 
-Every reset reaches the block's synchronizers only, and a release that
-misses removal at the first stage is resolved by the second, so the resets
-get no hold check, as in the block's own constraints. The model check below
+Every reset reaches the block's synchronizers, where a release that misses
+removal at the first stage is resolved by the second. Besides them it reaches
+only flops that such a release moves by one edge at most: the clock
+control's counters and first ready stages on ``por_n``, and the stream
+FIFOs' handshake flags on ``rx_rst_nN``, whose effect waits for the
+synchronized reset. The resets therefore get no hold check, as in the
+block's own constraints. The model check below
 times their recovery with each reset driven on its domain's clock
 (``rst_n`` on ``core_clk_out``, ``cfg_rst_n`` on ``cfg_clk_out``,
 ``rx_rst_nN`` on ``rx_clkN``) with half the period outside the block.
@@ -533,7 +537,8 @@ At power-up the block expects its resets in this order.
 
 Every reset is asserted asynchronously and released through synchronizers
 inside the block, which hold each domain in reset for four edges of its clock
-after the reset ends. A reset that ends while a clock is stopped holds that
+after the reset ends. ``por_n`` releases the clock control's clk_fast and
+clk_eco flops directly. A reset that ends while a clock is stopped holds that
 domain for four edges once the clock starts. Each reset can also be used
 alone later, for at least 64 ns with its clocks running. While the logic
 behind a port is in reset, the port takes no transfer, from the clock edges
@@ -541,9 +546,9 @@ that the plan's reset table gives: ``mac_validN`` is low and ``mac_busyN`` zero 
 every AXI4-Lite ready and valid is low under ``cfg_rst_n``, and radio N's
 beats are dropped under ``rx_rst_nN`` or ``rst_n`` and for up to 16 rx_clkN
 cycles after both have ended, without being counted. The first beat
-that is taken starts a new sequence, whatever its number. Apart from writes to
-``CLOCK_MODE``, only ``por_n`` changes the clock source, and it returns the
-block to clk_eco.
+that is taken starts a new sequence, whatever its number. In F and E, only
+writes to ``CLOCK_MODE`` and ``por_n`` change the clock source, and ``por_n``
+returns the block to clk_eco.
 
 Mode switch
 -----------
@@ -582,8 +587,9 @@ Scan
 Scan is shift only, at 100 MHz on ``scan_clk``. With ``scan_mode`` held at 1,
 scan_clk drives every tree of the block (core_clk, cfg_clk and each radio's
 rx_clk), and ``scan_en`` at 1 selects the scan path of every flop and opens
-every clock gate. The 20 chains are stitched by location within one clock
-domain and one level.
+every clock gate of the logic. The two gates of the clock mux have their test
+enable tied low, since scan_clk bypasses them. The 20 chains are stitched by
+location within one clock domain and one level.
 
 .. list-table::
    :header-rows: 1
@@ -604,8 +610,9 @@ domain and one level.
 The scan flops have an inverting output, so a chain inverts a bit once for
 every flop that it passes. The flops of the clock control that run on
 clk_fast or clk_eco, and every flop with an asynchronous reset, are not on
-any chain. The clock-mode state therefore keeps its value through shift, and
-``por_n`` brings the block back to a known clock after a test.
+any chain. The switch logic still runs on scan_clk in shift and takes
+shifted bits as requests, so hold ``por_n`` low through a test. ``por_n``
+then brings the block back to clk_eco after it.
 
 Estimates and open items
 ------------------------

@@ -156,7 +156,8 @@ Top-level ports
      - 1
      - scan_clk
      - south
-     - shift enable, also the test enable of every clock gate
+     - shift enable, also the test enable of every clock gate but the clock
+       mux's two
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20
@@ -408,9 +409,10 @@ returns the value that the register held in the core_clk cycle that starts at
 the cfg_clk edge that accepted the address. For a counter, all 32 bits come
 from that one cycle.
 
-While ``cfg_rst_n`` is low every ready and valid of the slave is low. The
-readies rise within 8 cfg_clk cycles after ``cfg_rst_n`` rises, and a request
-presented earlier waits for them.
+From the third cfg_clk edge after ``cfg_rst_n`` falls until it rises, every
+ready and valid of the slave is low. The readies rise within 8 cfg_clk
+cycles after ``cfg_rst_n`` rises, and a request presented earlier waits for
+them.
 
 Where requests meet
 -------------------
@@ -454,8 +456,10 @@ Where requests meet
    * - A read of a core_clk register while ``rst_n`` is low
      - OKAY with the register's reset value.
    * - A ``SUB_MASK`` write while the subchannel's beats wait in the FIFO
-     - Each beat is handled under the mask that the partition holds when the
-       beat leaves the FIFO.
+     - Each beat's samples are taken under the mask that the partition holds
+       when the beat leaves the FIFO, and a detection is reported only if the
+       partition's copy of its bit is still 1 in the cycle before its
+       ``det_valid``.
    * - The event queue full while ``mac_readyN`` is low
      - The new event is dropped and counted, and queued events are kept. This
        holds even when the MAC takes the oldest event in that cycle.

@@ -101,8 +101,9 @@ detection that fell in that time is not reported later. The bit is applied in
 the partition, which drops a detection when its copy of the bit is 0 in the
 cycle before that detection's ``det_valid``. That copy takes a written value
 two core_clk cycles after the cfg_clk edge at which the write takes effect.
-A partition reports at most one detection a cycle, about 20 core cycles after
-the detecting sample's beat left the FIFO.
+A partition reports at most one detection a cycle, 24 core cycles after the
+beat that carries the detecting sample left the FIFO (25 for the beat's
+second sample).
 
 At ``PD_DWELL`` = 16 a preamble at threshold is detected about 2 us into its
 L-STF. Each further sample of dwell adds 25 ns, so a ``PD_DWELL`` above about
@@ -124,8 +125,10 @@ context's first sample. A block sum needs no subtraction, so no history term
 is involved.
 
 A subchannel whose beats stop would keep its last energy-detect bit. The
-partition therefore clears the bit of a subchannel that has taken no sample
-for a whole activity period of 8,192 core cycles (7.3 us in F, 14.6 us in E).
+partition therefore clears the bit of a subchannel at the end of an activity
+period in which it has taken no sample. The periods are 8,192 core cycles long
+and run freely from reset, so the bit clears 8,192 to 16,384 cycles after the
+last sample (7.3 to 14.6 us in F, 14.6 to 29.3 us in E).
 
 History schedule
 ~~~~~~~~~~~~~~~~
@@ -155,8 +158,13 @@ energy-detect bit and drops its beats after the sequence check. Setting it
 again starts a fresh context. The mask is captured in core_clk at the top and
 again in the partition, and it is applied to each beat as the beat leaves the
 FIFO, so a write applies to the beats read from the FIFO from the fourth
-core_clk cycle after its write response. The top aborts a job or an open
-group whose primary subchannel is disabled.
+core_clk cycle after its write response. It is applied once more to each
+detection, which is dropped when the partition's copy of the bit is 0 in the
+cycle before its ``det_valid``. Clearing a bit therefore also drops the
+detections of beats read up to about 20 cycles before, and a bit cleared and
+set again within that time lets such a detection of the old context through
+after the new context has started. The top aborts a job or an open group
+whose primary subchannel is disabled.
 
 Confirmation and busy at the top
 --------------------------------
@@ -499,7 +507,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a
-``cca_reset_sync`` in every domain that it resets. The reset input clears all
+``cca_reset_sync`` in every domain that it resets. The exception is
+``por_n``, which releases the clock control's clk_fast and clk_eco flops
+directly (the enable sides through three ready stages of their own). The
+reset input clears all
 four stages of the synchronizer, so its output falls as soon as the input
 falls, whether the clock runs or not, and rises at the fourth edge of the
 domain's clock after the input rises. A reset that ends while the clock is
@@ -528,8 +539,9 @@ response, so the interconnect is reset with the slave.
      - 100 ns
      - no core_clk, cfg_clk or forwarded clock
    * - ``rst_n``
-     - every core_clk register, the four stream FIFOs and contexts, the
-       counters, timers, engines and event queues
+     - the core_clk control state: the four stream FIFOs and contexts, the
+       counters, timers, engines and event queues (datapath registers,
+       configuration copies and the cfg_clk divider have no ``rst_n`` reset)
      - 64 ns with core_clk running
      - ``mac_validN`` low and ``mac_busyN`` zero from the third core_clk
        edge, beats dropped from the second rx_clkN edge
@@ -658,9 +670,11 @@ detectors of the clock control) cannot shift, because scan_clk does not reach
 them, and a tester need not run the PLL clocks. The flops with an
 asynchronous set or reset (the clock-mode switch logic, the four stages of
 each ``cca_reset_sync`` and the three handshake flags of each stream FIFO)
-have no scan version in the kit, and
-leaving the switch logic alone also keeps the clock state through shift. The
-first stage of each ``cca_sync`` is kept plain, so that no chain passes
+have no scan version in the kit. The switch logic still runs in shift, on
+cfg_clk, which is then scan_clk, and its request and mux-state inputs come
+from scan flops, so shifted data can start a switch. ``por_n`` is therefore
+held low through a test, which keeps the clock control in reset, and brings
+the block back to clk_eco after it. The first stage of each ``cca_sync`` is kept plain, so that no chain passes
 through a synchronizer's first flop.
 
 Spare cells
