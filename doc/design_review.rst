@@ -327,7 +327,8 @@ the specification leaves an outcome open or an estimate is off.
        says.
      - Engine unit bench: an abort with reads in flight, then a new job at
        once.
-     - fixed in the RTL and the plan; engine unit bench passes
+     - fixed in the RTL and the plan; the engine unit bench that showed it
+       is not in the repository
    * - R23
      - Radios 0 and 1 make their first detections within one 0.1 us tick.
        ``GROUP_WINDOW`` counts in ticks, so both groups close in the same

@@ -36,8 +36,9 @@ Sample stream
 -------------
 
 The engine reads its subchannel's words in order, starting with word
-``job_count / 4 + 56``, which is about 1.4 us before the earliest L-LTF that a
-detection between 1.6 and 3 us into the L-STF allows. It counts the writes of
+``job_count / 4 + 56``, 5.6 us after the detecting sample. That is 1.0 us
+before the first long symbol of the L-LTF for a detection 3 us into the
+L-STF, and 2.4 us before it for one at 1.6 us. It counts the writes of
 its subchannel on ``wr_valid`` to know which words exist. The first write
 after the job starts gives the position, because the word it names is taken
 to lie 0 to 23 words after the detection word ``job_count / 4``. A word is
@@ -401,26 +402,13 @@ The model decodes every case of 30 seeds at 10 dB and 25 dB SNR and at 0
 and +-40 ppm, and at signal levels from 60 to 1,800 in 12-bit units (8-bit
 rms of about 3 to 110).
 
-The unit testbench runs the RTL on a behavioural history (three-cycle read
-latency, three of seven slots taken by the partition, every subchannel of the
-radio writing) in both modes and compares with the model the offset angle,
-the gain, the lag, all 48 soft values and every result, and checks
-``res_decode_cycles`` against its own count. Its cases cover 3, 10 and 25 dB,
-0 and +-40 ppm, weak and clipping levels, an abort in mid-job followed at once
-by a new job, noise without a preamble, reads held back for 13 words
-(decoded) and for 36 words (ended with ``res_ok`` low), a C of zero,
-hand-overs 20 words after the detection (decoded) and 26 and 30 words after
-it (ended with ``res_ok`` low), and L-SIGs with an illegal RATE
-(``res_rate`` 3), the reserved bit set and LENGTH 0, each with valid parity
-and each rejected.
-36 more random cases (4 to 25 dB, 0 to +-40 ppm, levels 80 to 1,200, both
-modes, hand-overs up to 20 words late) match the model as well. The fixed
-cases also pass on the engine's synthesized netlist (zero-delay cell
-models), where only the results and ``res_decode_cycles`` are compared.
-
-A four-state simulation (Icarus) holds every input of the engine at a known
-value except the history write addresses, which stay unknown, and checks
-that ``res_valid``, ``job_ready`` and ``hist_req`` are never unknown in the
-200 cycles after ``rst_n`` rises. It then hands over a job with C = 0, which
-must end at once with ``res_ok`` low, and a job that sees no history writes,
-which must wait without a read until ``job_abort``.
+The engine has no testbench of its own in the repository. The RTL was first
+compared with the model on a unit testbench with a behavioural history,
+which was not kept, so its cases cannot be repeated and are not counted
+here. The engine is verified inside the top, in ``cca_tb``, whose runs
+compare every field of each event with the reference model where the table
+of runs in :doc:`verification` says so. The ``engine_*`` cases drive weak
+signal fields, decodes that turn on the rounding of single butterfly
+products, correlations near the threshold and detections that join a job. The four-state run
+(``tb/cca_four_state_tb.sv``) covers the engine as part of the whole top,
+from power-up with the resets at their minimum lengths.

@@ -202,7 +202,10 @@ Preamble events
 ---------------
 
 One event is queued for every allocation job (one PPDU on one radio, see the
-plan), in the order in which the jobs end. The order between radios is free.
+plan), one a cycle for each radio. A group's own event (kind 2 with no engine
+free, or kind 3) goes ahead of an engine result that still waits, and waiting
+results go lowest engine first, so an event can follow one whose job ended
+later. The order between radios is free.
 Each radio has a queue of four events, and ``mac_eventN`` shows the oldest.
 
 .. list-table::

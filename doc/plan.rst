@@ -198,7 +198,8 @@ of a wide PPDU are detected over more than 0.8 us in most PPDUs, so a
 detection of a radio whose engine job began less than 4 us earlier (counted
 from the job's first detection) also joins that job's bitmap instead of
 starting a job of its own. Two PPDUs of one radio that start within 4 us
-of each other are therefore confirmed as one.
+of each other are therefore confirmed as one while the first one's job still
+runs on an engine.
 
 Each engine job ends in exactly one event. A job is aborted (kind 3) when its
 radio's partition pulses ``det_clear``, when its primary subchannel is
@@ -207,9 +208,11 @@ detection. The engine is then free again. An abort in the cycle in which the
 engine delivers its result wins, so the job ends as kind 3 and the result is
 dropped. A group that is still open when ``det_clear`` comes or its primary
 is disabled is reported at once as kind 3 and never reaches an engine. A
-partition can still report a detection in the first cycle of its own reset,
-and the group that it opens is then aborted by the ``det_clear`` that ends
-the reset.
+partition can still report a detection in the first cycle of its own reset.
+The group that it opens is aborted as kind 3 if the ``det_clear`` that ends
+the reset comes while the group is open. Otherwise the group is handed over
+when its window closes, and that ``det_clear`` or ``JOB_DEADLINE`` aborts
+the job.
 
 Events
 ~~~~~~

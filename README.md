@@ -342,3 +342,16 @@ Known weaknesses that no check fails:
 - The mode-switch check with SDF delays has not run to the end: Icarus
   needs over an hour to place the delays and folds each wire's delay into
   the cell that it feeds (`doc/verification.rst`).
+- The clock-mode switch logic runs on cfg_clk, which is scan_clk in
+  shift, and its request and mux-state inputs are scan flops, so shifting
+  with `por_n` high can start a switch. A short simulation of the clock
+  control with the request held for two scan_clk cycles in F ended in E
+  (`runs/doc_review_34.rst`).
+  The integration guide therefore has `por_n` held low through a test, as
+  `tb/cca_scan_tb.sv` does. No RTL change was made.
+- A `SUB_MASK` bit cleared and set again within about 20 core cycles lets
+  a detection of the old context through after the new context has
+  started, since the bit is applied to a detection only in the cycle
+  before its `det_valid`. A short simulation of the partition alone
+  showed it (`runs/doc_review_34.rst`). The plan describes it, and no RTL
+  change was made.
