@@ -6,8 +6,11 @@ the resets of ``cca_top`` from files that the reference model writes, and
 compares what the design does against the model's expected files. The model
 is Python with numpy only (``model/``) and follows :doc:`plan`,
 :doc:`interface` and :doc:`engine`, not the RTL. ``python3 model/gen_cases.py``
-rewrites every case under ``tests/cases/`` in a few seconds, and
-``python3 model/gen_cases.py r1`` rewrites one.
+rewrites its 24 cases under ``tests/cases/`` in a few seconds, and
+``python3 model/gen_cases.py r1`` rewrites one. ``model/gen_engine_cases.py``
+writes the ``engine_*`` cases, and the rest (``slow_eco``, ``slow_eco_bad``,
+``switch_lost_beat`` and the bad inputs of the scripts' own checks) are
+written by hand, as their ``README`` files say.
 
 Stimulus
 --------
@@ -32,8 +35,11 @@ frequency offset is given in ppm of 5.5 GHz (40 ppm is 220 kHz) and rotates
 the 40 Msps samples. Samples are rounded to the nearest integer and clipped
 to -2,048 to 2,047.
 
-Every preamble in the cases is sent at threshold, 512 LSB with noise at
-256.6 LSB (181 LSB per component), which is an SNR of 6 dB. The strong
+The main cases send their preambles at threshold, 512 LSB with noise at
+256.6 LSB (181 LSB per component), which is an SNR of 6 dB. Each case's
+``README`` gives its own levels where they differ (``confirm``, ``cfo_pair``,
+``threshold``, ``power_floor``, ``low_levels``, ``silence_preamble`` and the
+``engine_*`` cases). The strong
 PPDUs of ``power_start`` (20 dB over the noise) and the bursts of ``energy``
 (up to 20 dB) end abruptly.
 
@@ -92,7 +98,7 @@ within the L-STF:
 So 6 dB sits 2 dB above the point where detection stops being certain, and
 at 6 dB the latest first detection is 2.4 us into the L-STF. In the
 generated cases the highest ``PD_THRESHOLD`` that still detects each
-preamble at threshold lies between 170 and 200, which is 1.2 to 1.9 dB over
+preamble at threshold lies between 168 and 200, which is 1.2 to 1.9 dB over
 128 in ``|C|^2/(P D)``. Noise alone at 181 LSB per component (40 ms of one
 subchannel) never passes a single sample, and its largest ``|C|^2/(P D)``
 is 0.34 against 0.5. Each case's ``README`` lists the threshold figures,
@@ -157,8 +163,9 @@ drives streams that the testbench generates itself.
    * - ``workload``
      - case ``workload``: four radios at 640 Msps in F for 30 us, a
        320 MHz, an 80 MHz and two 20 MHz preambles
-     - detections and C exactly, events, busy windows, counters; prints the
-       sample rate, busy latency, lost samples and decode cycles
+     - the number of detections of each radio, events, busy windows,
+       counters; prints the sample rate, busy latency, lost samples and
+       decode cycles
      - throughput, busy within 4 us, activity for power
    * - ``mode_e``
      - case ``mode_e``: 160 MHz channels in E for 25 us
@@ -167,7 +174,8 @@ drives streams that the testbench generates itself.
    * - ``energy``
      - cases ``energy`` then ``silence``, ``dc_level``, ``zero_corr`` and
        a full-scale DC level
-     - ED changes and ``ED_COUNT``; no detection and no busy in silence
+     - ``ED_COUNT`` and the busy windows; no detection and no busy in
+       silence
      - energy-detect fallback, the power floor (R13), no detection after
        abrupt ends of strong bursts, the activity clear (R21), a DC level
        (R30)
@@ -205,12 +213,14 @@ drives streams that the testbench generates itself.
      - R16
    * - ``resets``
      - each reset alone in mid-traffic at its minimum length
-     - reset values, counters, first access after each reset
+     - reset values, counters, first access after ``rst_n``, ``cfg_rst_n``
+       and ``por_n`` (after ``rx_rst_n0`` in ``overflow_reset``)
      - R5, R6, the reset table
    * - ``reset_sweep``
-     - every reset together from a random state, releases swept over the
-       crossing cycles
-     - no unknown output, clean restart
+     - every reset together with random register values and reset times,
+       releases swept over the crossing cycles
+     - reset values, exact counts, clean restart (unknown outputs are checked
+       by the four-state run)
      - reset rules
    * - ``engine_release``
      - generated tone, channel change and stream reset during a job, an
@@ -318,8 +328,8 @@ bench at twelve runs:
        punctured subchannel 10, and noise on all 16 subchannels in tag order,
        so that every beat of subchannel 11 follows a dropped beat, with a
        40 MHz preamble on subchannels 11 and 12 at 4 us
-     - both detections and C exactly, one event, kind 0, with the PPDU's
-       RATE and LENGTH, and ``SAMPLES`` of the 15 enabled subchannels
+     - two detections, one event, kind 0, with the PPDU's RATE and LENGTH,
+       and ``SAMPLES`` of the 15 enabled subchannels
 
 In every run a monitor checks that after each rise of ``por_n`` the first
 rise of cfg_clk_out comes with the fifth rise of core_clk_out, and that
@@ -433,8 +443,9 @@ Test cases
 
 Each case is a folder ``tests/cases/<case>/`` with the files below. All are
 plain ``$readmemh`` files, one fixed-width hex word a line and no comments.
-The folder's ``README`` says that ``model/gen_cases.py`` generated it, what
-the case sends, its seed and its margins.
+The ``README`` of a generated case names its generator and gives what the
+case sends, its seed and its margins. A case written by hand describes what
+it holds.
 
 .. list-table::
    :header-rows: 1
@@ -505,8 +516,9 @@ is the pair of 22-bit two's complement sums at the detecting sample. ``ed.hex``
 lists the changes of ``det_ed`` of the partition the same way. A reset, a
 cleared ``SUB_MASK`` bit and the activity rule clear bits without an entry,
 and the busy windows cover them. ``cca_tb`` checks the number of detections
-of each radio against ``DETECTIONS``; the subchannel, index, C and the
-energy-detect changes are compared on the partition's ``det_*`` ports.
+of each radio against ``DETECTIONS``. The subchannel, index, C and the
+energy-detect changes are compared on the partition's ``det_*`` ports by
+``cca_radio_tb``, for the cases that it plays, and not by ``cca_tb``.
 
 Events are compared in order within each radio, all 48 bits. The time field
 must hold the microseconds from the end of ``rst_n`` to the first detection,
