@@ -49,7 +49,9 @@ Detection margins
 With the default registers (``PD_THRESHOLD`` 128, so that
 ``|C|/sqrt(P D)`` >= 0.707, ``PD_DWELL`` 16, ``PD_MIN_POWER`` 256), 200
 preambles per point at 512 LSB give the following, counting a detection
-within the L-STF:
+within the L-STF. The figures in this section are printed by
+``python3 model/sweeps.py all`` (run ``sweeps-34``, 12 s, the same output on
+every run).
 
 .. list-table::
    :header-rows: 1
@@ -65,10 +67,10 @@ within the L-STF:
      - 8
      - 10
    * - detected
-     - 0.5%
+     - 0%
      - 5%
-     - 39%
-     - 85%
+     - 31.5%
+     - 88%
      - 100%
      - 100%
      - 100%
@@ -76,18 +78,18 @@ within the L-STF:
      - 100%
    * - mean median ``|C|/sqrt(P D)`` in the L-STF
      - 0.52
-     - 0.58
-     - 0.63
+     - 0.57
+     - 0.62
      - 0.68
-     - 0.73
+     - 0.72
      - 0.77
      - 0.81
      - 0.87
      - 0.91
    * - mean first detection (us into the L-STF)
-     - 2.7
-     - 4.3
-     - 5.0
+     - \-
+     - 4.6
+     - 4.5
      - 3.8
      - 2.6
      - 2.0
@@ -101,22 +103,25 @@ generated cases the highest ``PD_THRESHOLD`` that still detects each
 preamble at threshold lies between 168 and 200, which is 1.2 to 1.9 dB over
 128 in ``|C|^2/(P D)``. Noise alone at 181 LSB per component (40 ms of one
 subchannel) never passes a single sample, and its largest ``|C|^2/(P D)``
-is 0.34 against 0.5. Each case's ``README`` lists the threshold figures,
+is 0.35 against 0.5. Each case's ``README`` lists the threshold figures,
 the largest block energy against ``ED_THRESHOLD`` and the largest window
 power of the radios that carry no PPDU.
 
-On 60 preambles per point the engine model (``decode``) confirms 57, 59 and
-60 at 6 dB for 0, +40 and -40 ppm, and every one at 8 and 10 dB. At 6 dB
-one of the 180 is accepted with a wrong L-SIG. At 4 dB it fails 3 to 10
-and accepts a wrong L-SIG in up to 3, all after a detection at least 2.3 us
-into the L-STF.
+On 60 preambles per point (random RATE and LENGTH, the first detection in
+the L-STF decoded) the engine model (``decode``) confirms 57, 60 and 60 at
+6 dB for 0, +40 and -40 ppm, 58, 60 and 60 at 8 dB and 59, 59 and 60 at
+10 dB. At 6 dB one of the 180 is accepted with a wrong L-SIG, and so is one
+at 10 dB. At 4 dB it confirms 50 to 53 and accepts a wrong L-SIG in one. The
+failures above 4 dB follow an early first detection (1.6 to 1.8 us into the
+L-STF), after which the timing search locks on a lag of 16 to 18.
 
 Because the compare normalizes by the power of both windows, the end of a
 strong burst does not pass. Over 100 bursts per point that end abruptly at
-8, 10, 15, 20 and 25 dB over the noise, no detection follows the end. The
-``energy`` case holds 16 such ends and ``power_start`` two. A compare
-against ``T P^2`` alone would detect after four of the ends in ``energy``
-and after the end on radio 1 of ``power_start``.
+8, 10, 15, 20 and 25 dB over the noise, no detection follows the end,
+where a compare against ``T P^2`` alone would detect after 2, 6, 32, 50 and
+55 of them. The ``energy`` case holds 18 such ends and ``power_start`` two.
+``T P^2`` would detect after four of the ends in ``energy`` and after the end
+on radio 1 of ``power_start``.
 
 Streams
 -------
@@ -777,8 +782,8 @@ The 16 copies of a 320 MHz PPDU at threshold can be detected over more than
 the grouping window. The later copies then join the running job, and when no
 engine is free they start a job of their own, so a copy near the window's end
 falls on either side at a cycle that the specification leaves open. Over 100
-PPDUs per point the first detections spread over more than 0.7 us in 79% of
-PPDUs at 5 dB, in 9% at 6 dB and in none at 7, 8 and 10 dB. The generator
+PPDUs per point the first detections spread over more than 0.7 us in 76% of
+PPDUs at 5 dB, in 6% at 6 dB and in none at 7, 8 and 10 dB (``sweeps-34``). The generator
 refuses such seeds by the timing rule above, and the wide PPDUs of the cases
 group cleanly.
 

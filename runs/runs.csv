@@ -139,4 +139,5 @@ ci-33b,2026-12-28 09:18,both,.ci/run on a clean clone of a3a7004 with an empty H
 radio-low-33,2026-12-28 09:26,cca_radio,"signoff --only lock,design,bench,coverage,mutants with the low_levels case: PASS; mutants 30 of 30 and 19 of 20, 26 of 30 and 19 of 20 by cca_tb alone (6 and 28 caught by cca_radio_tb); coverage 100%",b3c5ec5,,,,,,,,,,twelfth_pass.rst
 square-carry-33,2026-12-28 09:33,cca_top,make square-carry: PASS; top mutant 2 (level 3 bit 11) changes none of the 2048 squares of re_high; the level-2 bad input changes 22,b3c5ec5,,,,,,,,,,twelfth_pass.rst
 ci-33c,2026-12-28 10:02,both,.ci/run on a clean clone of f66056d with an empty HOME: pass in 22 min 44 s,f66056d,,,,,,,,,,twelfth_pass.rst
-doc-review-34,2026-12-28 17:40,both,"documents read against the RTL of 4016dc8, with short scratch simulations of single modules (not kept): 13 false sentences corrected in the plan, interface, engine document and integration guide; two are design weaknesses, listed in the README; no RTL change",4016dc8,,,,,,,,,,doc_review_34.rst
+doc-review-34,2026-12-28 17:30,both,"documents read against the RTL of 4016dc8, with short scratch simulations of single modules (not kept): 13 false sentences corrected in the plan, interface, engine document and integration guide; two are design weaknesses, listed in the README; no RTL change",4016dc8,,,,,,,,,,doc_review_34.rst
+sweeps-34,2026-12-28 17:55,both,"python3 model/sweeps.py all (new): the statistical figures of verification.rst from the model, 15 s, the same output twice; the margins table, the engine model at 8 and 10 dB (4 of 360 not confirmed, where the text said all) and the burst-end counts corrected",4016dc8,,,,,,,,,,sweeps_34.txt
