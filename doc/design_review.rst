@@ -276,7 +276,7 @@ the specification leaves an outcome open or an estimate is off.
        engine.
      - low
      - No design change, since sizes are corrected and never padded or cut.
-       The first synthesis gave about 192,000 cells at one engine, so
+       The first synthesis gave about 279,000 cells at one engine, so
        ``NUM_ENGINES`` is 1 and the expected results for R1 are those of one
        engine (see :doc:`sizing`).
      - First synthesis cell count per unit, recorded in the runs table.

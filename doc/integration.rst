@@ -29,8 +29,10 @@ sign-off compares the kept ones with those just built.
        no layout, so their 12 instances are empty cells.
    * - LEF
      - level
-     - outline, pins, obstructions on M1 to M7 everywhere but the keep-out,
-       M8 straps, and the M9 straps as the VDD and VSS pins
+     - outline, pins and obstructions. The top's obstructions cover M1 to
+       M7 everywhere but the keep-out and its M8 straps, with the M9 straps
+       as the VDD and VSS pins. The partition's cover M1 to M5, with its M5
+       straps as the supply pins
    * - Liberty
      - mode (F, E, shift) and corner (SS, TT, FF)
      - late and early timing models, each pair written in a session of its
@@ -48,12 +50,15 @@ sign-off compares the kept ones with those just built.
      - level
      - the top, and the partition, to be read under each instance path
        (``u_radio0`` to ``u_radio3``); the kit's extraction rules have one
-       corner, so one file serves SS, TT and FF
+       corner, so the three files of a level (``NAME_slow.spef``,
+       ``NAME_typical.spef`` and ``NAME_fast.spef``) are the same
    * - SDC
      - mode (F, E, shift)
-     - clocks, case analysis and port budgets as signed off, with every
-       budget tied by ``-reference_pin`` to a register of the block and no
-       sourced helper; each one, read alone in sta on the final netlist,
+     - clocks, case analysis and port budgets as signed off, with no
+       sourced helper. Every budget is tied by ``-reference_pin`` to a
+       register of the block, except the top's budgets on rx_clkN in F and E
+       (the streams and the rx_clk scan chains), which are set against the
+       rx_clkN port. Each file, read alone in sta on the final netlist,
        gives the database's slacks at SS
 
 Timing models
@@ -68,10 +73,10 @@ so both models take every clock-to-output table from arrivals that the same
 session measures without derates, at each of eight loads added at the pin
 (0 and the model's axis), each indexed by the pin's capacitance plus that
 load: the latest arrival for the late model and the earliest for the early
-one. At the partition's outputs the early arcs are at worst 0.916 of the
-late ones at SS and 0.926 at FF (``scan_out[3]``), and at the top's 0.923
-and 0.933 (``scan_out[3]`` in F and E; run ratio-26, by
-``scripts/model_ratio.py``). Setup and hold checks are the same in both
+one. At the partition's outputs the early arcs are at worst 0.925 of the
+late ones at SS and 0.931 at FF (``scan_out[3]``), and at the top's 0.931
+and 0.936 (``scan_out[3]`` in F and E; run ratio-34 on the twelfth pass's
+views, by ``scripts/model_ratio.py``). Setup and hold checks are the same in both
 files, each from its own side of the paths.
 
 OpenSTA writes arcs only against clocks defined at ports, and cfg_clk is
@@ -89,7 +94,11 @@ Inside the block the top's implementation and sign-off still read the
 partition's late views, with an early cell-delay derate of 0.88 at FF and
 0.87 at TT and SS in place of the global 0.95 (run radio-early-9), which
 ``scripts/early_ratio.sh`` checks against the signed-off partition. The
-hand-off SDCs keep that line.
+hand-off SDCs keep it only as one resolved line, 0.87 on the partition's
+slow view of their mode (``cca_radio_F_slow`` in F), which matches nothing
+when another corner's view is loaded. Timing the hand-off netlist with the
+partition's fast views therefore needs the line
+``set_timing_derate -cell_delay -early 0.88`` on those views added.
 
 The models are written without derates and for a 20 ps edge at every input
 pin. Their tables have no axis for the edge at a clock pin, so drive the
@@ -159,8 +168,8 @@ The pins that no model times are these:
      - Models
      - Reason
    * - ``VDD``, ``VSS``
-     - all
-     - supply
+     - partition, all
+     - supply (the top's models have no supply pins)
    * - ``scan_mode``
      - all
      - constant in every mode
@@ -191,6 +200,10 @@ The pins that no model times are these:
    * - ``stat_samples[0]``
      - partition, all
      - tied: a beat carries two samples, so the count is even
+   * - ``stat_lost[12]``
+     - partition, all
+     - tied: a gap of 2,048 beats or more counts as a repeat, so a lost
+       count stays below 4,096
    * - ``rx_clk``, ``scan_en``
      - partition, shift
      - held in shift (``scan_en`` at 1); scan_clk arrives on ``core_clk``
@@ -349,7 +362,7 @@ edge, and the north edge has none.
      - M5
      - 43
      - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 10 um from each corner inwards
+     - together, 137.7 to 141.7 um from the southwest corner
    * - die
      - M9
      - 2
@@ -375,7 +388,8 @@ The IR figure assumes the chip's bumps on a 50 um grid for each rail, the
 VSS grid offset from the VDD grid by 25 um in both directions, each bump a
 16 um pad that joins every M9 strap of its rail under it. With that pattern
 the seventh pass's top dropped 1.80% at most, and the partition 0.35%. A coarser bump pattern, or a pad that joins one strap,
-drops more (one feed point a bump read 2.7% in an earlier run), so the chip
+drops more (on the fourth pass's sparser grid, one feed point a bump in place
+of five took the top's drop from 6.9% to 10.3%), so the chip
 must keep the pattern or check the drop again. The chip's own drop above M9
 is not part of the budget.
 

@@ -5,7 +5,7 @@ The block's size is set by its four radio partitions, stacked up the west
 edge of a tall die, and its timing by the history round trip that crosses
 each partition's east edge twice at 893 ps. We derive the main numbers of
 :doc:`plan` here from the kit's data and from the first synthesis. Cell areas
-are the ASAP7 Liberty areas (RVT, 7.5 tracks), SRAM sizes come from the
+are the ASAP7 Liberty areas (7.5 tracks), SRAM sizes come from the
 platform's LEFs and SRAM timing from their Liberty views. Those views are
 typical-only, so every figure that rests on an SRAM carries the 10% derate
 and is an estimate.
@@ -13,10 +13,10 @@ and is an estimate.
 Cell counts and engines
 -----------------------
 
-The first synthesis counted each level in Yosys with the ASAP7 RVT cells at
-SS (flops mapped, then ABC at 893 ps). The top was counted with stand-ins
-for the partitions and the engines, and the engine on its own. These are
-first synthesis figures and move with the RTL.
+The first synthesis counted each level with the flow's own settings
+(``flow/*/config.mk``: hierarchical, ABC's delay script at 893 ps, LVT, RVT
+and SLVT, slow corner), with the partitions as black boxes at the top
+(``runs/size_first_synthesis.rst``). These figures move with the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -25,26 +25,23 @@ first synthesis figures and move with the RTL.
      - Planned cells
      - First synthesis cells
      - Flops
-     - Largest parts
    * - ``cca_radio``
      - 24,000
-     - 37,285
-     - 7,611
-     - FIFO 1,200 flops, staging 1,630, contexts and counts 1,790, pipelines
-       about 2,400
-   * - ``cca_top`` without engines and partitions
-     - 17,000 (with two engines)
-     - 21,834
-     - 5,934
-     - register bank 7,200 (its 37 counters about 4,400), allocator 5,300,
-       MAC reports 3,600, histories 3,500, timers 1,700
-   * - ``cca_engine``
-     - 5,000 to 8,000
-     - 21,220
+     - 54,861
+     - 8,071
+   * - ``cca_top`` with two engines, partitions excluded
+     - 17,000 to 23,000
+     - 91,622
+     - 11,027
+   * - ``cca_top`` with one engine, partitions excluded
      - \-
-     - add-compare-select array 7,281
+     - 59,899
+     - 8,719
 
-The block holds four partitions, the top and ``NUM_ENGINES`` engines:
+Each engine with its transform and Viterbi submodules is about 30,500 of
+those cells (the two made up about 61,000 of the 91,622), of which 4,710
+are its own. The block holds four partitions, the top and ``NUM_ENGINES``
+engines:
 
 .. list-table::
    :header-rows: 1
@@ -53,14 +50,14 @@ The block holds four partitions, the top and ``NUM_ENGINES`` engines:
      - Cells
      - Against 113,000
    * - 1
-     - about 192,000
-     - +70%
+     - about 279,000
+     - +147%
    * - 2
-     - about 213,000
-     - +89%
+     - about 311,000
+     - +175%
    * - 3
-     - about 235,000
-     - +108%
+     - about 342,000
+     - +202%
 
 Every choice is over the requirements' total, so ``NUM_ENGINES`` is set to 1,
 which comes nearest, and the planned sizes are corrected to these counts
@@ -208,7 +205,7 @@ Across the die, from west to east, at the frozen outline:
 Up the die, the stack is 1.62 um of margin, four partitions of 120.96 um
 with three 6.21 um channels between them (the limit is 12 um), and 1.62 um at
 the north edge, 505.71 um in all. Each radio's band is therefore about
-127 um tall, and its two history macros (84 um with a 2 um gap) sit inside
+127 um tall, and its two history macros (90 um with a 6 um gap) sit inside
 it. The 25 x 25 um keep-out takes the northeast corner of the spine.
 
 The spine must hold the top's own cells at 55% beside its macros. The flow's
@@ -354,7 +351,10 @@ Clocks
 The skew limits are 100 ps across the block and 80 ps within a partition,
 for core_clk in F and E. Because cfg_clk's registers land within the core_clk
 window, the synchronous paths between cfg_clk registers and core_clk
-registers see only the skew of the two trees and need no special constraint.
+registers see only the skew of the two trees. The one exception is the read
+path from ``read_snapshot`` to ``s_axi_rdata``, whose hold check is moved
+back one core_clk cycle to the edge that launches it (a multicycle hold of 1
+in the F and E SDCs, with ``scripts/phase_check.sh`` as its proof).
 The top's trunk is balanced to each partition's internal latency as its
 timing view gives it.
 
@@ -445,8 +445,9 @@ because their drops add. The power run uses the typical corner, where 3% of
 
 A hundred milliwatts over the 0.105 mm2 die is about 1.0 W/mm2, or
 1.4 uA/um2 at 0.7 V. With each rail's bumps 50 um apart, one bump feeds
-2,500 um2, about 3.6 mA. On the M8 and M9 mesh (straps of 1.6 um every 20 um
-per rail, M9 at 0.4 ohm a square, about 5 ohm a square for the rail) the
+2,500 um2, about 3.6 mA. On the M8 and M9 mesh (straps of 1.6 um every 6.4 um
+per rail, M9 at 0.4 ohm a square, about 1.6 ohm a square for the rail on M9
+alone) the
 drop around a feed of radius r0 inside a cell of equivalent radius R = 28 um
 is about I Rs (ln(R / r0) - 0.5) / 2 pi.
 
@@ -458,14 +459,15 @@ is about I Rs (ln(R / r0) - 0.5) / 2 pi.
      - Drop on M8 and M9
    * - one point a bump, on one strap
      - 0.8
-     - 8.7 mV, 1.2%
+     - 2.8 mV, 0.4%
    * - the bump's footprint, points on every strap under a 16 um pad
      - 8
-     - 2.1 mV, 0.3%
+     - 0.7 mV, 0.1%
 
-The lower layers add a few tenths of a percent on top. One point a bump
-would use more than half of the top's 2% on the mesh alone, while the
-footprint leaves most of it. The power sources are given as the footprint of
+The lower layers add to this, and they decided the measured drops: the
+fifth pass still read 3.09% at the engine's FFT memories with M8 and M9
+straps every 12.5 um. One point a bump would use a fifth of the top's 2% on
+the mesh alone, and the footprint far less. The power sources are given as the footprint of
 each bump.
 
 History slots
@@ -522,9 +524,9 @@ Busy must assert within 4 us of a preamble at threshold. Detection takes
 about 30 core cycles, and the timer sweep visits a loaded word within 256
 cycles (0.23 us in F, 0.46 us in E). Busy therefore rises about 2.5 us after
 the start of the L-STF in E, and about 2.9 us for the latest first detection
-at threshold (2.4 us into the L-STF). The ``workload`` run measured 2,013 ns
+at threshold (2.4 us into the L-STF). The ``workload`` run measured 2,008 ns
 at worst in F. A longer dwell moves busy by 25 ns a sample, so ``PD_DWELL``
-up to about 80 keeps the 4 us limit.
+up to about 60 keeps the 4 us limit.
 
 Stream FIFO across a mode switch
 --------------------------------

@@ -133,8 +133,8 @@ beside the top's build, and the own checks that do not read the top's
 sign-off layout run beside the views and the top's sign-off. It fails if any of them failed. The outline is
 frozen in `flow/outline.mk`. The ECO stage (`flow/lib/eco.tcl`) works on the
 global route's parasitics, one corner loaded a session: F at SS (fanout,
-slew and capacitance, setup, hold), shift at SS (hold), and F, E and shift at
-FF (hold). The detailed router then routes the repaired design once. The
+slew and capacitance, setup, hold), shift at SS (hold), and F and shift at
+FF (hold), with E at FF as well at the top. The detailed router then routes the repaired design once. The
 top's routed database then goes through a threshold ECO
 (`flow/cca_top/vt_eco.tcl`): the kit's SLVT, LVT and RVT cells share their
 layout but for the implant layers, so swapping thresholds leaves every wire
@@ -355,3 +355,8 @@ Known weaknesses that no check fails:
   before its `det_valid`. A short simulation of the partition alone
   showed it (`runs/doc_review_34.rst`). The plan describes it, and no RTL
   change was made.
+- The hand-off SDCs hold the partition views' early derate as one resolved
+  line on the slow view of their mode (0.87 on `cca_radio_F_slow` in F),
+  so with the fast views loaded the 0.88 derate is not applied and hold
+  inside the hand-off netlist reads optimistic by the difference
+  (`doc/integration.rst`, Timing models). The views were not written again.
