@@ -8,8 +8,8 @@ latency, a count or a corner case with a short simulation of the module
 concerned (Verilator or Icarus, a minute or less a run, in scratch folders
 outside the checkout). The probes print traces and judge nothing, and they
 were not kept. The RTL did not change, so no layout or sign-off figure
-moves. The documents were corrected in 09ddd7b (issue 35), 4b7920f and the
-commit of this record.
+moves. The documents were corrected in 09ddd7b (issue 35) and the commits
+after it.
 
 Sentences found false
 ---------------------
@@ -85,11 +85,75 @@ Sentences found false
      - no such testbench is in the repository. The section now says so and
        names what verifies the engine inside the top
 
-Two of these are weaknesses of the design rather than of the text, and
-the README lists them: shifting with ``por_n`` high can start a clock
-switch, and a ``SUB_MASK`` bit cleared and set again within about 20 cycles
-lets a detection of the old context through. Neither was changed in the
-RTL, since either change would need both layouts again.
+A second round read the verification document against the testbenches and
+the integration guide, sizing and README against the constraints, flow
+scripts, committed views and run records, by reading and with short parsers
+of the SDC, LEF and Liberty files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Said
+     - What the repository holds
+   * - verification
+     - the runs compare detections and C exactly
+     - ``cca_tb`` counts each radio's detections against ``DETECTIONS``.
+       The subchannel, index, C and energy-detect changes are compared by
+       ``cca_radio_tb`` only, on its own cases. With C and the index of
+       ``puncture`` changed, ``+test=puncture`` still passed
+   * - verification
+     - ``reset_sweep`` checks for unknown outputs from a random state
+     - ``cca_tb`` runs two-state; random register values and reset times.
+       Unknown outputs are checked by the four-state run
+   * - verification
+     - ``resets`` makes a first access after each reset
+     - after ``rst_n``, ``cfg_rst_n`` and ``por_n``; after ``rx_rst_n0``
+       only in ``overflow_reset``
+   * - verification
+     - every preamble at threshold; margins 170 to 200; ``gen_cases.py``
+       writes every case
+     - 14 cases give their own levels; ``puncture`` reaches 168;
+       ``gen_cases.py`` writes 24 of the 50 case folders
+   * - verification
+     - statistical figures (margins, engine-model confirmation, burst
+       ends, wide-PPDU spread) with no generator
+     - ``model/sweeps.py`` now prints them (``sweeps-34``). Several moved:
+       31.5% detected at 2 dB against 39%, and the engine model leaves 4 of
+       360 unconfirmed at 8 and 10 dB where the text said none
+   * - integration
+     - every budget tied by ``-reference_pin``
+     - the top's 536 budgets on rx_clkN in F and E are not
+   * - integration
+     - model ratios 0.916 to 0.933, model-check figures
+     - those were release 1.0's views. ``ratio-34`` on the committed views
+       gives 0.925 to 0.936
+   * - integration
+     - scan pins 10 um from each corner; one feed point read 2.7%
+     - all 43 pins lie at 137.7 to 141.7 um; no run has 2.7% (the fourth
+       pass's records give 10.3% and 6.9%)
+   * - integration
+     - the untimed pins; one SPEF for all corners; the hand-off SDCs keep
+       the early derate
+     - ``stat_lost[12]`` was missing; three equal SPEF files; one resolved
+       derate line on the slow view only
+   * - sizing
+     - first synthesis 37,285 cells, about 192,000 at one engine
+     - no run holds these; the record gives 54,861 and 59,899, about
+       279,000 at one engine
+   * - sizing
+     - banks 84 um with 2 um gap; straps every 20 um; 2,013 ns; dwell up
+       to 80; no special cfg_clk constraint
+     - 90 um with 6 um (``floorplan.tcl``); 6.4 um (``pdn.tcl``); 2,008 ns;
+       about 60; a multicycle hold on ``read_snapshot``
+
+Three of these are weaknesses of the design or its views rather than of
+the text, and the README lists them: shifting with ``por_n`` high can start
+a clock switch, a ``SUB_MASK`` bit cleared and set again within about 20
+cycles lets a detection of the old context through, and the hand-off SDCs
+apply the partition views' early derate on their slow view only. None was
+changed in the RTL or the views: the first two would need both layouts
+again, and the third a new build of the views.
 
 Not confirmed
 -------------
