@@ -41,7 +41,8 @@ the specification leaves an outcome open or an estimate is off.
      - Bench run ``r1``: a 320 MHz PPDU on radio 0 and a 20 MHz preamble on
        radio 1 3 us later. At ``NUM_ENGINES`` = 1 all 16 busy bits of radio 0
        carry the decoded duration, and radio 1 is reported as kind 2 and kept
-       busy by its PD hold. At 2 engines radio 1 is confirmed.
+       busy by its PD hold. At 2 engines the model expects radio 1
+       confirmed (``events_e2.hex``); no run builds 2 engines.
      - fixed in the RTL; ``r1`` passes at one engine
    * - R2
      - Loss and overflow pulses are one core_clk cycle long. Counted on
@@ -52,8 +53,8 @@ the specification leaves an outcome open or an estimate is off.
      - The counters are core_clk registers at the top, read from cfg_clk as
        synchronous paths.
      - Bench run ``counters``: a known number of lost, repeated and
-       overflowing beats, single and back to back, compared exactly with the
-       counters.
+       overflowing beats, single and back to back. ``LOST``, ``REPEAT`` and
+       ``SAMPLES`` are compared exactly, ``OVERFLOW`` within bounds.
      - fixed in the RTL; ``counters`` passes
    * - R3
      - After a reset the sums are cleared but the history is not. The first
@@ -104,7 +105,8 @@ the specification leaves an outcome open or an estimate is off.
      - Phase monitor on RTL and netlist during ``rst_n`` alone and
        ``cfg_rst_n`` alone in F under traffic. No phase under 446 ps and the
        source is unchanged.
-     - fixed in the RTL; ``resets`` passes on RTL, netlist pending
+     - fixed in the RTL; ``resets`` passes on RTL, and on the routed
+       netlists ``phase-routed-31`` and ``switch-31`` pass
    * - R7
      - Four samples fit a history word but a beat brings two, so every
        subchannel stages 96 bits, 1,536 more flops. A 60 x 86 um partition at
@@ -116,9 +118,10 @@ the specification leaves an outcome open or an estimate is off.
        synthesized area at 58% (see R18).
      - First placement of ``cca_radio``, utilization measured by the
        project's own script against 58%.
-     - fixed in the flow; scripts/check_layout.tcl measured 56.7% at the
-       first placement and 61.4% after the first tree (run radio-cts-1), so
-       the outline now allows 8% for the tree
+     - fixed in the flow; scripts/check_floorplan.tcl measured 56.7% in
+       ``ci-1``, the first placement 52.1% (``radio-place-1``) and the first
+       tree 61.4% (``radio-cts-1``), so the outline now allows 8% for the
+       tree
    * - R8
      - With the forwarded clock taken at the tree's root, ``mac_busyN``
        reaches its pin about 680 ps after the ``core_clk_out`` edge (600 ps
@@ -128,10 +131,9 @@ the specification leaves an outcome open or an estimate is off.
        balanced with the port registers.
      - Routed timing of ``cca_top`` in F and E, and the project's own check
        of each forwarded pin against the mean port-register arrival.
-     - fixed in the RTL; scripts/flat_timing.sh on the tree databases with
-       placement estimates: MAC outputs +37.6 ps against core_clk_out,
-       core_clk_out 39.5 ps early on the mean port-register arrival (run
-       record first_full_pass.rst); routed figures pending
+     - fixed in the RTL; scripts/flat_timing.sh on the routed layouts:
+       ``core_clk_out`` -7.1 ps and ``cfg_clk_out`` -24.0 ps against their
+       port registers (``flat-31``)
    * - R9
      - A ripple add and compare in the add-compare-select loop takes about
        1,108 ps at SS against 866 ps. Prefix versions need about 75 cells a
@@ -180,8 +182,8 @@ the specification leaves an outcome open or an estimate is off.
        phase of C from the detection and corrects the residual phase with
        the L-SIG pilots (see :doc:`engine`). The estimate covers 625 kHz,
        which also holds 40 ppm at 7.1 GHz (285 kHz).
-     - Bench run ``cfo`` at +40 and -40 ppm, and the model and engine unit
-       bench at 0 and +-40 ppm.
+     - Bench run ``cfo`` at +40, -40 and +80 ppm, and the engine model at 0
+       and +-40 ppm (``model/sweeps.py decode``).
      - fixed in the RTL; ``cfo`` passes
    * - R13
      - A silent subchannel, or one whose samples round to zero in the 8-bit
@@ -204,8 +206,9 @@ the specification leaves an outcome open or an estimate is off.
        partition, when its primary subchannel is disabled, or after
        ``JOB_DEADLINE`` (reset value 32 us).
      - Bench run ``engine_release``: channel change and stream reset during
-       a job (kind 3, engine free again), and a job whose samples stop with
-       the mask unchanged.
+       a job (kind 3, engine free again), and a job aborted by a 4 us
+       ``JOB_DEADLINE`` while its subchannel keeps sending. No run stops a
+       job's samples with the mask unchanged.
      - fixed in the RTL; ``engine_release`` passes
    * - R15
      - A reset synchronizer that asserts asynchronously into synchronous-reset
@@ -217,8 +220,9 @@ the specification leaves an outcome open or an estimate is off.
      - Fixed in the RTL and the plan. Each core_clk unit takes the reset
        through a local register and resets all of its logic from it, so the
        event queue's pointers and ``mac_validN`` enter reset on one edge.
-     - Bench: ``rst_n`` asserted at each phase of core_clk with valid and
-       ready high, and the clock-crossing check on the netlist.
+     - Bench run ``engine_release``: ``rst_n`` asserted once, 20 ps before a
+       core_clk edge, with ``mac_valid1`` high and the queue full, and the
+       clock-crossing check on the netlist. No run sweeps the phase.
      - fixed in the RTL; ``engine_release`` passes
    * - R16
      - The clk_eco detector counted clk_eco / 8 over 32 clk_fast cycles:
@@ -250,7 +254,8 @@ the specification leaves an outcome open or an estimate is off.
      - Bench: ``rst_n`` with rx_clkN stopped, and power-up with rx_clkN
        started late from a random state. No beat is delivered before the
        first new one, and ``REPEAT`` and ``LOST`` stay 0.
-     - fixed in the RTL; test pending
+     - fixed in the RTL; ``resets`` (``rst_n`` with each rx clock stopped)
+       and ``rx_clock_late`` pass
    * - R18
      - Counted from the specification's widths, the partition holds about
        5,750 flops, not 4,400: 1,240 in the FIFO, 120 bits of context and 96
@@ -261,8 +266,11 @@ the specification leaves an outcome open or an estimate is off.
        about 81 x 86 um.
      - medium
      - The flow derives the outline from the synthesized cell area at 58%,
-       and the die grows with it at 2.5:1. The first flow synthesis gives
-       140 x 123 um and a die of 205 x 513 um (see :doc:`sizing`).
+       and the die grows with it at 2.5:1. The first placement took
+       139.6 x 122.9 um and a die of 205.3 x 513.3 um
+       (``runs/cca_top_place.rst``),
+       and the outline frozen at RTL freeze is 134.838 x 120.960 um in a
+       die of 202.284 x 505.710 um (see :doc:`sizing`).
      - First placement of ``cca_radio`` against 58%.
      - fixed in the flow; placement at 58 to 60%
    * - R19
@@ -294,7 +302,7 @@ the specification leaves an outcome open or an estimate is off.
        meet 4 us.
      - ``FIGURE busy_latency_ns`` of ``test=workload``, and busy windows that
        end 0.5 us after the detection.
-     - fixed in the plan; ``workload`` reads 2,013 ns, windows of 0.5 us
+     - fixed in the plan; ``workload`` reads 2,008 ns, windows of 0.5 us
        pending
    * - R21
      - Radio 0 runs at 320 MHz with energy above ``ED_THRESHOLD`` on
@@ -313,7 +321,8 @@ the specification leaves an outcome open or an estimate is off.
      - Bench: energy on subchannel 12, then its beats stop, once with the
        mask unchanged and once with it cleared. Busy falls within 16,384
        core cycles.
-     - fixed in the plan and the RTL; test pending
+     - fixed in the plan and the RTL; the mask-unchanged half passes in the
+       ``energy`` run (case ``energy_stop``)
    * - R22
      - ``job_abort`` at cycle t finds reads granted at t - 1 and t. The
        engine is idle at t + 1 and takes a new job whose first read is
@@ -325,10 +334,9 @@ the specification leaves an outcome open or an estimate is off.
      - Data for reads granted before an abort still returns and is dropped
        by the engine (see :doc:`engine`), as the plan's engine interface
        says.
-     - Engine unit bench: an abort with reads in flight, then a new job at
-       once.
-     - fixed in the RTL and the plan; the engine unit bench that showed it
-       is not in the repository
+     - None in the repository: the engine unit bench that showed it was not
+       kept.
+     - fixed in the RTL and the plan; test pending
    * - R23
      - Radios 0 and 1 make their first detections within one 0.1 us tick.
        ``GROUP_WINDOW`` counts in ticks, so both groups close in the same
@@ -411,7 +419,9 @@ the specification leaves an outcome open or an estimate is off.
        shift.
      - Scan shift simulation through every chain of the final netlist, and
        the chain check of the CI floorplan script.
-     - fixed in the plan and the flow; chain check pending
+     - fixed in the plan and the flow; the scan shift passed on the final
+       netlists (20 chains, ``runs/release_1_1.rst``), and the chain check
+       in the CI floorplan script (``runs/cca_radio_place.rst``)
    * - R29
      - ``GROUP_WINDOW`` is 8 bits of 0.1 us. At 40 (4 us) a job reaches its
        engine 40 words after the detection. The engine finds its place from
@@ -467,6 +477,6 @@ the specification leaves an outcome open or an estimate is off.
      - The plan gives 13 subchannels (7% to spare) as the limit in E, and
        the channel-change procedure keeps to it. A 160 MHz channel in E
        uses 8.
-     - Unit simulation of the FIFO at 13 and 14 subchannels with rx_clk 1%
-       fast. The ``overflow`` case covers 16 subchannels in E.
-     - fixed in the plan; unit simulation passes at 13
+     - The ``overflow`` case covers 16 subchannels in E. The unit
+       simulation of the FIFO at 13 and 14 subchannels was not kept.
+     - fixed in the plan; test at 13 and 14 subchannels pending

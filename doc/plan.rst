@@ -107,7 +107,8 @@ second sample).
 
 At ``PD_DWELL`` = 16 a preamble at threshold is detected about 2 us into its
 L-STF. Each further sample of dwell adds 25 ns, so a ``PD_DWELL`` above about
-80 cannot meet the 4 us busy limit.
+80 cannot meet the 4 us busy limit, and above about 60 the latest first
+detections at threshold (2.4 us into the L-STF) miss it.
 
 The compare cannot tell a constant input from a periodic preamble. A DC level
 on an idle subchannel (I = 100 and Q = 0 gives C = P = D = 1,152) passes
@@ -747,11 +748,11 @@ then legalizes them. On the sixth pass's databases this gave:
      - 135
      - 151.8-195.4 x 258.8-360.7
 
-That is 504 spare cells and 112 ties in the partition (0.99% of 50,724 logic
-cells) and 549 and 122 at the top (1.00% of 54,952). The count and the boxes
+That is 504 spare cells and 112 ties in the partition and 549 and 122 at the
+top, about 1% of each level's logic cells. The count and the boxes
 follow the netlist, so a later synthesis moves them a little. A group takes
-1.02 um2, and the partition's 56 groups add 0.36 points to its utilization (53.86%
-to 54.22% after placement), which takes the sixth pass's routed 58.8% to
+1.02 um2, and the partition's 56 groups add 0.36 points to its utilization
+(53.45% to 53.81% after placement in the seventh pass's trial), which takes the sixth pass's routed 58.8% to
 about 59.2%, inside the band of 58% to 60%.
 
 The spare flops have their clock pin tied low with D. The clock trees, their
