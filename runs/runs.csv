@@ -142,3 +142,4 @@ ci-33c,2026-12-28 10:02,both,.ci/run on a clean clone of f66056d with an empty H
 doc-review-34,2026-12-28 17:30,both,"documents read against the RTL of 4016dc8, with short scratch simulations of single modules (not kept): 13 false sentences corrected in the plan, interface, engine document and integration guide; two are design weaknesses, listed in the README; no RTL change",4016dc8,,,,,,,,,,doc_review_34.rst
 sweeps-34,2026-12-28 17:55,both,"python3 model/sweeps.py all (new): the statistical figures of verification.rst from the model, 15 s, the same output twice; the margins table, the engine model at 8 and 10 dB (4 of 360 not confirmed, where the text said all) and the burst-end counts corrected",4016dc8,,,,,,,,,,sweeps_34.txt
 ratio-34,2026-12-28 17:58,both,"scripts/model_ratio.py on the committed views/ (the twelfth pass's, views-31): least early/late clock-to-output ratio partition 0.925 SS and 0.931 FF, top 0.931 SS and 0.936 FF in F and E (scan_out[3]), 0.944 in shift (mac_valid1)",e7f1e66,,,,,,,,,,
+ci-34,2026-12-28 18:34,both,".ci/run on a clean clone of 2d85073 with an empty HOME, beside the release run rel34: pass in 29 min 58 s",2d85073,,,,,,,,,,
