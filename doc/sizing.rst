@@ -572,9 +572,10 @@ and lost counters show.
 Scan chains
 -----------
 
-Each partition has four chains and the top four more, 20 in all. The
-partition's rx_clk flops are its FIFO's write side (about 1,100 with the
-storage), so chain 3 carries those and chains 0 to 2 share the other 6,500 of
-the first synthesis's 7,611 flops, about 2,200 each. The top's 5,934 flops and
-the engine's share four chains of about 2,000. The longest chain therefore
-shifts in about 22 us at 100 MHz.
+Each partition has four chains and the top four more, 20 in all. A
+partition's chain 3 carries its rx_clk flops, the FIFO's write side (918),
+and chains 0 to 2 share its other 8,764 scan flops, 2,920 to 2,922 each. At
+the top, chain 19 carries the 310 cfg_clk flops and chains 16 to 18 the
+8,203 core_clk flops, 2,733 to 2,735 each. The longest chain therefore
+shifts in about 29 us at 100 MHz (run scan-shift-34 on the final
+netlists).
