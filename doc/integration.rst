@@ -223,10 +223,11 @@ compared, and the check fails where a model reads more than 5 ps better than
 the netlist, where the netlist times a port that the model does not, or where
 a session can't read, link or report.
 
-On release 1.0's layouts (run model-check-26) every model reads within
-5 ps of its netlist on the optimistic side, and the check passes: the
-partition's within 1.4 ps either way, the top's within +0.3 ps optimism,
-with the model up to 11.1 ps pessimistic at the MAC outputs in F and E.
+On the twelfth pass's layouts and the committed views (run model-check-34,
+in the release run of 4016dc8) every model reads within 5 ps of its
+netlist on the optimistic side, and the check passes: the partition's
+within 1.5 ps either way, the top's within +0.3 ps optimism, with the model
+up to 10.8 ps pessimistic at the MAC outputs in F and E.
 
 The top's models of release 1.1 (4332c2c) were written on the partition's
 models. Those took each partition's input checks as scalars for a 20 ps
@@ -249,75 +250,89 @@ below is for those.
      - Worst optimism (model better)
      - Worst pessimism
    * - ``cca_radio``
-     - F, E
+     - F
      - SS
-     - 737
+     - 735
      - 0
-     - +0.1 ps
-     - -0.1 ps
+     - +0.1 ps (``stat_repeat`` early)
+     - -0.1 ps (``det_corr_im[13]`` early)
    * - ``cca_radio``
-     - F, E
+     - F
      - FF
-     - 737
+     - 735
      - 0
-     - +0.1 ps
-     - -0.1 ps
+     - +0.1 ps (``det_ed[11]`` early)
+     - -0.1 ps (``det_ed[10]`` early)
+   * - ``cca_radio``
+     - E
+     - SS
+     - 735
+     - 0
+     - +0.1 ps (``stat_repeat`` early)
+     - -0.1 ps (``det_corr_im[12]`` late)
+   * - ``cca_radio``
+     - E
+     - FF
+     - 735
+     - 0
+     - +0.1 ps (``hist_wdata[57]`` late)
+     - -0.1 ps (``det_ed[10]`` early)
    * - ``cca_radio``
      - shift
      - SS
-     - 753
+     - 751
      - 0
-     - +0.4 ps (``scan_out[2]``)
-     - -1.4 ps (``scan_in[3]`` hold)
+     - +0.4 ps (``scan_out[2]`` late)
+     - -1.5 ps (``scan_out[3]`` late)
    * - ``cca_radio``
      - shift
      - FF
-     - 753
+     - 751
      - 0
-     - +0.2 ps (``scan_out[2]``)
-     - -0.9 ps (``rx_data[30]`` hold)
+     - +0.2 ps (``scan_out[2]`` late)
+     - -0.9 ps (``rx_data[10]`` early)
    * - ``cca_top``
      - F
      - SS
      - 1,138
      - 0
-     - +0.0 ps
-     - -9.5 ps (``mac_event1[27]``)
+     - +0.1 ps (``rx_data1[10]`` late)
+     - -9.7 ps (``mac_event1[38]`` late)
    * - ``cca_top``
      - F
      - FF
      - 1,138
      - 0
-     - +0.0 ps
-     - -4.9 ps (``s_axi_rdata[26]``)
+     - +0.0 ps (``rx_valid3`` late)
+     - -5.1 ps (``mac_event1[3]`` early)
    * - ``cca_top``
      - E
      - SS
      - 1,138
      - 0
-     - +0.0 ps
-     - -11.1 ps (``mac_event1[27]``)
+     - +0.1 ps (``rx_data1[10]`` late)
+     - -10.8 ps (``mac_event1[4]`` late)
    * - ``cca_top``
      - E
      - FF
      - 1,138
      - 0
-     - +0.0 ps
-     - -5.8 ps (``mac_event1[25]``)
+     - +0.0 ps (``rx_valid3`` late)
+     - -5.7 ps (``s_axi_rdata[25]`` late)
    * - ``cca_top``
      - shift
      - SS
      - 1,218
      - 0
-     - +0.3 ps (``mac_event1[8]`` early)
-     - -0.4 ps (``mac_event1[29]``)
+     - +0.3 ps (``mac_event1[45]`` late)
+     - -0.3 ps (``mac_event1[38]`` late)
    * - ``cca_top``
      - shift
      - FF
      - 1,218
      - 0
-     - +0.1 ps (``s_axi_rdata[9]``)
-     - -0.2 ps (``mac_event1[34]`` early)
+     - +0.2 ps (``s_axi_rdata[27]`` early)
+     - -0.1 ps (``mac_busy1[3]`` late)
 
 Outline, pins and keep-out
 --------------------------

@@ -143,3 +143,10 @@ doc-review-34,2026-12-28 17:30,both,"documents read against the RTL of 4016dc8, 
 sweeps-34,2026-12-28 17:55,both,"python3 model/sweeps.py all (new): the statistical figures of verification.rst from the model, 15 s, the same output twice; the margins table, the engine model at 8 and 10 dB (4 of 360 not confirmed, where the text said all) and the burst-end counts corrected",4016dc8,,,,,,,,,,sweeps_34.txt
 ratio-34,2026-12-28 17:58,both,"scripts/model_ratio.py on the committed views/ (the twelfth pass's, views-31): least early/late clock-to-output ratio partition 0.925 SS and 0.931 FF, top 0.931 SS and 0.936 FF in F and E (scan_out[3]), 0.944 in shift (mac_valid1)",e7f1e66,,,,,,,,,,
 ci-34,2026-12-28 18:34,both,".ci/run on a clean clone of 2d85073 with an empty HOME, beside the release run rel34: pass in 29 min 58 s",2d85073,,,,,,,,,,
+radio-release-34,2026-12-28 17:25,cca_radio,"release run of 4016dc8 (make signoff SIGNOFF_ARGS=--release in a clean clone, rel34): the twelfth pass laid out again (detailed route 18 min to 0 in 7 iterations); signoff --release SIGNOFF PASS 29 checks, record within 2%; mutants 26 of 30 and 19 of 20 by cca_tb",4016dc8,91.6,0,3.7,0,0,9302,58966,59.4,,release_run_34.rst
+scan-shift-34,2026-12-28 19:32,both,"make scan-shift in the release run of 4016dc8: PASS, 4 chains in the partition and 20 at the top, 3,178 shifts; longest chain 2,922 flops",4016dc8,,,,,,,,,,release_run_34.rst
+top-early-34,2026-12-28 19:25,cca_top,"signoff --release by hand beside make views in the release run, to get the top's verdicts early: stopped; the kernel killed its routing check's OpenROAD (13 GB) for memory, and no verdict was taken from it",4016dc8,,,,,,,,,,release_run_34.rst
+top-release-34,2026-12-28 20:26,cca_top,"release run of 4016dc8: the top laid out again (detailed route 55 min to 0 in 13 iterations, peak 28.4 GB); all 44 views built equal views/; signoff --release SIGNOFF FAIL on mutants alone (25 of 30; 30 checks pass; rebuilt 22 of 22; DRC clean in 1,382 s; record within 2%)",4016dc8,12.7,0,2.9,0,0,9058,56446,,,release_run_34.rst
+own-34,2026-12-28 19:27,both,"check-layout, four-state, phase-rtl, phase-routed and early-ratio in the release run of 4016dc8: all PASS (early derate least ratio 0.9301 at FF)",4016dc8,,,,,,,,,,release_run_34.rst
+flat-34,2026-12-28 20:38,both,"make flat-timing in the release run of 4016dc8: PASS (setup +12.7 ps; hold at FF +9.0 ps F and E, +4.8 ps shift; core_clk skew 89.6 ps, insertion 575.5 ps)",4016dc8,12.7,0,4.8,,,,,,,release_run_34.rst
+model-check-34,2026-12-28 20:40,both,"make model-check in the release run of 4016dc8 on its built views: PASS; no model over 5 ps optimistic, worst +0.4 ps (partition shift), worst pessimism 10.8 ps (mac_event1[4], E at SS)",4016dc8,,,,,,,,,,release_run_34.rst

@@ -39,9 +39,14 @@ release bars too (29 checks, `radio-release-31`). The top is **SIGNOFF
 OPEN** on its new layout and views, with the mutants alone open: 29 checks
 passed, the committed views matched the built ones in 22 of 22 files
 and DRC was clean
-(`top-route-31`, record written). Its run under the release bars
-(`top-release-31`) was cut off in its DRC check when the machine shut
-down, and gave no verdict.
+(`top-route-31`, record written). Its first run under the release bars
+(`top-release-31`) was cut off when the machine shut down. A release run
+of 4016dc8 (`runs/release_run_34.rst`), one `make signoff
+SIGNOFF_ARGS=--release` in a clean clone, then built both layouts again,
+and all 44 views equal the committed ones byte for byte. Under the release
+bars the partition passed (`radio-release-34`, 29 checks), and the top
+failed on its mutants alone (`top-release-34`, 30 checks passed, 25 of 30
+mutants against 26).
 Every own check passed on the new layouts, flat timing included (core_clk
 skew 89.6 ps over every core_clk pin with the SRAM macros', against
 100 ps; `flat-31`), and so did the model check (`model-check-31`). The
@@ -72,7 +77,7 @@ Every layout figure is of the twelfth pass's layouts, on the mended RTL.
 | Decode cycles after the L-SIG | about 300 | 323 | bench `test=workload` |
 | Mode switch under traffic: shortest core_clk phase, completion, lost or repeated samples | at least 446 ps, within 100 ns, none | 446 ps, 31.2 ns worst of 21 switches, none, on RTL and on both routed netlists (zero delays) | `switch-31` |
 | cca_radio setup at SS in F | slack >= 0 | +91.6 ps (recovery; setup +171.0 ps) | `radio-route-30` |
-| cca_radio hold at FF, F and E / shift | slack >= 0 | +6.3 ps / +4.4 ps (+3.7 ps in shift at SS) | `radio-route-30` |
+| cca_radio hold at FF, F and E / shift | slack >= 0 | +6.3 ps / +4.4 ps (+3.7 ps in shift at SS) | `radio-route-30`, `radio-release-34` |
 | cca_top setup at SS in F | slack >= 0 | +12.7 ps (after the threshold ECO) | `top-route-31` |
 | cca_top hold at FF / SS, every mode | slack >= 0 | +2.9 ps / +17.3 ps (shift), the partition views derated early | `top-route-31` |
 | cca_top clock slew | 60 ps | 45.2 ps | `top-route-31` |
@@ -273,9 +278,9 @@ netlist in shift and +0.0 ps in F and E, at worst 11.1 ps pessimistic
 (`rb-top-26`). `views/` holds these models, and the `model_check` row has
 left `tb/pending`. A top model session now reads all five SPEF files at
 each load of its sweep and takes about 20 minutes in shift and 40 in F and
-E on one thread, so `make views` takes about an hour longer. No release run
-and no second build of these models has been made yet
-(`runs/models_1_1.rst`).
+E on one thread, so `make views` takes about an hour longer. The release
+run of 4016dc8 built them a second time, from the twelfth pass's layouts
+built again, and every file equals `views/` (`runs/release_run_34.rst`).
 
 ## Open items
 
