@@ -7,7 +7,10 @@ run builds commit 4016dc8 (the twelfth pass's RTL, constraints and layout
 scripts, with the tests added since) in one unattended ``make signoff
 NUM_CORES=14 SIGNOFF_ARGS=--release`` in a clean clone with an empty build
 folder, so that both levels meet the release bars in the run itself. It
-started at 16:24 on 28 December 2026 and was not stopped or resumed.
+ran from 16:24 to 20:50 on 28 December 2026 (4 h 26 min 33 s), was not
+stopped or resumed, and ended with make's exit status 2 on ``make
+signoff: signoff-top failed`` alone. Its peak was 28.4 GB, in the top's
+detailed routing.
 
 Other runs shared the machine: the document review's short simulations, a
 CI run (``ci-34``, 18:04 to 18:34), and from 19:05 a second sign-off of the
@@ -65,6 +68,11 @@ iterations in the partition (18 min) and in 13 at the top (55 min, peak
      - ``make flat-timing`` on both levels' signed-off layouts
      - PASS: setup +12.7 ps at SS in F, hold at FF +9.0 ps (F, E) and
        +4.8 ps (shift), core_clk skew 89.6 ps and insertion 575.5 ps
+   * - ``switch-34``
+     - ``make switch-netlist`` on both final netlists, zero delays, and on
+       the RTL
+     - PASS: 21 switches, worst completion 31.2 ns, no sample lost or
+       repeated, shortest core_clk phase 446 ps
    * - ``model-check-34``
      - ``make model-check`` on the built views
      - PASS: no model more than 5 ps optimistic; worst +0.4 ps (partition,
