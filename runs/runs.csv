@@ -151,3 +151,4 @@ own-34,2026-12-28 19:27,both,"check-layout, four-state, phase-rtl, phase-routed 
 flat-34,2026-12-28 20:38,both,"make flat-timing in the release run of 4016dc8: PASS (setup +12.7 ps; hold at FF +9.0 ps F and E, +4.8 ps shift; core_clk skew 89.6 ps, insertion 575.5 ps)",4016dc8,12.7,0,4.8,,,,,,,release_run_34.rst
 model-check-34,2026-12-28 20:40,both,"make model-check in the release run of 4016dc8 on its built views: PASS; no model over 5 ps optimistic, worst +0.4 ps (partition shift), worst pessimism 10.8 ps (mac_event1[4], E at SS)",4016dc8,,,,,,,,,,release_run_34.rst
 switch-34,2026-12-28 20:50,both,"make switch-netlist in the release run of 4016dc8 (zero delays and RTL): PASS; 21 switches, worst completion 31.2 ns, no sample lost or repeated, shortest core_clk phase 446 ps",4016dc8,,,,,,,,,,release_run_34.rst
+ci-34b,2026-12-28 21:10,both,".ci/run on a clean clone of b620d81 with an empty HOME: pass in 22 min 9 s",b620d81,,,,,,,,,,
